@@ -1,0 +1,63 @@
+// Daloa-RXPCS constants
+package rxpcs_pkg;
+
+  // channels and bus widths
+  localparam int CHANNELS = 8;
+  localparam int SERDES_WIDTH = 32;
+  localparam int WORD_WIDTH = 128;
+  localparam int BEAT_WIDTH = 256;
+
+  // codeword format
+  localparam int BLOCKS = 56;
+  localparam int BLOCK_BITS = 257;
+  localparam int CRC_BITS = 40;
+  localparam int PARITY_WORDS = 21;
+  localparam int CODEWORD_BITS = 17120;
+  localparam int CODEWORD_WORDS = 134;
+  localparam int CODEWORD_BEATS = 67;
+  localparam int PAYLOAD_ROWS = 57;
+  localparam int PAYLOAD_WORDS = 113;
+
+  // line order of the words: blocks, then word 0 and 1, then parity words 1 to 20
+  localparam int FIRST_LINE_WORD = 2;
+  localparam int LAST_LINE_WORD = 133;
+
+  // burst delimiters, bit 0 first on the line
+  localparam logic [63:0] START_DELIMITER = 64'h804C_25D6_4AFF_DCD1;
+  localparam logic [63:0] END_DELIMITER = 64'h0321_97DF_17D7_B260;
+
+  // CRC-40: x^40 + x^26 + x^23 + x^17 + x^3 + 1
+  localparam logic [39:0] CRC_POLY = 40'h00_0482_0009;
+
+  // payload drain time in core cycles, 57 rows at the MAC rate plus 1%
+  localparam int DRAIN_CYCLES_25G = 590;
+  localparam int DRAIN_CYCLES_10G = 1474;
+  localparam int MAX_IN_FLIGHT = 15;
+
+  // XGMII characters
+  localparam logic [7:0] XGMII_IDLE = 8'h07;
+  localparam logic [7:0] XGMII_START = 8'hFB;
+  localparam logic [7:0] XGMII_TERMINATE = 8'hFD;
+  localparam logic [7:0] XGMII_ERROR = 8'hFE;
+  localparam logic [7:0] XGMII_SEQUENCE = 8'h9C;
+
+  // register map
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_IN_FLIGHT = 12'h008;
+  localparam logic [11:0] REG_SCRATCH = 12'h00C;
+  localparam logic [11:0] REG_CHANNEL_BASE = 12'h100;
+  localparam int REG_CHANNEL_STRIDE = 'h40;
+  localparam logic [5:0] REG_CH_CTRL = 6'h00;
+  localparam logic [5:0] REG_CH_DELIMITERS = 6'h04;
+  localparam logic [5:0] REG_CH_BURST_ENDS = 6'h08;
+  localparam logic [5:0] REG_CH_CODEWORDS = 6'h0C;
+  localparam logic [5:0] REG_CH_CW_DROPPED = 6'h10;
+  localparam logic [5:0] REG_CH_CRC_ERRORS = 6'h14;
+  localparam logic [5:0] REG_CH_RET_DROPPED = 6'h18;
+  localparam logic [5:0] REG_CH_PAYLOADS = 6'h1C;
+  localparam logic [5:0] REG_CH_OVERFLOWS = 6'h20;
+  localparam logic [31:0] ID_VALUE = 32'h5258_5043;
+  localparam logic [3:0] THRESHOLD_RESET = 4'd4;
+
+endpackage
