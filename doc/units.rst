@@ -245,8 +245,8 @@ Top units
   zero shadow, ``mac_ready`` high, not flushing, and fewer than
   ``MAX_IN_FLIGHT`` codewords in the decoder. Per channel it keeps:
 
-  * the shadow, loaded at a grant with ``DRAIN_CYCLES_25G`` (590) or
-    ``DRAIN_CYCLES_10G`` (1,474) for the channel's rate, and counted down by
+  * the shadow, loaded at a grant with ``DRAIN_CYCLES_25G`` (616) or
+    ``DRAIN_CYCLES_10G`` (1,430) for the channel's rate, and counted down by
     one in every cycle in which the registered ``dec_tx_ready`` is high;
   * the in-flight count, plus one at a grant and minus one at each returned
     ``dec_rx_sof`` of that channel;
@@ -320,25 +320,25 @@ unmapped address answers SLVERR (``2'b10``) and writes nothing; every other
 access answers OKAY. Writes to read-only registers are ignored. Counters are
 16 bits wide in bits 15:0, wrap, and clear with the core reset.
 
-==============  ==========  ====  ================================================
-address         name        type  content
-==============  ==========  ====  ================================================
-0x000           ID          RO    ``32'h5258_5043``
-0x004           STATUS      RO    7:0 ``mac_ready``, 15:8 ``line_ready``,
-                                  23:16 flushing, bit c for channel c
-0x008           IN_FLIGHT   RO    7:0 codewords inside the decoder, all channels
-0x00C           SCRATCH     RW    32 bits, reset 0
-0x100 + 0x40c   CTRL        RW    bit 0 ENABLE (reset 0), bit 1 RATE_10G
-                                  (reset 0), bits 11:8 THRESHOLD (reset 4)
-+0x04           DELIMITERS  RO    start delimiters found
-+0x08           BURST_ENDS  RO    end delimiters found
-+0x0C           CODEWORDS   RO    codewords stored complete
-+0x10           CW_DROPPED  RO    codewords dropped at the codeword buffer
-+0x14           CRC_ERRORS  RO    returned codewords with a CRC mismatch
-+0x18           RET_DROPPED RO    returned codewords dropped while flushing
-+0x1C           PAYLOADS    RO    payloads sent to the slice
-+0x20           OVERFLOWS   RO    ingress FIFO overflows
-==============  ==========  ====  ================================================
+==============  ===========  ====  ================================================
+address         name         type  content
+==============  ===========  ====  ================================================
+0x000           ID           RO    ``32'h5258_5043``
+0x004           STATUS       RO    7:0 ``mac_ready``, 15:8 ``line_ready``,
+                                   23:16 flushing, bit c for channel c
+0x008           IN_FLIGHT    RO    7:0 codewords inside the decoder, all channels
+0x00C           SCRATCH      RW    32 bits, reset 0
+0x100 + 0x40 c  CTRL         RW    bit 0 ENABLE (reset 0), bit 1 RATE_10G
+                                   (reset 0), bits 11:8 THRESHOLD (reset 4)
++0x04           DELIMITERS   RO    start delimiters found
++0x08           BURST_ENDS   RO    end delimiters found
++0x0C           CODEWORDS    RO    codewords stored complete
++0x10           CW_DROPPED   RO    codewords dropped at the codeword buffer
++0x14           CRC_ERRORS   RO    returned codewords with a CRC mismatch
++0x18           RET_DROPPED  RO    returned codewords dropped while flushing
++0x1C           PAYLOADS     RO    payloads sent to the slice
++0x20           OVERFLOWS    RO    ingress FIFO overflows
+==============  ===========  ====  ================================================
 
 ``CTRL`` reaches the slices through a register in ``clk_core``. THRESHOLD may
 change only while ENABLE is 0: the slice takes it into the line domain while

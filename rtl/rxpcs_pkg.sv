@@ -29,9 +29,14 @@ package rxpcs_pkg;
   // CRC-40: x^40 + x^26 + x^23 + x^17 + x^3 + 1
   localparam logic [39:0] CRC_POLY = 40'h00_0482_0009;
 
-  // payload drain time in core cycles, 57 rows at the MAC rate plus 1%
-  localparam int DRAIN_CYCLES_25G = 590;
-  localparam int DRAIN_CYCLES_10G = 1474;
+  // crossing FIFO depth, 4 to 12
+  localparam int FIFO_DEPTH = 8;
+
+  // shadow load in core cycles: 72 cycles to write, check and release a
+  // payload, then the time for its last row to leave the SRAM while the MAC
+  // drains the egress FIFO (113 - FIFO_DEPTH words at 5.12 or 12.8 ns, 1% slow)
+  localparam int DRAIN_CYCLES_25G = 72 + ((113 - FIFO_DEPTH) * 5172 + 999) / 1000;
+  localparam int DRAIN_CYCLES_10G = 72 + ((113 - FIFO_DEPTH) * 12928 + 999) / 1000;
   localparam int MAX_IN_FLIGHT = 15;
 
   // XGMII characters

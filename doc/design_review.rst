@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Rows R1 to R7 were found before any design work. Rows S1 to S6
+come from the same kind of review of later changes to the flow control,
+the clocks and the FIFOs. The specification contains every fix. Runs are named
+by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both ingress macros are single-port. While a channel's codeword is read
+       as 67 back-to-back beats, 13.5 words of its next codeword arrive at
+       25G, and an ingress FIFO of 8 or even 12 words overflows on every
+       dispatch.
+     - high
+     - An even word waits for its odd word and the pair is written to both
+       macros in one cycle. A write goes before a read, which pauses for that
+       cycle. A read takes at most 74 cycles, eight of them 592 of the 664
+       cycles of a codeword period.
+     - ``sustained``: no ingress FIFO overflow, every codeword of long bursts
+       reaches the MAC, ``FIGURE decoder_load_pct``
+   * - R2
+     - The payload credit looked only at the present fill and left out
+       codewords inside the decoder. With a latency of 1,000 ns and a channel
+       granted twice after a late turn, 95 rows must fit a 64-row buffer.
+     - high
+     - A shadow of the fill at return time per channel, loaded with 57 rows
+       of drain at each grant and counted down at a slightly long row time.
+       A grant needs a zero shadow.
+     - ``latency_max``: no payload row overwritten before it is read
+   * - R3
+     - The payload macro is single-port too. While the return path writes 57
+       rows, the egress FIFO (41 ns at 25G) runs dry if rows of the previous
+       payload are still unread, and idles land inside a payload.
+     - medium
+     - Follows from R2: grants of a channel are at least 616 cycles apart at
+       25G (1,430 at 10G), inside the codeword periods of 664 and 1,660 ns.
+       The remaining overlap at the tightest spacing is estimated in the
+       specification.
+     - ``sustained`` and ``mixed``: payload buffer assertion, MAC streams
+       against the model
+   * - R4
+     - In shift mode every mux takes ``clk_core``. With 420 ps to the slice
+       pin and 270 ps inside, line and MAC flops reached 690 ps (cap 600) and
+       sat 120 ps from the core flops (cap 80).
+     - high
+     - ``clk_core`` gets 300 ps to the slice pin and 270 ps inside, through a
+       cell matched to the mux delay. Every slice flop is near 570 ps in all
+       three modes and top sinks are balanced to it.
+     - insertion and skew script in all three modes on the routed databases,
+       flat timing in shift mode
+   * - R5
+     - The pulse check used 620.6 ps for both muxes. A 900 ps pulse on the MAC
+       mux, whose 25G period is 2,560 ps, would have passed.
+     - medium
+     - Each mux is held to half of its own 25G period: 620.6 ps for the line
+       mux and 1,280 ps for the MAC mux.
+     - ``rate_switch``: pulse check on both muxes of the switched slice
+   * - R6
+     - A rate switch or MAC reset after a grant stops or slows the drain that
+       the credit counted on (25G to 10G with 55 rows held gives 36 + 57 rows
+       at the return).
+     - medium
+     - Each slice reports ``mac_ready``. While it is low nothing is issued to
+       the channel, and returns for it are dropped and counted, and its
+       payload buffer is cleared.
+     - ``rate_switch`` and ``reset_mac`` with a codeword inside the decoder,
+       the other seven channels without error
+   * - R7
+     - The plan said that the top did not know a channel's rate, but the
+       credit needs the drain rate. Assuming 25G overwrites rows at 10G, and
+       assuming 10G starves 25G channels.
+     - medium
+     - The dispatcher takes each channel's rate from the register block,
+       which is synchronous to ``clk_core``.
+     - ``mixed``: 25G and 10G channels side by side at full load
+   * - S1
+     - A decoder stall delays the landing of the payload being sent, but the
+       shadow ran on and expired early.
+     - high
+     - The countdown pauses in every cycle in which the registered
+       ``dec_tx_ready`` is low.
+     - ``backpressure`` with one channel
+   * - S2
+     - Frames are not aligned to codewords, so idles fall inside frames that
+       cross a codeword boundary, which a MAC could take as an error.
+     - medium
+     - Fixed at the port: idle words inside a frame are specified as gap fill
+       that the MAC removes.
+     - ``sustained``: frames crossing codewords
+   * - S3
+     - Codewords in flight when a rate switch or MAC reset ends return into a
+       payload buffer that has already taken new grants, and overrun it.
+     - high
+     - An in-flight count per channel. The flush lasts until ``mac_ready`` is
+       high and the count is zero.
+     - ``rate_switch`` and ``reset_mac`` with a codeword inside the decoder
+   * - S4
+     - ``rst_core_n`` asserted during a high phase of ``clk_cfg`` cuts the
+       pulse short.
+     - medium
+     - The divider's reset is synchronized on both edges of ``clk_core``, so
+       every high phase lasts a full ``clk_core`` period.
+     - four-state reset check, and ``reset_core`` asserting ``rst_core_n`` in
+       mid-traffic with ``cfg_clk`` high phases of at least 1 ns
+   * - S5
+     - For a ``FIFO_DEPTH`` that is not a power of two, a Gray pointer that
+       counts from zero changes several bits at the wrap.
+     - high
+     - Pointers take the middle 2 x ``FIFO_DEPTH`` codes of the reflected
+       Gray code.
+     - Gray-sequence check for depths 4 to 12 in the model tests
+   * - S6
+     - A MAC reset blocks the reader of the codeword buffer, and the ingress
+       side keeps writing until it overflows.
+     - medium
+     - A codeword takes a slot at its first word, and is dropped whole and
+       counted when no slot is free.
+     - ``reset_mac`` with a MAC reset longer than 3 us

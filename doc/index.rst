@@ -1,0 +1,10 @@
+Daloa-RXPCS
+===========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   units
+   design_review

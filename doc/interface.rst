@@ -1,0 +1,349 @@
+Interface
+=========
+
+This page specifies what you see at the ports of ``rxpcs_top`` and at its
+registers, and what happens wherever two requests meet on one address or
+resource. Bit formats and the MAC word table are in :doc:`units`. Channel c
+owns the bits of index c in every per-channel bus.
+
+Top ports
+---------
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+All on the west edge.
+
+==================  ===  =====  ============  ===============================================
+port                dir  width  clock         reset behaviour
+==================  ===  =====  ============  ===============================================
+``clk_core``        in   1                    1.0 GHz, runs through every reset
+``clk_l25``         in   1                    805.664 MHz line clock
+``clk_l10``         in   1                    322.266 MHz line clock
+``clk_m25``         in   1                    390.625 MHz MAC clock
+``clk_m10``         in   1                    156.25 MHz MAC clock
+``cfg_clk``         out  1                    ``clk_cfg`` forwarded, low while
+                                              ``rst_core_n`` is low, the ``clk_core`` pin
+                                              when ``test_mode`` is high
+``rst_core_n``      in   1      async         core domain and divider
+``test_mode``       in   1      static        0 in func25 and func10, 1 in shift
+``scan_en``         in   1      ``clk_core``  0 except during scan shift
+``scan_in_top``     in   4      ``clk_core``  chains 0 to 2 in ``clk_core``, chain 3 in
+                                              ``clk_cfg``
+``scan_out_top``    out  4      ``clk_core``  low in the RTL, stitched by the flow
+==================  ===  =====  ============  ===============================================
+
+AXI4-Lite
+~~~~~~~~~
+
+All on the west edge, timed against ``cfg_clk``. Reset is ``s_axil_aresetn``.
+
+======================  ===  =====  =================================================
+port                    dir  width  reset behaviour
+======================  ===  =====  =================================================
+``s_axil_aresetn``      in   1      asynchronous assert, released on ``clk_cfg``
+``s_axil_awvalid``      in   1
+``s_axil_awready``      out  1      low in reset
+``s_axil_awaddr``       in   12     byte address, bits 1:0 ignored
+``s_axil_wvalid``       in   1
+``s_axil_wready``       out  1      low in reset
+``s_axil_wdata``        in   32
+``s_axil_wstrb``        in   4      a byte with strobe 0 is not written
+``s_axil_bvalid``       out  1      low in reset
+``s_axil_bready``       in   1
+``s_axil_bresp``        out  2      OKAY (``2'b00``) or SLVERR (``2'b10``)
+``s_axil_arvalid``      in   1
+``s_axil_arready``      out  1      low in reset
+``s_axil_araddr``       in   12     byte address, bits 1:0 ignored
+``s_axil_rvalid``       out  1      low in reset
+``s_axil_rready``       in   1
+``s_axil_rdata``        out  32     zero with SLVERR
+``s_axil_rresp``        out  2      OKAY or SLVERR
+======================  ===  =====  =================================================
+
+Decoder port
+~~~~~~~~~~~~
+
+All on the north edge, on ``clk_core``, reset by ``rst_core_n``.
+
+==================  ===  =====  =============================================
+port                dir  width  reset behaviour
+==================  ===  =====  =============================================
+``dec_tx_data``     out  256
+``dec_tx_chan``     out  3
+``dec_tx_sof``      out  1
+``dec_tx_eof``      out  1
+``dec_tx_valid``    out  1      low in reset
+``dec_tx_ready``    in   1
+``dec_rx_data``     in   256
+``dec_rx_chan``     in   3
+``dec_rx_sof``      in   1
+``dec_rx_eof``      in   1
+``dec_rx_valid``    in   1
+``dec_rx_ready``    out  1      low in reset, high otherwise
+==================  ===  =====  =============================================
+
+Channels
+~~~~~~~~
+
+All on the south edge, channel c within the span of slice c. The line clock of
+channel c is ``clk_l25`` or ``clk_l10`` and its MAC clock ``clk_m25`` or
+``clk_m10``, as its ``RATE_10G`` bit selects.
+
+==================  ===  =====  ====================  ================================
+port                dir  width  clock                 reset behaviour
+==================  ===  =====  ====================  ================================
+``serdes_rxd``      in   256    line clock of c       ignored while ``rst_line_n[c]``
+                                                      is low
+``mac_rxd``         out  512    MAC clock of c        idle word while
+                                                      ``rst_mac_n[c]`` is low
+``mac_rxc``         out  64     MAC clock of c        as ``mac_rxd``
+``rst_line_n``      in   8      async                 line domain of channel c
+``rst_mac_n``       in   8      async                 MAC domain of channel c
+``scan_in_ch``      in   24     ``clk_core``          bits 3c to 3c+2: line, MAC and
+                                                      core chain of slice c
+``scan_out_ch``     out  24     ``clk_core``          low in the RTL
+==================  ===  =====  ====================  ================================
+
+SerDes receive
+--------------
+
+Channel c's word is ``serdes_rxd[32c+31:32c]``, sampled at every rising edge
+of its line clock. There is no valid signal, so every cycle carries 32 line
+bits, and ``serdes_rxd[32c]`` is the first of them on the line. The input is
+valid 560 ps after the clock at 25G and 1,400 ps after it at 10G.
+
+MAC receive
+-----------
+
+Channel c's word is ``mac_rxd[64c+63:64c]`` with ``mac_rxc[8c+7:8c]``, one
+word in every cycle of its MAC clock. Lane l is ``mac_rxd`` bits 8l+7:8l,
+and ``mac_rxc`` bit l is high when lane l is a control character. The words
+are launched by output registers in the slice and are valid 1,020 ps before
+the next edge at 25G and 2,560 ps before it at 10G.
+
+Each 257-bit block of a payload gives four MAC words in four consecutive
+cycles, as the table in :doc:`units` gives them. In every other cycle the port
+carries the idle word (``mac_rxd = 64'h0707070707070707``,
+``mac_rxc = 8'hFF``). Ethernet frames are not aligned to codewords, so idle
+words can fall between a frame's start and its terminate. These words are gap
+fill, and the MAC's receive side must remove every idle word that it sees
+inside a frame.
+
+The stream can also carry these words, which the MAC treats as it does on any
+XGMII:
+
+* Error words (FE in every lane) for a block that does not decode.
+* A frame cut short where a codeword was dropped (CRC error, full codeword
+  buffer or flush), since its 224 words are missing from the stream.
+* Data without a start after a MAC reset or a rate switch, since the first
+  payload can begin inside a frame. The MAC discards it up to the next start.
+
+Decoder port
+------------
+
+Both directions use valid and ready. A beat is transferred at a rising edge of
+``clk_core`` where valid and ready are both high. While valid is high and
+ready is low, the sender holds data, channel, ``sof`` and ``eof``.
+
+A codeword is 67 beats, sent as beat 0 to beat 66 in order, with the layout of
+:doc:`units`. ``sof`` is high on beat 0 only and ``eof`` on beat 66 only.
+``chan`` is the channel and does not change within a codeword. Valid may be
+low between beats of a codeword, and the beats of two codewords never
+interleave.
+
+``dec_tx_*``
+  The block sends codewords with these rules. ``dec_tx_ready`` may be low for
+  any number of cycles. It is registered at the pins and stalls only the
+  output stage, which holds every beat already read.
+
+``dec_rx_*``
+  The decoder returns every codeword with the same rules, corrected in place,
+  in the order it received them, after a fixed latency. Only the headers, the
+  CRC and the payload (beats 0 to 56) are used, and beats 57 to 66 are
+  dropped. ``dec_rx_ready`` is low only while the core domain is in reset,
+  so the decoder is never stalled otherwise. The decoder must be reset with
+  ``rst_core_n``.
+
+AXI4-Lite
+---------
+
+The slave handles one write and one read at a time, and the two are
+independent. It raises ``s_axil_awready`` and ``s_axil_wready`` together, for
+one cycle, when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no
+write response is waiting. It raises ``s_axil_arready`` for one cycle when
+``s_axil_arvalid`` is high and no read response is waiting. A response
+follows its address by at least one cycle and stays valid until it is taken.
+
+Addresses are 12-bit byte addresses and bits 1:0 are ignored. An unmapped
+address answers SLVERR, writes nothing and reads zero. Every other access
+answers OKAY. A write to a read-only register or to a bit without a field is
+ignored, and such bits read zero. Counters are 16 bits wide in bits 15:0,
+wrap at 65,535 and clear with the core reset.
+
+Register map
+~~~~~~~~~~~~
+
+Global registers:
+
+=========  ===========  ======  ======  ==========  ==================================
+address    register     bits    access  reset       content
+=========  ===========  ======  ======  ==========  ==================================
+0x000      ID           31:0    RO      0x52585043  block identifier
+0x004      STATUS       7:0     RO      0           ``mac_ready`` of channels 7 to 0
+                        15:8    RO      0           ``line_ready`` of channels 7 to 0
+                        23:16   RO      0           flushing, channels 7 to 0
+0x008      IN_FLIGHT    7:0     RO      0           codewords inside the decoder,
+                                                    all channels
+0x00C      SCRATCH      31:0    RW      0           free for software
+=========  ===========  ======  ======  ==========  ==================================
+
+Channel c's registers start at 0x100 + 0x40 c (0x100 to 0x2E0 in all):
+
+=======  ============  ======  ======  =====  ===============================================
+offset   register      bits    access  reset  content
+=======  ============  ======  ======  =====  ===============================================
++0x00    CTRL          0       RW      0      ENABLE: a start delimiter starts a burst
+                       1       RW      0      RATE_10G: 1 for 10G, 0 for 25G
+                       11:8    RW      4      THRESHOLD: most bits that may differ in a
+                                              delimiter, 0 to 15
++0x04    DELIMITERS    15:0    RO      0      start delimiters found
++0x08    BURST_ENDS    15:0    RO      0      end delimiters found
++0x0C    CODEWORDS     15:0    RO      0      codewords stored complete
++0x10    CW_DROPPED    15:0    RO      0      codewords dropped at the codeword buffer
++0x14    CRC_ERRORS    15:0    RO      0      returned codewords with a CRC mismatch
++0x18    RET_DROPPED   15:0    RO      0      returned codewords dropped while flushing
++0x1C    PAYLOADS      15:0    RO      0      payloads sent to the slice
++0x20    OVERFLOWS     15:0    RO      0      ingress FIFO overflows
+=======  ============  ======  ======  =====  ===============================================
+
+``CTRL`` reaches the slice through a register in ``clk_core``. Clearing ENABLE
+lets a burst in progress end normally and starts no new one. The slice takes
+THRESHOLD into the line domain only while ENABLE is 0, so you must change it
+with the channel disabled. A write of THRESHOLD while ENABLE is 1 is stored
+and read back, and takes effect when the channel is next disabled. A change of
+RATE_10G switches both clock muxes of the channel. The line and MAC domains of
+the channel are held in reset until both muxes run at the new rate, so a
+burst in progress is lost and the channel flushes. Other channels are not
+affected.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - AXI write and read accepted in the same cycle
+     - Both proceed. The read returns the value before the write, also when both address the same register.
+   * - Counter incremented in the ``clk_core`` cycle in which it is sampled for a read
+     - The read returns the value before the increment, and the increment is kept.
+   * - Pair write and read of the same codeword buffer in one cycle
+     - The write goes first. The read pauses for that cycle, with no beat on ``dec_tx_*``.
+   * - Two or more channels eligible at once
+     - Round robin: the next eligible channel after the last one granted, in rising channel order, 7 followed by 0. After reset the search starts at channel 0.
+   * - Return path write and payload buffer read in one cycle
+     - The write goes first, and the read waits while the egress FIFO covers it.
+   * - Grant and returned ``dec_rx_sof`` of one channel in one cycle
+     - The in-flight count is unchanged.
+   * - Grant in the cycle in which ``mac_ready`` falls
+     - The codeword counts in flight and is dropped when it returns.
+   * - Codeword returns for a flushing channel
+     - Not written and counted in RET_DROPPED. The in-flight count is decremented at its ``dec_rx_sof``.
+   * - Start delimiter matched at several offsets of one SerDes word
+     - The lowest offset wins.
+   * - Word 2 arrives while no slot is free
+     - The whole codeword is dropped and counted in CW_DROPPED.
+   * - Word 2 arrives while a codeword is partial, or ``line_ready`` falls
+     - The partial codeword is dropped and counted in CW_DROPPED.
+   * - Write to a read-only register
+     - Ignored, answers OKAY.
+   * - Write or read of an unmapped address
+     - Nothing is written, a read gives zero, and the answer is SLVERR.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - port
+     - in reset
+   * - AXI4-Lite
+     - No ready and no response while ``s_axil_aresetn`` is low or ``clk_cfg`` is stopped by ``rst_core_n``.
+   * - ``dec_tx_*``
+     - ``dec_tx_valid`` is low while the core domain is in reset.
+   * - ``dec_rx_*``
+     - ``dec_rx_ready`` is low while the core domain is in reset.
+   * - ``serdes_rxd`` of channel c
+     - Ignored while the line domain of c is in reset or switching.
+   * - ``mac_rxd`` and ``mac_rxc`` of channel c
+     - The idle word while the MAC domain of c is in reset or switching.
+
+An access that starts in the first cycle after a reset ends completes
+normally. A ready signal can stay low for up to three cycles of its clock
+while the reset synchronizer releases, and the access then proceeds.
+
+Slice ports
+-----------
+
+``rxpcs_slice`` has pins on its north and south edges only. The south pins
+face the die's south edge, and the north pins face the top. Pins are on M5.
+The tables list them from west to east.
+
+South edge:
+
+==================  ===  =====  ==============  ===================================
+pin                 dir  width  clock           note
+==================  ===  =====  ==============  ===================================
+``rst_line_n``      in   1      async
+``serdes_rxd``      in   32     line            bit 0 westmost
+``scan_in[0]``      in   1      ``clk_core``    line chain
+``scan_out[0]``     out  1      ``clk_core``
+``scan_in[2]``      in   1      ``clk_core``    core chain
+``scan_out[2]``     out  1      ``clk_core``
+``scan_in[1]``      in   1      ``clk_core``    MAC chain
+``scan_out[1]``     out  1      ``clk_core``
+``mac_rxc``         out  8      MAC             bit 0 westmost
+``mac_rxd``         out  64     MAC             bit 0 westmost
+``rst_mac_n``       in   1      async
+==================  ===  =====  ==============  ===================================
+
+North edge:
+
+==================  ===  =====  ==============  ===================================
+pin                 dir  width  clock           note
+==================  ===  =====  ==============  ===================================
+``ing_valid``       out  1      ``clk_core``    a word every cycle it is high
+``ing_index``       out  8      ``clk_core``    word index, line order
+``ing_data``        out  128    ``clk_core``    bit 0 westmost
+``line_ready``      out  1      ``clk_core``
+``evt_delimiter``   out  1      ``clk_core``    one cycle per event
+``evt_burst_end``   out  1      ``clk_core``    one cycle per event
+``evt_overflow``    out  1      ``clk_core``    one cycle per event
+``cfg_enable``      in   1      ``clk_core``
+``cfg_rate_10g``    in   1      ``clk_core``
+``cfg_threshold``   in   4      ``clk_core``
+``clk_l25``         in   1
+``clk_l10``         in   1
+``clk_core``        in   1
+``clk_m25``         in   1
+``clk_m10``         in   1
+``rst_core_n``      in   1      async
+``test_mode``       in   1      static
+``scan_en``         in   1      ``clk_core``
+``egr_valid``       in   1      ``clk_core``
+``egr_first``       in   1      ``clk_core``    high with the first of 113 words
+``egr_data``        in   128    ``clk_core``    bit 0 westmost
+``egr_ready``       out  1      ``clk_core``    room for a word in this cycle
+``mac_ready``       out  1      ``clk_core``
+==================  ===  =====  ==============  ===================================
+
+The slice's ``ing_*`` outputs carry a word in every cycle in which
+``ing_valid`` is high, and the top always takes it. ``egr_valid`` is raised
+only in a cycle in which ``egr_ready`` is high.

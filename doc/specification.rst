@@ -1,0 +1,537 @@
+Specification
+=============
+
+Daloa-RXPCS is the upstream receive block of an eight-channel 25G/50G-EPON
+OLT. Each channel receives bursts from the SerDes at 25.78125 or 10.3125 Gb/s,
+finds the burst delimiter, cuts the bit stream into FEC codewords and stores
+them. A shared LDPC decoder outside the block corrects the codewords. The
+block strips parity and CRC from the decoded codewords, descrambles and
+transcodes the payload to 64b/66b, and hands it to the MAC at the MAC's full
+rate with idles where parity was removed. The OLT MAC carries two of these
+blocks and bonds channel pairs for 50G ONUs.
+
+The block is built in ASAP7 at 1.0 GHz as two levels: a channel slice
+(``rxpcs_slice``) hardened once and placed eight times, and a top
+(``rxpcs_top``) that holds the 24 SRAMs, the dispatcher, the return path and
+the registers. Bit formats, unit interfaces and constants are fixed in
+:doc:`units`. What you see at the ports and registers is specified in
+:doc:`interface`.
+
+Codeword
+--------
+
+Both rates use the same codeword, so the buffers and the decoder port do not
+depend on the rate.
+
+=====================  =========  ==============================================
+field                  bits       note
+=====================  =========  ==============================================
+payload                56 x 257   one header bit and 256 scrambled bits a block
+CRC                    40         over the 56 blocks
+parity                 2,688      21 words of 128 bits
+total on the line      17,120     535 SerDes words of 32 bits
+=====================  =========  ==============================================
+
+Inside the block a codeword is 134 words of 128 bits or 67 beats of 256 bits.
+Beat 0 carries the header bits and the CRC, so the return path knows them
+before the payload. Beats 1 to 56 carry the payload blocks and beats 57 to 66
+the parity. The exact layout is in :doc:`units`.
+
+The derived rates are listed below. A line cycle carries 32 bits, a core cycle
+moves one 256-bit beat in each direction, and the MAC takes one 64-bit word per
+MAC cycle.
+
+=========================================  ============  ============
+figure                                     25G           10G
+=========================================  ============  ============
+line clock period                          1.2412 ns     3.1030 ns
+codeword period (535 line cycles)          664.05 ns     1,660.12 ns
+one beat written (8 line cycles)           9.93 ns       24.82 ns
+MAC clock period                           2.56 ns       6.40 ns
+one payload row (4 MAC words)              10.24 ns      25.60 ns
+payload time at the MAC (224 words)        573.44 ns     1,433.60 ns
+MAC cycles that carry idle fill            13.6%         13.6%
+=========================================  ============  ============
+
+With all eight channels at 25G the decoder port carries 8 x 67 beats every
+664.05 ns, a load of 80.7% in each direction.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   SerDes 32b -> correlator -> aligner -> ingress FIFO => codeword buffer -> dispatcher -> decoder
+                 (line clock, in the slice)  (line to core)  (top, 2 x 256x128)  (round robin)
+   MAC 64+8  <- reinserter <- egress FIFO <= payload buffer <- return path <- decoder
+                 (MAC clock, in the slice)   (core to MAC)   (top, 64x256)   (strip, CRC)
+
+The correlator tests all 32 bit offsets of each SerDes word against the
+64-bit start delimiter and reports a hit at or below the channel's threshold.
+From the hit the aligner cuts 257-bit blocks, the CRC and the parity, and writes
+128-bit words in line order into the ingress FIFO. The top stores each
+codeword in the channel's codeword buffer. The dispatcher sends ready
+codewords to the decoder, one channel at a time, as 67 beats. The return path
+checks the CRC of each decoded codeword, drops the parity and writes the header
+row and 56 payload rows into the channel's payload buffer. The payload buffer
+sends 113 words to the slice's egress FIFO, and the idle reinserter
+descrambles, transcodes and decodes them into MAC words. Whenever no whole
+257-bit block is ready, it sends the idle word.
+
+Units
+-----
+
+Slice, one per channel:
+
+=========================  =====  ===============================  ==============
+unit                       clock  pipeline                         cells (est.)
+=========================  =====  ===============================  ==============
+``delimiter_correlator``   line   three stages, 32 offsets a word  10,000
+``block_aligner``          line   bit offset recurrence in one     4,000
+                                  cycle, 257-bit shifter, word
+                                  register
+``async_fifo`` ingress     line,  Gray pointers, two-flop          2,200
+                           core   synchronizers
+``async_fifo`` egress      core,  as above                         2,200
+                           MAC
+``idle_reinserter``        MAC    descrambler, transcoder, decode  5,000
+                                  table, output register
+``glitch_free_clock_mux``  line,  two per slice                    100
+                           MAC
+control                    all    reset and configuration          1,500
+                                  synchronizers, event toggles
+total                                                              25,000
+=========================  =====  ===============================  ==============
+
+Top:
+
+======================  ======================================================
+unit                    function
+======================  ======================================================
+``codeword_buffer`` x8  two ``sram_256x128`` side by side, three slots of 67
+                        beats, even word held for its odd word, write before
+                        read
+``decoder_dispatcher``  round robin grant, shadow fill, in-flight count and
+                        flush per channel, four-stage read path to the pins
+``return_path``         input registers, CRC check, header and payload rows
+                        to the payload buffer, parity dropped
+``payload_buffer`` x8   one ``sram_64x256``, 57 rows, 113 words to the slice
+``axil_registers``      AXI4-Lite slave on ``clk_cfg``
+``clock_divider``       ``clk_cfg`` from ``clk_core``, forwarded on
+                        ``cfg_clk``
+======================  ======================================================
+
+The top is estimated at 18,000 cells. The block is about 218,000 cells in all
+(estimate). The 257-bit shifter and the correlator run at 805.664 MHz under the
+SLVT cap of 32% of cells, so their depth is set in the RTL by pipelining and
+not left to cell choice. The aligner's bit-offset recurrence (fill + 32 - 257
+when a block is taken) closes in one line cycle.
+
+Flow control
+------------
+
+Both SRAM types are single-port. The line side cannot be stalled, and the MAC
+side must not run dry inside a payload. The flow control below keeps both
+independent of the decoder's timing.
+
+Ingress
+~~~~~~~
+
+A pair of words is written to both ingress macros in one cycle, and a write
+has priority over a read. At 25G a channel writes one pair every 9.93 ns, so
+a read of 67 beats pauses at most 7 times and takes at most 74 cycles. Eight
+such reads take 592 of the 664 cycles of a codeword period.
+
+The codeword buffer has three slots: one being written, one waiting for its
+turn, and one being read. A codeword takes a slot when its first word (word 2)
+arrives. When no slot is free, the whole codeword is dropped and counted in
+``CW_DROPPED``, so the buffer never holds part of a codeword. The ingress FIFO
+is popped in every cycle that it holds a word and cannot overflow. A channel
+that is not served, for example during a long MAC reset, therefore loses whole
+codewords at the buffer and never corrupts a slot.
+
+Shadow fill
+~~~~~~~~~~~
+
+The decoder has a fixed latency, returns codewords in the order it received
+them and is never stalled. The return path writes a payload as 57 rows in 57
+cycles, and during these cycles the payload buffer cannot be read. A codeword
+may therefore be issued only when its payload will land after the previous
+payload of that channel has drained.
+
+For each channel the dispatcher keeps a shadow of the payload buffer as it will
+be when the codeword now issued returns. The shadow is loaded at each grant
+with the time that one payload occupies the SRAM and counts down by one in each
+core cycle. A channel is granted only when its shadow is zero. Both payloads
+take the same path from grant to landing, so the shadow can be measured from
+grant to grant.
+
+A payload occupies the SRAM from its landing until its last row has been read.
+The 57 row writes take at least 57 cycles, and up to 64 when the codeword's
+read paused for pair writes, and the CRC is known a few cycles later. Only then
+is the payload released to the reader. The reader keeps the egress FIFO full,
+so its last row leaves the SRAM once the MAC has taken all but ``FIFO_DEPTH``
+of the 113 words. The egress FIFO is empty at the release, because the
+previous payload's last words left the SRAM before this landing and drain
+during the 57 writes.
+
+=====================================================  ===============  ===============
+figure                                                 25G              10G
+=====================================================  ===============  ===============
+write, CRC and release, with crossing latency          72 cycles        72 cycles
+MAC time of one 128-bit word (two MAC words)           5.12 ns          12.80 ns
+(113 - 8) words, 1% slow                               543 ns           1,358 ns
+shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           616 cycles       1,430 cycles
+codeword period                                        664.05 ns        1,660.12 ns
+catch-up per codeword                                  48 ns            230 ns
+=====================================================  ===============  ===============
+
+The loads follow from ``FIFO_DEPTH`` in ``rtl/rxpcs_pkg.sv`` and are given
+for a depth of 8. The 1% covers the MAC clock's tolerance, so the shadow runs a
+little slower than the real drain and never under-counts. Because the minimum
+issue spacing is shorter than the codeword period, a channel that was granted
+late catches up within a few codewords, and the third slot of the codeword
+buffer covers the wait.
+
+The countdown pauses in every cycle in which the registered ``dec_tx_ready``
+is low. A decoder stall delays the beats of the codeword being sent, and with
+them the landing of its payload, by the same number of cycles. A countdown that
+ran on would let the next grant follow too early, and its payload would land
+on rows that have not been read.
+
+With these loads a payload lands only after the previous one has left the
+SRAM, so the reads of one payload are never held off by the writes of the
+next, and idle words fall only between payloads. The payload buffer asserts
+that no row is written while rows of the previous payload are unread, and the
+sustained, backpressure and latency runs exercise it.
+
+In-flight count and flush
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shadow assumes that the MAC side drains at the rate of the grant. A rate
+switch or a MAC reset breaks that assumption for codewords already inside the
+decoder. For each channel the dispatcher therefore counts the codewords in
+flight (plus one at a grant, minus one at each returned ``dec_rx_sof`` of the
+channel), up to ``MAX_IN_FLIGHT`` (15).
+
+When the slice's ``mac_ready`` falls (a rate switch starts or the MAC domain
+enters reset), the channel enters the flush state and its payload buffer is
+cleared. While flushing, nothing is issued to the channel, and every codeword
+that returns for it is dropped and counted in ``RET_DROPPED``. The flush ends
+when ``mac_ready`` is high again and the in-flight count is zero. The first
+grant after the flush loads the shadow for the new rate. Codewords that wait in
+the codeword buffer are kept and are sent after the flush.
+
+With grants at least 616 cycles apart, 15 codewords in flight cover any decoder
+latency up to 9,000 core cycles at full rate. A longer latency only delays
+grants.
+
+Clocks
+------
+
+=============  =====================  =============  ===============================
+clock          source                 period         use
+=============  =====================  =============  ===============================
+``clk_core``   pin                    1.000 ns       top, SRAMs, slice core side
+``clk_cfg``    ``clock_divider``      2.000 ns       AXI4-Lite and registers
+``cfg_clk``    output pin             2.000 ns       ``clk_cfg`` forwarded to the
+                                                     AXI4-Lite master
+``clk_l25``    pin, receive PLL       1.2412 ns      line mux, 25G input
+``clk_l10``    pin, receive PLL       3.1030 ns      line mux, 10G input
+``clk_m25``    pin, MAC PLL           2.560 ns       MAC mux, 25G input
+``clk_m10``    pin, MAC PLL           6.400 ns       MAC mux, 10G input
+=============  =====================  =============  ===============================
+
+``clk_cfg`` is divided by two from ``clk_core`` and is synchronous to it. The
+line, MAC and core clocks are asynchronous to each other. The AXI4-Lite ports
+are timed against ``cfg_clk``, the phase of ``clk_cfg`` at the boundary.
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps.
+
+Every crossing between asynchronous clocks is bounded with
+``set_max_delay -ignore_clock_latency`` of 1.0 ns, the core period and the
+shorter period of every crossing pair, and ``set_false_path -hold``. Clock groups are never used, because they
+would hide a crossing that is not synchronized. The crossings are the Gray
+pointers of both FIFOs, the configuration and rate synchronizers of the
+slice, the mux enables, the event toggles and the reset synchronizers'
+asynchronous inputs. The ``clk_cfg`` to ``clk_core`` paths are timed as normal
+synchronous paths.
+
+Each slice has two glitch-free muxes, one for the line clock and one for the
+MAC clock. Each mux selects its clock from the channel's ``RATE_10G`` bit
+through its own synchronizers, and its output never carries a pulse shorter
+than half of its 25G period (620.6 ps for the line mux, 1,280 ps for the MAC
+mux).
+
+Resets
+------
+
+All resets are active low, assert asynchronously and release through a
+synchronizer in their own domain. Functional flops use synchronous resets from
+these synchronizers because ASAP7 has no scan flop with an asynchronous reset.
+Each reset alone does the following.
+
+===================  =========================================================
+reset                effect
+===================  =========================================================
+``rst_core_n``       Resets the core domain of the top and of every slice, and
+                     the divider. Codeword buffers, payload buffers, shadows,
+                     in-flight counts and counters are cleared. ``clk_cfg``
+                     and ``cfg_clk`` stop low, so the configuration registers
+                     keep their values. Both FIFOs of every slice restart
+                     empty, so words and payloads in progress are lost. The
+                     first codeword that starts after the release is
+                     received normally.
+``s_axil_aresetn``   Returns every configuration register to its reset value.
+                     The channels are disabled: bursts in progress end
+                     normally and no new burst starts. A channel at 10G
+                     switches to 25G, as after any change of ``RATE_10G``.
+                     Counters keep their values.
+``rst_line_n[c]``    Resets channel c's line domain. The burst in progress is
+                     lost and ``line_ready`` falls, so the top drops the
+                     partial codeword and counts it in ``CW_DROPPED``.
+                     Codewords already complete are sent normally.
+``rst_mac_n[c]``     Resets channel c's MAC domain and its egress FIFO.
+                     ``mac_ready`` falls, so the channel flushes: its payload
+                     buffer is cleared and returns are dropped until the
+                     in-flight count is zero. ``mac_rxd`` and ``mac_rxc``
+                     carry the idle word.
+===================  =========================================================
+
+No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
+channels accept nothing while ``s_axil_aresetn`` is low or ``clk_cfg`` is
+stopped, ``dec_tx_valid`` and ``dec_rx_ready`` are low while the core domain is
+in reset, and SerDes words are ignored while the channel's line domain is in
+reset. The decoder belongs to the core reset domain: you must reset it with
+``rst_core_n`` so that no codeword issued before a core reset returns after it.
+
+The ``clk_core`` copy of each channel's ``CTRL`` follows the registers in
+every cycle and has no reset, so a core reset changes no channel's rate or
+enable. The configuration registers take their reset on ``clk_cfg`` edges,
+and their reset synchronizer holds the reset for two edges after
+``s_axil_aresetn`` rises. At power-up you can therefore release both resets
+together.
+
+The divider's reset is ``rst_core_n`` synchronized on both edges of
+``clk_core``. A reset therefore never cuts a ``clk_cfg`` pulse, and every high
+phase of ``clk_cfg`` lasts one full ``clk_core`` period.
+
+Modes
+-----
+
+=========  =============  ===========  ==================================  =============
+mode       ``test_mode``  ``scan_en``  line and MAC muxes                  ``clk_core``
+=========  =============  ===========  ==================================  =============
+func25     0              0            25G inputs                          1.000 ns
+func10     0              0            10G inputs                          1.000 ns
+shift      1              1            test input, the slice's             10.000 ns
+                                       ``clk_core`` pin
+=========  =============  ===========  ==================================  =============
+
+In the functional modes every mux follows its channel's ``RATE_10G`` bit, and
+func25 and func10 are the two settings that sign-off times. With
+``test_mode`` high, the final cell of every mux selects the slice's
+``clk_core`` pin and the divider passes the ``clk_core`` pin to ``clk_cfg``. So
+every scan flop is clocked from ``clk_core`` at 100 MHz. ``scan_en`` selects
+the scan input of every swapped flop. Each slice has three chains (line, MAC
+and core flops) and the top has four (three in ``clk_core``, one in
+``clk_cfg``). No chain crosses from a slice into the top. The synchronizers,
+the mux internals and the divider stay off the chains. All three modes are
+timed on one routed database of each level.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north edge: decoder port (centre), return registers and output stage
+    +------------------------------------------------------------------+
+    | merge tree, return path                              band ~30 um |
+    | [A|B] [A|B] [A|B] [A|B] [A|B] [A|B] [A|B] [A|B]  ingress, 84 um  |
+    | [ P ] [ P ] [ P ] [ P ] [ P ] [ P ] [ P ] [ P ]  payload, 46.8 um|
+    | clock trunks, slice interface                        band ~8 um  |
+   W| S0 | S1 | S2 | S3 | S4 | S5 | S6 | S7 |   slices 56 x 112 um      |
+    | port buffers                                         band ~6 um  |
+    +------------------------------------------------------------------+
+    south edge: SerDes, MAC, resets and scan of each channel under its slice
+
+The slices sit in one row along the south edge, channel 0 in the west. A
+slice is about 56 x 112 um at 52% utilization (25,000 cells of about
+0.13 um\ :sup:`2`), and the channels between slices are 12 um wide. The
+shifters are wire-bound, so the 1:2 shape keeps the 257-bit shifter's
+columns short. The slice outline is set from the first synthesis.
+
+Each channel owns a column of 68 um: its slice, its payload buffer above it and
+its two ingress macros above that. The ingress macros (16.72 x 84 um) sit next
+to the decoder port because the read path is limited to four cycles. The two
+macros of a pair are mirrored, so that their pin edges (M4) face a shared
+logic channel with the pair's write and read registers. The payload macro
+(33.25 x 46.8 um) sits next to the slice because the egress FIFO reads it.
+Macros obstruct M1 to M4, so buses cross them on M5 to M7. The west end holds
+the AXI4-Lite registers, the divider and the clock entry points.
+
+The die is about 550 x 290 um (estimate): 8 x 56 um of slices and 7 x 12 um
+of channels give 532 um, and 6 + 112 + 8 + 46.8 + 84 + 30 um give 287 um.
+
+==========  ==========================================================
+edge        pins
+==========  ==========================================================
+south       each channel's SerDes, MAC, reset and scan pins, within
+            its slice's span, channels 0 to 7 from west to east
+north       decoder port, centred
+west        AXI4-Lite, clocks, ``rst_core_n``, test and top scan pins
+east        none
+==========  ==========================================================
+
+Slices use M1 to M6 and the top M1 to M7. M8 and M9 carry power. The slice
+grid ends in M6 straps, which are its supply pins. The top's M8 and M9 mesh
+reaches them, and the SRAMs' M4 supply pins, through via stacks. The top is
+fed from modeled bumps on M9, VDD and VSS alternating every 50 um along each
+M9 strap row (estimate, replaced by the chip's bump map at integration).
+
+Budgets
+-------
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+=====================================  =============================  =======
+clock                                  budget                         cap
+=====================================  =============================  =======
+``clk_core`` to slice flops            top trunk 300 ps, slice tree   600 ps
+                                       270 ps with a cell matched to
+                                       the mux delay
+``clk_core`` to top flops and SRAMs    balanced to 570 ps             600 ps
+line and MAC clocks, mux included      top trunk 300 ps, mux and      600 ps
+                                       slice tree 270 ps
+``clk_cfg``                            divider near the west pins,    700 ps
+                                       sinks balanced to 620 ps
+=====================================  =============================  =======
+
+In shift mode every mux takes its test input from the slice's ``clk_core``
+pin, so every slice flop stays near 570 ps in all three modes. Skew is held to
+80 ps within a slice and 100 ps across the levels, so top sinks are balanced
+to the slice pin latency plus the slice's own tree. The SRAM figures rest on
+the typical-only SRAM models and are estimates.
+
+Decoder read path
+~~~~~~~~~~~~~~~~~
+
+The path from an ingress buffer's read enable to the ``dec_tx_*`` pins is four
+register stages across the field of 16 macros:
+
+1. SRAM inputs, at the macro pins.
+2. Read register at the macro pins.
+3. Half-field merge register (channels 0 to 3 and 4 to 7), at the centre of
+   each half.
+4. Output register at the north edge.
+
+Each stage spans at most about 150 um on M5 to M7 and has 910 ps after
+uncertainty, clock-to-output and setup, which leaves room for a four-input
+merge. The SRAM access time is an estimate from the typical-only model.
+
+Ports
+~~~~~
+
+Port budgets are measured from the mean clock arrival at the port registers.
+The top adds one buffer per south-edge port between its pin and the slice pin,
+budgeted at 50 ps (estimate), so a slice budget is the top budget plus 50 ps.
+
+================  =======  ======================  ==================  =====================
+port              mode     top budget              slice budget        left for the logic
+================  =======  ======================  ==================  =====================
+``serdes_rxd``    func25   input 560 ps            input 610 ps        594 ps in the slice
+``serdes_rxd``    func10   input 1,400 ps          input 1,450 ps      1,560 ps in the slice
+``mac_rx*``       func25   output 1,020 ps         output 1,070 ps     1,413 ps in the slice
+``mac_rx*``       func10   output 2,560 ps         output 2,610 ps     3,598 ps in the slice
+``dec_*``         both     500 ps in and out                           470 ps at the top
+``s_axil_*``      both     800 ps in and out on                        1,140 ps at the top
+                           ``cfg_clk``
+slice core side   both                             600 ps in and out   370 ps in the slice
+================  =======  ======================  ==================  =====================
+
+The slice's core-side pins (``ing_*``, ``egr_*``, ``cfg_*``, ``evt_*``,
+``line_ready``, ``mac_ready``) are registered inside the slice at its north
+edge, and the top keeps the other 600 ps for the wires to its own registers.
+Every port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with 10 fF.
+
+IR drop
+~~~~~~~
+
+The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is split
+between the levels, since their drops add: 2% (12.6 mV) for the top, from the
+bumps to the slice's M6 pins and the SRAMs' pins, and 1% (6.3 mV) for the
+slice, from its M6 pins to its cells. Each ``sram_256x128`` is assumed to draw
+6 mW and each ``sram_64x256`` 5 mW, 136 mW for the 24 macros.
+
+Sizes
+-----
+
+=============================  ==============================  ============
+item                           size                            note
+=============================  ==============================  ============
+slice                          25,000 cells, 56 x 112 um       estimate
+top logic                      18,000 cells                    estimate
+block                          about 218,000 cells             estimate
+ingress macros                 16 x ``fakeram_256x128``
+payload macros                 8 x ``fakeram7_64x256``
+SRAM area                      34,920 um\ :sup:`2`
+die                            550 x 290 um                    estimate
+=============================  ==============================  ============
+
+``FIFO_DEPTH`` sets both FIFOs of the slice. It is planned at 8 and accepted
+from 4 to 12, and it is set once at the first synthesis to bring the slice
+nearest 25,000 cells. Each FIFO is about 2,200 cells at depth 8 and grows by
+about 270 cells per entry. For depths that are not powers of two the Gray
+pointers take the middle 2 x ``FIFO_DEPTH`` codes of the reflected Gray code,
+so the wrap changes one bit like every other step.
+
+Verification
+------------
+
+The Python reference model in ``model/`` (package ``rxpcs_model``) covers the
+whole data path without timing, from frames to SerDes words and back to MAC
+words, with the counters. Its tests run with ``python3 -m pytest -q
+model/tests``. It generates the golden vectors in ``tests/cases/golden``.
+
+The top testbench is self-checking and written from this specification and
+:doc:`interface`. It drives eight SerDes streams from a burst generator,
+models the decoder with a fixed latency, and checks the MAC streams (idle
+words removed) and the counters against the model. The runs are selected with
+``+test=NAME``.
+
+==================  ==========================================================
+run                 what it checks
+==================  ==========================================================
+``sustained``       eight channels at 25G with long bursts and frames that
+                    cross codewords, prints ``FIGURE decoder_load_pct`` (at
+                    least 80.0) and gives the activity for power
+``mixed``           25G and 10G channels side by side at full load
+``reset_core``      ``rst_core_n`` in mid-traffic, an access in the first cycle
+                    after it, ``cfg_clk`` high phases of at least 1 ns
+``reset_cfg``       ``s_axil_aresetn`` alone, the same way
+``reset_line``      ``rst_line_n[c]`` alone, the same way
+``reset_mac``       ``rst_mac_n[c]`` alone with a codeword inside the decoder,
+                    and once for longer than 3 us
+``delimiter``       start and end delimiters with errors at and above the
+                    threshold, several offsets in one word
+``crc``             decoded codewords with a wrong CRC
+``backpressure``    ``dec_tx_ready`` low for long and short spells, one
+                    channel
+``latency_max``     decoder latency of 8,000 cycles, bursts on one channel
+                    while the others go idle
+``rate_switch``     one channel from 25G to 10G and back under traffic, with a
+                    codeword inside the decoder, while the other seven pass
+                    traffic without error
+``golden``          channel 0 against the golden vectors
+==================  ==========================================================
+
+The rate-switch run probes both muxes of the switched slice and fails on any
+pulse shorter than 620.6 ps at the line mux or 1,280 ps at the MAC mux. Every
+run checks that no ingress FIFO overflows and that no payload row is
+overwritten before it is read.
+
+The project's own scripts cover the rest: a scan shift simulation through
+every chain, a short four-state simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, insertion delay and
+skew in all three modes, the SLVT share and utilization. A check that cannot
+run fails.

@@ -1,0 +1,1 @@
+"""Daloa-RXPCS reference model."""

@@ -1,0 +1,80 @@
+"""Dispatcher bookkeeping of one channel, cycle by cycle in clk_core."""
+
+from .constants import (
+    CODEWORD_BITS,
+    DRAIN_CYCLES_10G,
+    FIFO_DEPTH,
+    DRAIN_CYCLES_25G,
+    LINE_PERIOD_NS,
+    MAC_PERIOD_NS,
+    MAX_IN_FLIGHT,
+    PAYLOAD_ROWS,
+    SERDES_WIDTH,
+)
+
+DRAIN_MARGIN_PER_MILLE = 1010
+RELEASE_CYCLES = 72
+MAC_WORDS_PER_WORD = 2
+PAYLOAD_WORDS = 113
+
+
+def word_time_ps(rate):
+    return round(MAC_WORDS_PER_WORD * MAC_PERIOD_NS[rate] * 1000)
+
+
+def drain_cycles(rate, fifo_depth=FIFO_DEPTH):
+    """Shadow load: write, check and release, then the SRAM's last row read."""
+    slow_word_ps = -(-word_time_ps(rate) * DRAIN_MARGIN_PER_MILLE // 1000)
+    return RELEASE_CYCLES + -(-(PAYLOAD_WORDS - fifo_depth) * slow_word_ps // 1000)
+
+
+def codeword_period_ns(rate):
+    return CODEWORD_BITS // SERDES_WIDTH * LINE_PERIOD_NS[rate]
+
+
+DRAIN_CYCLES = {"25g": DRAIN_CYCLES_25G, "10g": DRAIN_CYCLES_10G}
+
+
+class ChannelFlow:
+    """Shadow, in-flight count and flush state of one channel."""
+
+    def __init__(self):
+        self.shadow = 0
+        self.in_flight = 0
+        self.flushing = False
+        self.mac_ready = False
+
+    def eligible(self, codeword_ready):
+        return (
+            codeword_ready
+            and self.shadow == 0
+            and self.mac_ready
+            and not self.flushing
+            and self.in_flight < MAX_IN_FLIGHT
+        )
+
+    def grant(self, rate):
+        if not self.eligible(True):
+            raise RuntimeError("grant to a channel that is not eligible")
+        self.shadow = DRAIN_CYCLES[rate]
+        self.in_flight += 1
+
+    def returned(self):
+        """A dec_rx_sof of this channel; True when its payload is to be dropped."""
+        if self.in_flight == 0:
+            raise RuntimeError("return without a codeword in flight")
+        self.in_flight -= 1
+        return self.flushing
+
+    def tick(self, dec_tx_ready, mac_ready):
+        """One core cycle; returns True in the cycle the payload buffer is cleared."""
+        if dec_tx_ready and self.shadow:
+            self.shadow -= 1
+        cleared = False
+        if self.mac_ready and not mac_ready:
+            self.flushing = True
+            cleared = True
+        elif self.flushing and mac_ready and self.in_flight == 0:
+            self.flushing = False
+        self.mac_ready = mac_ready
+        return cleared

@@ -1,0 +1,69 @@
+"""Flow control and Gray pointer tests."""
+
+import pytest
+
+from rxpcs_model.constants import DRAIN_CYCLES_10G, DRAIN_CYCLES_25G
+from rxpcs_model.flow import ChannelFlow, codeword_period_ns, drain_cycles
+from rxpcs_model.gray import gray_sequence, single_bit_steps
+from rxpcs_model.receiver import DecoderModel
+
+
+def test_drain_cycles_derivation():
+    assert drain_cycles("25g") == DRAIN_CYCLES_25G == 616
+    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1430
+
+
+def test_issue_spacing_is_below_codeword_period():
+    assert DRAIN_CYCLES_25G < codeword_period_ns("25g") == pytest.approx(664.05, abs=0.01)
+    assert DRAIN_CYCLES_10G < codeword_period_ns("10g") == pytest.approx(1660.12, abs=0.01)
+
+
+def test_shadow_pauses_while_decoder_stalls():
+    flow = ChannelFlow()
+    flow.tick(True, True)
+    flow.grant("25g")
+    for _ in range(100):
+        flow.tick(False, True)
+    assert flow.shadow == 616
+    for _ in range(615):
+        flow.tick(True, True)
+    assert not flow.eligible(True)
+    flow.tick(True, True)
+    assert flow.eligible(True)
+
+
+def test_flush_holds_until_in_flight_returns():
+    flow = ChannelFlow()
+    flow.tick(True, True)
+    flow.grant("10g")
+    assert flow.tick(True, False)
+    assert flow.flushing
+    flow.tick(True, True)
+    assert flow.flushing
+    assert flow.returned()
+    flow.tick(True, True)
+    assert not flow.flushing
+
+
+def test_grant_needs_eligibility():
+    flow = ChannelFlow()
+    with pytest.raises(RuntimeError):
+        flow.grant("25g")
+
+
+def test_decoder_latency():
+    decoder = DecoderModel(3)
+    outputs = [decoder.tick(beat) for beat in (1, 2, None, None, None)]
+    assert outputs == [None, None, None, 1, 2]
+
+
+@pytest.mark.parametrize("depth", range(4, 13))
+def test_gray_sequence_steps_one_bit(depth):
+    sequence = gray_sequence(depth)
+    assert len(set(sequence)) == 2 * depth
+    assert single_bit_steps(sequence)
+
+
+def test_plain_gray_prefix_fails_at_the_wrap():
+    prefix = [value ^ (value >> 1) for value in range(12)]
+    assert not single_bit_steps(prefix)
