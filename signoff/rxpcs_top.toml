@@ -1,0 +1,96 @@
+# Top level
+include = "signoff/rxpcs_top.limits.toml"
+design = "designs/rxpcs_top.json"
+
+[vars]
+layout = "build/rxpcs_top"
+slice_views = "build/rxpcs_slice/abstract"
+# Bump pitch on M9, VDD and VSS alternating along each strap (estimate until the chip's bump map)
+bump_pitch_um = "50"
+
+[files]
+synth = "$layout/synth/synth.v"
+def = "$layout/final/final.def"
+gds = "$layout/final/final.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func25"
+sdc = ["constraints/rxpcs_top_func25.sdc", "constraints/rxpcs_top_scan.sdc"]
+
+[[mode]]
+name = "func10"
+sdc = ["constraints/rxpcs_top_func10.sdc", "constraints/rxpcs_top_scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxpcs_top_shift.sdc", "constraints/rxpcs_top_scan.sdc"]
+
+# Budgets of the ports that the locked limits leave open
+[[timing.port]]
+name = "serdes_rxd*"
+modes = ["shift"]
+input_ns = [0.56, 0.56]
+
+[[timing.port]]
+name = "mac_rx*"
+modes = ["shift"]
+output_ns = [0.0, 1.02]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.50, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.80, 0.80]
+output_ns = [0.0, 0.80]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+# Macros
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rxpcs_slice"
+lef = "$slice_views/rxpcs_slice.lef"
+gds = "build/rxpcs_slice/final/final.gds"
+lib = { slow = "$slice_views/rxpcs_slice_slow.lib", typical = "$slice_views/rxpcs_slice_typical.lib", fast = "$slice_views/rxpcs_slice_fast.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n"]
+to = ["u_clock_divider.u_run_sync.sync_stage1*"]
+reason = "the divider stops at a rising clk_core edge, one synchronizer after rst_core_n falls"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func25", "func10"]
+from = ["rst_core_n", "s_axil_aresetn", "rst_line_n", "rst_mac_n"]
+reason = "resets assert asynchronously and release through a reset synchronizer in each domain, inside the slices for the slice pins"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "s_axil_aresetn", "rst_line_n", "rst_mac_n"]
+reason = "resets are held inactive while the chains shift"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in_top*", "scan_out_top*", "scan_in_ch*", "scan_out_ch*"]
+stage = "layout"
+reason = "the flow swaps and stitches the scan flops after the floorplan, and the RTL ties the scan outputs low"
