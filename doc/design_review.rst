@@ -42,8 +42,8 @@ by their ``+test=`` argument.
        rows, the egress FIFO (41 ns at 25G) runs dry if rows of the previous
        payload are still unread, and idles land inside a payload.
      - medium
-     - Follows from R2: grants of a channel are at least 616 cycles apart at
-       25G (1,430 at 10G), inside the codeword periods of 664 and 1,660 ns.
+     - Follows from R2: grants of a channel are at least 595 cycles apart at
+       25G (1,378 at 10G), inside the codeword periods of 664 and 1,660 ns.
        The remaining overlap at the tightest spacing is estimated in the
        specification.
      - ``sustained`` and ``mixed``: payload buffer assertion, MAC streams

@@ -180,14 +180,14 @@ figure                                                 25G              10G
 =====================================================  ===============  ===============
 write, CRC and release, with crossing latency          72 cycles        72 cycles
 MAC time of one 128-bit word (two MAC words)           5.12 ns          12.80 ns
-(113 - 8) words, 1% slow                               543 ns           1,358 ns
-shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           616 cycles       1,430 cycles
+(113 - 12) words, 1% slow                              523 ns           1,306 ns
+shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           595 cycles       1,378 cycles
 codeword period                                        664.05 ns        1,660.12 ns
-catch-up per codeword                                  48 ns            230 ns
+catch-up per codeword                                  69 ns            282 ns
 =====================================================  ===============  ===============
 
 The loads follow from ``FIFO_DEPTH`` in ``rtl/rxpcs_pkg.sv`` and are given
-for a depth of 8. The 1% covers the MAC clock's tolerance, so the shadow runs a
+for the depth of 12 that the first synthesis set. The 1% covers the MAC clock's tolerance, so the shadow runs a
 little slower than the real drain and never under-counts. Because the minimum
 issue spacing is shorter than the codeword period, a channel that was granted
 late catches up within a few codewords, and the third slot of the codeword
@@ -222,7 +222,7 @@ when ``mac_ready`` is high again and the in-flight count is zero. The first
 grant after the flush loads the shadow for the new rate. Codewords that wait in
 the codeword buffer are kept and are sent after the flush.
 
-With grants at least 616 cycles apart, 15 codewords in flight cover any decoder
+With grants at least 595 cycles apart, 15 codewords in flight cover any decoder
 latency up to 9,000 core cycles at full rate. A longer latency only delays
 grants.
 
@@ -478,10 +478,12 @@ SRAM area                      34,920 um\ :sup:`2`
 die                            550 x 290 um                    estimate
 =============================  ==============================  ============
 
-``FIFO_DEPTH`` sets both FIFOs of the slice. It is planned at 8 and accepted
-from 4 to 12, and it is set once at the first synthesis to bring the slice
-nearest 25,000 cells. Each FIFO is about 2,200 cells at depth 8 and grows by
-about 270 cells per entry. For depths that are not powers of two the Gray
+``FIFO_DEPTH`` sets both FIFOs of the slice. It was planned at 8 and is
+accepted from 4 to 12, and the first synthesis set it to bring the slice
+nearest 25,000 cells. The slice came out at 12,383, 13,811 and 15,457 cells
+at depths 4, 8 and 12, so no depth reaches the estimate and ``FIFO_DEPTH`` is
+12, the nearest. The correlator came out at about half of its estimate,
+which accounts for most of the difference. For depths that are not powers of two the Gray
 pointers take the middle 2 x ``FIFO_DEPTH`` codes of the reflected Gray code,
 so the wrap changes one bit like every other step.
 

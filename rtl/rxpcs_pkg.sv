@@ -30,7 +30,7 @@ package rxpcs_pkg;
   localparam logic [39:0] CRC_POLY = 40'h00_0482_0009;
 
   // crossing FIFO depth, 4 to 12
-  localparam int FIFO_DEPTH = 8;
+  localparam int FIFO_DEPTH = 12;
 
   // shadow load in core cycles: 72 cycles to write, check and release a
   // payload, then the time for its last row to leave the SRAM while the MAC

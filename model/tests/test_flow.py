@@ -9,8 +9,8 @@ from rxpcs_model.receiver import DecoderModel
 
 
 def test_drain_cycles_derivation():
-    assert drain_cycles("25g") == DRAIN_CYCLES_25G == 616
-    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1430
+    assert drain_cycles("25g") == DRAIN_CYCLES_25G == 595
+    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1378
 
 
 def test_issue_spacing_is_below_codeword_period():
@@ -24,8 +24,8 @@ def test_shadow_pauses_while_decoder_stalls():
     flow.grant("25g")
     for _ in range(100):
         flow.tick(False, True)
-    assert flow.shadow == 616
-    for _ in range(615):
+    assert flow.shadow == 595
+    for _ in range(594):
         flow.tick(True, True)
     assert not flow.eligible(True)
     flow.tick(True, True)

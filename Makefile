@@ -1,0 +1,136 @@
+# Daloa-RXPCS build
+
+LEVEL ?= rxpcs_slice
+LEVELS := rxpcs_slice rxpcs_top
+TOP := $(LEVEL)
+BUILD ?= build
+OUT := $(BUILD)/$(LEVEL)
+THREADS ?= 4
+
+.DEFAULT_GOAL := synth
+
+# Sources
+DESIGN := designs/$(LEVEL).json
+ifndef RTL
+  RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+endif
+SDC ?= constraints/$(LEVEL).sdc
+SDC_FILES := $(SDC) $(filter-out $(SDC),$(wildcard constraints/$(LEVEL)_*.sdc))
+LAYOUT_SCRIPTS := $(wildcard flow/lib/*.tcl flow/$(LEVEL)/*.tcl)
+SDC_DIR := /opt/signoff
+
+# Kit: slow corner, every threshold voltage
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+VT ?= LVT RVT SLVT
+CELL_LIBS := $(foreach vt,$(VT),$(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(if $(filter $(vt)VT,$(VT)),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef))
+
+# Cells kept out of the netlist
+# DFFHQx4 and DFFLQx4 have no scan twin, and SDF cells come in with scan.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+
+# Levels
+CLOCKS := clk_core clk_l25 clk_l10 clk_m25 clk_m10
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_WALL_S := 1800
+ifeq ($(LEVEL),rxpcs_slice)
+  PARAMETERS := $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
+  SCAN_OUTPUTS := scan_out
+else ifeq ($(LEVEL),rxpcs_top)
+  MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+  LEFS += $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+  BLACKBOXES := rxpcs_slice
+  BLOCK_LEFS := $(BUILD)/rxpcs_slice/abstract/rxpcs_slice.lef
+  SCAN_OUTPUTS := scan_out_top scan_out_ch
+else
+  $(error LEVEL must be one of $(LEVELS))
+endif
+
+# Stage stamps
+# A stamp holds the sha256 of a stage's inputs and settings, and is rewritten
+# only when that sum changes, so a stage reruns on new content and never on a
+# new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(basename $@): inputs changed"; fi
+endef
+
+FORCE:
+
+# Hardened slice views for the top, from this stage of the slice
+ABSTRACT_FROM ?= place
+ifeq ($(LEVEL),rxpcs_top)
+$(BLOCK_LEFS): FORCE
+	@$(MAKE) --no-print-directory LEVEL=rxpcs_slice abstract
+endif
+
+include tools/tools.mk
+
+.PHONY: tools-check sim synth equiv equiv-place floorplan place cts route final abstract bench early signoff model-test floorplan-check ci clean
+
+synth: $(OUT)/synth/synth.v
+
+equiv: $(OUT)/equiv/synth/verdict.txt
+
+equiv-place: $(OUT)/equiv/place/verdict.txt
+
+floorplan: $(OUT)/floorplan/floorplan.odb
+
+place: $(OUT)/place/place.odb
+
+cts: $(OUT)/cts/cts.odb
+
+route: $(OUT)/route/route.odb
+
+final: $(OUT)/final/final.odb
+
+abstract: $(OUT)/abstract/$(TOP).lef
+
+# Sign-off runs
+bench:
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(LEVEL).bench
+
+early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
+	  --out $(BUILD)/signoff/$(LEVEL).early
+
+signoff:
+	@for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level final || exit 1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
+	done
+
+# Own checks
+model-test:
+	python3 -m pytest -q model/tests
+
+floorplan-check: place
+	python3 scripts/check_floorplan.py --def $(OUT)/place/place.def --settings $(OUT)/floorplan/settings.json \
+	  --chains $(OUT)/place/scan_chains.json $(addprefix --lef ,$(BLOCK_LEFS))
+
+# Continuous integration
+CI_STEPS := tools-check \
+  bench.rxpcs_slice bench.rxpcs_top model-test \
+  place.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
+  early.rxpcs_slice early.rxpcs_top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  target=$${step%%.*}; level=$${step#*.}; \
+	  [ "$$level" = "$$step" ] && level=$(LEVEL); \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	  fi; \
+	  echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(OUT)
