@@ -49,28 +49,17 @@ eqcheck: equiv
 eqcheck-place: equiv-place
 
 # Layout stages
-# Each stage script reads the previous stage's database and writes its own.
-define layout_stage
-$(OUT)/$(1).sha256: $(2) $(SDC_FILES) $(LAYOUT_SCRIPTS) $(BLOCK_LEFS) flow/stages/$(1).tcl FORCE
-	$$(call stamp,$$(shell $(PNR) --version) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(DONT_USE))
+# The router runs one stage script of flow/stages/ with its inputs in the environment. The log takes
+# the target's name, so that the reports of two modes can run side by side.
+LAYOUT_STAMP = $(shell $(PNR) --version | head -n 1) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS)
 
-$(OUT)/$(1)/$(3): $(OUT)/$(1).sha256
-	@echo "layout stage $(1) of $(TOP)"
-	@mkdir -p $$(@D)
-	@env LEVEL='$(LEVEL)' TOP='$(TOP)' STAGE_DIR='$$(@D)' INPUT='$(2)' SDC='$(SDC)' \
-	  CELL_LIBS='$(CELL_LIBS)' MACRO_LIBS='$(MACRO_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)' \
-	  DONT_USE='$(DONT_USE)' FLOW_THREADS='$(THREADS)' \
-	  $(PNR) -exit -no_splash -threads $(THREADS) -log $$(@D)/$(1).log flow/stages/$(1).tcl > /dev/null \
-	  || { tail -n 30 $$(@D)/$(1).log; echo "layout stage $(1) failed, see $$(@D)/$(1).log"; exit 1; }
-	@grep -h '^flow:' $$(@D)/$(1).log | cut -c 1-160
+define run_layout
+@mkdir -p $(2)
+@env $(LAYOUT_ENV) STAGE_DIR='$(2)' INPUT='$(3)' SDC='$(4)' $(5) \
+  $(PNR) -exit -no_splash -threads $(THREADS) flow/stages/$(1).tcl > $(2)/$(basename $(@F)).log 2>&1 \
+  || { tail -n 30 $(2)/$(basename $(@F)).log; echo "layout stage $(1) failed, see $(2)/$(basename $(@F)).log"; exit 1; }
+@grep -h '^flow:' $(2)/$(basename $(@F)).log
 endef
-
-$(eval $(call layout_stage,floorplan,$(SYNTH_DIR)/synth.v,floorplan.odb))
-$(eval $(call layout_stage,place,$(OUT)/floorplan/floorplan.odb,place.odb))
-$(eval $(call layout_stage,cts,$(OUT)/place/place.odb,cts.odb))
-$(eval $(call layout_stage,route,$(OUT)/cts/cts.odb,route.odb))
-$(eval $(call layout_stage,final,$(OUT)/route/route.odb,final.odb))
-$(eval $(call layout_stage,abstract,$(OUT)/$(ABSTRACT_FROM)/$(ABSTRACT_FROM).odb,$(TOP).lef))
 
 # Simulation
 # A run compiles and simulates in four states at once, and exits 1 on $error or a failed assertion.
