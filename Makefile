@@ -40,7 +40,6 @@ else ifeq ($(LEVEL),rxpcs_top)
   MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
   LEFS += $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
   BLACKBOXES := rxpcs_slice
-  BLOCK_LEFS := $(BUILD)/rxpcs_slice/abstract/rxpcs_slice.lef
   SCAN_OUTPUTS := scan_out_top scan_out_ch
 else
   $(error LEVEL must be one of $(LEVELS))
@@ -58,34 +57,16 @@ endef
 
 FORCE:
 
-# Hardened slice views for the top, from this stage of the slice
-ABSTRACT_FROM ?= place
-ifeq ($(LEVEL),rxpcs_top)
-$(BLOCK_LEFS): FORCE
-	@$(MAKE) --no-print-directory LEVEL=rxpcs_slice abstract
-endif
-
 include tools/tools.mk
+include flow/flow.mk
 
-.PHONY: tools-check sim synth equiv equiv-place floorplan place cts route final abstract bench early signoff model-test floorplan-check ci clean
+.PHONY: tools-check sim synth equiv equiv-place bench early signoff model-test ci clean
 
 synth: $(OUT)/synth/synth.v
 
 equiv: $(OUT)/equiv/synth/verdict.txt
 
 equiv-place: $(OUT)/equiv/place/verdict.txt
-
-floorplan: $(OUT)/floorplan/floorplan.odb
-
-place: $(OUT)/place/place.odb
-
-cts: $(OUT)/cts/cts.odb
-
-route: $(OUT)/route/route.odb
-
-final: $(OUT)/final/final.odb
-
-abstract: $(OUT)/abstract/$(TOP).lef
 
 # Sign-off runs
 bench:
@@ -105,14 +86,10 @@ signoff:
 model-test:
 	python3 -m pytest -q model/tests
 
-floorplan-check: place
-	python3 scripts/check_floorplan.py --def $(OUT)/place/place.def --settings $(OUT)/floorplan/settings.json \
-	  --chains $(OUT)/place/scan_chains.json $(addprefix --lef ,$(BLOCK_LEFS))
-
 # Continuous integration
 CI_STEPS := tools-check \
   bench.rxpcs_slice bench.rxpcs_top model-test \
-  place.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
+  place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 
 ci:

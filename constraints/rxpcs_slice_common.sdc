@@ -51,10 +51,11 @@ set_max_delay 1000 -ignore_clock_latency -from $threshold_words -to $line_thresh
 set_false_path -hold -from $threshold_words -to $line_thresholds
 
 # A FIFO word is read on the other clock only after the Gray pointer that covers it has passed its
-# synchronizer, so the storage is still when the reader samples it. The storage rows also shift on
-# the chains, and those paths stay timed.
+# synchronizer, so the storage is still when the reader samples it. The reinserter decides its pop
+# from the head word, so the read pointer and empty flag are readers too. The storage rows also
+# shift on the chains, and those paths stay timed.
 set fifo_words [get_cells {*u_ingress_fifo.storage*row_word* *u_egress_fifo.storage*row_word*}]
-set fifo_readers [get_cells {ing_data* ing_index* *u_reinserter.*}]
+set fifo_readers [get_cells {ing_data* ing_index* *u_reinserter.* *u_ingress_fifo.read_* *u_egress_fifo.read_*}]
 set_max_delay 1000 -ignore_clock_latency -from $fifo_words -to $fifo_readers
 set_false_path -hold -from $fifo_words -to $fifo_readers
 

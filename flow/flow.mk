@@ -22,19 +22,11 @@ BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LIB))
 
 LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)' \
   MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
+LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)' \
+  MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
 LAYOUT_STAMP = $(shell $(PNR) --version | head -n 1) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS)
 
-# Run one stage script: script, stage folder, input, constraints, further variables
-# The log takes the target's name, so that the reports of two modes can run side by side.
-define run_layout
-@mkdir -p $(2)
-@env $(LAYOUT_ENV) STAGE_DIR='$(2)' INPUT='$(3)' SDC='$(4)' $(5) \
-  $(PNR) -exit -no_splash -threads $(THREADS) flow/stages/$(1).tcl > $(2)/$(basename $(@F)).log 2>&1 \
-  || { tail -n 30 $(2)/$(basename $(@F)).log; echo "layout stage $(1) failed, see $(2)/$(basename $(@F)).log"; exit 1; }
-@grep -h '^flow:' $(2)/$(basename $(@F)).log
-endef
-
-.PHONY: floorplan place place-report pictures abstract floorplan-check
+.PHONY: floorplan place place-report pictures abstract floorplan-check place-check
 
 floorplan: $(OUT)/floorplan/floorplan.odb
 
@@ -113,3 +105,16 @@ $(SLICE_LEF): FORCE
 
 $(SLICE_LIB): $(SLICE_LEF)
 endif
+
+# Constraints, legality and supplies of the placed design
+CHECK_SCRIPTS := $(FLOW_BASE) flow/stages/check.tcl
+
+place-check: $(OUT)/place/check.txt
+
+$(OUT)/place-check.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(CHECK_SCRIPTS) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP))
+
+$(OUT)/place/check.txt: $(OUT)/place-check.sha256
+	@echo "layout: placement checks of $(LEVEL)"
+	$(call run_layout,check,$(OUT)/place,$(OUT)/place/place.odb,$(SDC))
+	@grep -h '^flow: checks' $(OUT)/place/check.log > $@

@@ -20,6 +20,7 @@ source [file join $flow_root $level floorplan.tcl]
 
 # Swap flops for their scan twins before placement sizes anything
 scan_swap_flops
+global_connect
 
 # Record the settings that the floorplan check reads
 flow_write_settings [file join $stage_dir settings.json]

@@ -31,6 +31,10 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+
+# Join the supply pins of swapped, scan and repair cells
+global_connect
+
 # Save the placed design, and its netlist for the equivalence check
 flow_save_stage place
 write_verilog [file join $stage_dir place.v]
