@@ -27,8 +27,40 @@ foreach query $unmatched {
 # Gaps in the constraints
 set gaps_file [file join $stage_dir check_setup.txt]
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $gaps_file
-set gaps [string trim [read [set channel [open $gaps_file]]]]
+set channel [open $gaps_file]
+set gap_lines [split [string trim [read $channel]] "\n"]
 close $channel
+
+# Keep an unconstrained endpoint only if no exception bounds it and no clock leaves through it
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set gaps {}
+foreach line $gap_lines {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} continue
+  if {$name in $clock_sources} continue
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports -quiet $name]
+  }
+  set bound ""
+  if {[llength $endpoint] > 0} {
+    with_output_to_variable bound [list report_checks -to $endpoint -path_delay max -format end]
+  }
+  if {![regexp {MET|VIOLATED} $bound]} {
+    lappend gaps $name
+  }
+}
+foreach line $gap_lines {
+  if {[string match "Warning:*" $line] && ![string match "*unconstrained endpoints*" $line]} {
+    lappend gaps [string trim $line]
+  }
+}
+set gaps [join $gaps "\n"]
 if {$gaps ne ""} {
   flow_note "constraint gaps, see $gaps_file"
   puts $gaps
