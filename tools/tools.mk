@@ -65,6 +65,12 @@ endef
 # A run compiles and simulates in four states at once, and exits 1 on $error or a failed assertion.
 SIM_SEED ?= 1
 
+# The own test scripts take the simulator from these two commands: a build with Verilator's options,
+# and a four-state run that compiles and simulates at once.
+SIMULATOR_BUILD := $(SIM) verilate
+SIMULATOR_RUN := $(SIM) sim
+export SIMULATOR_BUILD SIMULATOR_RUN
+
 sim:
 	@test -n "$(SIM_TOP)" -a -n "$(SIM_FILES)" || { echo "give SIM_TOP and SIM_FILES (a file list)"; exit 1; }
 	@echo "simulation of $(SIM_TOP), seed $(SIM_SEED)"
