@@ -59,6 +59,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/tests.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff model-test ci clean
 
@@ -89,6 +90,7 @@ model-test:
 # Continuous integration
 CI_STEPS := tools-check \
   bench.rxpcs_slice bench.rxpcs_top model-test \
+  unit-line unit-slice unit-top gray-check four-state \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 

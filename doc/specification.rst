@@ -305,11 +305,15 @@ reset. The decoder belongs to the core reset domain: you must reset it with
 ``rst_core_n`` so that no codeword issued before a core reset returns after it.
 
 The ``clk_core`` copy of each channel's ``CTRL`` follows the registers in
-every cycle and has no reset, so a core reset changes no channel's rate or
-enable. The configuration registers take their reset on ``clk_cfg`` edges,
-and their reset synchronizer holds the reset for two edges after
-``s_axil_aresetn`` rises. At power-up you can therefore release both resets
-together.
+every cycle and is reset only by the configuration reset, so a core reset
+changes no channel's rate or enable. The copy takes the reset values while
+the configuration domain is in reset, even while ``clk_cfg`` is stopped, so
+the clock muxes never see an unknown rate. The configuration registers take
+their reset on ``clk_cfg`` edges, and their reset synchronizer holds the
+reset for two edges after ``s_axil_aresetn`` rises. ``s_axil_bvalid`` and
+``s_axil_rvalid`` are low while the configuration domain is in reset, even
+before the first ``clk_cfg`` edge. At power-up you can therefore release all
+resets together.
 
 The divider's reset is ``rst_core_n`` synchronized on both edges of
 ``clk_core``. A reset therefore never cuts a ``clk_cfg`` pulse, and every high
@@ -337,6 +341,38 @@ and core flops) and the top has four (three in ``clk_core``, one in
 ``clk_cfg``). No chain crosses from a slice into the top. The synchronizers,
 the mux internals and the divider stay off the chains. All three modes are
 timed on one routed database of each level.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception in ``constraints/`` has its reason in a comment beside it.
+They are of four kinds:
+
+* Crossing bounds (``set_max_delay`` of 1.0 ns with ``-ignore_clock_latency``
+  and ``set_false_path -hold``), in every mode: into the first stage of every
+  synchronizer, from the registered rate to the mux enables, from the FIFO
+  storage to its readers (the egress FIFO's read pointer and empty flag among
+  them), from ``threshold_reg`` to the line domain's copy, and from the
+  switching flags to the line and MAC reset synchronizers.
+* Bounds on asynchronous inputs, in every mode: from ``rst_core_n``,
+  ``s_axil_aresetn``, ``rst_line_n`` and ``rst_mac_n``, and at the top to the
+  slices' reset pins.
+* Case analysis and disabled arcs, each mode its own: the unused input of each
+  clock mux, and the test input in the functional modes.
+* Disabled clock-pin arcs of the slices at the top, for the clock pins that a
+  mode leaves unused.
+
+In func25 and func10 the first two kinds lie between asynchronous clocks or
+start at an asynchronous input. In shift every flop is clocked from
+``clk_core``, so the crossing bounds become paths inside one clock, and their
+``set_false_path -hold`` needs the following argument. Each bound ends either
+on a flop that is off the chains (a synchronizer stage, a mux enable) or on
+the functional data input of a scan flop in another clock domain than its
+start. With ``scan_en`` high every scan flop takes its scan input, so no value
+captured at these endpoints reaches a chain during a shift. The chains are
+stitched by clock domain, so no bound covers the path from one chain flop to
+the scan input of the next. The shift through every chain therefore does not
+depend on these paths, and the scan shift simulation of every chain shows it.
 
 Floorplan
 ---------

@@ -81,9 +81,15 @@ module axil_registers (
   // Re-register the control fields in the core domain. The copy has no reset,
   // so a core reset changes no channel's rate or enable.
   always_ff @(posedge clk_core) begin
-    cfg_enable <= enable_field;
-    cfg_rate_10g <= rate_field;
-    cfg_threshold <= threshold_field;
+    if (!cfg_rst_n) begin
+      cfg_enable <= 8'd0;
+      cfg_rate_10g <= 8'd0;
+      cfg_threshold <= {CHANNELS{THRESHOLD_RESET}};
+    end else begin
+      cfg_enable <= enable_field;
+      cfg_rate_10g <= rate_field;
+      cfg_threshold <= threshold_field;
+    end
   end
 
   // Ready pulses, one cycle each; nothing is taken in reset
@@ -188,21 +194,27 @@ module axil_registers (
   logic write_error;
   logic read_error;
 
-  assign s_axil_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
-  assign s_axil_rresp = read_error ? RESP_SLVERR : RESP_OKAY;
+  logic bvalid_reg;
+  logic rvalid_reg;
+
+  // hold the valids low while the configuration domain is in reset, even with clk_cfg stopped
+  assign s_axil_bvalid = bvalid_reg && cfg_rst_n;
+  assign s_axil_rvalid = rvalid_reg && cfg_rst_n;
+  assign s_axil_bresp = (write_error && cfg_rst_n) ? RESP_SLVERR : RESP_OKAY;
+  assign s_axil_rresp = (read_error && cfg_rst_n) ? RESP_SLVERR : RESP_OKAY;
 
   always_ff @(posedge clk_cfg) begin
     if (!cfg_rst_n) begin
       write_ready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      bvalid_reg <= 1'b0;
       write_error <= 1'b0;
     end else begin
       write_ready <= s_axil_awvalid && s_axil_wvalid && !write_ready && !s_axil_bvalid;
       if (write_taken) begin
-        s_axil_bvalid <= 1'b1;
+        bvalid_reg <= 1'b1;
         write_error <= !write_mapped;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        bvalid_reg <= 1'b0;
       end
     end
   end
@@ -246,7 +258,7 @@ module axil_registers (
       read_busy <= 1'b0;
       read_core <= 1'b0;
       read_error <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      rvalid_reg <= 1'b0;
       s_axil_rdata <= 32'd0;
     end else begin
       read_ready <= s_axil_arvalid && !read_ready && !read_busy && !s_axil_rvalid;
@@ -257,12 +269,12 @@ module axil_registers (
         s_axil_rdata <= read_value;
       end else if (read_busy) begin
         read_busy <= 1'b0;
-        s_axil_rvalid <= 1'b1;
+        rvalid_reg <= 1'b1;
         if (read_core) begin
           s_axil_rdata <= core_sample;
         end
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        rvalid_reg <= 1'b0;
       end
     end
   end

@@ -8,8 +8,16 @@ cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/ver
 seed=${SEED:-1}
 mkdir -p "$build"
 
+# take the simulator's Verilator-style command from make
+simulator=${SIMULATOR_BUILD:-}
+if [ -z "$simulator" ] || ! command -v "${simulator%% *}" > /dev/null; then
+  echo "no simulator: SIMULATOR_BUILD is '$simulator' (make unit-top sets it)"
+  echo "BENCH FAIL (no simulator)"
+  exit 1
+fi
+
 echo "top bench: building in $build"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 \
+$simulator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 \
   --top-module tb_top -Mdir "$build" -o Vtb_top \
   "$root/rtl/rxpcs_pkg.sv" \
   "$root/tests/top/top_bench_pkg.sv" \

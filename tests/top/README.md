@@ -2,15 +2,17 @@
 
 This bench runs `rxpcs_top` with a behavioural stand-in for each slice and a
 decoder model with a fixed latency, so that the top's own units can be checked
-without the slices. Run it from any folder:
+without the slices. Run it with `make unit-top`, or from any folder with the
+simulator's build command in `SIMULATOR_BUILD` (see `tools/README.rst`):
 
     tests/top/run.sh                  # seed 1
     SEED=7 tests/top/run.sh           # another seed
     tests/top/run.sh +inject_fault    # a spoiled beat that the checks must catch
 
-It needs Verilator 5 and `FLOW_HOME` for the kit cell behind `clock_select`.
-The build goes to `build/top/bench`, and the run ends with `BENCH PASS` or
-`BENCH FAIL`. The script exits with 0 only after `BENCH PASS`.
+It needs `FLOW_HOME` for the kit cell behind `clock_select`. The build goes to
+`build/sim/top` under make and to `build/top/bench` otherwise, and the run ends
+with `BENCH PASS` or `BENCH FAIL`. The script exits with 0 only after
+`BENCH PASS`, and fails at once when `SIMULATOR_BUILD` is not set.
 
 ## Stand-ins
 
