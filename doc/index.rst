@@ -8,3 +8,4 @@ Daloa-RXPCS
    interface
    units
    design_review
+   integration

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack figures are in
+ps at the slow corner (SS, 0.63 V, 100 C) with the 5% derate and the locked
+uncertainty, worst over all clocks of the mode, with ideal clocks and
+placement parasitics until the clock tree is built. Hold, overflow and DRC
+are given only from the stage that measures them; "not run" means the run
+stopped before that stage.
+
+=====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
+run    commit    level        stage reached  WNS func25 / func10       TNS       hold          overflow     DRC         area
+=====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
+R01    36354c7   both         synthesis      slice +17, top +6         0         not run       not run      not run     slice 2,737 um2, 15,457 cells
+                                             (estimate of the layout)                                                   top 39,288 um2, 31,326 cells
+R02    36354c7   rxpcs_slice  placement      -295.4 / -250.6           -2,903.9  not run       not run      not run     3,275 um2, 62.1% of the core
+R03    5505f52   rxpcs_slice  placement      +185.5 / +185.5           0         not run       not run      not run     3,239 um2, 61.4% of the core
+R04    29f3c8e   rxpcs_top    placement      +45.0 / +45.0             0         not run       not run      not run     9,084 um2 cells, 60.1% of
+                                                                                                                        the core with macros
+=====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
+
+Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
+:doc:`R03_slice_placement`, :doc:`R04_top_placement`.
