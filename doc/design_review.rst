@@ -33,9 +33,9 @@ by their ``+test=`` argument.
        codewords inside the decoder. With a latency of 1,000 ns and a channel
        granted twice after a late turn, 95 rows must fit a 64-row buffer.
      - high
-     - A shadow of the fill at return time per channel, loaded with 57 rows
-       of drain at each grant and counted down at a slightly long row time.
-       A grant needs a zero shadow.
+     - A shadow of the fill at return time per channel, loaded at each grant
+       with the time the payload will occupy the SRAM, measured 1% slow, and
+       counted down every cycle. A grant needs a zero shadow.
      - ``latency_max``: no payload row overwritten before it is read
    * - R3
      - The payload macro is single-port too. While the return path writes 57
@@ -44,8 +44,6 @@ by their ``+test=`` argument.
      - medium
      - Follows from R2: grants of a channel are at least 595 cycles apart at
        25G (1,378 at 10G), inside the codeword periods of 664 and 1,660 ns.
-       The remaining overlap at the tightest spacing is estimated in the
-       specification.
      - ``sustained`` and ``mixed``: payload buffer assertion, MAC streams
        against the model
    * - R4
@@ -118,7 +116,8 @@ by their ``+test=`` argument.
      - high
      - Pointers take the middle 2 x ``FIFO_DEPTH`` codes of the reflected
        Gray code.
-     - Gray-sequence check for depths 4 to 12 in the model tests
+     - ``make gray-check`` on the RTL's sequence for depths 4 to 12, which
+       fails on plain Gray code at seven depths, and the model tests
    * - S6
      - A MAC reset blocks the reader of the codeword buffer, and the ingress
        side keeps writing until it overflows.
@@ -126,3 +125,15 @@ by their ``+test=`` argument.
      - A codeword takes a slot at its first word, and is dropped whole and
        counted when no slot is free.
      - ``reset_mac`` with a MAC reset longer than 3 us
+   * - S7
+     - A shadow load of 57 row times counts the drain from the landing, but
+       the reader starts only after the 57 writes and the CRC check. At 25G
+       with grants 590 cycles apart, the next payload landed 7 to 30 cycles
+       before the last rows of the previous one were read, and its writes
+       held those reads off, so idles fell inside the payload.
+     - high
+     - The load is 72 cycles for writing, checking and releasing a payload,
+       plus the MAC time of all but ``FIFO_DEPTH`` of its 113 words, 1% slow:
+       595 cycles at 25G and 1,378 at 10G.
+     - ``sustained``, ``backpressure`` and ``latency_max``: payload buffer
+       assertion and idle-fill assertion
