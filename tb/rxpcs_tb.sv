@@ -1,0 +1,1751 @@
+// Top-level testbench
+module rxpcs_tb;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import rxpcs_pkg::*;
+  import rxpcs_tb_pkg::*;
+
+  localparam real L25_PERIOD_NS = 1.241212;
+  localparam real L10_PERIOD_NS = 3.10303;
+  localparam real M25_PERIOD_NS = 2.56;
+  localparam real M10_PERIOD_NS = 6.4;
+  localparam int ERROR_LIMIT = 20;
+
+  // Declare clocks and resets
+  logic clk_core = 1'b0;
+  logic clk_l25 = 1'b0;
+  logic clk_l10 = 1'b0;
+  logic clk_m25 = 1'b0;
+  logic clk_m10 = 1'b0;
+  logic cfg_clk;
+  logic rst_core_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in_top = '0;
+  logic [3:0] scan_out_top;
+
+  // Declare the AXI4-Lite port
+  logic s_axil_aresetn = 1'b0;
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  // Declare the decoder port
+  logic [255:0] dec_tx_data;
+  logic [2:0] dec_tx_chan;
+  logic dec_tx_sof;
+  logic dec_tx_eof;
+  logic dec_tx_valid;
+  logic dec_tx_ready = 1'b0;
+  logic [255:0] dec_rx_data = '0;
+  logic [2:0] dec_rx_chan = '0;
+  logic dec_rx_sof = 1'b0;
+  logic dec_rx_eof = 1'b0;
+  logic dec_rx_valid = 1'b0;
+  logic dec_rx_ready;
+
+  // Declare the channel ports
+  logic [255:0] serdes_rxd;
+  logic [511:0] mac_rxd;
+  logic [63:0] mac_rxc;
+  logic [7:0] rst_line_n = '0;
+  logic [7:0] rst_mac_n = '0;
+  logic [23:0] scan_in_ch = '0;
+  logic [23:0] scan_out_ch;
+
+  rxpcs_top dut (.*);
+
+  // Track the run
+  string test_name;
+  real core_period_ns = 0.0;
+  int errors = 0;
+  bit [63:0] seed = 0;
+  random_source random;
+
+  function automatic void fail(string message);
+    if (errors >= ERROR_LIMIT) begin
+      return;
+    end
+    errors++;
+    $display("ERROR [%10.1f ns] %s: %s", $realtime, test_name, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL %s: %0d errors, stopping", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%10.1f ns] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Generate the clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 1.0;
+    end
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  // Start each asynchronous clock at its own phase, so that their edges do not line up at first
+  initial begin
+    #0.311;
+    forever begin
+      #(L25_PERIOD_NS / 2.0) clk_l25 = ~clk_l25;
+    end
+  end
+
+  initial begin
+    #0.737;
+    forever begin
+      #(L10_PERIOD_NS / 2.0) clk_l10 = ~clk_l10;
+    end
+  end
+
+  initial begin
+    #0.453;
+    forever begin
+      #(M25_PERIOD_NS / 2.0) clk_m25 = ~clk_m25;
+    end
+  end
+
+  initial begin
+    #1.129;
+    forever begin
+      #(M10_PERIOD_NS / 2.0) clk_m10 = ~clk_m10;
+    end
+  end
+
+  // Mirror the channel configuration
+  bit line_rate_10g[CHANNELS] = '{default: 0};
+  bit mac_rate_10g[CHANNELS] = '{default: 0};
+  int threshold[CHANNELS] = '{default: 0};
+
+  // Drive the lines
+  channel_source source[CHANNELS];
+  line_stream line[CHANNELS];
+  logic [31:0] serdes_word[CHANNELS];
+
+  // Record bursts that the design must find
+  codeword sent[CHANNELS][$];
+  codeword burst_first[CHANNELS][$];
+  codeword burst_last[CHANNELS][$];
+  bit burst_ended[CHANNELS][$];
+  bit enabled[CHANNELS] = '{default: 0};
+  realtime count_from[CHANNELS] = '{default: 0};
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      line[c] = new();
+      serdes_word[c] = 32'h5555_5555;
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_line
+    assign serdes_rxd[32*c +: 32] = serdes_word[c];
+
+    // Change the word on the falling edge, half a period away from the sampling edge
+    always begin
+      if (line_rate_10g[c]) begin
+        @(negedge clk_l10);
+      end else begin
+        @(negedge clk_l25);
+      end
+      serdes_word[c] = line[c].next_word($realtime);
+    end
+  end
+
+  // Build expected traffic
+  codeword ingress_expected[CHANNELS][$];
+  codeword mac_expected[CHANNELS][$];
+  bit ingress_skip_ok[CHANNELS] = '{default: 0};
+
+  // Queue one burst on a line
+  task automatic send_burst(int c, int count, int offset = -1, int start_errors = 0, int end_errors = 0,
+                            int preamble_words = -1);
+    codeword cw;
+    bit found;
+    bit ended;
+
+    if (offset < 0) begin
+      offset = random.below(SERDES_WIDTH);
+    end
+    if (preamble_words < 0) begin
+      preamble_words = random.between(1, 3);
+    end
+    found = enabled[c] && start_errors <= threshold[c];
+    ended = found && end_errors <= threshold[c];
+
+    line[c].put_idle(SERDES_WIDTH * preamble_words + offset);
+    line[c].put_delimiter(START_DELIMITER, delimiter_flips(random, start_errors));
+    for (int k = 0; k < count; k++) begin
+      cw = source[c].next_codeword();
+      line[c].put_codeword(cw);
+      if (found) begin
+        ingress_expected[c].push_back(cw);
+        sent[c].push_back(cw);
+        if (k == 0) begin
+          burst_first[c].push_back(cw);
+        end
+      end
+    end
+    line[c].put_delimiter(END_DELIMITER, delimiter_flips(random, end_errors));
+    line[c].finish_word();
+    if (found) begin
+      burst_last[c].push_back(cw);
+      burst_ended[c].push_back(ended);
+    end
+  endtask
+
+  // Cut a line in mid-burst
+  function automatic void cut_line(int c);
+    line[c].clear();
+    for (int k = 0; k < sent[c].size(); k++) begin
+      if (sent[c][k].line_end < 0.0) begin
+        sent[c][k].fate = sent[c][k].line_start < 0.0 ? LOST : BUFFER_DROP;
+      end
+    end
+    for (int k = 0; k < burst_last[c].size(); k++) begin
+      if (burst_last[c][k].line_end < 0.0) begin
+        burst_ended[c][k] = 1'b0;
+      end
+    end
+    for (int k = ingress_expected[c].size() - 1; k >= 0; k--) begin
+      if (ingress_expected[c][k].fate != RECEIVED) begin
+        ingress_expected[c].delete(k);
+      end
+    end
+  endfunction
+
+  // Send a burst whose end delimiter is missed
+  // The aligner then takes that delimiter and the idle line after it as one more codeword, which fails
+  // its CRC, and the clean end delimiter after it ends the burst.
+  task automatic send_burst_missed_end(int c, int offset);
+    codeword cw;
+    codeword filler;
+    line_receiver assembler;
+    bit [63:0] flips;
+
+    line[c].put_idle(SERDES_WIDTH + offset);
+    line[c].put_delimiter(START_DELIMITER, '0);
+    cw = source[c].next_codeword();
+    line[c].put_codeword(cw);
+
+    flips = delimiter_flips(random, threshold[c] + 1);
+    assembler = new(0);
+    for (int k = 0; k < CODEWORD_BITS; k++) begin
+      assembler.bits.push_back(k < 64 ? END_DELIMITER[k] ^ flips[k] : k % 2 == 0);
+    end
+    filler = assembler.take_codeword(0);
+    filler.channel = c;
+    filler.number = source[c].count++;
+    line[c].put_codeword(filler);
+    line[c].put_delimiter(END_DELIMITER, '0);
+    line[c].finish_word();
+
+    ingress_expected[c].push_back(cw);
+    ingress_expected[c].push_back(filler);
+    sent[c].push_back(cw);
+    sent[c].push_back(filler);
+    burst_first[c].push_back(cw);
+    burst_last[c].push_back(filler);
+    burst_ended[c].push_back(1'b1);
+  endtask
+
+  function automatic bit line_idle(int c);
+    return line[c].size() == 0;
+  endfunction
+
+  // Model the decoder
+  typedef struct {
+    bit [255:0] data;
+    bit [2:0] channel;
+    bit sof;
+    bit eof;
+    longint due;
+  } decoder_beat_t;
+
+  typedef enum {
+    READY_ALWAYS,
+    READY_STRETCH,
+    READY_RANDOM
+  } ready_mode_t;
+
+  longint core_cycle = 0;
+  int latency = 150;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int ready_low_cycles = 300;
+  int ready_high_cycles = 400;
+  int ready_percent = 80;
+  int ready_phase = 0;
+  longint ready_hold_until = 0;
+  bit decoder_on = 0;
+
+  decoder_beat_t decoder_beats[$];
+  codeword decoder_codewords[$];
+  codeword tx_codeword;
+  int tx_index = 0;
+  bit tx_open = 0;
+  bit tx_held = 0;
+  logic [260:0] tx_held_value = '0;
+  int in_flight = 0;
+  int in_flight_peak = 0;
+  int channel_in_flight[CHANNELS] = '{default: 0};
+  int dispatched[CHANNELS] = '{default: 0};
+  int returned[CHANNELS] = '{default: 0};
+  longint ready_since_grant[CHANNELS] = '{default: 0};
+  bit grant_rate_10g[CHANNELS] = '{default: 0};
+
+  codeword rx_codeword;
+  int rx_index = 0;
+  bit rx_corrupt = 0;
+
+  // List codewords to corrupt on return
+  int corrupt_channel[$];
+  int corrupt_number[$];
+  int corrupt_beat[$];
+  int corrupt_bit[$];
+  int corrupted[CHANNELS] = '{default: 0};
+
+  // List codewords that must return while flushing
+  int drop_channel[$];
+  int drop_number[$];
+  int return_dropped[CHANNELS] = '{default: 0};
+
+  // Measure load between two grants of channel 0
+  longint tx_beats = 0;
+  int load_start_grant = 2;
+  int load_grants = 6;
+  longint load_start_cycle = 0;
+  longint load_start_beats = 0;
+  real load_pct = -1.0;
+  realtime load_start_time = 0.0;
+  realtime load_end_time = 0.0;
+
+  function automatic bit next_ready();
+    if (core_cycle < ready_hold_until) begin
+      return 1'b0;
+    end
+    case (ready_mode)
+      READY_STRETCH: begin
+        ready_phase = (ready_phase + 1) % (ready_low_cycles + ready_high_cycles);
+        return ready_phase >= ready_low_cycles;
+      end
+      READY_RANDOM: return random.chance(ready_percent);
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic int find_codeword(codeword queue[$], int beat, bit [255:0] data);
+    foreach (queue[k]) begin
+      if (queue[k].beat(beat) == data) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Check a beat taken from dec_tx
+  function automatic void take_beat(bit [255:0] data, int c, bit sof, bit eof);
+    int position;
+    int drain;
+
+    tx_beats++;
+    if (sof) begin
+      if (tx_open) begin
+        fail($sformatf("dec_tx: sof for channel %0d inside a codeword of %s", c, tx_codeword.name()));
+      end
+      position = find_codeword(ingress_expected[c], 0, data);
+      if (position < 0) begin
+        fail($sformatf("dec_tx: channel %0d codeword that was never sent (beat 0 %h)", c, data));
+        tx_open = 1'b0;
+        return;
+      end
+      if (position > 0 && !ingress_skip_ok[c]) begin
+        fail($sformatf("dec_tx: channel %0d skipped %0d codewords, first %s", c, position,
+                       ingress_expected[c][0].name()));
+      end
+      repeat (position) begin
+        ingress_expected[c][0].fate = BUFFER_DROP;
+        note($sformatf("%s dropped at the codeword buffer", ingress_expected[c][0].name()));
+        void'(ingress_expected[c].pop_front());
+      end
+      tx_codeword = ingress_expected[c].pop_front();
+      tx_index = 0;
+      tx_open = 1'b1;
+
+      // Check the spacing of grants
+      drain = grant_rate_10g[c] ? DRAIN_CYCLES_10G : DRAIN_CYCLES_25G;
+      if (dispatched[c] > 0 && grant_rate_10g[c] == line_rate_10g[c] && ready_since_grant[c] < drain - 8) begin
+        fail($sformatf("dec_tx: channel %0d granted after %0d ready cycles, drain is %0d", c,
+                       ready_since_grant[c], drain));
+      end
+      ready_since_grant[c] = 0;
+      grant_rate_10g[c] = line_rate_10g[c];
+      dispatched[c]++;
+      in_flight++;
+      if (in_flight > in_flight_peak) begin
+        in_flight_peak = in_flight;
+      end
+      channel_in_flight[c]++;
+      if (channel_in_flight[c] > MAX_IN_FLIGHT) begin
+        fail($sformatf("dec_tx: channel %0d has %0d codewords inside the decoder, limit %0d", c,
+                       channel_in_flight[c], MAX_IN_FLIGHT));
+      end
+      decoder_codewords.push_back(tx_codeword);
+
+      // Open or close the load window
+      if (c == 0 && dispatched[0] == load_start_grant) begin
+        load_start_cycle = core_cycle;
+        load_start_beats = tx_beats - 1;
+        load_start_time = $realtime;
+      end
+      if (c == 0 && dispatched[0] == load_start_grant + load_grants) begin
+        load_pct = 100.0 * real'(tx_beats - 1 - load_start_beats) / real'(core_cycle - load_start_cycle);
+        load_end_time = $realtime;
+      end
+    end
+
+    if (!tx_open) begin
+      fail($sformatf("dec_tx: beat for channel %0d outside a codeword", c));
+      return;
+    end
+    if (c != tx_codeword.channel) begin
+      fail($sformatf("dec_tx: beat %0d of %s tagged channel %0d", tx_index, tx_codeword.name(), c));
+    end
+    if (data != tx_codeword.beat(tx_index)) begin
+      fail($sformatf("dec_tx: beat %0d of %s: expected %h got %h", tx_index, tx_codeword.name(),
+                     tx_codeword.beat(tx_index), data));
+    end
+    if (eof != (tx_index == CODEWORD_BEATS - 1)) begin
+      fail($sformatf("dec_tx: eof %0b on beat %0d of %s", eof, tx_index, tx_codeword.name()));
+    end
+    tx_index++;
+    if (eof || tx_index == CODEWORD_BEATS) begin
+      tx_open = 1'b0;
+    end
+  endfunction
+
+  // Return a beat and expect its payload at the MAC
+  function automatic void present_beat(decoder_beat_t beat);
+    bit dropped;
+
+    if (beat.sof) begin
+      rx_codeword = decoder_codewords.pop_front();
+      rx_index = 0;
+      rx_corrupt = 1'b0;
+      dropped = 1'b0;
+      foreach (corrupt_channel[k]) begin
+        rx_corrupt |= corrupt_channel[k] == rx_codeword.channel && corrupt_number[k] == rx_codeword.number;
+      end
+      foreach (drop_channel[k]) begin
+        dropped |= drop_channel[k] == rx_codeword.channel && drop_number[k] == rx_codeword.number;
+      end
+      if (dropped) begin
+        return_dropped[rx_codeword.channel]++;
+        note($sformatf("%s returns while its channel flushes", rx_codeword.name()));
+      end else if (rx_corrupt || crc_of(rx_codeword.headers, rx_codeword.scrambled) != rx_codeword.crc) begin
+        corrupted[rx_codeword.channel]++;
+        note($sformatf("%s returns with a CRC error", rx_codeword.name()));
+      end else begin
+        mac_expected[rx_codeword.channel].push_back(rx_codeword);
+      end
+      returned[rx_codeword.channel]++;
+      channel_in_flight[rx_codeword.channel]--;
+      in_flight--;
+    end
+    if (rx_corrupt) begin
+      foreach (corrupt_channel[k]) begin
+        if (corrupt_channel[k] == rx_codeword.channel && corrupt_number[k] == rx_codeword.number
+            && corrupt_beat[k] == rx_index) begin
+          beat.data[corrupt_bit[k]] = !beat.data[corrupt_bit[k]];
+        end
+      end
+    end
+    rx_index++;
+    dec_rx_data = beat.data;
+    dec_rx_chan = beat.channel;
+    dec_rx_sof = beat.sof;
+    dec_rx_eof = beat.eof;
+    dec_rx_valid = 1'b1;
+  endfunction
+
+  // Empty the decoder with the core reset
+  function automatic void decoder_reset();
+    decoder_beats.delete();
+    decoder_codewords.delete();
+    tx_open = 1'b0;
+    tx_held = 1'b0;
+    in_flight = 0;
+    channel_in_flight = '{default: 0};
+    rx_corrupt = 1'b0;
+  endfunction
+
+  int core_reset_cycles = 0;
+  int core_run_cycles = 0;
+
+  // Step the decoder port on each falling edge
+  always @(negedge clk_core) begin
+    bit ready;
+
+    core_cycle++;
+    core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
+    core_run_cycles = rst_core_n ? core_run_cycles + 1 : 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_since_grant[c] += longint'(dec_tx_ready === 1'b1);
+    end
+
+    // Check both directions in reset
+    if (core_reset_cycles > 3 && (dec_tx_valid !== 1'b0 || dec_rx_ready !== 1'b0)) begin
+      fail($sformatf("dec_tx_valid %b dec_rx_ready %b while the core is in reset", dec_tx_valid, dec_rx_ready));
+    end
+    if (decoder_on && core_run_cycles > 8 && dec_rx_ready !== 1'b1) begin
+      fail("dec_rx_ready low outside the core reset");
+    end
+
+    if (!rst_core_n) begin
+      decoder_reset();
+      dec_tx_ready = 1'b0;
+      dec_rx_valid = 1'b0;
+    end else begin
+      // Take a beat that moves on the next rising edge
+      if (decoder_on) begin
+        if (tx_held && (dec_tx_valid !== 1'b1 || {dec_tx_data, dec_tx_chan, dec_tx_sof, dec_tx_eof} !== tx_held_value)) begin
+          fail("dec_tx: beat changed or withdrawn while dec_tx_ready was low");
+        end
+        ready = next_ready();
+        dec_tx_ready = ready;
+        tx_held = dec_tx_valid === 1'b1 && !ready;
+        tx_held_value = {dec_tx_data, dec_tx_chan, dec_tx_sof, dec_tx_eof};
+        if (dec_tx_valid === 1'b1 && ready) begin
+          take_beat(dec_tx_data, int'(dec_tx_chan), dec_tx_sof, dec_tx_eof);
+          decoder_beats.push_back('{data: dec_tx_data, channel: dec_tx_chan, sof: dec_tx_sof, eof: dec_tx_eof,
+                                    due: core_cycle + longint'(latency)});
+        end else if ($isunknown(dec_tx_valid)) begin
+          fail("dec_tx_valid is unknown");
+        end
+      end else begin
+        dec_tx_ready = 1'b0;
+      end
+
+      // Return a beat while dec_rx_ready is high
+      dec_rx_valid = 1'b0;
+      if (decoder_on && dec_rx_ready === 1'b1 && decoder_beats.size() > 0 && decoder_beats[0].due <= core_cycle) begin
+        present_beat(decoder_beats.pop_front());
+      end
+    end
+  end
+
+  // Monitor clocks and resets
+
+  realtime cfg_rise = -1.0;
+  int cfg_edges_in_reset = 0;
+  int cfg_high_checked = 0;
+  int axi_reset_cycles = 0;
+
+  // Check cfg_clk high phases
+  always @(posedge cfg_clk) begin
+    cfg_rise = core_run_cycles > 2 ? $realtime : -1.0;
+    if (core_reset_cycles > 3) begin
+      cfg_edges_in_reset++;
+    end
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_rise >= 0.0) begin
+      cfg_high_checked++;
+      if ($realtime - cfg_rise < 0.999 * core_period_ns) begin
+        fail($sformatf("cfg_clk high for only %0.3f ns", $realtime - cfg_rise));
+      end
+    end
+  end
+
+  // Check AXI4-Lite quiet in reset
+  always @(negedge clk_core) begin
+    axi_reset_cycles = (s_axil_aresetn || !rst_core_n) ? 0 : axi_reset_cycles + 1;
+    if (axi_reset_cycles > 8 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+      fail($sformatf("AXI4-Lite ready or response while s_axil_aresetn is low (%b)",
+                     {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}));
+    end
+  end
+
+  // Check the MAC streams
+
+  typedef enum {
+    MAC_OFF,
+    MAC_RESYNC,
+    MAC_GAP,
+    MAC_PAYLOAD,
+    MAC_STREAM
+  } mac_state_t;
+
+  mac_state_t mac_state[CHANNELS] = '{default: MAC_OFF};
+  codeword mac_current[CHANNELS];
+  int mac_index[CHANNELS] = '{default: 0};
+  int mac_payloads[CHANNELS] = '{default: 0};
+  int mac_cut[CHANNELS] = '{default: 0};
+  int mac_fill[CHANNELS] = '{default: 0};
+  mac_word_t mac_stream[$];
+  int mac_stream_seen = 0;
+
+  // Compare one MAC word
+  // Idle words are gap fill wherever they fall, so only the other words are compared in order. An idle
+  // word where the payload has none is counted as fill.
+  function automatic void mac_word(int c, mac_word_t word);
+    int position;
+    int next;
+
+    case (mac_state[c])
+      MAC_RESYNC: begin
+        if (is_idle(word)) begin
+          mac_state[c] = MAC_GAP;
+        end
+      end
+
+      MAC_GAP: begin
+        if (is_idle(word)) begin
+          return;
+        end
+        position = -1;
+        for (int k = 0; k < mac_expected[c].size(); k++) begin
+          if (position < 0 && mac_expected[c][k].mac[mac_expected[c][k].first_mac_word()] == word) begin
+            position = k;
+          end
+        end
+        if (position < 0) begin
+          fail($sformatf("MAC ch%0d: word %s starts no expected payload (%0d waiting)", c, word_text(word),
+                         mac_expected[c].size()));
+          mac_state[c] = MAC_RESYNC;
+          return;
+        end
+        if (position > 0) begin
+          fail($sformatf("MAC ch%0d: %0d payloads lost before %s, first %s", c, position,
+                         mac_expected[c][position].name(), mac_expected[c][0].name()));
+        end
+        repeat (position) begin
+          void'(mac_expected[c].pop_front());
+        end
+        mac_current[c] = mac_expected[c].pop_front();
+        mac_index[c] = mac_current[c].first_mac_word() + 1;
+        mac_state[c] = MAC_PAYLOAD;
+        mac_payload_end(c);
+      end
+
+      MAC_PAYLOAD: begin
+        if (is_idle(word)) begin
+          if (is_idle(mac_current[c].mac[mac_index[c]])) begin
+            mac_index[c]++;
+          end else begin
+            mac_fill[c]++;
+          end
+          mac_payload_end(c);
+          return;
+        end
+        next = mac_index[c];
+        while (next < MAC_WORDS && is_idle(mac_current[c].mac[next])) begin
+          next++;
+        end
+        if (word != mac_current[c].mac[next]) begin
+          fail($sformatf("MAC ch%0d: %s word %0d: expected %s got %s", c, mac_current[c].name(), next,
+                         word_text(mac_current[c].mac[next]), word_text(word)));
+          mac_state[c] = MAC_RESYNC;
+          return;
+        end
+        mac_index[c] = next + 1;
+        mac_payload_end(c);
+      end
+
+      MAC_STREAM: begin
+        if (is_idle(word)) begin
+          return;
+        end
+        if (mac_stream.size() == 0) begin
+          fail($sformatf("MAC ch%0d: word %s after the end of the expected stream", c, word_text(word)));
+        end else if (word != mac_stream[0]) begin
+          fail($sformatf("MAC ch%0d: stream word %0d: expected %s got %s", c, mac_stream_seen,
+                         word_text(mac_stream[0]), word_text(word)));
+          void'(mac_stream.pop_front());
+        end else begin
+          void'(mac_stream.pop_front());
+        end
+        mac_stream_seen++;
+      end
+
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Close a payload after its last word
+  function automatic void mac_payload_end(int c);
+    int next;
+
+    next = mac_index[c];
+    while (next < MAC_WORDS && is_idle(mac_current[c].mac[next])) begin
+      next++;
+    end
+    if (next == MAC_WORDS) begin
+      mac_payloads[c]++;
+      mac_state[c] = MAC_GAP;
+    end
+  endfunction
+
+  // Resynchronize after a cut
+  function automatic void mac_resync(int c);
+    if (mac_state[c] == MAC_PAYLOAD) begin
+      mac_cut[c]++;
+    end
+    mac_state[c] = MAC_RESYNC;
+  endfunction
+
+  int mac_reset_cycles[CHANNELS] = '{default: 0};
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_mac
+    always begin
+      if (mac_rate_10g[c]) begin
+        @(negedge clk_m10);
+      end else begin
+        @(negedge clk_m25);
+      end
+      mac_reset_cycles[c] = rst_mac_n[c] ? 0 : mac_reset_cycles[c] + 1;
+      if (mac_state[c] != MAC_OFF) begin
+        if ($isunknown({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})) begin
+          fail($sformatf("MAC ch%0d: unknown output", c));
+        end
+        if (mac_reset_cycles[c] > 2 && !is_idle({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})) begin
+          fail($sformatf("MAC ch%0d: word %s while rst_mac_n is low", c,
+                         word_text({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})));
+        end
+        mac_word(c, {mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]});
+      end
+    end
+  end
+
+  // Drive AXI4-Lite on cfg_clk
+
+  localparam realtime AXI_SETTLE = 0.05;
+  localparam int AXI_TIMEOUT = 4000;
+
+  int axi_ready_wait = 0;
+
+  // Write one register
+  // The access starts on the next cfg_clk falling edge, or at once with now set, which a caller on a
+  // falling edge uses to start in the first cycle after a reset.
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, output bit [1:0] response, input bit [3:0] strobe = 4'hF,
+                           input bit now = 1'b0);
+    bit address_done;
+    bit data_done;
+    int waited;
+
+    if (!now) begin
+      @(negedge cfg_clk);
+    end
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    while (!address_done || !data_done) begin
+      #(AXI_SETTLE);
+      address_done |= s_axil_awvalid && s_axil_awready === 1'b1;
+      data_done |= s_axil_wvalid && s_axil_wready === 1'b1;
+      axi_ready_wait = waited;
+      @(negedge cfg_clk);
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+      if (++waited == AXI_TIMEOUT) begin
+        fail($sformatf("AXI write 0x%03h: no awready or wready", address));
+        break;
+      end
+    end
+    forever begin
+      #(AXI_SETTLE);
+      if (s_axil_bvalid === 1'b1) begin
+        response = s_axil_bresp;
+        @(negedge cfg_clk);
+        break;
+      end
+      @(negedge cfg_clk);
+      if (++waited == AXI_TIMEOUT) begin
+        fail($sformatf("AXI write 0x%03h: no bvalid", address));
+        response = 2'b11;
+        break;
+      end
+    end
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Read one register
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data, output bit [1:0] response, input bit now = 1'b0);
+    int waited;
+
+    if (!now) begin
+      @(negedge cfg_clk);
+    end
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    waited = 0;
+    forever begin
+      #(AXI_SETTLE);
+      if (s_axil_arready === 1'b1) begin
+        axi_ready_wait = waited;
+        @(negedge cfg_clk);
+        break;
+      end
+      @(negedge cfg_clk);
+      if (++waited == AXI_TIMEOUT) begin
+        fail($sformatf("AXI read 0x%03h: no arready", address));
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    forever begin
+      #(AXI_SETTLE);
+      if (s_axil_rvalid === 1'b1) begin
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+        @(negedge cfg_clk);
+        break;
+      end
+      @(negedge cfg_clk);
+      if (++waited == AXI_TIMEOUT) begin
+        fail($sformatf("AXI read 0x%03h: no rvalid", address));
+        response = 2'b11;
+        break;
+      end
+    end
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data);
+    bit [1:0] response;
+
+    axi_write(address, data, response);
+    if (response != 2'b00) begin
+      fail($sformatf("AXI write 0x%03h: response %b", address, response));
+    end
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data);
+    bit [1:0] response;
+
+    axi_read(address, data, response);
+    if (response != 2'b00) begin
+      fail($sformatf("AXI read 0x%03h: response %b", address, response));
+    end
+  endtask
+
+  function automatic bit [11:0] channel_register(int c, bit [5:0] offset);
+    return REG_CHANNEL_BASE + 12'(c * REG_CHANNEL_STRIDE) + 12'(offset);
+  endfunction
+
+  function automatic bit [31:0] control_value(int c, bit enable);
+    return {20'd0, 4'(threshold[c]), 6'd0, 1'(line_rate_10g[c]), enable};
+  endfunction
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what, bit [31:0] mask = '1);
+    bit [31:0] data;
+
+    read_register(address, data);
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("%s (0x%03h): expected 0x%0h got 0x%0h", what, address, expected & mask, data & mask));
+    end
+  endtask
+
+  // Poll STATUS until every channel is ready
+  task automatic wait_status_ready(int limit_ns = 4000);
+    bit [31:0] status;
+    realtime start;
+
+    start = $realtime;
+    forever begin
+      read_register(REG_STATUS, status);
+      if (status[23:0] == 24'h00_FFFF) begin
+        break;
+      end
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("STATUS stays 0x%06h, expected 0x00ffff", status[23:0]));
+        break;
+      end
+      #(20);
+    end
+  endtask
+
+  // Check the counters
+
+  typedef struct packed {
+    int delimiters;
+    int burst_ends;
+    int codewords;
+    int cw_dropped;
+    int crc_errors;
+    int ret_dropped;
+    int payloads;
+    int overflows;
+  } counters_t;
+
+  task automatic read_counters(int c, output counters_t counters);
+    bit [31:0] data;
+
+    read_register(channel_register(c, REG_CH_DELIMITERS), data);
+    counters.delimiters = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_BURST_ENDS), data);
+    counters.burst_ends = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_CODEWORDS), data);
+    counters.codewords = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_CW_DROPPED), data);
+    counters.cw_dropped = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_CRC_ERRORS), data);
+    counters.crc_errors = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_RET_DROPPED), data);
+    counters.ret_dropped = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_PAYLOADS), data);
+    counters.payloads = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_OVERFLOWS), data);
+    counters.overflows = int'(data[15:0]);
+  endtask
+
+  function automatic string counters_text(counters_t counters);
+    return $sformatf("delimiters %0d burst_ends %0d codewords %0d cw_dropped %0d crc_errors %0d ret_dropped %0d payloads %0d overflows %0d",
+                     counters.delimiters, counters.burst_ends, counters.codewords, counters.cw_dropped,
+                     counters.crc_errors, counters.ret_dropped, counters.payloads, counters.overflows);
+  endfunction
+
+  // Count expected events since count_from
+  function automatic counters_t expected_counters(int c);
+    counters_t counters;
+    realtime from;
+
+    from = count_from[c];
+    counters = '{default: 0};
+    for (int k = 0; k < burst_first[c].size(); k++) begin
+      counters.delimiters += int'(burst_first[c][k].line_start > from);
+      counters.burst_ends += int'(burst_ended[c][k] && burst_last[c][k].line_end > from);
+    end
+    for (int k = 0; k < sent[c].size(); k++) begin
+      if (sent[c][k].line_start > from) begin
+        counters.codewords += int'(sent[c][k].fate == RECEIVED);
+        counters.cw_dropped += int'(sent[c][k].fate == BUFFER_DROP);
+      end
+    end
+    counters.crc_errors = corrupted[c];
+    counters.ret_dropped = return_dropped[c];
+    counters.payloads = counters.codewords - corrupted[c] - return_dropped[c];
+    return counters;
+  endfunction
+
+  task automatic check_counters(int c, counters_t expected);
+    counters_t counters;
+
+    read_counters(c, counters);
+    if (counters != expected) begin
+      fail($sformatf("ch%0d counters: expected %s", c, counters_text(expected)));
+      fail($sformatf("ch%0d counters:      got %s", c, counters_text(counters)));
+    end
+  endtask
+
+  // Check that nothing is missing
+  function automatic void check_channel(int c);
+    int payloads;
+
+    payloads = expected_counters(c).payloads;
+    if (ingress_expected[c].size() != 0) begin
+      fail($sformatf("ch%0d: %0d codewords never reached dec_tx, first %s", c, ingress_expected[c].size(),
+                     ingress_expected[c][0].name()));
+    end
+    if (mac_expected[c].size() != 0 || mac_state[c] == MAC_PAYLOAD) begin
+      fail($sformatf("ch%0d: %0d payloads never reached the MAC", c, mac_expected[c].size()));
+    end
+    if (mac_payloads[c] != payloads) begin
+      fail($sformatf("ch%0d: %0d payloads at the MAC, expected %0d", c, mac_payloads[c], payloads));
+    end
+    if (mac_cut[c] != 0) begin
+      fail($sformatf("ch%0d: %0d payloads cut at the MAC", c, mac_cut[c]));
+    end
+  endfunction
+
+  // Sequence the runs
+
+  // Wait for the traffic to drain
+  // The lines empty at their own pace, and everything behind them must follow within limit_ns.
+  task automatic wait_drained(int limit_ns = 20000);
+    bit busy;
+    realtime start;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!line_idle(c)) begin
+        #(100);
+      end
+    end
+    start = $realtime;
+    do begin
+      #(100);
+      busy = decoder_beats.size() != 0 || tx_open;
+      for (int c = 0; c < CHANNELS; c++) begin
+        busy |= mac_state[c] == MAC_PAYLOAD;
+        busy |= mac_state[c] != MAC_OFF && mac_state[c] != MAC_STREAM && mac_expected[c].size() != 0;
+        busy |= ingress_expected[c].size() != 0 && !ingress_skip_ok[c];
+      end
+      busy |= mac_state[0] == MAC_STREAM && mac_stream.size() != 0;
+      if ($realtime - start > limit_ns) begin
+        fail("traffic did not drain");
+        break;
+      end
+    end while (busy);
+    #(300);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Bring the block up
+  task automatic bring_up();
+    bit [31:0] data;
+    bit configure;
+
+    rst_core_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    rst_line_n = '0;
+    rst_mac_n = '0;
+    #(40);
+    rst_core_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    rst_line_n = '1;
+    rst_mac_n = '1;
+    decoder_on = 1'b1;
+
+    read_register(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID: expected 0x%08h got 0x%08h", ID_VALUE, data));
+    end
+
+    configure = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (line_rate_10g[c] || threshold[c] != THRESHOLD_RESET) begin
+        write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b0));
+        configure = 1'b1;
+      end
+    end
+    wait_status_ready();
+    if (configure) begin
+      wait_cycles(20);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      mac_rate_10g[c] = line_rate_10g[c];
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      enabled[c] = 1'b1;
+      mac_state[c] = MAC_GAP;
+    end
+    note("channels enabled");
+  endtask
+
+  // Finish a run
+  task automatic finish_checks();
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_channel(c);
+      check_counters(c, expected_counters(c));
+    end
+    expect_register(REG_STATUS, 32'h00_FFFF, "STATUS", 32'h00FF_FFFF);
+    expect_register(REG_IN_FLIGHT, 0, "IN_FLIGHT", 32'hFF);
+    if (in_flight != 0) begin
+      fail($sformatf("%0d codewords still inside the decoder model", in_flight));
+    end
+  endtask
+
+  // Run the tests
+
+  int codewords_per_burst = 0;
+
+  task automatic test_sustained();
+    int count;
+
+    count = codewords_per_burst > 0 ? codewords_per_burst : load_start_grant + load_grants + 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      source[c].special_percent = 2;
+    end
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, count);
+    end
+    note($sformatf("eight channels at 25G, one burst of %0d codewords each", count));
+
+    while (!(load_pct >= 0.0 || errors > 0)) begin
+      @(negedge clk_core);
+    end
+    if (load_pct < 0.0) begin
+      fail("the load window never closed");
+    end else begin
+      note($sformatf("load window %0.1f ns to %0.1f ns", load_start_time, load_end_time));
+      $display("FIGURE decoder_load_pct %0.2f", load_pct);
+      $display("FIGURE load_start_ns %0.1f", load_start_time);
+      $display("FIGURE load_end_ns %0.1f", load_end_time);
+      if (load_pct < 80.0) begin
+        fail($sformatf("decoder load %0.2f%% is below 80%%", load_pct));
+      end
+    end
+    finish_checks();
+  endtask
+
+  task automatic test_mixed();
+    int count;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_rate_10g[c] = c % 3 == 1 || c == 7;
+      source[c].special_percent = 2;
+    end
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      count = line_rate_10g[c] ? 2 : 5;
+      send_burst(c, count);
+    end
+    note("channels 1, 4 and 7 at 10G, the others at 25G");
+    finish_checks();
+  endtask
+
+  // Probe every offset of every correlator at the threshold
+  // Each channel gets a found burst at each of the 32 bit offsets, with as many start errors as its
+  // threshold allows, and before it a start delimiter with one error more and no codeword, which must
+  // not be found.
+  task automatic test_delimiter();
+    int thresholds[CHANNELS] = '{4, 0, 7, 4, 2, 6, 4, 8};
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      threshold[c] = thresholds[c];
+    end
+    bring_up();
+    for (int k = 0; k < SERDES_WIDTH; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        line[c].put_idle(SERDES_WIDTH + (k + 16) % SERDES_WIDTH);
+        line[c].put_delimiter(START_DELIMITER, delimiter_flips(random, threshold[c] + 1));
+        line[c].put_idle(4 * SERDES_WIDTH);
+        line[c].finish_word();
+        send_burst(c, 1, (k + 5 * c) % SERDES_WIDTH, threshold[c], k % 2 == 0 ? threshold[c] : 0, 0);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c += 2) begin
+      send_burst_missed_end(c, (7 * c + 3) % SERDES_WIDTH);
+    end
+    note("32 offsets a channel at the threshold and above it, end delimiters at the threshold, a missed end");
+    finish_checks();
+  endtask
+
+  task automatic test_crc();
+    bring_up();
+
+    // Corrupt a payload bit, a CRC bit and a header bit
+    corrupt_channel = '{2, 5, 7};
+    corrupt_number = '{1, 0, 2};
+    corrupt_beat = '{30, 0, 0};
+    corrupt_bit = '{77, 60, 20};
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 3);
+    end
+    note("three codewords corrupted in the decoder model");
+    finish_checks();
+  endtask
+
+  task automatic test_backpressure();
+    bring_up();
+
+    ready_mode = READY_STRETCH;
+    ready_low_cycles = 300;
+    ready_high_cycles = 400;
+    send_burst(0, 3);
+    note("channel 0 alone, dec_tx_ready low 300 of every 700 cycles");
+    wait_drained();
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int c = 0; c < 4; c++) begin
+      send_burst(c, 2);
+    end
+    note("channels 0 to 3, dec_tx_ready high in 80% of cycles at random");
+    finish_checks();
+  endtask
+
+  // Run one channel with the longest decoder latency
+  // Hold dec_tx_ready low at first, so that two codewords wait behind the first one. They are then
+  // granted a shadow apart, which lands their payloads as close together as the flow control allows.
+  task automatic test_latency_max();
+    latency = 8000;
+    bring_up();
+    ready_hold_until = core_cycle + 1700;
+    send_burst(0, 6);
+    note($sformatf("channel 0 alone, decoder latency %0d cycles, dec_tx_ready low for 1700 cycles", latency));
+    finish_checks();
+    note($sformatf("peak %0d codewords inside the decoder", in_flight_peak));
+    if (in_flight_peak < 5) begin
+      fail($sformatf("only %0d codewords were inside the decoder at once", in_flight_peak));
+    end
+  endtask
+
+  // Switch the rate of a channel
+  // The switch waits until the last payload is out and the next codeword is inside the decoder.
+  task automatic switch_rate(int c, bit to_10g, int payloads);
+    longint due;
+
+    while (!(mac_payloads[c] == payloads && mac_state[c] == MAC_GAP && dispatched[c] > returned[c])) begin
+      @(negedge clk_core);
+    end
+
+    // Check that the return comes after the flush begins
+    due = -1;
+    foreach (decoder_beats[k]) begin
+      if (due < 0 && decoder_beats[k].channel == c && decoder_beats[k].sof) begin
+        due = decoder_beats[k].due;
+      end
+    end
+    if (due >= 0 && due - core_cycle < 60) begin
+      fail($sformatf("ch%0d: the codeword returns %0d cycles after the switch starts, too soon for the run", c,
+                     due - core_cycle));
+    end
+    foreach (decoder_codewords[k]) begin
+      if (decoder_codewords[k].channel == c) begin
+        drop_channel.push_back(c);
+        drop_number.push_back(decoder_codewords[k].number);
+      end
+    end
+    note($sformatf("ch%0d switches to %s with %0d codewords inside the decoder", c, to_10g ? "10G" : "25G",
+                   dispatched[c] - returned[c]));
+    line_rate_10g[c] = to_10g;
+    mac_rate_10g[c] = to_10g;
+    write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+    wait_status_ready();
+    note($sformatf("ch%0d runs at %s", c, to_10g ? "10G" : "25G"));
+  endtask
+
+  int switch_channel = 3;
+
+  task automatic test_rate_switch();
+    int c;
+
+    c = switch_channel;
+    latency = 300;
+    bring_up();
+    for (int other = 0; other < CHANNELS; other++) begin
+      if (other != c) begin
+        send_burst(other, 6);
+        send_burst(other, 6);
+      end
+    end
+
+    // Switch to 10G with the third codeword inside the decoder
+    send_burst(c, 2);
+    send_burst(c, 1, -1, 0, 0, 560);
+    switch_rate(c, 1'b1, 2);
+
+    // Switch back with the second 10G codeword inside the decoder
+    send_burst(c, 1);
+    send_burst(c, 1, -1, 0, 0, 100);
+    switch_rate(c, 1'b0, 3);
+
+    send_burst(c, 2);
+    finish_checks();
+    if (return_dropped[c] != 2) begin
+      fail($sformatf("ch%0d: %0d codewords dropped on return, expected 2", c, return_dropped[c]));
+    end
+  endtask
+
+  // Reset the core in mid-burst
+  task automatic test_reset_core();
+    codeword marker;
+    bit [31:0] data;
+    bit [1:0] response;
+    realtime release_time;
+
+    bring_up();
+    for (int c = 0; c < CHANNELS - 1; c++) begin
+      send_burst(c, 5);
+    end
+    marker = ingress_expected[0][2];
+    while (!(marker.line_start >= 0.0)) begin
+      @(negedge clk_core);
+    end
+    #(200);
+
+    note("rst_core_n low in the middle of a codeword on channels 0 to 6");
+    cfg_edges_in_reset = 0;
+    rst_core_n = 1'b0;
+
+    // Expect no new payload, but keep checking the one in progress until the release, because the MAC
+    // side can still send a few words of it before it sees the reset.
+    for (int c = 0; c < CHANNELS; c++) begin
+      mac_expected[c].delete();
+    end
+    #(100);
+    if (cfg_clk !== 1'b0 || cfg_edges_in_reset != 0) begin
+      fail($sformatf("cfg_clk is %b with %0d rising edges during the core reset", cfg_clk, cfg_edges_in_reset));
+    end
+
+    // Release with a burst of channel 7 on the next line cycle
+    @(posedge clk_l25);
+    send_burst(CHANNELS - 1, 2, 0, 0, 0, 0);
+    rst_core_n = 1'b1;
+    release_time = $realtime;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count_from[c] = release_time;
+      mac_resync(c);
+      mac_payloads[c] = 0;
+      mac_fill[c] = 0;
+      mac_cut[c] = 0;
+      for (int k = ingress_expected[c].size() - 1; k >= 0; k--) begin
+        if (ingress_expected[c][k].line_start >= 0.0) begin
+          ingress_expected[c][k].fate = LOST;
+          ingress_expected[c].delete(k);
+        end
+      end
+    end
+
+    // Read ID in the first cfg_clk cycle
+    axi_read(REG_ID, data, response);
+    if (response != 2'b00 || data != ID_VALUE) begin
+      fail($sformatf("first read after the core reset: response %b data 0x%08h", response, data));
+    end
+    if (axi_ready_wait > 3) begin
+      fail($sformatf("arready after %0d cycles of the first access after the core reset", axi_ready_wait));
+    end
+    expect_register(channel_register(0, REG_CH_PAYLOADS), 0, "PAYLOADS of channel 0 after the core reset");
+    note("first access after the core reset completed");
+
+    finish_checks();
+    note($sformatf("%0d cfg_clk high phases checked", cfg_high_checked));
+  endtask
+
+  // Reset the configuration in mid-burst
+  task automatic test_reset_cfg();
+    codeword marker;
+    bit [31:0] data;
+    bit [1:0] response;
+
+    line_rate_10g[6] = 1'b1;
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != 6) begin
+        send_burst(c, 3);
+      end
+    end
+    marker = ingress_expected[0][1];
+    while (!(marker.line_start >= 0.0)) begin
+      @(negedge clk_core);
+    end
+    #(100);
+
+    note("s_axil_aresetn low with bursts in progress, channel 6 idle at 10G");
+    s_axil_aresetn = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      enabled[c] = 1'b0;
+      threshold[c] = THRESHOLD_RESET;
+    end
+    line_rate_10g[6] = 1'b0;
+    mac_rate_10g[6] = 1'b0;
+    #(60);
+
+    // Write SCRATCH in the first cycle after the release
+    @(negedge cfg_clk);
+    s_axil_aresetn = 1'b1;
+    axi_write(REG_SCRATCH, 32'hC0DE_1234, response, 4'hF, 1'b1);
+    if (response != 2'b00) begin
+      fail($sformatf("first write after the configuration reset: response %b", response));
+    end
+    if (axi_ready_wait > 3) begin
+      fail($sformatf("awready after %0d cycles of the first access after the configuration reset", axi_ready_wait));
+    end
+    expect_register(REG_SCRATCH, 32'hC0DE_1234, "SCRATCH after the first write");
+    note("first access after the configuration reset completed");
+
+    // Check the register map
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_register(channel_register(c, REG_CH_CTRL), 32'h0000_0400, $sformatf("CTRL of channel %0d after reset", c));
+    end
+    write_register(REG_ID, 32'h0);
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
+    axi_write(REG_SCRATCH, 32'hFFFF_FFFF, response, 4'b0101);
+    expect_register(REG_SCRATCH, 32'hC0FF_12FF, "SCRATCH after a write with strobes 0101");
+    axi_read(12'h010, data, response);
+    if (response != 2'b10 || data != 0) begin
+      fail($sformatf("read of unmapped 0x010: response %b data 0x%08h", response, data));
+    end
+    axi_write(12'h300, 32'h1, response);
+    if (response != 2'b10) begin
+      fail($sformatf("write of unmapped 0x300: response %b", response));
+    end
+    axi_read(REG_ID + 12'h2, data, response);
+    if (response != 2'b00 || data != ID_VALUE) begin
+      fail($sformatf("read of ID at 0x002: response %b data 0x%08h", response, data));
+    end
+    wait_status_ready();
+    note("registers at reset values, channel 6 back at 25G");
+
+    // Send bursts to disabled channels
+    send_burst(0, 1);
+    send_burst(1, 1);
+    while (!(line_idle(0) && line_idle(1))) begin
+      @(negedge clk_core);
+    end
+    #(100);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      enabled[c] = 1'b1;
+    end
+    send_burst(0, 1);
+    send_burst(6, 1);
+    note("channels enabled again");
+    finish_checks();
+  endtask
+
+  // Reset one line in mid-codeword and release it with a burst on the next line cycle
+  task automatic reset_line_once(int c);
+    bit [31:0] status;
+    realtime start;
+
+    start = $realtime;
+    rst_line_n[c] = 1'b0;
+    cut_line(c);
+    read_register(REG_STATUS, status);
+    if (status[8 + c] !== 1'b0 || status[c] !== 1'b1) begin
+      fail($sformatf("STATUS 0x%06h during the line reset of channel %0d", status[23:0], c));
+    end
+    #(50.0 - ($realtime - start));
+    @(posedge clk_l25);
+    send_burst(c, 2, 0, 0, 0, 4);
+    rst_line_n[c] = 1'b1;
+    note($sformatf("rst_line_n[%0d] pulsed and released with a burst on the line", c));
+  endtask
+
+  // Reset each line in turn, each alone, all within one codeword period
+  task automatic test_reset_line();
+    codeword marker;
+
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 4);
+    end
+    marker = ingress_expected[0][2];
+    while (!(marker.line_start >= 0.0)) begin
+      @(negedge clk_core);
+    end
+    #(40);
+    for (int c = 0; c < CHANNELS; c++) begin
+      reset_line_once(c);
+      #(10);
+    end
+    finish_checks();
+  endtask
+
+  // Reset one MAC domain until its codeword returns
+  task automatic reset_mac_short(int c);
+    int due;
+
+    while (!(dispatched[c] >= 1)) begin
+      @(negedge clk_core);
+    end
+    rst_mac_n[c] = 1'b0;
+    foreach (decoder_codewords[k]) begin
+      if (decoder_codewords[k].channel == c) begin
+        drop_channel.push_back(c);
+        drop_number.push_back(decoder_codewords[k].number);
+      end
+    end
+    due = -1;
+    foreach (decoder_beats[k]) begin
+      if (due < 0 && decoder_beats[k].channel == c && decoder_beats[k].sof) begin
+        due = int'(decoder_beats[k].due);
+      end
+    end
+    note($sformatf("rst_mac_n[%0d] low until its codeword returns", c));
+
+    // Release just before the return is sampled
+    while (!(core_cycle == longint'(due))) begin
+      @(negedge clk_core);
+    end
+    #(0.1);
+    rst_mac_n[c] = 1'b1;
+    note($sformatf("rst_mac_n[%0d] released with its codeword on dec_rx", c));
+  endtask
+
+  realtime mac_release[CHANNELS] = '{default: 0};
+
+  // Hold one MAC domain in reset for more than 3 us
+  task automatic reset_mac_long(int c);
+    realtime start;
+    int next;
+
+    while (!(dispatched[c] >= 1)) begin
+      @(negedge clk_core);
+    end
+    rst_mac_n[c] = 1'b0;
+    start = $realtime;
+    ingress_skip_ok[c] = 1'b1;
+    foreach (decoder_codewords[k]) begin
+      if (decoder_codewords[k].channel == c) begin
+        drop_channel.push_back(c);
+        drop_number.push_back(decoder_codewords[k].number);
+      end
+    end
+    note($sformatf("rst_mac_n[%0d] low for more than 3 us", c));
+    #(3000);
+
+    // Release well away from a codeword start
+    next = 0;
+    while (sent[c][next].line_start >= 0.0) begin
+      next++;
+    end
+    while (!(sent[c][next].line_start >= 0.0)) begin
+      @(negedge clk_core);
+    end
+    #(300);
+    rst_mac_n[c] = 1'b1;
+    note($sformatf("rst_mac_n[%0d] released after %0.0f ns", c, $realtime - start));
+    mac_release[c] = $realtime;
+  endtask
+
+  task automatic test_reset_mac();
+    int dropped;
+    int finished;
+
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, c == 2 ? 9 : 4);
+    end
+    finished = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+
+      fork
+        begin
+          if (channel == 2) begin
+            reset_mac_long(channel);
+          end else begin
+            reset_mac_short(channel);
+          end
+          finished++;
+        end
+      join_none
+    end
+    while (finished < CHANNELS) begin
+      @(negedge clk_core);
+    end
+    finish_checks();
+
+    // Check the buffer drops
+    dropped = 0;
+    for (int k = 0; k < sent[2].size(); k++) begin
+      if (sent[2][k].fate == BUFFER_DROP) begin
+        dropped++;
+        if (sent[2][k].line_start > mac_release[2] + 200.0) begin
+          fail($sformatf("%s dropped at the buffer after the MAC reset ended", sent[2][k].name()));
+        end
+      end
+    end
+    note($sformatf("ch2: %0d codewords dropped at the buffer", dropped));
+    if (dropped == 0) begin
+      fail("ch2: no codeword was dropped at the buffer during the long MAC reset");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (return_dropped[c] != 1) begin
+        fail($sformatf("ch%0d: %0d codewords dropped on return, expected 1", c, return_dropped[c]));
+      end
+    end
+  endtask
+
+  // Play the golden vectors
+  localparam string GOLDEN = "tests/cases/golden/";
+
+  function automatic int read_hex_lines(string path, ref bit [71:0] values[$]);
+    int file;
+    string text;
+    bit [71:0] value;
+
+    values.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return 0;
+    end
+    while ($fgets(text, file) > 0) begin
+      if (text.len() > 1 && text.substr(0, 1) != "//" && $sscanf(text, "%h", value) == 1) begin
+        values.push_back(value);
+      end
+    end
+    $fclose(file);
+    return values.size();
+  endfunction
+
+  task automatic test_golden();
+    bit [71:0] values[$];
+    int file;
+    string text;
+    string name;
+    int value;
+    counters_t expected;
+    line_receiver receiver;
+    int matched;
+    bit [31:0] serdes_words[$];
+
+    void'(read_hex_lines({GOLDEN, "serdes.hex"}, values));
+    receiver = new(THRESHOLD_RESET);
+    foreach (values[k]) begin
+      serdes_words.push_back(values[k][31:0]);
+      receiver.add_word(values[k][31:0]);
+    end
+    void'(read_hex_lines({GOLDEN, "mac.hex"}, values));
+    foreach (values[k]) begin
+      mac_stream.push_back(values[k]);
+    end
+    note($sformatf("%0d SerDes words, %0d MAC words", serdes_words.size(), mac_stream.size()));
+
+    // Check the bench model against them
+    receiver.run();
+    matched = 0;
+    foreach (receiver.found[k]) begin
+      if (crc_of(receiver.found[k].headers, receiver.found[k].scrambled) != receiver.found[k].crc) begin
+        fail($sformatf("bench model: golden codeword %0d fails its CRC", k));
+      end
+      for (int w = 0; w < MAC_WORDS; w++) begin
+        if (!is_idle(receiver.found[k].mac[w])) begin
+          if (matched >= mac_stream.size() || receiver.found[k].mac[w] != mac_stream[matched]) begin
+            fail($sformatf("bench model: golden codeword %0d word %0d differs from mac.hex", k, w));
+          end
+          matched++;
+        end
+      end
+      receiver.found[k].channel = 0;
+      ingress_expected[0].push_back(receiver.found[k]);
+    end
+    if (matched != mac_stream.size() || receiver.found.size() == 0) begin
+      fail($sformatf("bench model: %0d MAC words from %0d codewords, mac.hex has %0d", matched,
+                     receiver.found.size(), mac_stream.size()));
+    end
+    note($sformatf("bench model agrees with the golden vectors on %0d codewords", receiver.found.size()));
+
+    // Read the expected counters
+    expected = '{default: 0};
+    file = $fopen({GOLDEN, "expected.txt"}, "r");
+    if (file == 0) begin
+      fail("cannot read expected.txt");
+    end else begin
+      while ($fgets(text, file) > 0) begin
+        if ($sscanf(text, "%s %d", name, value) == 2) begin
+          case (name)
+            "DELIMITERS": expected.delimiters = value;
+            "BURST_ENDS": expected.burst_ends = value;
+            "CODEWORDS": expected.codewords = value;
+            "CW_DROPPED": expected.cw_dropped = value;
+            "CRC_ERRORS": expected.crc_errors = value;
+            "RET_DROPPED": expected.ret_dropped = value;
+            "PAYLOADS": expected.payloads = value;
+            "OVERFLOWS": expected.overflows = value;
+            default: begin
+            end
+          endcase
+        end
+      end
+      $fclose(file);
+    end
+
+    // Play the vectors once the channel runs
+    bring_up();
+    mac_state[0] = MAC_STREAM;
+    line[0].words = serdes_words;
+    wait_drained();
+    if (mac_stream.size() != 0) begin
+      fail($sformatf("ch0: %0d golden MAC words never arrived", mac_stream.size()));
+    end
+    if (ingress_expected[0].size() != 0) begin
+      fail($sformatf("ch0: %0d golden codewords never reached dec_tx", ingress_expected[0].size()));
+    end
+    check_counters(0, expected);
+    note($sformatf("%0d golden MAC words matched", mac_stream_seen));
+  endtask
+
+  // Select and run the test
+
+  realtime watchdog_ns = 0.0;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "sustained";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("codewords=%d", codewords_per_burst)) begin
+      codewords_per_burst = 0;
+    end
+    void'($value$plusargs("channel=%d", switch_channel));
+    random = new(seed);
+    for (int c = 0; c < CHANNELS; c++) begin
+      source[c] = new(c, seed);
+      threshold[c] = THRESHOLD_RESET;
+      mac_state[c] = MAC_OFF;
+      count_from[c] = -1.0;
+    end
+    note($sformatf("seed %0d, clk_core period %0.3f ns", seed, core_period_ns));
+
+    case (test_name)
+      "sustained": test_sustained();
+      "mixed": test_mixed();
+      "delimiter": test_delimiter();
+      "crc": test_crc();
+      "backpressure": test_backpressure();
+      "latency_max": test_latency_max();
+      "rate_switch": test_rate_switch();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_line": test_reset_line();
+      "reset_mac": test_reset_mac();
+      "golden": test_golden();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      note($sformatf("ch%0d: %0d codewords to the decoder, %0d payloads at the MAC, %0d idle words inside payloads",
+                     c, dispatched[c], mac_payloads[c], mac_fill[c]));
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    if (!$value$plusargs("watchdog_us=%f", watchdog_ns)) begin
+      watchdog_ns = 60.0;
+    end
+    watchdog_ns *= 1000.0;
+    #(watchdog_ns);
+    $display("BENCH FAIL %s: watchdog after %0.0f ns", test_name, watchdog_ns);
+    $finish;
+  end
+
+endmodule

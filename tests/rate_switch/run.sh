@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Rate-switch simulation with clock probes
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${RATE_SWITCH_BUILD:-$root/build/rate_switch}
+jobs=${BENCH_JOBS:-4}
+channels=("$@")
+if [ ${#channels[@]} -eq 0 ]; then
+  channels=(3)
+fi
+
+cd "$root"
+mkdir -p "$build"
+
+# Take the simulator's Verilator-style command from make
+read -ra simulator <<< "${SIMULATOR_BUILD:-}"
+if [ ${#simulator[@]} -eq 0 ] || ! command -v "${simulator[0]}" > /dev/null; then
+  echo "rate_switch: no simulator: SIMULATOR_BUILD is '${SIMULATOR_BUILD:-}' (make rate-switch sets it)" >&2
+  echo "RATE SWITCH FAIL"
+  exit 1
+fi
+
+# Sources as for the top testbench
+stdcell=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+sources=(rtl/rxpcs_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/rxpcs_pkg.sv ] || sources+=("$file")
+done
+for macro in fakeram7_64x256 fakeram_256x128; do
+  if [ ! -f "models/$macro.sv" ]; then
+    echo "rate_switch: models/$macro.sv is missing" >&2
+    exit 1
+  fi
+  sources+=("models/$macro.sv")
+done
+
+echo "rate_switch: building in $build"
+if ! "${simulator[@]}" --binary --timing -j "$jobs" --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+    -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" --top-module rate_switch_tb \
+    "${sources[@]}" "$stdcell"/asap7sc7p5t_*_RVT_TT_*.v \
+    tb/rxpcs_tb_pkg.sv tb/rxpcs_tb.sv tests/rate_switch/clock_pulse_probe.sv tests/rate_switch/rate_switch_tb.sv \
+    > "$build/build.log" 2>&1; then
+  grep -m 5 '%Error' "$build/build.log" >&2
+  echo "rate_switch: build failed, see $build/build.log" >&2
+  exit 1
+fi
+
+# One run per channel: switch it to 10G and back under traffic on all eight
+failed=0
+for channel in "${channels[@]}"; do
+  log="$build/channel_$channel.log"
+  echo "rate_switch: channel $channel"
+  "$build/obj/Vrate_switch_tb" +test=rate_switch "+channel=$channel" +period_ns=1 > "$log" 2>&1
+  grep -e '^\[' -e '^ERROR' -e '^slice' "$log" | sed 's/^/  /'
+  verdict=$(grep -e '^RATE SWITCH' "$log" | tail -n 1)
+  if [[ "$verdict" != "RATE SWITCH PASS"* ]] || grep -q -e '%Error' -e 'BENCH FAIL' "$log"; then
+    echo "rate_switch: channel $channel failed: ${verdict:-no verdict}, see $log"
+    failed=$(( failed + 1 ))
+  else
+    echo "rate_switch: channel $channel passed"
+  fi
+done
+
+if [ "$failed" -ne 0 ]; then
+  echo "RATE SWITCH FAIL"
+  exit 1
+fi
+echo "RATE SWITCH PASS"
