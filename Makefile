@@ -71,7 +71,7 @@ equiv-place: $(OUT)/equiv/place/verdict.txt
 
 # Sign-off runs
 bench:
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(LEVEL).bench
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(LEVEL).bench
 
 early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
@@ -90,7 +90,7 @@ model-test:
 # Continuous integration
 CI_STEPS := tools-check \
   bench.rxpcs_slice bench.rxpcs_top model-test \
-  unit-line unit-slice unit-top gray-check four-state \
+  unit-line unit-slice unit-top gray-check four-state rate-switch \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 

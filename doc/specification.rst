@@ -471,6 +471,10 @@ Ports
 Port budgets are measured from the mean clock arrival at the port registers.
 The top adds one buffer per south-edge port between its pin and the slice pin,
 budgeted at 50 ps (estimate), so a slice budget is the top budget plus 50 ps.
+At the slow corner with the 5% derate, a ``BUFx4`` input buffer driving 20 um
+of wire and the slice pin takes 48 ps, and a ``BUFx6f`` output buffer into
+the 10 fF load takes 40 ps (a ``BUFx4`` there takes 61 ps, so the top's output
+port buffers must be ``BUFx6f`` or stronger). The wire adds about 1 ps.
 
 ================  =======  ======================  ==================  =====================
 port              mode     top budget              slice budget        left for the logic
