@@ -224,13 +224,26 @@ module async_fifo #(
     end
   end
 
+`ifndef SYNTHESIS
+  // start the checks once a reset has been seen, since the state is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check for design-review fault R1
   always_ff @(posedge wr_clk) begin
-    if (wr_valid && write_active) begin
+    if (checks_on && wr_valid && write_active) begin
       assert (!write_full)
       else $error("async_fifo: write into a full FIFO");
     end
   end
+`endif
 
   // Read side. A reset raises read_request, which stays high until the write side's flush is seen.
   assign read_active = rd_rst_n & ~read_request & ~read_ack & ~write_flush_at_read;

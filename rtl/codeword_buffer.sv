@@ -212,8 +212,19 @@ module codeword_buffer (
   end
 
 `ifndef SYNTHESIS
+  // start the checks once a reset has been seen, since the state is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n && read_start) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && read_start) begin
       assert (!reading && stored != 2'd0)
         else $error("%m: read started without a ready codeword");
     end

@@ -326,8 +326,19 @@ module decoder_dispatcher (
   assign dec_tx_data = out_entry[255:0];
 
 `ifndef SYNTHESIS
+  // start the checks once a reset has been seen, since the state is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(stage_valid && !out_load && count == 3'(BUFFER_DEPTH)))
         else $error("%m: output stage overflow");
       assert ($onehot0(read_issued))

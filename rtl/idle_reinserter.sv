@@ -205,13 +205,26 @@ module idle_reinserter
     end
   end
 
+`ifndef SYNTHESIS
+  // start the checks once a reset has been seen, since the state is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // check for design-review fault R3
   always_ff @(posedge clk) begin
-    if (rst_n && block_valid && block_more && lane_block == 2'd3 && !fifo_flush) begin
+    if (checks_on && rst_n && block_valid && block_more && lane_block == 2'd3 && !fifo_flush) begin
       assert (take_high)
       else $error("idle_reinserter: idle fill inside a payload");
     end
   end
+`endif
 
   // Transcode: with h = 0 the block starts with four flags, and the first control block carries
   // only the high nibble of its type, so the 66b blocks before it sit 4 bits up and those after it do not.

@@ -101,8 +101,19 @@ module payload_buffer (
   );
 
 `ifndef SYNTHESIS
+  // start the checks once a reset has been seen, since the state is random before it
+  /* verilator lint_off PROCASSINIT */
+  logic checks_on = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n && row_write) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && row_write) begin
       assert (!active)
         else $error("%m: row %0d written while rows of the previous payload are unread", row_index);
     end
