@@ -6,7 +6,6 @@ FLOORPLAN_SCRIPTS := $(FLOW_BASE) flow/lib/pins.tcl flow/lib/settings.tcl flow/l
   flow/$(LEVEL)/floorplan.tcl flow/stages/floorplan.tcl
 PLACE_SCRIPTS := $(FLOW_BASE) flow/lib/settings.tcl flow/lib/scan.tcl flow/stages/place.tcl
 REPORT_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/report.tcl
-ABSTRACT_SCRIPTS := $(FLOW_BASE) flow/stages/abstract.tcl
 OPENROAD ?= openroad
 MODES := func25 func10
 
@@ -14,9 +13,10 @@ MODES := func25 func10
 MODE_SDC = $(or $(SDC_$(1)),constraints/$(LEVEL)_$(1).sdc constraints/$(LEVEL)_scan.sdc)
 SDC_FILES := $(SDC) $(wildcard constraints/$(LEVEL)_*.sdc)
 
-# The top is placed with the slice's abstract and timing view
-SLICE_LEF := $(BUILD)/rxpcs_slice/abstract/rxpcs_slice.lef
-SLICE_LIB := $(BUILD)/rxpcs_slice/abstract/rxpcs_slice.lib
+# The top is placed with the routed slice's abstract and slow timing view
+SLICE_VIEW_DIR := $(BUILD)/rxpcs_slice/abstract
+SLICE_LEF := $(SLICE_VIEW_DIR)/rxpcs_slice.lef
+SLICE_LIB := $(SLICE_VIEW_DIR)/rxpcs_slice_slow.lib
 BLOCK_LEFS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LEF))
 BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LIB))
 
@@ -26,7 +26,7 @@ LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)'
   MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
 LAYOUT_STAMP = $(shell $(PNR) --version | head -n 1) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS)
 
-.PHONY: floorplan place place-report pictures abstract floorplan-check place-check
+.PHONY: floorplan place place-report pictures floorplan-check place-check
 
 floorplan: $(OUT)/floorplan/floorplan.odb
 
@@ -87,21 +87,10 @@ floorplan-check: $(OUT)/place/place.def $(OUT)/floorplan/settings.json $(OUT)/pl
 	python3 scripts/check_floorplan.py --def $(OUT)/place/place.def \
 	  --settings $(OUT)/floorplan/settings.json --chains $(OUT)/place/scan_chains.json
 
-# Abstract and slow-corner timing view of the placed slice for the top
-ifeq ($(LEVEL),rxpcs_slice)
-abstract: $(SLICE_LEF)
-
-$(OUT)/abstract.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(ABSTRACT_SCRIPTS) FORCE
-	$(call stamp,$(LAYOUT_STAMP))
-
-$(SLICE_LEF): $(OUT)/abstract.sha256
-	@echo "layout: abstract of $(LEVEL)"
-	$(call run_layout,abstract,$(@D),$(OUT)/place/place.odb,$(SDC))
-
-$(SLICE_LIB): $(SLICE_LEF)
-else
+# Abstract and timing views of the routed slice for the top: see the views target below
+ifneq ($(LEVEL),rxpcs_slice)
 $(SLICE_LEF): FORCE
-	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_slice abstract
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_slice views
 
 $(SLICE_LIB): $(SLICE_LEF)
 endif
@@ -118,3 +107,99 @@ $(OUT)/place/check.txt: $(OUT)/place-check.sha256
 	@echo "layout: placement checks of $(LEVEL)"
 	$(call run_layout,check,$(OUT)/place,$(OUT)/place/place.odb,$(SDC))
 	@grep -h '^flow: checks' $(OUT)/place/check.log > $@
+
+# Cell views of the other corners: fast for hold repair, all three for the slice's timing views
+CORNER_LIBS_slow := $(CELL_LIBS)
+CORNER_LIBS_typical := $(subst _SS_,_TT_,$(CELL_LIBS))
+CORNER_LIBS_fast := $(subst _SS_,_FF_,$(CELL_LIBS))
+CORNERS_ENV = FAST_LIBS='$(CORNER_LIBS_fast)'
+
+CTS_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/eco.tcl flow/stages/cts.tcl
+
+.PHONY: cts route final gds views abstract
+
+cts: $(OUT)/cts/cts.odb
+
+# Clock tree: trees, constraints on the built tree, setup and hold repair
+$(OUT)/cts.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+
+$(OUT)/cts/cts.odb: $(OUT)/cts.sha256
+	@echo "layout: clock tree of $(LEVEL)"
+	$(call run_layout,cts,$(@D),$(OUT)/place/place.odb,$(SDC),$(CORNERS_ENV))
+
+$(OUT)/cts/cts.def: $(OUT)/cts/cts.odb
+
+# Routing: global routes, repair, antennas and detailed routes
+ROUTE_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/eco.tcl flow/stages/route.tcl
+
+route: $(OUT)/route/route.odb
+
+$(OUT)/route.sha256: $(OUT)/cts/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+
+$(OUT)/route/route.odb: $(OUT)/route.sha256
+	@echo "layout: routing of $(LEVEL)"
+	$(call run_layout,route,$(@D),$(OUT)/cts/cts.odb,$(SDC),$(CORNERS_ENV))
+
+$(OUT)/route/route.def: $(OUT)/route/route.odb
+
+# Final: fillers, database, DEF, netlist and parasitics, and the GDS
+FINAL_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/final.tcl
+
+final: $(OUT)/final/final.def $(OUT)/final/final.gds
+
+$(OUT)/final.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+
+$(OUT)/final/final.odb: $(OUT)/final.sha256
+	@echo "layout: final database of $(LEVEL)"
+	$(call run_layout,final,$(@D),$(OUT)/route/route.odb,$(SDC),$(CORNERS_ENV))
+
+$(OUT)/final/final.def $(OUT)/final/final.v $(OUT)/final/final.spef: $(OUT)/final/final.odb
+
+# GDS: the kit's cell layouts merged into the final DEF
+KLAYOUT ?= klayout
+KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
+CELL_GDS := $(wildcard $(PLATFORM)/gds/*.gds)
+
+gds: $(OUT)/final/final.gds
+
+# The rule hangs on the database, since make can't tell that a DEF without a recipe of its own is new
+$(OUT)/final/final.gds: $(OUT)/final/final.odb scripts/gds_merge.py
+	@echo "layout: GDS of $(LEVEL)"
+	@$(KLAYOUT) -zz -rd design=$(TOP) -rd def_file=$(OUT)/final/final.def -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd lef_files='$(LEFS) $(BLOCK_LEFS)' -rd cell_gds='$(CELL_GDS)' -rd gds_file=$@.tmp \
+	  -r scripts/gds_merge.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	@mv -f $@.tmp $@
+	@grep -h '^gds:' $(@D)/gds.log
+
+# Views of the routed slice for the top: the abstract and one timing view a corner, each corner in a
+# session of its own
+ifeq ($(LEVEL),rxpcs_slice)
+VIEWS_SCRIPTS := $(FLOW_BASE) flow/stages/views.tcl
+VIEWS_SDC := constraints/$(LEVEL)_views.sdc
+VIEW_CORNERS := slow typical fast
+
+views: $(SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/rxpcs_slice_$(corner).lib)
+
+abstract: views
+
+define corner_view
+$(OUT)/views_$(1).sha256: $(OUT)/final/final.odb $(SDC_FILES) $(VIEWS_SCRIPTS) FORCE
+	$$(call stamp,$$(LAYOUT_STAMP) $(CORNER_LIBS_$(1)))
+
+$(SLICE_VIEW_DIR)/rxpcs_slice_$(1).lib: $(OUT)/views_$(1).sha256
+	@echo "layout: $(1) timing view of $(LEVEL)"
+	$$(call run_layout,views,$$(@D),$(OUT)/final/final.odb,$(VIEWS_SDC),CORNER=$(1) CORNER_LIBS='$(CORNER_LIBS_$(1))')
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))
+
+$(SLICE_LEF): $(SLICE_VIEW_DIR)/rxpcs_slice_slow.lib
+endif
+
+# Picture of the routed design
+$(eval $(call picture,final))
+
+pictures: $(OUT)/pictures/final.png

@@ -10,6 +10,10 @@ set tap_distance 25
 set buffer_cell BUFx4f_ASAP7_75t_R
 set macro_halo {0 0 0 0}
 
+# Fillers of every threshold voltage, since a row takes only its own, and the extraction rules
+set filler_cells [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set extraction_rules [file join $platform rcx_patterns.rules]
+
 # Estimate clock wires as M5, where the tree is routed, at 19 rather than the platform's 51 ohm/um
 set clock_wire_layer M5
 set ocv_derate 0.05

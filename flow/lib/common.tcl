@@ -41,6 +41,24 @@ proc flow_read_lefs {} {
   }
 }
 
+# Read the slow corner for setup and the fast one for hold, macros at both
+proc flow_read_corners {} {
+  define_corners slow fast
+  set macros [flow_env MACRO_LIBS {}]
+  foreach lib [concat [flow_env CELL_LIBS] $macros] {
+    read_liberty -corner slow [flow_require_file $lib]
+  }
+  foreach lib [concat [flow_env FAST_LIBS] $macros] {
+    read_liberty -corner fast [flow_require_file $lib]
+  }
+}
+
+proc flow_read_constraints {} {
+  foreach sdc [flow_env SDC] {
+    read_sdc [flow_require_file $sdc]
+  }
+}
+
 proc flow_open_input {} {
   set input [flow_require_file [flow_env INPUT]]
   read_db $input

@@ -318,7 +318,8 @@ proc scan_enable_tree {port fanout} {
     foreach group [scan_split $sinks $fanout] {
       set name ${port}_tree_${level}_$group_index
       set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # Give the net a name of its own, since a netlist can't hold a cell and a net of one name
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm $out_pin] connect $net
       set x 0
       set y 0

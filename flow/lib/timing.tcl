@@ -30,7 +30,7 @@ proc flow_clock_slacks {clock {launch ""}} {
 
 proc flow_report_value {command} {
   set scratch [file join $::report_dir .value_[pid].txt]
-  $command -digits 3 > $scratch
+  {*}$command -digits 3 > $scratch
   set file [open $scratch]
   set text [read $file]
   close $file
@@ -66,4 +66,74 @@ proc flow_report_placed {mode path} {
     flow_note $line
   }
   close $file
+}
+
+# Worst slack of one side (max or min) at one corner, over every path group
+proc flow_worst_slack {side corner} {
+  with_output_to_variable text {report_checks -path_delay $side -scenes $corner -group_path_count 1 \
+    -endpoint_path_count 1 -format end}
+  set worst ""
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return [expr {$worst eq "" ? "none" : $worst}]
+}
+
+# Slack at both corners, clock latency and skew, and limit faults after a stage
+proc flow_report_stage {stage} {
+  set path [file join $::report_dir timing_$stage.txt]
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s %s corner: setup wns %s ps, hold wns %s ps" $stage $corner \
+      [flow_worst_slack max $corner] [flow_worst_slack min $corner]]
+  }
+  lappend lines [format "%s: setup tns %s ps, hold tns %s ps" $stage \
+    [flow_report_value report_tns] [flow_report_value {report_tns -min}]]
+  foreach line $lines {
+    flow_note $line
+  }
+
+  set file [open $path w]
+  puts $file [join $lines \n]
+  close $file
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $path
+  }
+  report_clock_skew -digits 1 >> $path
+  report_clock_skew -hold -digits 1 >> $path
+  report_check_types -violators -max_slew -max_capacitance -max_fanout >> $path
+  report_checks -path_delay max -group_path_count 3 -fields {slew capacitance fanout} >> $path
+  report_checks -path_delay min -scenes fast -group_path_count 3 >> $path
+  report_design_area >> $path
+}
+
+# Hold the latest clock arrival and the skew of each clock at the slow corner to the tree's budgets
+proc flow_check_clock_budget {latency_budget skew_budget} {
+  with_output_to_variable text {report_clock_latency -scenes slow -digits 1}
+  set pattern {Clock (\S+)\nrise -> rise\n(?:[^\n]*\n){5}\s*([0-9.]+)\s+([0-9.]+) latency\n\s*([0-9.]+) skew}
+  set clocks 0
+  set faults {}
+  foreach {-> clock earliest latest skew} [regexp -all -inline $pattern $text] {
+    incr clocks
+    flow_note "clock $clock: $earliest to $latest ps, skew $skew ps"
+    if {$latest > $latency_budget} {
+      lappend faults "$clock arrives at $latest ps, over the budget of $latency_budget ps"
+    }
+    if {$skew > $skew_budget} {
+      lappend faults "$clock has $skew ps of skew, over the budget of $skew_budget ps"
+    }
+  }
+  if {$clocks == 0} {
+    error "no clock latency could be read"
+  }
+  foreach fault $faults {
+    flow_note "clock budget: $fault"
+  }
+  if {[llength $faults] > 0} {
+    error "the clock trees miss their budgets"
+  }
 }

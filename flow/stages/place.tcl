@@ -25,6 +25,9 @@ scan_enable_tree $scan_enable $scan_enable_fanout
 global_placement -incremental -timing_driven -density $place_density
 flow_save_stage scan
 
+# Buffer every port, since sign-off wants no port to meet logic directly
+buffer_ports
+
 # Repair slew and load, then legalize
 estimate_parasitics -placement
 repair_design
