@@ -18,8 +18,9 @@ R03    5505f52   rxpcs_slice  placement      +185.5 / +185.5           0        
 R04    29f3c8e   rxpcs_top    placement      +45.0 / +45.0             0         not run       not run      not run     9,084 um2 cells, 60.1% of
                                                                                                                         the core with macros
 R05    08aeb43   rxpcs_slice  sign-off       +144 / +144 (SS, routed)  0         +13 (FF)      0            0           67.6% of the core
+R06    59ce2cc   rxpcs_slice  sign-off       +143.9 / +143.9 (SS)      0         +13.0 (FF)    0            0           67.6% of the core
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R03_slice_placement`, :doc:`R04_top_placement`,
-:doc:`R05_slice_routed`.
+:doc:`R05_slice_routed`, :doc:`R06_slice_signoff`.
