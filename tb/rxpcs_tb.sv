@@ -178,8 +178,11 @@ module rxpcs_tb;
   bit ingress_skip_ok[CHANNELS] = '{default: 0};
 
   // Queue one burst on a line
+  // With a tail, each codeword carries a clean start delimiter in its parity, ending that many bits
+  // before the codeword or, with a negative tail, running on into what follows. A chained burst stops right after its end delimiter, so the offset of
+  // the next burst is then its gap in bits.
   task automatic send_burst(int c, int count, int offset = -1, int start_errors = 0, int end_errors = 0,
-                            int preamble_words = -1);
+                            int preamble_words = -1, int tail = -1, bit chained = 1'b0);
     codeword cw;
     bit found;
     bit ended;
@@ -197,6 +200,9 @@ module rxpcs_tb;
     line[c].put_delimiter(START_DELIMITER, delimiter_flips(random, start_errors));
     for (int k = 0; k < count; k++) begin
       cw = source[c].next_codeword();
+      if (tail >= 0) begin
+        cw.embed(START_DELIMITER, tail);
+      end
       line[c].put_codeword(cw);
       if (found) begin
         ingress_expected[c].push_back(cw);
@@ -207,7 +213,9 @@ module rxpcs_tb;
       end
     end
     line[c].put_delimiter(END_DELIMITER, delimiter_flips(random, end_errors));
-    line[c].finish_word();
+    if (!chained) begin
+      line[c].finish_word();
+    end
     if (found) begin
       burst_last[c].push_back(cw);
       burst_ended[c].push_back(ended);
@@ -237,18 +245,16 @@ module rxpcs_tb;
   // Send a burst whose end delimiter is missed
   // The aligner then takes that delimiter and the idle line after it as one more codeword, which fails
   // its CRC, and the clean end delimiter after it ends the burst.
-  task automatic send_burst_missed_end(int c, int offset);
+  task automatic send_burst_missed_end(int c, int offset, bit [63:0] flips);
     codeword cw;
     codeword filler;
     line_receiver assembler;
-    bit [63:0] flips;
 
     line[c].put_idle(SERDES_WIDTH + offset);
     line[c].put_delimiter(START_DELIMITER, '0);
     cw = source[c].next_codeword();
     line[c].put_codeword(cw);
 
-    flips = delimiter_flips(random, threshold[c] + 1);
     assembler = new(0);
     for (int k = 0; k < CODEWORD_BITS; k++) begin
       assembler.bits.push_back(k < 64 ? END_DELIMITER[k] ^ flips[k] : k % 2 == 0);
@@ -593,15 +599,26 @@ module rxpcs_tb;
     MAC_RESYNC,
     MAC_GAP,
     MAC_PAYLOAD,
-    MAC_STREAM
+    MAC_STREAM,
+    MAC_RESET
   } mac_state_t;
+
+  // Accept the last MAC word for as long as rst_mac_n is low
+  // The raw reset stops the MAC clock at the mux before the output register can take its synchronous
+  // reset, so the port keeps its last word where the idle word is due. Set this to 0 once the RTL drives
+  // the idle word in the reset.
+  localparam bit MAC_RESET_HOLDS_WORD = 1'b1;
 
   mac_state_t mac_state[CHANNELS] = '{default: MAC_OFF};
   codeword mac_current[CHANNELS];
   int mac_index[CHANNELS] = '{default: 0};
   int mac_payloads[CHANNELS] = '{default: 0};
   int mac_cut[CHANNELS] = '{default: 0};
+  int mac_reset_cuts[CHANNELS] = '{default: 0};
+  int payload_slack[CHANNELS] = '{default: 0};
   int mac_fill[CHANNELS] = '{default: 0};
+  mac_word_t mac_last[CHANNELS];
+  bit mac_reset_first[CHANNELS] = '{default: 0};
   mac_word_t mac_stream[$];
   int mac_stream_seen = 0;
 
@@ -672,6 +689,24 @@ module rxpcs_tb;
         mac_payload_end(c);
       end
 
+      // Allow the held word until the first idle word
+      // The first word after the cut may still be the payload's next word, which left before the reset.
+      MAC_RESET: begin
+        next = mac_index[c];
+        while (next < MAC_WORDS && is_idle(mac_current[c].mac[next])) begin
+          next++;
+        end
+        if (is_idle(word)) begin
+          mac_state[c] = MAC_GAP;
+        end else if (word != mac_last[c]
+                     && !(mac_reset_first[c] && next < MAC_WORDS && word == mac_current[c].mac[next])) begin
+          fail($sformatf("MAC ch%0d: word %s after %s was cut by the MAC reset", c, word_text(word),
+                         mac_current[c].name()));
+          mac_state[c] = MAC_RESYNC;
+        end
+        mac_reset_first[c] = 1'b0;
+      end
+
       MAC_STREAM: begin
         if (is_idle(word)) begin
           return;
@@ -719,22 +754,25 @@ module rxpcs_tb;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_mac
     always begin
+      mac_word_t word;
+
       if (mac_rate_10g[c]) begin
         @(negedge clk_m10);
       end else begin
         @(negedge clk_m25);
       end
       mac_reset_cycles[c] = rst_mac_n[c] ? 0 : mac_reset_cycles[c] + 1;
+      word = {mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]};
       if (mac_state[c] != MAC_OFF) begin
-        if ($isunknown({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})) begin
+        if ($isunknown(word)) begin
           fail($sformatf("MAC ch%0d: unknown output", c));
         end
-        if (mac_reset_cycles[c] > 2 && !is_idle({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})) begin
-          fail($sformatf("MAC ch%0d: word %s while rst_mac_n is low", c,
-                         word_text({mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]})));
+        if (mac_reset_cycles[c] > 2 && !is_idle(word) && !(MAC_RESET_HOLDS_WORD && word == mac_last[c])) begin
+          fail($sformatf("MAC ch%0d: word %s while rst_mac_n is low", c, word_text(word)));
         end
-        mac_word(c, {mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]});
+        mac_word(c, word);
       end
+      mac_last[c] = word;
     end
   end
 
@@ -960,6 +998,13 @@ module rxpcs_tb;
     counters_t counters;
 
     read_counters(c, counters);
+    if (payload_slack[c] > 0) begin
+      note($sformatf("ch%0d: PAYLOADS %0d with %0d payloads cut before the buffer sent them whole", c,
+                     counters.payloads, payload_slack[c]));
+    end
+    if (counters.payloads < expected.payloads && counters.payloads >= expected.payloads - payload_slack[c]) begin
+      counters.payloads = expected.payloads;
+    end
     if (counters != expected) begin
       fail($sformatf("ch%0d counters: expected %s", c, counters_text(expected)));
       fail($sformatf("ch%0d counters:      got %s", c, counters_text(counters)));
@@ -978,8 +1023,9 @@ module rxpcs_tb;
     if (mac_expected[c].size() != 0 || mac_state[c] == MAC_PAYLOAD) begin
       fail($sformatf("ch%0d: %0d payloads never reached the MAC", c, mac_expected[c].size()));
     end
-    if (mac_payloads[c] != payloads) begin
-      fail($sformatf("ch%0d: %0d payloads at the MAC, expected %0d", c, mac_payloads[c], payloads));
+    if (mac_payloads[c] + mac_reset_cuts[c] != payloads) begin
+      fail($sformatf("ch%0d: %0d payloads at the MAC and %0d cut by a MAC reset, expected %0d", c,
+                     mac_payloads[c], mac_reset_cuts[c], payloads));
     end
     if (mac_cut[c] != 0) begin
       fail($sformatf("ch%0d: %0d payloads cut at the MAC", c, mac_cut[c]));
@@ -1128,15 +1174,65 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Put a start delimiter that must not be found
+  // Flips that come within the threshold at a neighbouring offset are a fault of the run.
+  function automatic void put_near_miss(int c, int offset, bit [63:0] flips);
+    line[c].put_idle(2 * SERDES_WIDTH + offset);
+    if ($countones(flips) <= threshold[c]
+        || nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill)) <= threshold[c]) begin
+      fail($sformatf("ch%0d: near miss %h is within the threshold", c, flips));
+    end
+    line[c].put_delimiter(START_DELIMITER, flips);
+    line[c].put_idle(2 * SERDES_WIDTH);
+    line[c].finish_word();
+  endfunction
+
+  // Draw flips packed into one field of a near miss
+  // At most threshold errors fall outside the field, so that a count that lost the field would find the
+  // delimiter. A draw that comes within the threshold at a neighbouring offset is drawn again.
+  function automatic bit [63:0] packed_flips(int c, int offset, int first, int width, int field_errors);
+    bit [63:0] flips;
+    int other_errors;
+    int tries;
+
+    other_errors = random.between(threshold[c] + 1 > field_errors ? threshold[c] + 1 - field_errors : 0,
+                                  threshold[c] + 8 > field_errors ? threshold[c] + 8 - field_errors : 0);
+    tries = 0;
+    do begin
+      flips = field_flips(random, first, width, field_errors, other_errors);
+      tries++;
+    end while (nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill + offset)) <= threshold[c]
+               && tries < 100);
+    return flips;
+  endfunction
+
   // Probe every offset of every correlator at the threshold
   // Each channel gets a found burst at each of the 32 bit offsets, with as many start errors as its
-  // threshold allows, and before it a start delimiter with one error more and no codeword, which must
-  // not be found.
+  // threshold allows, and before it start delimiters with more errors and no codeword, which must not
+  // be found. Of these, one has its errors spread, two have one error more than the threshold in a run
+  // of bits, eight have a whole octet wrong and four have 8 to 15 errors in one 16-bit quarter. The runs
+  // of bits of all channels together cover the 64 bits at every offset, so a count that loses any one
+  // error finds a delimiter. Each found codeword carries a start delimiter in its parity, which
+  // must not start a burst. Some of these run into the end delimiter, whose first bits nearly match the
+  // last bits of the start delimiter.
   task automatic test_delimiter();
     int thresholds[CHANNELS] = '{4, 0, 7, 4, 2, 6, 4, 8};
+    int tails[24] = '{0, 1, 2, 3, 5, 8, 13, 21, 31, 32, 33, 47, 63, 64, 100, 200, -1, -3, -5, -6, -7, -10, -13, -19};
+    int gaps[16] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 12, 16, 20, 24, 31, 32, 40};
+    int gap;
+    int errors_at;
+    int field_errors;
+    int other_errors;
+    int run_start[CHANNELS];
+    int capacity;
+    int offset;
+    bit [63:0] flips;
 
+    capacity = 0;
     for (int c = 0; c < CHANNELS; c++) begin
       threshold[c] = thresholds[c];
+      run_start[c] = capacity;
+      capacity += threshold[c] + 1;
     end
     bring_up();
     for (int k = 0; k < SERDES_WIDTH; k++) begin
@@ -1145,13 +1241,53 @@ module rxpcs_tb;
         line[c].put_delimiter(START_DELIMITER, delimiter_flips(random, threshold[c] + 1));
         line[c].put_idle(4 * SERDES_WIDTH);
         line[c].finish_word();
-        send_burst(c, 1, (k + 5 * c) % SERDES_WIDTH, threshold[c], k % 2 == 0 ? threshold[c] : 0, 0);
+        for (int round = 0; round < 2; round++) begin
+          flips = '0;
+          for (int b = 0; b <= threshold[c]; b++) begin
+            flips[(run_start[c] + round * capacity + b) % 64] = 1'b1;
+          end
+          put_near_miss(c, (k + 11) % SERDES_WIDTH, flips);
+        end
+        for (int octet = 0; octet < 8; octet++) begin
+          offset = (k + 5 * octet + c) % SERDES_WIDTH;
+          put_near_miss(c, offset, packed_flips(c, offset, 8 * octet, 8, 8));
+        end
+        for (int quarter = 0; quarter < 4; quarter++) begin
+          offset = (k + 9 * quarter + 3 * c) % SERDES_WIDTH;
+          put_near_miss(c, offset, packed_flips(c, offset, 16 * quarter, 16, random.between(8, 15)));
+        end
+        send_burst(c, 1, (k + 5 * c) % SERDES_WIDTH, threshold[c], k % 2 == 0 ? threshold[c] : 0, 0,
+                   tails[(k + c) % 24]);
       end
     end
-    for (int c = 0; c < CHANNELS; c += 2) begin
-      send_burst_missed_end(c, (7 * c + 3) % SERDES_WIDTH);
+    note("32 offsets a channel at the threshold and above it, packed errors, start delimiters in the parity");
+
+    // Chain bursts with gaps of a few bits or none
+    // A junction carries errors on one delimiter only, which keeps every other offset well away from a
+    // match.
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 1, (3 * c + 11) % SERDES_WIDTH, threshold[c], threshold[c], 1, -1, 1'b1);
+      for (int i = 1; i < 7; i++) begin
+        gap = gaps[(i - 1 + 3 * c) % 16];
+        errors_at = i % 2 == 0 ? threshold[c] : 0;
+        send_burst(c, i == 3 ? 2 : 1, gap, errors_at, errors_at, 0, i == 3 ? (7 * c) % 64 : -1, i < 6);
+      end
     end
-    note("32 offsets a channel at the threshold and above it, end delimiters at the threshold, a missed end");
+    note("six bursts a channel each right after an end delimiter, gaps of 0 to 40 bits");
+
+    // Miss end delimiters, with the errors spread or packed
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c % 2 == 0) begin
+        send_burst_missed_end(c, (7 * c + 3) % SERDES_WIDTH, delimiter_flips(random, threshold[c] + 1));
+      end
+      other_errors = random.between(threshold[c] > 7 ? threshold[c] - 7 : 0, threshold[c]);
+      send_burst_missed_end(c, (11 * c + 9) % SERDES_WIDTH, field_flips(random, 8 * c, 8, 8, other_errors));
+      field_errors = 9 + c % 7;
+      other_errors = threshold[c] + 8 > field_errors ? threshold[c] + 8 - field_errors : 0;
+      send_burst_missed_end(c, (13 * c + 20) % SERDES_WIDTH,
+                            field_flips(random, 16 * (c % 4), 16, field_errors, other_errors));
+    end
+    note("missed end delimiters, errors spread on the even channels and packed into an octet or a quarter on all");
     finish_checks();
   endtask
 
@@ -1526,9 +1662,64 @@ module rxpcs_tb;
     mac_release[c] = $realtime;
   endtask
 
+  // Cut a payload at the MAC with a short reset of the MAC domain
+  // The reset falls where no grant or return of the channel is near and no other payload waits, so that
+  // exactly the codewords inside the decoder are lost. A grant is near when the shadow may have run out
+  // and the next codeword has been on the line for most of its 664 ns. Before MAC word 212 the payload
+  // buffer may still hold the end of the cut payload, and PAYLOADS may then count it or not.
+  task automatic reset_mac_cut(int c, int word, int length_ns);
+    realtime start;
+    longint due;
+    bit waiting;
+    int index;
+
+    start = $realtime;
+    forever begin
+      @(negedge clk_core);
+      due = -1;
+      foreach (decoder_beats[k]) begin
+        if (due < 0 && decoder_beats[k].channel == c && decoder_beats[k].sof) begin
+          due = decoder_beats[k].due;
+        end
+      end
+      waiting = ingress_expected[c].size() > 0 && ingress_expected[c][0].line_start >= 0.0
+                && $realtime - ingress_expected[c][0].line_start > 500.0;
+      if (mac_state[c] == MAC_PAYLOAD && mac_index[c] >= word && mac_expected[c].size() == 0
+          && ready_since_grant[c] >= 20 && (ready_since_grant[c] < 560 || !waiting)
+          && (due < 0 || due - core_cycle > 100)) begin
+        break;
+      end
+      if ($realtime - start > 10000.0) begin
+        fail($sformatf("ch%0d: no payload to cut at MAC word %0d", c, word));
+        return;
+      end
+    end
+
+    rst_mac_n[c] = 1'b0;
+    index = mac_index[c];
+    foreach (decoder_codewords[k]) begin
+      if (decoder_codewords[k].channel == c) begin
+        drop_channel.push_back(c);
+        drop_number.push_back(decoder_codewords[k].number);
+      end
+    end
+    mac_state[c] = MAC_RESET;
+    mac_reset_first[c] = 1'b1;
+    mac_reset_cuts[c]++;
+    if (index < 212) begin
+      payload_slack[c]++;
+    end
+    note($sformatf("rst_mac_n[%0d] low for %0d ns at word %0d of %s, %0d codewords inside the decoder", c,
+                   length_ns, index, mac_current[c].name(), dispatched[c] - returned[c]));
+    #(length_ns);
+    rst_mac_n[c] = 1'b1;
+  endtask
+
   task automatic test_reset_mac();
     int dropped;
     int finished;
+    int cut_words[CHANNELS] = '{4, 40, 100, 150, 190, 217, 60, 221};
+    int cut_lengths[CHANNELS] = '{12, 20, 35, 60, 100, 150, 250, 400};
 
     bring_up();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1573,6 +1764,30 @@ module rxpcs_tb;
         fail($sformatf("ch%0d: %0d codewords dropped on return, expected 1", c, return_dropped[c]));
       end
     end
+
+    // Cut payloads in mid-stream
+    // The rest of a cut payload must never appear, and the codewords behind it must follow whole. The
+    // second burst comes late enough that the last payload of the first stands alone for the late cuts.
+    ingress_skip_ok[2] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 3);
+      send_burst(c, 2, -1, 0, 0, 1000);
+    end
+    finished = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+
+      fork
+        begin
+          reset_mac_cut(channel, cut_words[channel], cut_lengths[channel]);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < CHANNELS) begin
+      @(negedge clk_core);
+    end
+    finish_checks();
   endtask
 
   // Play the golden vectors

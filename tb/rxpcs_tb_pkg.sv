@@ -314,6 +314,18 @@ package rxpcs_tb_pkg;
       return $sformatf("ch%0d cw%0d", channel, number);
     endfunction
 
+    // Write a pattern into the parity so that it ends tail bits before the end of the codeword
+    // With a negative tail the pattern runs on into the end delimiter, and only its part in the parity is
+    // written.
+    function void embed(bit [63:0] pattern, int tail);
+      int at;
+
+      at = PARITY_WORDS * WORD_WIDTH - tail - 64;
+      for (int k = 0; k < 64 && at + k < PARITY_WORDS * WORD_WIDTH; k++) begin
+        parity[(at + k) / WORD_WIDTH][(at + k) % WORD_WIDTH] = pattern[k];
+      end
+    endfunction
+
     function int first_mac_word();
       for (int k = 0; k < MAC_WORDS; k++) begin
         if (!is_idle(mac[k])) begin
@@ -662,6 +674,49 @@ package rxpcs_tb_pkg;
       flips[position] = 1'b1;
     end
     return flips;
+  endfunction
+
+  // Pick flips packed into one field of the delimiter, so many in it and the others elsewhere
+  function automatic bit [63:0] field_flips(random_source random, int first, int width, int field_errors,
+                                            int other_errors);
+    bit [63:0] flips;
+    int position;
+
+    flips = '0;
+    while ($countones(flips) < field_errors) begin
+      flips[first + random.below(width)] = 1'b1;
+    end
+    while ($countones(flips) < field_errors + other_errors) begin
+      position = random.below(64);
+      if (position < first || position >= first + width) begin
+        flips[position] = 1'b1;
+      end
+    end
+    return flips;
+  endfunction
+
+  // Find the closest start delimiter match beside a pattern placed on the idle line
+  // Every window that overlaps the pattern but is not aligned with it is compared. The idle line is 1 on
+  // even bit positions, and phase is the position parity of the pattern's first bit.
+  function automatic int nearby_start_distance(bit [63:0] value, bit phase);
+    bit line_bits[192];
+    int best;
+    int count;
+
+    for (int k = 0; k < 192; k++) begin
+      line_bits[k] = (k >= 64 && k < 128) ? value[k - 64] : (k + int'(phase)) % 2 == 0;
+    end
+    best = 64;
+    for (int position = 1; position < 128; position++) begin
+      if (position != 64) begin
+        count = 0;
+        for (int k = 0; k < 64; k++) begin
+          count += int'(line_bits[position + k] != START_DELIMITER[k]);
+        end
+        best = count < best ? count : best;
+      end
+    end
+    return best;
   endfunction
 
 endpackage
