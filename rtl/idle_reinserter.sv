@@ -123,6 +123,8 @@ module idle_reinserter
   logic [63:0]  window;
   logic [63:0]  block;
   logic [71:0]  next_word;
+  logic [63:0]  word_data;
+  logic [7:0]   word_control;
 
   assign head_first = fifo_data[128];
   assign head_word = fifo_data[127:0];
@@ -271,12 +273,17 @@ module idle_reinserter
 
   always_ff @(posedge clk) begin
     if (!rst_n || !block_valid) begin
-      mac_rxd <= IDLE_DATA;
-      mac_rxc <= 8'hFF;
+      word_data <= IDLE_DATA;
+      word_control <= 8'hFF;
     end else begin
-      mac_rxd <= next_word[63:0];
-      mac_rxc <= next_word[71:64];
+      word_data <= next_word[63:0];
+      word_control <= next_word[71:64];
     end
   end
+
+  // Force the idle word while the domain is in reset. The MAC reset also stops the MAC clock at the
+  // mux, so the output register alone would hold its last word until the clock runs again.
+  assign mac_rxd = rst_n ? word_data : IDLE_DATA;
+  assign mac_rxc = rst_n ? word_control : 8'hFF;
 
 endmodule

@@ -603,11 +603,6 @@ module rxpcs_tb;
     MAC_RESET
   } mac_state_t;
 
-  // Accept the last MAC word for as long as rst_mac_n is low
-  // The raw reset stops the MAC clock at the mux before the output register can take its synchronous
-  // reset, so the port keeps its last word where the idle word is due. Set this to 0 once the RTL drives
-  // the idle word in the reset.
-  localparam bit MAC_RESET_HOLDS_WORD = 1'b1;
 
   mac_state_t mac_state[CHANNELS] = '{default: MAC_OFF};
   codeword mac_current[CHANNELS];
@@ -767,7 +762,7 @@ module rxpcs_tb;
         if ($isunknown(word)) begin
           fail($sformatf("MAC ch%0d: unknown output", c));
         end
-        if (mac_reset_cycles[c] > 2 && !is_idle(word) && !(MAC_RESET_HOLDS_WORD && word == mac_last[c])) begin
+        if (mac_reset_cycles[c] > 2 && !is_idle(word)) begin
           fail($sformatf("MAC ch%0d: word %s while rst_mac_n is low", c, word_text(word)));
         end
         mac_word(c, word);
