@@ -18,10 +18,10 @@ SLICE_VIEW_DIR := $(BUILD)/rxpcs_slice/abstract
 SLICE_LEF := $(SLICE_VIEW_DIR)/rxpcs_slice.lef
 SLICE_LIB := $(SLICE_VIEW_DIR)/rxpcs_slice_slow.lib
 BLOCK_LEFS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LEF))
+SLICE_FAST_LIB := $(SLICE_VIEW_DIR)/rxpcs_slice_fast.lib
 BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LIB))
+FAST_BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_FAST_LIB))
 
-LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)' \
-  MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
 LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)' \
   MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
 LAYOUT_STAMP = $(shell $(PNR) --version | head -n 1) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS)
@@ -92,7 +92,7 @@ ifneq ($(LEVEL),rxpcs_slice)
 $(SLICE_LEF): FORCE
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_slice views
 
-$(SLICE_LIB): $(SLICE_LEF)
+$(SLICE_LIB) $(SLICE_FAST_LIB): $(SLICE_LEF)
 endif
 
 # Constraints, legality and supplies of the placed design
@@ -112,7 +112,7 @@ $(OUT)/place/check.txt: $(OUT)/place-check.sha256
 CORNER_LIBS_slow := $(CELL_LIBS)
 CORNER_LIBS_typical := $(subst _SS_,_TT_,$(CELL_LIBS))
 CORNER_LIBS_fast := $(subst _SS_,_FF_,$(CELL_LIBS))
-CORNERS_ENV = FAST_LIBS='$(CORNER_LIBS_fast)'
+CORNERS_ENV = FAST_LIBS='$(CORNER_LIBS_fast)' FAST_MACRO_LIBS='$(MACRO_LIBS) $(FAST_BLOCK_LIBS)'
 
 CTS_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/clock.tcl flow/$(LEVEL)/eco.tcl flow/stages/cts.tcl
 
@@ -121,7 +121,7 @@ CTS_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/clock.tcl flow/$(L
 cts: $(OUT)/cts/cts.odb
 
 # Clock tree: trees, constraints on the built tree, setup and hold repair
-$(OUT)/cts.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(BLOCK_LIBS) FORCE
+$(OUT)/cts.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
 	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
 
 $(OUT)/cts/cts.odb: $(OUT)/cts.sha256
@@ -135,7 +135,7 @@ ROUTE_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/eco.tcl flow/sta
 
 route: $(OUT)/route/route.odb
 
-$(OUT)/route.sha256: $(OUT)/cts/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS) $(BLOCK_LIBS) FORCE
+$(OUT)/route.sha256: $(OUT)/cts/cts.odb $(SDC_FILES) $(ROUTE_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
 	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
 
 $(OUT)/route/route.odb: $(OUT)/route.sha256
@@ -149,7 +149,7 @@ FINAL_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/final.tcl
 
 final: $(OUT)/final/final.def $(OUT)/final/final.gds
 
-$(OUT)/final.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(BLOCK_LIBS) FORCE
+$(OUT)/final.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
 	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
 
 $(OUT)/final/final.odb: $(OUT)/final.sha256

@@ -41,14 +41,14 @@ proc flow_read_lefs {} {
   }
 }
 
-# Read the slow corner for setup and the fast one for hold, macros at both
+# Read the slow corner for setup and the fast one for hold. The SRAMs have one view for both; a
+# hardened block has a view of each corner.
 proc flow_read_corners {} {
   define_corners slow fast
-  set macros [flow_env MACRO_LIBS {}]
-  foreach lib [concat [flow_env CELL_LIBS] $macros] {
+  foreach lib [concat [flow_env CELL_LIBS] [flow_env MACRO_LIBS {}]] {
     read_liberty -corner slow [flow_require_file $lib]
   }
-  foreach lib [concat [flow_env FAST_LIBS] $macros] {
+  foreach lib [concat [flow_env FAST_LIBS] [flow_env FAST_MACRO_LIBS [flow_env MACRO_LIBS {}]]] {
     read_liberty -corner fast [flow_require_file $lib]
   }
 }

@@ -10,3 +10,13 @@ set clock_cluster_diameter 30
 # Budgets in ps at the slow corner: 270 from the slice pin to any flop, 80 of skew within the slice
 set clock_insertion_budget 270
 set clock_skew_budget 80
+
+proc flow_build_clock_trees {} {
+  global clock_buffers clock_root_buffer clock_cluster_size clock_cluster_diameter
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+}
+
+proc flow_check_clock_trees {} {
+  flow_check_clock_budget $::clock_insertion_budget $::clock_skew_budget
+}

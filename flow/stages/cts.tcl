@@ -12,10 +12,9 @@ flow_slow_corner
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Build the trees from the clock pins
+# Build the trees from the clock pins, as the level's clock settings say
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+flow_build_clock_trees
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets take their reference pins on the built tree
@@ -24,7 +23,7 @@ flow_read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 flow_report_stage tree
-flow_check_clock_budget $clock_insertion_budget $clock_skew_budget
+flow_check_clock_trees
 
 # Repair setup at the slow corner, then hold at both
 repair_timing -setup -setup_margin $setup_margin
