@@ -5,7 +5,7 @@ LEVELS := rxpcs_slice rxpcs_top
 TOP := $(LEVEL)
 BUILD ?= build
 OUT := $(BUILD)/$(LEVEL)
-THREADS ?= 4
+THREADS ?= 8
 
 .DEFAULT_GOAL := synth
 

@@ -70,6 +70,28 @@ foreach column $macro_columns {
 }
 flow_place_pins $pin_groups $die_width $die_height
 
+# Fence the configuration registers and the divider near the west pins
+set block [ord::get_db_block]
+set region [odb::dbRegion_create $block config]
+$region setRegionType INCLUSIVE
+lassign $config_region x0 y0 x1 y1
+odb::dbBox_create $region [flow_dbu $x0] [flow_dbu $y0] [flow_dbu $x1] [flow_dbu $y1]
+set group [odb::dbGroup_create $region config]
+set fenced 0
+foreach inst [$block getInsts] {
+  foreach pattern $config_instances {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+if {$fenced == 0} {
+  error "no instance matches $config_instances"
+}
+flow_note "fenced $fenced configuration cells in the west band"
+
 # Tap the rows that remain around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]

@@ -84,3 +84,9 @@ set scan_exclude {
 
 # Placement
 set place_density 0.62
+
+# The configuration registers, their reset synchronizer and the divider are fenced in the west band,
+# x0 y0 x1 y1 in um. Spread over the die beside the slices that they configure, the 130 registers of
+# clk_cfg took a tree of 17 levels and 519 ps, over the clock's 700 ps cap once the divider is added.
+set config_region {1.08 60.0 10.0 270.0}
+set config_instances {u_axil_registers.* u_cfg_reset.* u_clock_divider.*}
