@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch scan-shift
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -24,3 +24,13 @@ bench-local:
 
 rate-switch:
 	RATE_SWITCH_BUILD=$(TEST_BUILD)/rate_switch tests/rate_switch/run.sh $(RATE_SWITCH_CHANNELS)
+
+# Shift the chains of the routed netlist, at the top with the routed slice in every copy
+SCAN_SHIFT_NETLIST ?= $(OUT)/final/final.v
+SCAN_SHIFT_CHAINS ?= $(OUT)/place/scan_chains.json
+SCAN_SHIFT_SLICE_NETLIST ?= $(BUILD)/rxpcs_slice/final/final.v
+SCAN_SHIFT_SLICE_CHAINS ?= $(BUILD)/rxpcs_slice/place/scan_chains.json
+SCAN_SHIFT_SLICE = $(if $(filter rxpcs_top,$(LEVEL)),$(SCAN_SHIFT_SLICE_NETLIST) $(SCAN_SHIFT_SLICE_CHAINS))
+
+scan-shift:
+	SCAN_SHIFT_BUILD=$(TEST_BUILD)/scan_shift tests/scan_shift/run.sh $(LEVEL) $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_SLICE)
