@@ -8,7 +8,9 @@ set channel_count 8
 set channel_width 12.0
 set west_band 12.0
 set east_band 6.0
-set south_margin 2.16
+# Rows under the slices hold the buffers of their south ports. With 2.16 um, global routing ran the
+# ports' wires along the die's edge to buffers in the channels, at up to 312% of the edge's tracks.
+set south_margin 10.8
 set interface_band 8.0
 set macro_gap 6.0
 set north_band 30.0
