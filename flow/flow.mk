@@ -93,6 +93,9 @@ $(SLICE_LEF): FORCE
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_slice views
 
 $(SLICE_LIB) $(SLICE_FAST_LIB): $(SLICE_LEF)
+
+$(SLICE_GDS): FORCE
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_slice gds
 endif
 
 # Constraints, legality and supplies of the placed design
@@ -163,13 +166,19 @@ KLAYOUT ?= klayout
 KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 CELL_GDS := $(wildcard $(PLATFORM)/gds/*.gds)
 
+# The top merges the routed slice, and keeps the SRAMs as black boxes
+SLICE_GDS := $(BUILD)/rxpcs_slice/final/final.gds
+BLOCK_GDS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_GDS))
+BLACK_BOXES := $(if $(filter rxpcs_top,$(LEVEL)),fakeram_256x128 fakeram7_64x256)
+
 gds: $(OUT)/final/final.gds
 
 # The rule hangs on the database, since make can't tell that a DEF without a recipe of its own is new
-$(OUT)/final/final.gds: $(OUT)/final/final.odb scripts/gds_merge.py
+$(OUT)/final/final.gds: $(OUT)/final/final.odb scripts/gds_merge.py $(BLOCK_GDS)
 	@echo "layout: GDS of $(LEVEL)"
 	@$(KLAYOUT) -zz -rd design=$(TOP) -rd def_file=$(OUT)/final/final.def -rd tech_file=$(KLAYOUT_TECH) \
-	  -rd lef_files='$(LEFS) $(BLOCK_LEFS)' -rd cell_gds='$(CELL_GDS)' -rd gds_file=$@.tmp \
+	  -rd lef_files='$(LEFS) $(BLOCK_LEFS)' -rd cell_gds='$(CELL_GDS) $(BLOCK_GDS)' \
+	  -rd black_boxes='$(BLACK_BOXES)' -rd gds_file=$@.tmp \
 	  -r scripts/gds_merge.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
 	@mv -f $@.tmp $@
 	@grep -h '^gds:' $(@D)/gds.log

@@ -30,6 +30,7 @@ tech_path = readable(given("tech_file"))
 lef_paths = [readable(path) for path in given("lef_files").split()]
 gds_paths = [readable(path) for path in given("cell_gds").split()]
 out_path = given("gds_file")
+black_boxes = set(globals().get("black_boxes", "").split())
 
 # Take the layer map from the kit's technology, and give it the LEFs by absolute path, because the
 # file counts its own LEF paths from the DEF's folder and the vias go missing when that is wrong
@@ -61,10 +62,14 @@ for path in gds_paths:
     layout.read(path)
     print(f"gds: merged {path}")
 
-# Every cell that the design places must come from the kit's GDS, apart from the vias that the
-# DEF reader builds as cells named VIA_*
-missing = sorted(name for name in used if not name.startswith("VIA_")
+# Every cell that the design places must come from the GDS files, apart from the vias that the
+# DEF reader builds as cells named VIA_*, and the black boxes, which keep their LEF view because
+# the kit ships no layout of its SRAMs
+missing = sorted(name for name in used if not name.startswith("VIA_") and name not in black_boxes
                  and (name not in library_cells or layout.cell(name).is_empty()))
+kept = sorted(used & black_boxes)
+if kept:
+    print(f"gds: kept the LEF view of {', '.join(kept)}")
 if missing:
     fail(f"{len(missing)} cells have no layout: {', '.join(missing[:10])}")
 
