@@ -61,7 +61,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
 
-.PHONY: tools-check sim synth equiv equiv-place bench early signoff model-test ci clean
+.PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 
 synth: $(OUT)/synth/synth.v
 
@@ -82,6 +82,11 @@ signoff:
 	  $(MAKE) --no-print-directory LEVEL=$$level final || exit 1; \
 	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
 	done
+
+# Bump feed points of the top for IR drop, from the straps of its floorplan
+bump-sources:
+	$(MAKE) --no-print-directory LEVEL=rxpcs_top floorplan
+	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out signoff/rxpcs_top_bumps.toml
 
 # Own checks
 model-test:

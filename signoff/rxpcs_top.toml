@@ -1,12 +1,10 @@
 # Top level
-include = "signoff/rxpcs_top.limits.toml"
+include = ["signoff/rxpcs_top.limits.toml", "signoff/rxpcs_top_bumps.toml"]
 design = "designs/rxpcs_top.json"
 
 [vars]
 layout = "build/rxpcs_top"
 slice_views = "build/rxpcs_slice/abstract"
-# Bump pitch on M9, VDD and VSS alternating along each strap (estimate until the chip's bump map)
-bump_pitch_um = "50"
 
 [files]
 synth = "$layout/synth/synth.v"
