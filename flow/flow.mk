@@ -147,17 +147,37 @@ $(OUT)/route/route.odb: $(OUT)/route.sha256
 
 $(OUT)/route/route.def: $(OUT)/route/route.odb
 
+# Timing ECO on the routed top: extraction in a session of its own, then hold and setup repair on
+# the extracted routes and detailed routing of the nets that changed
+ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl flow/stages/eco.tcl
+ROUTED := $(if $(filter rxpcs_top,$(LEVEL)),$(OUT)/eco/eco.odb,$(OUT)/route/route.odb)
+
+.PHONY: eco
+
+eco: $(OUT)/eco/eco.odb
+
+$(OUT)/eco.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+
+$(OUT)/eco/route.spef: $(OUT)/eco.sha256
+	@echo "layout: extraction of the routed $(LEVEL)"
+	$(call run_layout,extract,$(@D),$(OUT)/route/route.odb,$(SDC))
+
+$(OUT)/eco/eco.odb: $(OUT)/eco/route.spef
+	@echo "layout: timing ECO of $(LEVEL)"
+	$(call run_layout,eco,$(@D),$(OUT)/route/route.odb,$(SDC),$(CORNERS_ENV))
+
 # Final: fillers, database, DEF, netlist and parasitics, and the GDS
 FINAL_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/final.tcl
 
 final: $(OUT)/final/final.def $(OUT)/final/final.gds
 
-$(OUT)/final.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(FINAL_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
+$(OUT)/final.sha256: $(ROUTED) $(SDC_FILES) $(FINAL_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
 	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
 
 $(OUT)/final/final.odb: $(OUT)/final.sha256
 	@echo "layout: final database of $(LEVEL)"
-	$(call run_layout,final,$(@D),$(OUT)/route/route.odb,$(SDC),$(CORNERS_ENV))
+	$(call run_layout,final,$(@D),$(ROUTED),$(SDC),$(CORNERS_ENV))
 
 $(OUT)/final/final.def $(OUT)/final/final.v $(OUT)/final/final.spef: $(OUT)/final/final.odb
 

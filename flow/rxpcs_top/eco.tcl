@@ -3,3 +3,8 @@
 # Margins in ps over the constraints, for the routes and extraction to come
 set setup_margin 10
 set hold_margin 10
+
+# The ECO on the routed top repairs on extracted routes. Its margins cover the difference between
+# the flow's extraction and sign-off's.
+set eco_hold_margin 10
+set eco_setup_margin 10

@@ -1,0 +1,72 @@
+# Timing ECO on the routed database
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
+source [file join $flow_root lib timing.tcl]
+source [file join $flow_root $level eco.tcl]
+
+flow_read_corners
+flow_open_input
+set ::clock_tree_built 1
+flow_read_constraints
+flow_slow_corner
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Time the extracted routes at both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner [flow_require_file [file join $stage_dir route.spef]]
+}
+flow_report_stage eco_before
+
+# Record each net's pins and their places, to find the nets that the repair touches
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@$x,$y"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before [$net getName] [net_signature $net]
+  }
+}
+
+# Repair hold, then setup, on the extracted routes
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+detailed_placement
+check_placement
+global_connect
+
+# Take the wires off every net whose pins changed or moved, and route them again
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+flow_note "eco: $changed nets to route again"
+global_route -end_incremental
+detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
+flow_save_stage eco
+
+# Time the result on fresh extraction
+extract_parasitics -ext_model_file $extraction_rules
+flow_report_stage eco_after
