@@ -113,7 +113,7 @@ proc flow_hang_clock_pins {detached} {
     set leaf_driver [[$best getFirstOutput] getInst]
     set name [string map {. _ / _} [[$iterm getInst] getName]]_clock
     set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -232,7 +232,7 @@ proc flow_clone_driver {pin_name} {
       [$clone findITerm [[$input getMTerm] getName]] connect [flow_unbuffered_net [$input getNet]]
     }
   }
-  set clone_net [odb::dbNet_create $block [$original getName]_clock]
+  set clone_net [odb::dbNet_create $block [$original getName]_clock_out]
   [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
   $iterm disconnect
   $iterm connect $clone_net
