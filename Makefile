@@ -71,7 +71,7 @@ equiv-place: $(OUT)/equiv/place/verdict.txt
 
 # Sign-off runs
 bench:
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$(LEVEL).bench
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).bench
 
 early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
