@@ -92,3 +92,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in_top*", "scan_out_top*", "scan_in_ch*", "scan_out_ch*"]
 stage = "layout"
 reason = "the flow swaps and stitches the scan flops after the floorplan, and the RTL ties the scan outputs low"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the registers answer OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address within the word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_rx_eof"]
+reason = "every decoded codeword returns in a fixed number of words, so the return path counts its last word and does not need the decoder's end flag"

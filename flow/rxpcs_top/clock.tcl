@@ -276,8 +276,10 @@ proc flow_buffer_output_port {port master} {
     flow_note "port $port is driven by buffer [[$driver getInst] getName]"
     return
   }
+  # Keep the port's name on the port's own net, since a netlist joins a net and a port of one name
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_port_buffer]
-  set port_net [odb::dbNet_create $block ${port}_port]
+  $net rename ${port}_root
+  set port_net [odb::dbNet_create $block $port]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm A] connect $net
