@@ -75,10 +75,16 @@ to = ["u_clock_divider.u_run_sync.sync_stage1*"]
 reason = "the divider stops at a rising clk_core edge, one synchronizer after rst_core_n falls"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_line_n", "rst_mac_n"]
+to = ["u_slice_*.rst_core_n", "u_slice_*.rst_line_n", "u_slice_*.rst_mac_n"]
+reason = "each slice takes these resets at its pins into reset synchronizers of its own, which the slice's whole run checks under scheme reset"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func25", "func10"]
-from = ["rst_core_n", "s_axil_aresetn", "rst_line_n", "rst_mac_n"]
-reason = "resets assert asynchronously and release through a reset synchronizer in each domain, inside the slices for the slice pins"
+from = ["rst_core_n", "s_axil_aresetn"]
+reason = "resets assert asynchronously and release through a reset synchronizer in each domain of the top"
 
 [[crossing]]
 scheme = "other"
