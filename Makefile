@@ -60,6 +60,7 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
+include scripts/checks.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 

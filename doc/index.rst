@@ -9,3 +9,5 @@ Daloa-RXPCS
    units
    design_review
    integration
+   own_checks
+   rtl_freeze

@@ -1,0 +1,190 @@
+Own physical checks
+===================
+
+The sign-off command judges each level on its own. The slice is timed with
+its own constraints, and the top with the slice's timing view, so no run
+times a path from the top into a slice flop on the real netlists, and no run
+compares the clock arrival at a slice flop with the arrival at a top flop.
+The checks below close that gap on the routed design. They also count the
+SLVT cells and add up the IR drop of both levels, and they report the
+utilization of each level.
+
+You run them from the repository's root once both levels are routed:
+
+.. code-block:: sh
+
+   make flat-timing
+   make physical-checks
+
+Both targets read the routed files below and write text reports to
+``build/checks/``. A check fails when it can't read an input, a report line
+or a figure, and so does a missing file. Each target ends with one line,
+``flat-timing: PASS`` or ``physical-checks: PASS``, and exits with an error
+on a failure.
+
+===========================  ==================================================
+input                        file
+===========================  ==================================================
+slice netlist and SPEF       ``build/rxpcs_slice/final/final.v``, ``final.spef``
+top netlist and SPEF         ``build/rxpcs_top/final/final.v``, ``final.spef``
+slice and top layout         ``build/<level>/final/final.def``
+sign-off runs                ``build/signoff/rxpcs_slice``, ``build/signoff/rxpcs_top``
+cell and SRAM views          ASAP7 Liberty and LEF files under ``$FLOW_HOME/platforms/asap7``
+===========================  ==================================================
+
+Limits
+------
+
+The limits are the architecture's budgets. Each one is a make variable, so
+you can tighten it for a single run (``make flat-timing
+FLAT_SLICE_SKEW_MAX_PS=20``).
+
+=============================  ===================================  ==============================
+figure                         limit                                variable
+=============================  ===================================  ==============================
+setup and hold slack           at least 0 ps in every mode, at      ``FLAT_SLACK_MIN_PS``
+                               both corners
+clock insertion delay          at most 600 ps                       ``FLAT_INSERTION_MAX_PS``
+``clk_cfg`` insertion delay    at most 700 ps                       ``FLAT_CFG_INSERTION_MAX_PS``
+skew within a slice copy       at most 80 ps                        ``FLAT_SLICE_SKEW_MAX_PS``
+skew across the levels         at most 100 ps                       ``FLAT_LEVEL_SKEW_MAX_PS``
+SLVT share of the cells        at most 32%                          ``SLVT_MAX_PCT``
+static IR drop, slice          at most 1% of the supply             ``IR_SLICE_MAX_PCT``
+static IR drop, top            at most 2% of the supply             ``IR_TOP_MAX_PCT``
+static IR drop, both levels    at most 3% of the supply             ``IR_TOTAL_MAX_PCT``
+utilization                    reported, no limit
+=============================  ===================================  ==============================
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top and its eight slice copies as one flat
+netlist with OpenSTA (``sta``, running ``scripts/flat_timing.tcl``). Each mode
+(func25, func10, shift) is timed at the slow corner (SS cells) and at the
+fast corner (FF cells), in one session for each mode and corner that reads
+that corner's Liberty files alone. The SRAMs have one Liberty view, which is
+read at both corners. The two sessions of a mode run side by side. A session
+takes 9 to 14 minutes and 3.6 GB of memory, most of it spent in the clock
+arrival measurements of the port budgets while the constraints are read, so
+the target takes 30 to 40 minutes.
+
+A session links ``rxpcs_top`` over the slice's netlist, reads the top's SPEF
+and reads the slice's SPEF once for each copy (``read_spef -path
+u_slice_N``). It then reads ``constraints/rxpcs_flat_<mode>.sdc``, the top's
+``rxpcs_top_<mode>.sdc`` and ``rxpcs_top_scan.sdc``, and propagates every
+clock. The session fails when a driver whose net has a load carries no
+parasitics or only part of them, and when ``test_mode`` does not reach the
+clock muxes of every copy with the mode's value.
+
+The kit's clock gates give their ``CLK`` to ``GCLK`` fall arc a condition on
+``ENA`` and ``SE``. In shift, where ``test_mode`` holds ``SE`` high, OpenSTA
+takes the condition as true and turns off the gate's other arcs, so the flops
+behind every FIFO row gate would lose their rising clock edge. The session
+therefore reads a copy of each sequential library without that condition,
+written to ``build/checks/liberty_<corner>/``, as the sign-off command does.
+
+The flat constraint files restate the slice's own settings inside each copy,
+because the top's constraints see the slice only as a timing view. They hold
+the mode's clock gates and the clock muxes' test input as in
+``rxpcs_slice_<mode>.sdc``, and every exception of
+``rxpcs_slice_common.sdc``. Each copy gets them with ``current_instance
+u_slice_N``, so that the patterns match as they do in the slice. The slice's
+clocks, port delays, drivers and loads are left out, because the top's clocks
+and wires reach every slice pin.
+
+Three commands of the top's constraints name the slice's timing view and are
+handled differently in the flat netlist:
+
+* ``set_disable_timing`` on the ``u_slice_*`` instances cuts arcs of the
+  view. It names hierarchical instances here and is skipped, and the report
+  lists each skipped call. The slice's own clock gates select the mode's
+  clocks instead.
+* The bound of one core period on the paths to the slices' reset pins ends
+  nowhere, because a hierarchical pin is no endpoint (OpenSTA warns about
+  it). The flat files bound every path through those pins from the top's reset
+  ports to one core period instead.
+* The cut of the test clock's arcs to the SerDes, MAC and scan pins waits for
+  the slice's Liberty view, which the flat session doesn't read, so it doesn't
+  apply. The slice's own cut of the clock muxes' test input takes its place in
+  the functional modes.
+
+The flat files are read ahead of the top's, so that the port budgets, which
+``at_mean_arrival`` refers to the mean clock arrival at the registers, are
+measured on the mode's own clock paths. In the flat design that mean takes in
+the slices' flops. The report lists the register that each budget is referred
+to.
+
+Each session reports the worst setup and hold slack, which are judged, and
+the total negative slack of each. It gives the five worst setup paths and the
+five worst hold paths over every path group in full. At the slow corner it
+gives, for each clock, the insertion delay of its sinks in each slice copy, in
+the top and over the whole design.
+
+A sink is a flop, latch or SRAM clock pin. Its insertion delay is the late
+arrival of the clock's active edge at the pin, counted from the clock's
+source, with the 5% derate of the constraints. For ``clk_cfg`` the source is
+the ``clk_core`` pin, because the divider's delay is part of the insertion
+delay. Registers that make a clock are not sinks. These are a register whose
+output carries a clock, and a register in the fan-in of a generated clock's
+source pin, such as the divider register, which the top's clock tree clocks
+early on purpose. The report lists them, and it gives the earliest and the
+latest sink of every group. The skew of a group is the spread of the
+insertion delays of its sinks. Within a copy it takes that copy's flops, and
+across the levels it takes the top's flops and SRAMs and every slice's flops
+of the clock. A sink that a clock reaches only at its other edge fails the
+session. A clock that reaches no sink (``cfg_clk``, which is defined on an
+output port) is listed with 0 sinks and not judged.
+
+The reports are ``build/checks/flat_<mode>_<corner>.txt``, with each session's
+log beside it. The summary of every session is
+``build/checks/flat_timing.txt``, one row for each figure:
+
+.. code-block:: text
+
+   mode    corner figure                                     value_ps   limit_ps  verdict
+   func10  slow   setup WNS                                      63.9       >= 0  PASS
+   func10  slow   clk_core insertion max                        417.3     <= 600  PASS
+   func10  slow   clk_core skew in u_slice_7 (worst copy)        13.7      <= 80  PASS
+   func10  slow   clk_core skew across levels                    64.5     <= 100  PASS
+
+You can also run one session by hand, with the ``FLAT_*`` variables that
+``scripts/checks.mk`` passes set in the environment, by calling ``sta
+-no_init -exit scripts/flat_timing.tcl``. With ``FLAT_TOP_WITHOUT_SPEF=1``
+the top is timed without parasitics, which serves while the top is not
+routed. Such a session always ends in ``FAIL (development run)``, and the make
+target never sets the variable.
+
+SLVT share, utilization and IR drop
+-----------------------------------
+
+``make physical-checks`` runs ``scripts/physical_checks.py``.
+
+The SLVT share is taken from the two routed netlists. Every standard cell of
+the top (a master ending in ``_ASAP7_75t_L``, ``_R`` or ``_SL``) is counted
+once, and every cell of the slice once for each copy in the top's netlist.
+Fillers and decaps (LEF class ``CORE SPACER``) and taps (``CORE WELLTAP``)
+are left out of both counts, so that the share describes the logic. A cell is
+SLVT when its master ends in ``_ASAP7_75t_SL``.
+
+The utilization of a level is the area of its placed cells, taps and macros
+over its core area, where the core is the box around every row of the level's
+DEF. The top counts its SRAMs and the outline of each slice copy as macro
+area. Fillers and decaps are left out. The check reports the figure with its
+parts and has no limit.
+
+The IR drop of each level is the figure ``ir_drop_pct`` of the ``ir`` check in
+``build/signoff/<level>/report.json``, written by the level's last whole
+sign-off run, which is the larger static drop of ``VDD`` and ``VSS``. Each
+level is held to its own share and the two figures together to 3%. A level
+without that figure, because no whole run has finished there, fails with
+"no IR result", so you must finish a whole sign-off run of both levels before
+this check can pass.
+
+Limitations
+-----------
+
+* Both corners use the one set of parasitics in each level's SPEF.
+* Insertion delays and skews are judged at the slow corner only.
+* The path from a top reset port to a slice flop is bounded flat by one core
+  period, where the levels each allow one period for their own part.
+* Crosstalk and the IR drop's effect on delay are not timed.

@@ -1,0 +1,71 @@
+# Own physical checks
+
+CHECKS_DIR := $(BUILD)/checks
+STA ?= sta
+
+.PHONY: flat-timing physical-checks
+
+# Set the limits
+FLAT_SLACK_MIN_PS ?= 0
+FLAT_INSERTION_MAX_PS ?= 600
+FLAT_CFG_INSERTION_MAX_PS ?= 700
+FLAT_SLICE_SKEW_MAX_PS ?= 80
+FLAT_LEVEL_SKEW_MAX_PS ?= 100
+SLVT_MAX_PCT ?= 32
+IR_SLICE_MAX_PCT ?= 1
+IR_TOP_MAX_PCT ?= 2
+IR_TOTAL_MAX_PCT ?= 3
+
+# Name the routed inputs of both levels
+SLICE_NETLIST ?= $(BUILD)/rxpcs_slice/final/final.v
+SLICE_SPEF ?= $(BUILD)/rxpcs_slice/final/final.spef
+SLICE_DEF ?= $(BUILD)/rxpcs_slice/final/final.def
+TOP_NETLIST ?= $(BUILD)/rxpcs_top/final/final.v
+TOP_SPEF ?= $(BUILD)/rxpcs_top/final/final.spef
+TOP_DEF ?= $(BUILD)/rxpcs_top/final/final.def
+SLICE_SIGNOFF ?= $(BUILD)/signoff/rxpcs_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/rxpcs_top
+
+# Time every mode flat
+# Each mode is timed in one session a corner, and the two corners of a mode run side by side.
+FLAT_MODES := func25 func10 shift
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(CHECKS_DIR)/flat_$(mode)_slow.result $(CHECKS_DIR)/flat_$(mode)_fast.result)
+FLAT_SRAM_LIBS = $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+FLAT_LIBS_slow = $(CELL_LIBS) $(FLAT_SRAM_LIBS)
+FLAT_LIBS_fast = $(subst _SS_,_FF_,$(CELL_LIBS)) $(FLAT_SRAM_LIBS)
+FLAT_ENV = FLAT_OUT='$(CHECKS_DIR)' FLAT_SLICE_NETLIST='$(SLICE_NETLIST)' FLAT_SLICE_SPEF='$(SLICE_SPEF)' \
+  FLAT_TOP_NETLIST='$(TOP_NETLIST)' FLAT_TOP_SPEF='$(TOP_SPEF)' FLAT_TOP_WITHOUT_SPEF=0 \
+  FLAT_SLACK_MIN_PS='$(FLAT_SLACK_MIN_PS)' FLAT_INSERTION_MAX_PS='$(FLAT_INSERTION_MAX_PS)' \
+  FLAT_CFG_INSERTION_MAX_PS='$(FLAT_CFG_INSERTION_MAX_PS)' FLAT_SLICE_SKEW_MAX_PS='$(FLAT_SLICE_SKEW_MAX_PS)' \
+  FLAT_LEVEL_SKEW_MAX_PS='$(FLAT_LEVEL_SKEW_MAX_PS)'
+
+flat-timing:
+	@for file in $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) $(TOP_SPEF); do \
+	  test -r $$file || { echo "flat-timing: FAIL, missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    rm -f $(CHECKS_DIR)/flat_$${mode}_$$corner.result; \
+	    if [ $$corner = slow ]; then libs='$(FLAT_LIBS_slow)'; else libs='$(FLAT_LIBS_fast)'; fi; \
+	    { env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
+	        | tee $(CHECKS_DIR)/flat_$${mode}_$$corner.log | grep --line-buffered '^flat-timing:'; } & \
+	  done; \
+	  wait; \
+	done
+	@env FLAT_SUMMARY='$(FLAT_SESSIONS)' FLAT_SUMMARY_REPORT='$(CHECKS_DIR)/flat_timing.txt' \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Check SLVT share, utilization and IR drop
+PHYSICAL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+
+physical-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/physical_checks.py --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
+	  --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --lefs $(PHYSICAL_LEFS) \
+	  --slice-signoff $(SLICE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
+	  --slvt-max-pct $(SLVT_MAX_PCT) --ir-slice-max-pct $(IR_SLICE_MAX_PCT) --ir-top-max-pct $(IR_TOP_MAX_PCT) \
+	  --ir-total-max-pct $(IR_TOTAL_MAX_PCT) --report $(CHECKS_DIR)/physical_checks.txt
