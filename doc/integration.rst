@@ -12,16 +12,26 @@ Views
 -----
 
 * RTL: ``rtl/*.sv``, with ``rxpcs_pkg.sv`` first. Complete.
-* Netlists: ``build/<level>/synth/synth.v`` and ``build/<level>/place/place.v``
-  after synthesis and placement.
+* Netlists: ``build/<level>/synth/synth.v`` after synthesis,
+  ``build/<level>/place/place.v`` after placement and
+  ``build/<level>/final/final.v`` after routing.
 * Constraints: ``constraints/<level>_<mode>.sdc`` with ``<level>_common.sdc``
   and ``<level>_scan.sdc``, for the modes func25, func10 and shift.
-* GDS, LEF, Liberty for each corner, and SPEF: written by ``make`` once the
-  clock tree and routing stages exist. They are not built yet.
+* Layout: ``build/<level>/final/final.def`` and ``final.gds``, and the
+  extracted parasitics in ``final.spef``. The top's GDS holds the slice's
+  routed GDS in every copy and keeps the SRAMs as their LEF views, because
+  the kit ships no layout of them.
+* Slice views for the top: ``build/rxpcs_slice/abstract/rxpcs_slice.lef`` and
+  one Liberty view a corner (``rxpcs_slice_slow.lib``, ``_typical.lib``,
+  ``_fast.lib``), each written in a session with that corner alone, from the
+  routed slice and an SDC without driving cells
+  (``constraints/rxpcs_slice_views.sdc``). The views hold the arcs of every
+  mode. The top's SDC of each mode disables the clock pins that the mode
+  leaves unused. Each view's minimum period of ``clk_core`` is the functional
+  one, because in shift ``clk_core`` runs at 10 ns.
+* Slice pin order: :doc:`interface`.
 
-The slice's LEF and slow-corner timing view are written today from the placed
-slice (``make abstract LEVEL=rxpcs_slice``) so that the top can be placed.
-They are estimates with ideal clocks and are not hand-off views.
+Run ``make final LEVEL=rxpcs_top`` to build all of them from a clean checkout.
 
 Clocks and resets
 -----------------
@@ -55,5 +65,8 @@ Power
 
 The top's supply grid ends in M8 and M9 straps. The static IR-drop budget is
 2% for the top and 1% for the slices, 3% together, with 6 mW for each
-``fakeram_256x128`` and 5 mW for each ``fakeram7_64x256``. The bump pitch
-used for the analysis is stated with the result, and has not been run yet.
+``fakeram_256x128`` and 5 mW for each ``fakeram7_64x256``. The top's drop is
+analysed with bumps on the M9 straps at a 50 um pitch for each rail, VSS a
+half pitch off VDD, and five feed points under each 16 um pad
+(``signoff/rxpcs_top_bumps.toml``, written by ``make bump-sources``). Replace
+them with the chip's bump map when it is known.

@@ -19,8 +19,15 @@ R04    29f3c8e   rxpcs_top    placement      +45.0 / +45.0             0        
                                                                                                                         the core with macros
 R05    08aeb43   rxpcs_slice  sign-off       +144 / +144 (SS, routed)  0         +13 (FF)      0            0           67.6% of the core
 R06    59ce2cc   rxpcs_slice  sign-off       +143.9 / +143.9 (SS)      0         +13.0 (FF)    0            0           67.6% of the core
+R07    f48d132   rxpcs_slice  sign-off       +166.4 / +166.4 (SS)      0         +13.5 (FF)    0            0           68.0% of the core
+R08    d2e18e6   rxpcs_top    routing, ECO   +72.4 / +72.4 (SS,        0         +12.4 (FF)    0 (first     0           59.3% of the core with
+                                             flow extraction)                                  run: 4,534               macros; die 530.9 x 290.5 um
+                                                                                               edges)
+R09    a09e059   rxpcs_top    sign-off       R09_SETUP                 0         R09_HOLD      0            R09_DRC     59.3% of the core with
+                                                                                                                        macros
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R03_slice_placement`, :doc:`R04_top_placement`,
-:doc:`R05_slice_routed`, :doc:`R06_slice_signoff`.
+:doc:`R05_slice_routed`, :doc:`R06_slice_signoff`, :doc:`R07_slice_record`,
+:doc:`R08_top_clock_route`, :doc:`R09_top_signoff`.

@@ -11,35 +11,34 @@ the MAC's full rate with idles in the gaps. The block is built in ASAP7 at
 times, under a top (`rxpcs_top`) that holds 24 SRAMs, the dispatcher to the
 decoder, the return path and the AXI4-Lite registers.
 
-![Placed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_place.png)
+![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_routed.png)
 
-The picture is the placed top of run R04 (`runs/R04_top_placement.rst`).
+The picture is the routed top of run R08 (`runs/R08_top_clock_route.rst`).
 
 ## Status
 
-The RTL of both levels is complete at full size. The slice is routed, and a
-whole sign-off run of it passed every check but the run record (run R06).
-The top is placed on the designed floorplan with scan chains, but its clock
-tree and routing have not been run, so the design is **not signed off**.
-`signoff/pending` lists every check that is still open, with its reason.
+The RTL is frozen at commit `f48d132` ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
+Both levels are routed to GDS. The slice's recorded whole sign-off run gave
+SIGNOFF PASS in func25, func10 and shift (run R07). The top's whole run
+(run R09) passed every check that it finished but `ir`, where the drop is 2.03% (VDD) and 2.07% (VSS) against the top's 2% share; flat timing across the levels misses setup in func25 on the scan inputs of the slices' line chains. The design is **not signed off**: `signoff/pending`
+lists every open item with its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +143.9 ps (SS), hold +13.0 ps (FF), routed | R06 59ce2cc |
-| `clk_core`, top | 1.000 GHz | +45.0 ps at placement | R04 29f3c8e |
-| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at every corner, routed | R06 59ce2cc |
-| shift, slice | 100 MHz | setup +312.8 ps (SS), hold +13.0 ps (FF) | R06 59ce2cc |
-| `clk_cfg` | 500 MHz | +268.6 ps at placement | R04 29f3c8e |
-| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R06 59ce2cc |
-| insertion delay in the slice | 270 ps of the 600 ps cap | 233.5 ps mean | R06 59ce2cc |
-| skew within the slice | 80 ps | 25.6 ps | R06 59ce2cc |
-| static IR drop, slice | 1% | 0.22% | R06 59ce2cc |
-| SLVT share | at most 32% of cells | slice 1.5%, top 0.3% | R05, R01 |
-| slice outline | 52% utilization, about 1:2 | 52.1%, 51.4 x 102.6 um core, 1:2.00 | R03 5505f52 |
-| channels between slices | at most 12 um | 12 um | R04 29f3c8e |
-| cells | slice 25,000, top 18,000 (estimates) | slice 15,462, top 31,326 | R06, R01 |
-| top insertion, skew, IR drop | 600 / 700 ps, 100 ps, 2% | not measured: top not routed | |
-| sign-off, 3 modes, both levels | SIGNOFF PASS | slice: all checks pass but `record`; top: not run | R06 59ce2cc |
+| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +166.4 ps (SS), hold +13.5 ps (FF) | R07 f48d132 |
+| `clk_core` and every clock, top | setup and hold >= 0 in func25, func10, shift | setup +84.6 ps (SS) in func25 and func10, +451.6 ps in shift; hold +12.1 ps (FF), slices by their views | R09 a09e059 |
+| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at every corner | R07 f48d132 |
+| shift, slice | 100 MHz | setup +336.4 ps (SS), hold +13.5 ps (FF) | R07 f48d132 |
+| flat timing, top with 8 slices | setup and hold >= 0, every mode, SS and FF | func25 SS setup -246.7 ps (scan inputs of the line chains); all else met, hold +12.4 ps (FF) | `make flat-timing`, a09e059 |
+| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R07, R09 |
+| insertion delay | 600 ps cap, 700 ps for `clk_cfg` | 432.8 ps (`clk_l10`), `clk_cfg` 442.4 ps, flat, SS | `make flat-timing` |
+| skew | 80 ps in a slice, 100 ps across levels | 27.6 ps, 64.6 ps (`clk_core`), flat, SS | `make flat-timing` |
+| static IR drop | slice 1%, top 2%, 3% together | slice 0.22%; top 2.03% (VDD) and 2.07% (VSS), over its 2% share | R07, R09 |
+| SLVT share | at most 32% of cells | 2.9% (slice 1.8%, top 5.4%) | `make physical-checks` |
+| utilization | slice about 52% at floorplan | slice 68.0%, top 59.3% with macros | `make physical-checks` |
+| scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift` |
+| coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.3% / 97.9% | R07, R09 |
+| cells | slice 25,000, top 18,000 (estimates) | slice 15,448, top 32,386 after synthesis | R07, R09 |
 
 `FIFO_DEPTH` is 12: no allowed depth (4 to 12) brings the slice near its
 25,000-cell estimate, and 12 is the nearest (run R01).
@@ -63,7 +62,11 @@ in [tools/README.rst](tools/README.rst).
 | `make early LEVEL=...` | the sign-off command's early constraint checks |
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
-| `make signoff` | every level to GDS and the full sign-off (the top's clock tree and routing are not written yet) |
+| `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
+| `make signoff` | every level to GDS and the whole sign-off of each |
+| `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
+| `make flat-timing`, `make physical-checks` | flat timing across the levels, insertion delay and skew; SLVT share, utilization and IR drop of both levels |
+| `make bump-sources` | the top's bump feed points for IR drop, from its floorplan |
 
 `build/` is where every result goes. Make it a link to a folder outside the
 checkout (for example under `/var/cache`) before the first run. A stage is
@@ -81,7 +84,7 @@ redone when the content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: per-level setup, floorplan and clock files, stage scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `scripts/` | floorplan check, layout pictures |
+| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing and physical checks |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, formats, review table |
