@@ -23,7 +23,7 @@ R07    f48d132   rxpcs_slice  sign-off       +166.4 / +166.4 (SS)      0        
 R08    d2e18e6   rxpcs_top    routing, ECO   +72.4 / +72.4 (SS,        0         +12.4 (FF)    0 (first     0           59.3% of the core with
                                              flow extraction)                                  run: 4,534               macros; die 530.9 x 290.5 um
                                                                                                edges)
-R09    a09e059   rxpcs_top    sign-off       R09_SETUP                 0         R09_HOLD      0            R09_DRC     59.3% of the core with
+R09    a09e059   rxpcs_top    sign-off       +84.6 / +84.6 (SS)        0         +12.1 (FF)    0            0 (deck)    59.3% of the core with
                                                                                                                         macros
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
