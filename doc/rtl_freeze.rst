@@ -14,7 +14,7 @@ the top (R08, R09).
 =============================  ==========================  ==========================
 figure                         ``rxpcs_slice``             ``rxpcs_top``
 =============================  ==========================  ==========================
-cells after synthesis          15,448                      32,386 (10,472 registers),
+cells after synthesis          15,448                      32,354 (10,472 registers),
                                                            slices not counted
 cells placed and routed        20,375 (fillers, decaps     76,058 (fillers, decaps and
                                and taps not counted)       taps not counted)

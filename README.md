@@ -20,7 +20,7 @@ The picture is the routed top of run R08 (`runs/R08_top_clock_route.rst`).
 The RTL is frozen at commit `f48d132` ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 Both levels are routed to GDS. The slice's recorded whole sign-off run gave
 SIGNOFF PASS in func25, func10 and shift (run R07). The top's whole run
-(run R09) passed every check that it finished but `ir`, where the drop is 2.03% (VDD) and 2.07% (VSS) against the top's 2% share; flat timing across the levels misses setup in func25 on the scan inputs of the slices' line chains. The design is **not signed off**: `signoff/pending`
+(run R09) passed 28 checks and failed `ir`, where the drop is 2.03% (VDD) and 2.07% (VSS) against the top's 2% share; flat timing across the levels misses setup in func25 on the scan inputs of the slices' line chains. The design is **not signed off**: `signoff/pending`
 lists every open item with its figure.
 
 | target | specification | measured | run, commit |
@@ -38,7 +38,7 @@ lists every open item with its figure.
 | utilization | slice about 52% at floorplan | slice 68.0%, top 59.3% with macros | `make physical-checks` |
 | scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift` |
 | coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.3% / 97.9% | R07, R09 |
-| cells | slice 25,000, top 18,000 (estimates) | slice 15,448, top 32,386 after synthesis | R07, R09 |
+| cells | slice 25,000, top 18,000 (estimates) | slice 15,448, top 32,354 after synthesis | R07, R09 |
 
 `FIFO_DEPTH` is 12: no allowed depth (4 to 12) brings the slice near its
 25,000-cell estimate, and 12 is the nearest (run R01).
