@@ -89,3 +89,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.3]
 
+
+# Outline at RTL freeze: 52% utilization of the scan-inserted, placed cell area
+# (3,239 um2 at commit f48d132) at 1:2, with the 1.08 um core margin. The range
+# spans 50% to 54% of that area.
+[[goal]]
+figure = "die_area_um2"
+min = 6300
+max = 6900

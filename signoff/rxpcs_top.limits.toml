@@ -160,3 +160,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_decoder_load_pct"
 min = 80.0
+
+# Outline at RTL freeze: eight slices at their 52% outline with 12 um channels,
+# the interface band, the payload and ingress SRAM rows and the north band.
+[[goal]]
+figure = "die_area_um2"
+max = 180000
