@@ -15,11 +15,14 @@ SLVT_MAX_PCT ?= 32
 IR_SLICE_MAX_PCT ?= 1
 IR_TOP_MAX_PCT ?= 2
 IR_TOTAL_MAX_PCT ?= 3
+SLICE_UTILIZATION_PCT ?= 52
+SLICE_UTILIZATION_TOLERANCE ?= 2
 
 # Name the routed inputs of both levels
 SLICE_NETLIST ?= $(BUILD)/rxpcs_slice/final/final.v
 SLICE_SPEF ?= $(BUILD)/rxpcs_slice/final/final.spef
 SLICE_DEF ?= $(BUILD)/rxpcs_slice/final/final.def
+SLICE_PLACED_DEF ?= $(BUILD)/rxpcs_slice/place/place.def
 TOP_NETLIST ?= $(BUILD)/rxpcs_top/final/final.v
 TOP_SPEF ?= $(BUILD)/rxpcs_top/final/final.spef
 TOP_DEF ?= $(BUILD)/rxpcs_top/final/final.def
@@ -66,6 +69,8 @@ physical-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@python3 scripts/physical_checks.py --slice-netlist $(SLICE_NETLIST) --top-netlist $(TOP_NETLIST) \
 	  --slice-def $(SLICE_DEF) --top-def $(TOP_DEF) --lefs $(PHYSICAL_LEFS) \
+	  --slice-placed-def $(SLICE_PLACED_DEF) --slice-utilization-pct $(SLICE_UTILIZATION_PCT) \
+	  --slice-utilization-tolerance $(SLICE_UTILIZATION_TOLERANCE) \
 	  --slice-signoff $(SLICE_SIGNOFF) --top-signoff $(TOP_SIGNOFF) \
 	  --slvt-max-pct $(SLVT_MAX_PCT) --ir-slice-max-pct $(IR_SLICE_MAX_PCT) --ir-top-max-pct $(IR_TOP_MAX_PCT) \
 	  --ir-total-max-pct $(IR_TOTAL_MAX_PCT) --report $(CHECKS_DIR)/physical_checks.txt

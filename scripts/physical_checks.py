@@ -160,8 +160,8 @@ def area(box):
     return (box[2] - box[0]) * (box[3] - box[1])
 
 
-def utilization(results, level, layout, macros, outlines):
-    """Cell and macro area over the core, with fillers and decaps left out."""
+def utilization(level, layout, macros, outlines):
+    """Cell and macro area over the core, with fillers and decaps left out, and its description."""
     areas = {"cells": 0.0, "taps": 0.0, "spacers": 0.0, "macros": 0.0, "blocks": 0.0}
     for name, master in layout["components"].items():
         if master in outlines:
@@ -179,14 +179,15 @@ def utilization(results, level, layout, macros, outlines):
         else:
             areas["cells"] += width * height
     core = area(layout["core"])
+    if core <= 0:
+        raise CheckError("%s: the core is empty" % level)
     used = areas["cells"] + areas["taps"] + areas["macros"] + areas["blocks"]
     core_box = layout["core"]
-    results.report("utilization/%s" % level, core > 0,
-                   "%.1f%% of the %.1f x %.1f um core (%.1f um2): cells %.1f um2, taps %.1f um2, "
-                   "SRAMs %.1f um2, slice outlines %.1f um2; fillers and decaps %.1f um2 not counted"
-                   % (100 * used / core, core_box[2] - core_box[0], core_box[3] - core_box[1], core,
-                      areas["cells"], areas["taps"], areas["macros"], areas["blocks"], areas["spacers"]))
-    return used / core
+    text = ("%.1f%% of the %.1f x %.1f um core (%.1f um2): cells %.1f um2, taps %.1f um2, "
+            "SRAMs %.1f um2, slice outlines %.1f um2; fillers and decaps %.1f um2 not counted"
+            % (100 * used / core, core_box[2] - core_box[0], core_box[3] - core_box[1], core,
+               areas["cells"], areas["taps"], areas["macros"], areas["blocks"], areas["spacers"]))
+    return 100 * used / core, text
 
 
 # Read IR drop
@@ -216,6 +217,9 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-def", required=True)
     parser.add_argument("--top-def", required=True)
+    parser.add_argument("--slice-placed-def", required=True, help="the slice after placement, scan swap and repair")
+    parser.add_argument("--slice-utilization-pct", type=float, required=True)
+    parser.add_argument("--slice-utilization-tolerance", type=float, required=True, help="in points")
     parser.add_argument("--lefs", required=True, nargs="+", help="technology, cell and SRAM LEFs")
     parser.add_argument("--slice-signoff", required=True, help="the slice's sign-off folder")
     parser.add_argument("--top-signoff", required=True, help="the top's sign-off folder")
@@ -270,12 +274,20 @@ def run(results, arguments):
                    "%d of %d standard cells of the top and %d slices are SLVT, %.2f%%, at most %.0f%%"
                    % (slvt, cells, copies, share, arguments.slvt_max_pct))
 
-    # Report the utilization of each level
+    # Hold the slice's placed, scan-inserted utilization to its target, and report the routed figures
+    slice_placed = read_def(arguments.slice_placed_def, sites)
     slice_layout = read_def(arguments.slice_def, sites)
     top_layout = read_def(arguments.top_def, sites)
     outlines = {SLICE_MASTER: area(slice_layout["die"])}
-    utilization(results, "slice", slice_layout, macros, {})
-    utilization(results, "top", top_layout, macros, outlines)
+    placed, text = utilization("slice", slice_placed, macros, {})
+    low = arguments.slice_utilization_pct - arguments.slice_utilization_tolerance
+    high = arguments.slice_utilization_pct + arguments.slice_utilization_tolerance
+    results.report("utilization/slice_placed", low <= placed <= high,
+                   "placed: %s; target %.0f%% +/- %.0f points" % (text, arguments.slice_utilization_pct,
+                                                                 arguments.slice_utilization_tolerance))
+    for level, layout, level_outlines in (("slice", slice_layout, {}), ("top", top_layout, outlines)):
+        _, text = utilization(level, layout, macros, level_outlines)
+        results.add("utilization/%s routed: %s" % (level, text))
 
     # Hold the IR drop to each level's share
     drops = {}
