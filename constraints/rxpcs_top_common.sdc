@@ -2,6 +2,41 @@
 
 source /opt/signoff/sdc.tcl
 
+# Port budgets of the clocks that reach only the slices
+# The router's session counts hardened blocks as no registers, so at_mean_arrival gives these
+# clocks no reference pin there and their budgets count from the ideal clock, 200 ps ahead of the
+# slices' clock pins. Hold repair then padded the line and MAC scan inputs by 900 ps. A session
+# that lists these clocks in port_reference_slices (the layout stages and flat timing) refers them
+# to the slice clock pin nearest the mean, as the sign-off session on the slices' timing views
+# does. Flat, a slice's pin is hierarchical, so the first cell inside it stands for it.
+proc port_arrival {clock} {
+  if {![info exists ::port_reference_slices] || $clock ni $::port_reference_slices
+      || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [at_mean_arrival $clock]
+  }
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins u_slice_*/$clock] {
+    if {[get_property $pin is_hierarchical]} {
+      set pin [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input" -leaf] 0]
+    }
+    if {$pin eq ""} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals [list $arrival $pin]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "port_arrival: no slice clock pin of $clock has an arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 0}]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lmap entry $arrivals {list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1]}]]
+  return [list -clock $clock -reference_pin [lindex $ranked 0 1]]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -58,11 +58,11 @@ source [file join [file dirname [info script]] rxpcs_top_common.sdc]
 
 # SerDes and MAC budgets
 set serdes_ports [get_ports {serdes_rxd[*]}]
-set line_arrival [at_mean_arrival clk_l10]
+set line_arrival [port_arrival clk_l10]
 set_input_delay {*}$line_arrival -max 1400 $serdes_ports
 set_input_delay {*}$line_arrival -min 1400 $serdes_ports
 
 set mac_ports [get_ports {mac_rxd[*] mac_rxc[*]}]
-set mac_arrival [at_mean_arrival clk_m10]
+set mac_arrival [port_arrival clk_m10]
 set_output_delay {*}$mac_arrival -max 2560 $mac_ports
 set_output_delay {*}$mac_arrival -min 0 $mac_ports

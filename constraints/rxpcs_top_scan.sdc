@@ -19,7 +19,7 @@ foreach chain {0 1 2 3} {
 set slice_chain_clocks [list $line_clock $mac_clock clk_core]
 
 foreach chain {0 1 2} {
-  set chain_arrival [at_mean_arrival [lindex $slice_chain_clocks $chain]]
+  set chain_arrival [port_arrival [lindex $slice_chain_clocks $chain]]
   set scan_inputs {}
   set scan_outputs {}
   foreach channel {0 1 2 3 4 5 6 7} {
