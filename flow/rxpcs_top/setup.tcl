@@ -62,9 +62,12 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.144 pitch 4.32 offset 1.08}
 set strap_m6 {width 0.288 spacing 0.192 pitch 5.4 offset 1.35}
 set strap_m7 {width 0.544 spacing 0.512 pitch 10.8 offset 2.0}
-set strap_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set strap_sram_m5 {width 0.12 spacing 0.6 pitch 2.7 offset 1.0}
+# M8 and M9 carry only the supply, at 0.4 ohm a square and at most 2 um wide, so they go at
+# twice the density of M7. Over the SRAMs, M5 straps join the M4 pins at half the cell grid's
+# pitch, since each SRAM draws 4 mA through its own pins.
+set strap_m8 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set strap_m9 {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set strap_sram_m5 {width 0.12 spacing 0.555 pitch 1.35 offset 1.0}
 
 # Scan: three chains of core flops and one of configuration flops
 set scan_domains {
