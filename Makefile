@@ -78,11 +78,38 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
 	  --out $(BUILD)/signoff/$(LEVEL).early
 
+# Sign-off of both levels from one run
+# The slice is laid out and its views written first. Its sign-off then runs beside the top's
+# layout, the top's sign-off beside the own checks, and each result is recorded. The run fails
+# when any of them fails, and lists them all first.
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS := $(BUILD)/logs/signoff
+
 signoff:
-	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level final || exit 1; \
-	  signoff run signoff/$$level.toml -j $(THREADS) || exit 1; \
-	done
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.rc
+	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views
+	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
+	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
+	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out $(SIGNOFF_LOGS)/bumps.toml \
+	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
+	{ signoff run signoff/rxpcs_top.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
+	for check in flat-timing four-state rate-switch; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level scan-shift > $(SIGNOFF_LOGS)/scan-shift-$$level.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/scan-shift-$$level.rc; \
+	done; \
+	wait
+	$(MAKE) --no-print-directory physical-checks > $(SIGNOFF_LOGS)/physical-checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/physical-checks.rc
+	@failed=0; for rc in $(SIGNOFF_LOGS)/*.rc; do \
+	  name=$$(basename $$rc .rc); \
+	  if [ "$$(cat $$rc)" = 0 ]; then echo "signoff: pass $$name"; else echo "signoff: FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
+	done; \
+	for level in $(LEVELS); do grep -h "SIGNOFF" $(SIGNOFF_LOGS)/$$level.log | tail -n 1; done; \
+	exit $$failed
 
 # Bump feed points of the top for IR drop, from the straps of its floorplan
 bump-sources:
