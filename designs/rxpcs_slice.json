@@ -94,6 +94,7 @@
       "+test=backpressure",
       "+test=latency_max",
       "+test=rate_switch",
+      "+test=malformed",
       "+test=golden"
     ]
   },

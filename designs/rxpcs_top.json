@@ -98,6 +98,7 @@
       "+test=backpressure",
       "+test=latency_max",
       "+test=rate_switch",
+      "+test=malformed",
       "+test=golden"
     ]
   },

@@ -137,3 +137,17 @@ by their ``+test=`` argument.
        595 cycles at 25G and 1,378 at 10G.
      - ``sustained``, ``backpressure`` and ``latency_max``: payload buffer
        assertion and idle-fill assertion
+   * - S8
+     - The return path counted beats from ``dec_rx_sof`` and never read
+       ``dec_rx_eof``. A decoder that returned 66 or 68 beats, a
+       ``dec_rx_sof`` inside a codeword or a codeword for a channel with
+       nothing in flight was handled in no stated way, and the last case
+       wrote rows into a payload buffer that could still be draining.
+     - medium
+     - The return path checks the framing and counts each error once in
+       RET_MALFORMED. A payload is dropped only if its codeword ends before
+       the check at beat 56. A codeword for a channel with nothing in flight
+       is not written, from a registered flag of the dispatcher that covers
+       every ``dec_rx_sof`` up to the cycle before.
+     - ``malformed``: counters, no payload of a dropped codeword at the MAC,
+       the codewords after them whole

@@ -163,7 +163,54 @@ interleave.
   CRC and the payload (beats 0 to 56) are used, and beats 57 to 66 are
   dropped. ``dec_rx_ready`` is low only while the core domain is in reset,
   so the decoder is never stalled otherwise. The decoder must be reset with
-  ``rst_core_n``.
+  ``rst_core_n``. ``dec_rx_chan`` is read with ``dec_rx_sof`` only, and a
+  change of it inside a codeword is ignored.
+
+Malformed returns
+~~~~~~~~~~~~~~~~~
+
+The block checks the framing of every returned codeword against
+``dec_rx_sof`` and ``dec_rx_eof``. A codeword is open from its ``dec_rx_sof``
+until its ``dec_rx_eof`` or its beat 66, whichever comes first. A beat without
+``dec_rx_sof`` while no codeword is open is stray. The payload is still checked
+and released after beat 56, before the parity arrives, so an error that comes
+later cannot hold the payload back. Each error is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - return
+     - outcome
+   * - ``dec_rx_eof`` on beat 0 to 56
+     - The codeword is dropped without a CRC_ERRORS count. Beats that follow without ``dec_rx_sof`` are stray.
+   * - ``dec_rx_eof`` on beat 57 to 65
+     - The payload was already checked and is released or counted in CRC_ERRORS as usual. Beats that follow without ``dec_rx_sof`` are stray.
+   * - No ``dec_rx_eof`` on beat 66
+     - The payload is handled as usual. The codeword ends at beat 66, and the beats that follow without ``dec_rx_sof`` are stray.
+   * - ``dec_rx_sof`` on beat 1 to 56 of a codeword
+     - The codeword is dropped without a CRC_ERRORS count. The new ``dec_rx_sof`` starts the next codeword.
+   * - ``dec_rx_sof`` on beat 57 to 66 of a codeword
+     - The payload was already checked and is handled as usual. The new ``dec_rx_sof`` starts the next codeword.
+   * - ``dec_rx_sof`` for a channel whose in-flight count is zero and which is not flushing
+     - The whole codeword is dropped: no row is written and nothing is released. The in-flight count stays at zero.
+   * - Stray beats
+     - Ignored, whatever their flags and channel. Nothing is written.
+
+Each of these errors counts in RET_MALFORMED, once per codeword however many
+errors it has, in the channel that ``dec_rx_chan`` gave with its
+``dec_rx_sof``. The stray beats up to the next ``dec_rx_sof`` form one run.
+A run that follows a codeword already counted belongs to that count. Any
+other run, after a well-framed codeword or after reset, counts once in the
+channel on ``dec_rx_chan`` of its first beat. RET_MALFORMED counts framing
+only, so a codeword can count there and in CRC_ERRORS (``dec_rx_eof`` on
+beat 57 to 65 and a CRC mismatch) or in RET_DROPPED (a flushing channel).
+
+A return for a channel that has codewords in flight is taken as that
+channel's next codeword whatever its content, because the block cannot tell
+it from the real one. Its rows land where the shadow expects the real
+payload, so they can overwrite a payload that is still being read if it
+comes earlier than the decoder's fixed latency allows.
 
 AXI4-Lite
 ---------
@@ -200,22 +247,24 @@ address    register     bits    access  reset       content
 
 Channel c's registers start at 0x100 + 0x40 c (0x100 to 0x2E0 in all):
 
-=======  ============  ======  ======  =====  ===============================================
-offset   register      bits    access  reset  content
-=======  ============  ======  ======  =====  ===============================================
-+0x00    CTRL          0       RW      0      ENABLE: a start delimiter starts a burst
-                       1       RW      0      RATE_10G: 1 for 10G, 0 for 25G
-                       11:8    RW      4      THRESHOLD: most bits that may differ in a
-                                              delimiter, 0 to 15
-+0x04    DELIMITERS    15:0    RO      0      start delimiters found
-+0x08    BURST_ENDS    15:0    RO      0      end delimiters found
-+0x0C    CODEWORDS     15:0    RO      0      codewords stored complete
-+0x10    CW_DROPPED    15:0    RO      0      codewords dropped at the codeword buffer
-+0x14    CRC_ERRORS    15:0    RO      0      returned codewords with a CRC mismatch
-+0x18    RET_DROPPED   15:0    RO      0      returned codewords dropped while flushing
-+0x1C    PAYLOADS      15:0    RO      0      payloads sent to the slice
-+0x20    OVERFLOWS     15:0    RO      0      ingress FIFO overflows
-=======  ============  ======  ======  =====  ===============================================
+=======  ==============  ======  ======  =====  ===============================================
+offset   register        bits    access  reset  content
+=======  ==============  ======  ======  =====  ===============================================
++0x00    CTRL            0       RW      0      ENABLE: a start delimiter starts a burst
+                         1       RW      0      RATE_10G: 1 for 10G, 0 for 25G
+                         11:8    RW      4      THRESHOLD: most bits that may differ in a
+                                                delimiter, 0 to 15
++0x04    DELIMITERS      15:0    RO      0      start delimiters found
++0x08    BURST_ENDS      15:0    RO      0      end delimiters found
++0x0C    CODEWORDS       15:0    RO      0      codewords stored complete
++0x10    CW_DROPPED      15:0    RO      0      codewords dropped at the codeword buffer
++0x14    CRC_ERRORS      15:0    RO      0      returned codewords with a CRC mismatch
++0x18    RET_DROPPED     15:0    RO      0      returned codewords dropped while flushing
++0x1C    PAYLOADS        15:0    RO      0      payloads sent to the slice
++0x20    OVERFLOWS       15:0    RO      0      ingress FIFO overflows
++0x24    RET_MALFORMED   15:0    RO      0      returned codewords and stray runs with a
+                                                framing error
+=======  ==============  ======  ======  =====  ===============================================
 
 ``CTRL`` reaches the slice through a register in ``clk_core``. Clearing ENABLE
 lets a burst in progress end normally and starts no new one. The slice takes
@@ -251,7 +300,11 @@ Requests that meet
    * - Grant in the cycle in which ``mac_ready`` falls
      - The codeword counts in flight and is dropped when it returns.
    * - Codeword returns for a flushing channel
-     - Not written and counted in RET_DROPPED. The in-flight count is decremented at its ``dec_rx_sof``.
+     - Not written and counted in RET_DROPPED, also with nothing in flight. The in-flight count is decremented at its ``dec_rx_sof`` if it is above zero.
+   * - Codeword returns for a channel that is not flushing and has nothing in flight
+     - Not written and counted in RET_MALFORMED. The in-flight count stays at zero.
+   * - ``dec_rx_sof`` of a channel in the cycle after another ``dec_rx_sof`` of that channel
+     - The second is judged by the in-flight count that the first one left.
    * - Start delimiter matched at several offsets of one SerDes word
      - The lowest offset wins.
    * - Word 2 arrives while no slot is free

@@ -113,8 +113,8 @@ unit                    function
                         read
 ``decoder_dispatcher``  round robin grant, shadow fill, in-flight count and
                         flush per channel, four-stage read path to the pins
-``return_path``         input registers, CRC check, header and payload rows
-                        to the payload buffer, parity dropped
+``return_path``         input registers, framing check, CRC check, header and
+                        payload rows to the payload buffer, parity dropped
 ``payload_buffer`` x8   one ``sram_64x256``, 57 rows, 113 words to the slice
 ``axil_registers``      AXI4-Lite slave on ``clk_cfg``
 ``clock_divider``       ``clk_cfg`` from ``clk_core``, forwarded on
@@ -212,7 +212,7 @@ The shadow assumes that the MAC side drains at the rate of the grant. A rate
 switch or a MAC reset breaks that assumption for codewords already inside the
 decoder. For each channel the dispatcher therefore counts the codewords in
 flight (plus one at a grant, minus one at each returned ``dec_rx_sof`` of the
-channel), up to ``MAX_IN_FLIGHT`` (15).
+channel while the count is above zero), up to ``MAX_IN_FLIGHT`` (15).
 
 When the slice's ``mac_ready`` falls (a rate switch starts or the MAC domain
 enters reset), the channel enters the flush state and its payload buffer is
@@ -225,6 +225,29 @@ the codeword buffer are kept and are sent after the flush.
 With grants at least 595 cycles apart, 15 codewords in flight cover any decoder
 latency up to 9,000 core cycles at full rate. A longer latency only delays
 grants.
+
+Return framing
+~~~~~~~~~~~~~~
+
+The return path follows the framing of the returned beats with
+``dec_rx_sof`` and ``dec_rx_eof``, and the outcome of each framing error is
+given in :doc:`interface`. The payload is checked and released after beat 56
+exactly as in a well-framed codeword, because the shadow load counts on that
+release time. An error can therefore drop only a payload that has not reached
+its check, and a late ``dec_rx_eof`` or a missing one only counts.
+
+A returned codeword for a channel with nothing in flight must not be written,
+because that channel's payload buffer may still be draining its last payload.
+The dispatcher keeps a register per channel that is set when the channel's
+in-flight count is zero, next to its flushing register. It takes each
+``dec_rx_sof`` straight from the return path's pin registers, without a
+register of its own, so this register covers every ``dec_rx_sof`` up to the
+cycle before. A ``dec_rx_sof`` of the same channel in the next cycle therefore
+sees the count that the first one left.
+
+The CRC field of beat 0 is taken a cycle after its ``dec_rx_sof``, from the
+row register. A ``dec_rx_sof`` in the cycle after beat 56 would otherwise
+replace the field before the codeword in front of it is checked.
 
 Clocks
 ------
@@ -565,6 +588,10 @@ run                 what it checks
                     codeword inside the decoder, while the other seven pass
                     traffic without error
 ``golden``          channel 0 against the golden vectors
+``malformed``       returned codewords with ``dec_rx_eof`` early, late or
+                    missing, a ``dec_rx_sof`` inside a codeword, codewords
+                    for channels with nothing in flight, stray beats and a
+                    changed channel tag, then well-framed codewords whole
 ==================  ==========================================================
 
 The rate-switch run probes both muxes of the switched slice and fails on any

@@ -269,8 +269,9 @@ Top units
   drops beats 57 to 66. The payload is released to the reader only when the
   CRC matches; otherwise the buffer is marked empty and ``CRC_ERRORS``
   counts. A codeword that returns for a flushing channel is not written and
-  counts in ``RET_DROPPED``. ``dec_rx_ready`` is low only while the core
-  domain is in reset.
+  counts in ``RET_DROPPED``. Framing errors of the returns are handled and
+  counted in ``RET_MALFORMED`` as :doc:`interface` gives them.
+  ``dec_rx_ready`` is low only while the core domain is in reset.
 
 ``payload_buffer`` (one per channel)
   One ``sram_64x256`` wrapper holding one payload at rows 0 to 56. After the
@@ -320,25 +321,27 @@ unmapped address answers SLVERR (``2'b10``) and writes nothing; every other
 access answers OKAY. Writes to read-only registers are ignored. Counters are
 16 bits wide in bits 15:0, wrap, and clear with the core reset.
 
-==============  ===========  ====  ================================================
-address         name         type  content
-==============  ===========  ====  ================================================
-0x000           ID           RO    ``32'h5258_5043``
-0x004           STATUS       RO    7:0 ``mac_ready``, 15:8 ``line_ready``,
-                                   23:16 flushing, bit c for channel c
-0x008           IN_FLIGHT    RO    7:0 codewords inside the decoder, all channels
-0x00C           SCRATCH      RW    32 bits, reset 0
-0x100 + 0x40 c  CTRL         RW    bit 0 ENABLE (reset 0), bit 1 RATE_10G
-                                   (reset 0), bits 11:8 THRESHOLD (reset 4)
-+0x04           DELIMITERS   RO    start delimiters found
-+0x08           BURST_ENDS   RO    end delimiters found
-+0x0C           CODEWORDS    RO    codewords stored complete
-+0x10           CW_DROPPED   RO    codewords dropped at the codeword buffer
-+0x14           CRC_ERRORS   RO    returned codewords with a CRC mismatch
-+0x18           RET_DROPPED  RO    returned codewords dropped while flushing
-+0x1C           PAYLOADS     RO    payloads sent to the slice
-+0x20           OVERFLOWS    RO    ingress FIFO overflows
-==============  ===========  ====  ================================================
+==============  =============  ====  ================================================
+address         name           type  content
+==============  =============  ====  ================================================
+0x000           ID             RO    ``32'h5258_5043``
+0x004           STATUS         RO    7:0 ``mac_ready``, 15:8 ``line_ready``,
+                                     23:16 flushing, bit c for channel c
+0x008           IN_FLIGHT      RO    7:0 codewords inside the decoder, all channels
+0x00C           SCRATCH        RW    32 bits, reset 0
+0x100 + 0x40 c  CTRL           RW    bit 0 ENABLE (reset 0), bit 1 RATE_10G
+                                     (reset 0), bits 11:8 THRESHOLD (reset 4)
++0x04           DELIMITERS     RO    start delimiters found
++0x08           BURST_ENDS     RO    end delimiters found
++0x0C           CODEWORDS      RO    codewords stored complete
++0x10           CW_DROPPED     RO    codewords dropped at the codeword buffer
++0x14           CRC_ERRORS     RO    returned codewords with a CRC mismatch
++0x18           RET_DROPPED    RO    returned codewords dropped while flushing
++0x1C           PAYLOADS       RO    payloads sent to the slice
++0x20           OVERFLOWS      RO    ingress FIFO overflows
++0x24           RET_MALFORMED  RO    returned codewords and stray runs with a framing
+                                     error
+==============  =============  ====  ================================================
 
 ``CTRL`` reaches the slices through a register in ``clk_core``. THRESHOLD may
 change only while ENABLE is 0: the slice takes it into the line domain while

@@ -40,6 +40,7 @@ module axil_registers (
   input  logic [7:0]      evt_ret_dropped,
   input  logic [7:0]      evt_payload,
   input  logic [7:0]      evt_overflow,
+  input  logic [7:0]      evt_ret_malformed,
 
   // channel control, clk_core domain
   output logic [7:0]      cfg_enable,
@@ -52,16 +53,19 @@ module axil_registers (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [11:0] CHANNEL_END = REG_CHANNEL_BASE + 12'(CHANNELS * REG_CHANNEL_STRIDE);
+  localparam int KINDS = 9;
+  localparam logic [5:0] LAST_COUNTER = REG_CH_RET_MALFORMED;
 
   // Counters in the core domain, in register order
-  logic [7:0][7:0]       event_pulse;
-  logic [7:0][7:0][15:0] counter;
+  logic [7:0][KINDS-1:0]       event_pulse;
+  logic [7:0][KINDS-1:0][15:0] counter;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_counter
-    assign event_pulse[c] = {evt_overflow[c], evt_payload[c], evt_ret_dropped[c], evt_crc_error[c],
-                             evt_cw_dropped[c], evt_codeword[c], evt_burst_end[c], evt_delimiter[c]};
+    assign event_pulse[c] = {evt_ret_malformed[c], evt_overflow[c], evt_payload[c], evt_ret_dropped[c],
+                             evt_crc_error[c], evt_cw_dropped[c], evt_codeword[c], evt_burst_end[c],
+                             evt_delimiter[c]};
 
-    for (genvar k = 0; k < 8; k++) begin : g_kind
+    for (genvar k = 0; k < KINDS; k++) begin : g_kind
       always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
           counter[c][k] <= 16'd0;
@@ -118,7 +122,7 @@ module axil_registers (
 
   always_comb begin
     if (write_channel_hit) begin
-      write_mapped = write_offset[5:0] <= REG_CH_OVERFLOWS;
+      write_mapped = write_offset[5:0] <= LAST_COUNTER;
     end else begin
       write_mapped = write_word == REG_ID || write_word == REG_STATUS
                      || write_word == REG_IN_FLIGHT || write_word == REG_SCRATCH;
@@ -147,7 +151,7 @@ module axil_registers (
     if (read_channel_hit) begin
       if (read_offset[5:0] == REG_CH_CTRL) begin
         read_value = {20'd0, threshold_field[read_channel], 6'd0, rate_field[read_channel], enable_field[read_channel]};
-      end else if (read_offset[5:0] <= REG_CH_OVERFLOWS) begin
+      end else if (read_offset[5:0] <= LAST_COUNTER) begin
         read_from_core = 1'b1;
       end else begin
         read_mapped = 1'b0;
@@ -167,9 +171,20 @@ module axil_registers (
   logic        core_status;
   logic        core_in_flight;
   logic [2:0]  core_channel;
-  logic [2:0]  core_kind;
+  logic [3:0]  core_kind;
+  logic [15:0] core_count;
   logic [31:0] core_value;
   logic [31:0] core_sample;
+
+  // Pick the counter with a compare per kind, since core_kind also takes codes above the last one
+  always_comb begin
+    core_count = 16'd0;
+    for (int k = 0; k < KINDS; k++) begin
+      if (core_kind == 4'(k)) begin
+        core_count = counter[core_channel][k];
+      end
+    end
+  end
 
   always_comb begin
     if (core_status) begin
@@ -177,7 +192,7 @@ module axil_registers (
     end else if (core_in_flight) begin
       core_value = {24'd0, in_flight};
     end else begin
-      core_value = {16'd0, counter[core_channel][core_kind]};
+      core_value = {16'd0, core_count};
     end
   end
 
@@ -284,7 +299,7 @@ module axil_registers (
       core_status <= read_word == REG_STATUS;
       core_in_flight <= read_word == REG_IN_FLIGHT;
       core_channel <= read_channel;
-      core_kind <= 3'(read_offset[5:2] - 4'd1);
+      core_kind <= read_offset[5:2] - 4'd1;
     end
   end
 

@@ -9,6 +9,7 @@ module decoder_dispatcher (
   input  logic [7:0]        mac_ready,
   input  logic [7:0]        returned,
   output logic [7:0]        flushing,
+  output logic [7:0]        in_flight_empty,
   output logic [7:0]        payload_clear,
   output logic [7:0]        in_flight_total,
 
@@ -108,22 +109,27 @@ module decoder_dispatcher (
 
   // Shadow, in-flight count and flush state of each channel. They take a grant
   // one cycle late, from read_start, which is safe because no other grant
-  // can follow while the codeword is read.
+  // can follow while the codeword is read. returned comes from the return
+  // path's pin registers without a register of its own, so that
+  // in_flight_empty covers every dec_rx_sof up to the cycle before.
   logic [7:0] returned_counted;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic granted_here;
-    logic mac_ready_fell;
+    logic       granted_here;
+    logic       mac_ready_fell;
+    logic [3:0] in_flight_next;
 
     assign granted_here = read_start[c];
     assign returned_counted[c] = returned[c] && in_flight[c] != 4'd0;
     assign mac_ready_fell = mac_ready_last[c] && !mac_ready[c];
+    assign in_flight_next = in_flight[c] + {3'd0, granted_here} - {3'd0, returned_counted[c]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         shadow[c] <= 11'd0;
         shadow_zero[c] <= 1'b1;
         in_flight[c] <= 4'd0;
+        in_flight_empty[c] <= 1'b1;
         mac_ready_last[c] <= 1'b0;
         flushing[c] <= 1'b0;
         payload_clear[c] <= 1'b0;
@@ -136,7 +142,8 @@ module decoder_dispatcher (
           shadow_zero[c] <= shadow[c] == 11'd1;
         end
 
-        in_flight[c] <= in_flight[c] + {3'd0, granted_here} - {3'd0, returned_counted[c]};
+        in_flight[c] <= in_flight_next;
+        in_flight_empty[c] <= in_flight_next == 4'd0;
 
         mac_ready_last[c] <= mac_ready[c];
         payload_clear[c] <= mac_ready_fell;

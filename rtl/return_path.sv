@@ -14,6 +14,7 @@ module return_path (
 
   // dispatcher
   input  logic [7:0]   flushing,
+  input  logic [7:0]   in_flight_empty,
   output logic [7:0]   returned,
 
   // payload buffers
@@ -24,13 +25,14 @@ module return_path (
 
   // events
   output logic [7:0]   evt_crc_error,
-  output logic [7:0]   evt_ret_dropped
+  output logic [7:0]   evt_ret_dropped,
+  output logic [7:0]   evt_ret_malformed
 );
 
   localparam logic [39:0] POLY = rxpcs_pkg::CRC_POLY;
   localparam int LINE_BITS = rxpcs_pkg::BLOCK_BITS;
   localparam logic [6:0] LAST_ROW = 7'(rxpcs_pkg::PAYLOAD_ROWS - 1);
-  localparam logic [6:0] NO_CODEWORD = 7'h7F;
+  localparam logic [6:0] LAST_BEAT = 7'(rxpcs_pkg::CODEWORD_BEATS - 1);
 
   // Shift one line bit into the CRC register
   function automatic logic [39:0] crc_shift(input logic [39:0] state, input logic line_bit);
@@ -74,6 +76,7 @@ module return_path (
   logic [255:0] pin_data;
   logic [2:0]   pin_chan;
   logic         pin_sof;
+  logic         pin_eof;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,54 +92,105 @@ module return_path (
     pin_data <= dec_rx_data;
     pin_chan <= dec_rx_chan;
     pin_sof <= dec_rx_sof;
+    pin_eof <= dec_rx_eof;
   end
 
   assign dec_rx_ready = ready && port_rst_n;
 
   // Beat number, channel and drop decision of the codeword, with the flags of
-  // the next beat kept in registers
+  // the next beat kept in registers. A codeword stays open from its sof to its
+  // eof or beat 66, and a beat without sof while none is open is stray.
   logic [6:0] next_beat;
+  logic       next_open;
   logic       next_payload;
   logic       next_first;
   logic       next_last;
+  logic       next_final;
   logic [2:0] codeword_channel;
   logic       codeword_dropped;
   logic [6:0] beat;
   logic [2:0] channel;
+  logic [7:0] refused;
   logic       dropped;
+  logic       unexpected;
+  logic       open_after;
   logic       payload_beat;
   logic       crc_beat;
 
   assign beat = pin_sof ? 7'd0 : next_beat;
   assign channel = pin_sof ? pin_chan : codeword_channel;
-  assign dropped = pin_sof ? flushing[pin_chan] : codeword_dropped;
+  assign refused = flushing | in_flight_empty;
+  assign dropped = pin_sof ? refused[pin_chan] : codeword_dropped;
+  assign unexpected = in_flight_empty[pin_chan] && !flushing[pin_chan];
+  assign open_after = pin_sof ? !pin_eof : next_open && !pin_eof && !next_final;
   assign payload_beat = pin_valid && (pin_sof || next_payload);
   assign crc_beat = pin_valid && !pin_sof && next_payload;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_beat <= NO_CODEWORD;
+      next_beat <= 7'd0;
+      next_open <= 1'b0;
       next_payload <= 1'b0;
       next_first <= 1'b0;
       next_last <= 1'b0;
+      next_final <= 1'b0;
       codeword_channel <= 3'd0;
       codeword_dropped <= 1'b1;
     end else if (pin_valid) begin
-      next_beat <= (beat == NO_CODEWORD) ? NO_CODEWORD : beat + 7'd1;
-      next_payload <= beat < LAST_ROW;
+      next_beat <= beat + 7'd1;
+      next_open <= open_after;
+      next_payload <= open_after && beat < LAST_ROW;
       next_first <= beat == 7'd0;
       next_last <= beat == LAST_ROW - 7'd1;
+      next_final <= beat == LAST_BEAT - 7'd1;
       codeword_channel <= channel;
       codeword_dropped <= dropped;
     end
   end
 
+  // Framing errors, one count per codeword or stray run. A codeword that is
+  // wrong from its sof (nothing in flight, or eof on beat 0) is counted in the
+  // next cycle, since a sof can also close the codeword before it.
+  logic stray;
+  logic cut;
+  logic bad_end;
+  logic counted;
+  logic count_pending;
+  logic malformed_open;
+  logic malformed_stray;
+
+  assign stray = pin_valid && !pin_sof && !next_open;
+  assign cut = pin_valid && pin_sof && next_open;
+  assign bad_end = pin_valid && !pin_sof && next_open && pin_eof != next_final;
+  assign malformed_open = (cut || bad_end) && !counted;
+  assign malformed_stray = stray && !counted;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      returned <= 8'd0;
+      counted <= 1'b0;
+      count_pending <= 1'b0;
+      evt_ret_malformed <= 8'd0;
+    end else begin
+      if (pin_valid) begin
+        counted <= pin_sof ? unexpected || pin_eof : counted || stray || bad_end;
+      end
+      count_pending <= pin_valid && pin_sof && (unexpected || pin_eof);
+      if (count_pending || malformed_open) begin
+        evt_ret_malformed <= 8'(1) << codeword_channel;
+      end else if (malformed_stray) begin
+        evt_ret_malformed <= 8'(1) << pin_chan;
+      end else begin
+        evt_ret_malformed <= 8'd0;
+      end
+    end
+  end
+
+  assign returned = (pin_valid && pin_sof) ? 8'(1) << pin_chan : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       row_write <= 8'd0;
     end else begin
-      returned <= (pin_valid && pin_sof) ? 8'(1) << pin_chan : 8'd0;
       row_write <= (payload_beat && !dropped) ? 8'(1) << channel : 8'd0;
     end
   end
@@ -148,16 +202,32 @@ module return_path (
     row_data[255:128] <= pin_sof ? 128'd0 : pin_data[255:128];
   end
 
-  // Header bits and CRC field from beat 0
+  // Header bits from beat 0, and the CRC field a cycle later from the row
+  // register. A sof right after beat 56 then leaves the field in place for the
+  // check of the codeword before it.
   logic [55:0] header;
   logic [39:0] crc_expected;
+  logic        first_row;
 
   always_ff @(posedge clk) begin
     if (pin_valid && pin_sof) begin
       header <= pin_data[55:0];
-      crc_expected <= pin_data[95:56];
     end else if (crc_beat) begin
       header <= header >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_row <= 1'b0;
+    end else begin
+      first_row <= pin_valid && pin_sof;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_row) begin
+      crc_expected <= row_data[95:56];
     end
   end
 
@@ -191,11 +261,13 @@ module return_path (
     end
   end
 
+  // An eof on a payload beat ends the codeword before its check, so the
+  // check of beat 56 is dropped with it.
   always_ff @(posedge clk) begin
     sum_first <= next_first;
     sum_last <= next_last;
     sum_channel <= channel;
-    sum_dropped <= dropped;
+    sum_dropped <= dropped || pin_eof;
     sum_low <= effect_low;
     sum_high <= effect_high;
   end
@@ -255,9 +327,5 @@ module return_path (
                        | ((check_kept && check_flushed) ? check_select : 8'd0);
     end
   end
-
-  // The beat count marks the last beat, so the end flag is not used.
-  logic unused_eof;
-  assign unused_eof = dec_rx_eof;
 
 endmodule

@@ -62,6 +62,7 @@ package rxpcs_pkg;
   localparam logic [5:0] REG_CH_RET_DROPPED = 6'h18;
   localparam logic [5:0] REG_CH_PAYLOADS = 6'h1C;
   localparam logic [5:0] REG_CH_OVERFLOWS = 6'h20;
+  localparam logic [5:0] REG_CH_RET_MALFORMED = 6'h24;
   localparam logic [31:0] ID_VALUE = 32'h5258_5043;
   localparam logic [3:0] THRESHOLD_RESET = 4'd4;
 

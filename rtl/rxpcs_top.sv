@@ -130,6 +130,7 @@ module rxpcs_top (
   logic [7:0]        evt_codeword;
   logic [7:0]        evt_cw_dropped;
   logic [7:0]        flushing;
+  logic [7:0]        in_flight_empty;
   logic [7:0]        payload_clear;
   logic [7:0]        in_flight;
 
@@ -141,6 +142,7 @@ module rxpcs_top (
   logic [7:0]        payload_release;
   logic [7:0]        evt_crc_error;
   logic [7:0]        evt_ret_dropped;
+  logic [7:0]        evt_ret_malformed;
   logic [7:0]        evt_payload;
 
   // Channel 0
@@ -704,6 +706,7 @@ module rxpcs_top (
     .mac_ready       (mac_ready),
     .returned        (returned),
     .flushing        (flushing),
+    .in_flight_empty (in_flight_empty),
     .payload_clear   (payload_clear),
     .in_flight_total (in_flight),
     .codeword_ready  (codeword_ready),
@@ -734,13 +737,15 @@ module rxpcs_top (
     .dec_rx_valid    (dec_rx_valid),
     .dec_rx_ready    (dec_rx_ready),
     .flushing        (flushing),
+    .in_flight_empty (in_flight_empty),
     .returned        (returned),
     .row_write       (row_write),
     .row_index       (row_index),
     .row_data        (row_data),
     .payload_release (payload_release),
     .evt_crc_error   (evt_crc_error),
-    .evt_ret_dropped (evt_ret_dropped)
+    .evt_ret_dropped (evt_ret_dropped),
+    .evt_ret_malformed (evt_ret_malformed)
   );
 
   axil_registers u_axil_registers (
@@ -778,6 +783,7 @@ module rxpcs_top (
     .evt_ret_dropped (evt_ret_dropped),
     .evt_payload     (evt_payload),
     .evt_overflow    (evt_overflow),
+    .evt_ret_malformed (evt_ret_malformed),
     .cfg_enable      (cfg_enable),
     .cfg_rate_10g    (cfg_rate_10g),
     .cfg_threshold   (cfg_threshold)

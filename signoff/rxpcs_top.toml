@@ -110,7 +110,3 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, so the byte address within the word is not decoded"
 
-[[allow]]
-what = "unread_input"
-names = ["dec_rx_eof"]
-reason = "every decoded codeword returns in a fixed number of words, so the return path counts its last word and does not need the decoder's end flag"

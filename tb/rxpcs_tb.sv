@@ -320,6 +320,7 @@ module rxpcs_tb;
   bit grant_rate_10g[CHANNELS] = '{default: 0};
 
   codeword rx_codeword;
+  codeword rx_previous;
   int rx_index = 0;
   bit rx_corrupt = 0;
 
@@ -334,6 +335,35 @@ module rxpcs_tb;
   int drop_channel[$];
   int drop_number[$];
   int return_dropped[CHANNELS] = '{default: 0};
+
+  // List codewords to return with wrong framing
+  // other is the channel of the beats that an order adds, and beat the beat where it acts.
+  typedef enum {
+    FRAME_EOF,
+    FRAME_EOF_STRAY,
+    FRAME_LONG,
+    FRAME_CUT,
+    FRAME_STRAY,
+    FRAME_EXTRA,
+    FRAME_CHANNEL
+  } framing_t;
+
+  typedef struct {
+    int channel;
+    int number;
+    framing_t kind;
+    int beat;
+    int other;
+  } framing_order_t;
+
+  framing_order_t framing_orders[$];
+  framing_order_t rx_order;
+  bit rx_ordered = 0;
+  bit rx_pause = 0;
+  decoder_beat_t inserted_beats[$];
+  int malformed[CHANNELS] = '{default: 0};
+  int framing_lost[CHANNELS] = '{default: 0};
+  int copies_dropped[CHANNELS] = '{default: 0};
 
   // Measure load between two grants of channel 0
   longint tx_beats = 0;
@@ -449,48 +479,199 @@ module rxpcs_tb;
     end
   endfunction
 
-  // Return a beat and expect its payload at the MAC
-  function automatic void present_beat(decoder_beat_t beat);
+  // Find the framing order of a returned codeword
+  function automatic bit find_order(codeword cw, output framing_order_t order);
+    foreach (framing_orders[k]) begin
+      if (framing_orders[k].channel == cw.channel && framing_orders[k].number == cw.number) begin
+        order = framing_orders[k];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string order_text(framing_order_t order);
+    case (order.kind)
+      FRAME_EOF: return $sformatf("eof on beat %0d and no beat after it", order.beat);
+      FRAME_EOF_STRAY: return $sformatf("eof on beat %0d and the beats after it, a cycle later", order.beat);
+      FRAME_LONG: return $sformatf("no eof on beat 66 and %0d beats after it for the next channel", order.beat);
+      FRAME_CUT: return $sformatf("a sof for ch%0d in place of beat %0d", order.other, order.beat);
+      default: return order.kind.name();
+    endcase
+  endfunction
+
+  // Queue a codeword copied from an earlier one, for a channel with nothing in flight
+  // The copy ends with eof on beat last, and its beats after the sof carry other channel tags, which
+  // must be ignored. While the channel flushes, the copy counts in RET_DROPPED instead.
+  function automatic void insert_codeword(int c, int last);
+    if (rx_previous == null) begin
+      fail("no earlier codeword to copy");
+      return;
+    end
+    if (channel_in_flight[c] != 0 || ingress_expected[c].size() != 0) begin
+      fail($sformatf("ch%0d has codewords on the way, so a codeword for it is not unexpected", c));
+    end
+    for (int k = 0; k <= last; k++) begin
+      inserted_beats.push_back('{data: rx_previous.beat(k), channel: 3'((c + k) % CHANNELS), sof: k == 0,
+                                 eof: k == last, due: 0});
+    end
+    if (rst_mac_n[c] === 1'b0) begin
+      copies_dropped[c]++;
+      note($sformatf("a copy of %s returns for ch%0d, which flushes", rx_previous.name(), c));
+    end else begin
+      malformed[c]++;
+      note($sformatf("a copy of %s returns for ch%0d with %0d beats, and ch%0d has nothing in flight",
+                     rx_previous.name(), c, last + 1, c));
+    end
+  endfunction
+
+  // Queue stray beats, the first tagged c
+  function automatic void insert_strays(int c, int count);
+    for (int k = 0; k < count; k++) begin
+      inserted_beats.push_back('{data: {random.next(), random.next(), random.next(), random.next()},
+                                 channel: 3'((c + k) % CHANNELS), sof: 1'b0, eof: k == 1, due: 0});
+    end
+    malformed[c]++;
+    note($sformatf("%0d stray beats, the first for ch%0d", count, c));
+  endfunction
+
+  // Bring a codeword's fate and its framing order together at its sof
+  function automatic void start_return();
     bit dropped;
+    bit lost;
+    int c;
+
+    rx_previous = rx_codeword;
+    rx_codeword = decoder_codewords.pop_front();
+    c = rx_codeword.channel;
+    rx_index = 0;
+    rx_corrupt = 1'b0;
+    dropped = 1'b0;
+    foreach (corrupt_channel[k]) begin
+      rx_corrupt |= corrupt_channel[k] == c && corrupt_number[k] == rx_codeword.number;
+    end
+    foreach (drop_channel[k]) begin
+      dropped |= drop_channel[k] == c && drop_number[k] == rx_codeword.number;
+    end
+    rx_ordered = find_order(rx_codeword, rx_order);
+    lost = rx_ordered && rx_order.beat < PAYLOAD_ROWS
+           && rx_order.kind inside {FRAME_EOF, FRAME_EOF_STRAY, FRAME_CUT};
+
+    if (dropped) begin
+      return_dropped[c]++;
+      note($sformatf("%s returns while its channel flushes", rx_codeword.name()));
+    end else if (lost) begin
+      framing_lost[c]++;
+      note($sformatf("%s ends before its check: %s", rx_codeword.name(), order_text(rx_order)));
+    end else if (rx_corrupt || crc_of(rx_codeword.headers, rx_codeword.scrambled) != rx_codeword.crc) begin
+      corrupted[c]++;
+      note($sformatf("%s returns with a CRC error", rx_codeword.name()));
+    end else begin
+      mac_expected[c].push_back(rx_codeword);
+    end
+    if (rx_ordered && !(rx_order.kind inside {FRAME_STRAY, FRAME_EXTRA, FRAME_CHANNEL})) begin
+      malformed[c]++;
+      if (!lost) begin
+        note($sformatf("%s returns with %s", rx_codeword.name(), order_text(rx_order)));
+      end
+    end
+    returned[c]++;
+    channel_in_flight[c]--;
+    in_flight--;
+  endfunction
+
+  // Take a beat of the decoder's own, as its codeword's order makes it; 0 when it is left out
+  function automatic bit take_return(decoder_beat_t beat);
+    int index;
 
     if (beat.sof) begin
-      rx_codeword = decoder_codewords.pop_front();
-      rx_index = 0;
-      rx_corrupt = 1'b0;
-      dropped = 1'b0;
-      foreach (corrupt_channel[k]) begin
-        rx_corrupt |= corrupt_channel[k] == rx_codeword.channel && corrupt_number[k] == rx_codeword.number;
-      end
-      foreach (drop_channel[k]) begin
-        dropped |= drop_channel[k] == rx_codeword.channel && drop_number[k] == rx_codeword.number;
-      end
-      if (dropped) begin
-        return_dropped[rx_codeword.channel]++;
-        note($sformatf("%s returns while its channel flushes", rx_codeword.name()));
-      end else if (rx_corrupt || crc_of(rx_codeword.headers, rx_codeword.scrambled) != rx_codeword.crc) begin
-        corrupted[rx_codeword.channel]++;
-        note($sformatf("%s returns with a CRC error", rx_codeword.name()));
-      end else begin
-        mac_expected[rx_codeword.channel].push_back(rx_codeword);
-      end
-      returned[rx_codeword.channel]++;
-      channel_in_flight[rx_codeword.channel]--;
-      in_flight--;
+      start_return();
     end
+    index = rx_index++;
     if (rx_corrupt) begin
       foreach (corrupt_channel[k]) begin
         if (corrupt_channel[k] == rx_codeword.channel && corrupt_number[k] == rx_codeword.number
-            && corrupt_beat[k] == rx_index) begin
+            && corrupt_beat[k] == index) begin
           beat.data[corrupt_bit[k]] = !beat.data[corrupt_bit[k]];
         end
       end
     end
-    rx_index++;
+
+    if (rx_ordered) begin
+      case (rx_order.kind)
+        FRAME_EOF: begin
+          if (index > rx_order.beat) begin
+            return 1'b0;
+          end
+          beat.eof = index == rx_order.beat;
+        end
+        FRAME_EOF_STRAY: begin
+          beat.eof |= index == rx_order.beat;
+          rx_pause = index == rx_order.beat;
+        end
+        FRAME_LONG: begin
+          if (index == CODEWORD_BEATS - 1) begin
+            beat.eof = 1'b0;
+            for (int k = 1; k <= rx_order.beat; k++) begin
+              inserted_beats.push_back('{data: beat.data, channel: beat.channel + 3'd1, sof: 1'b0,
+                                         eof: k == rx_order.beat, due: 0});
+            end
+          end
+        end
+        FRAME_CUT: begin
+          if (index >= rx_order.beat) begin
+            return 1'b0;
+          end
+          if (index == rx_order.beat - 1) begin
+            insert_codeword(rx_order.other, CODEWORD_BEATS - 1);
+          end
+        end
+        FRAME_STRAY: begin
+          if (index == CODEWORD_BEATS - 1) begin
+            insert_strays(rx_order.other, rx_order.beat);
+          end
+        end
+        FRAME_EXTRA: begin
+          if (index == CODEWORD_BEATS - 1) begin
+            insert_codeword(rx_order.other, rx_order.beat);
+          end
+        end
+        FRAME_CHANNEL: begin
+          if (index > 0) begin
+            beat.channel = 3'(rx_order.other);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+    drive_beat(beat);
+    return 1'b1;
+  endfunction
+
+  function automatic void drive_beat(decoder_beat_t beat);
     dec_rx_data = beat.data;
     dec_rx_chan = beat.channel;
     dec_rx_sof = beat.sof;
     dec_rx_eof = beat.eof;
     dec_rx_valid = 1'b1;
+  endfunction
+
+  // Return the next beat: an inserted one first, else the decoder's own once it is due
+  function automatic void return_next_beat();
+    if (rx_pause) begin
+      rx_pause = 1'b0;
+      return;
+    end
+    if (inserted_beats.size() > 0) begin
+      drive_beat(inserted_beats.pop_front());
+      return;
+    end
+    while (decoder_beats.size() > 0 && decoder_beats[0].due <= core_cycle) begin
+      if (take_return(decoder_beats.pop_front())) begin
+        return;
+      end
+    end
   endfunction
 
   // Empty the decoder with the core reset
@@ -502,6 +683,9 @@ module rxpcs_tb;
     in_flight = 0;
     channel_in_flight = '{default: 0};
     rx_corrupt = 1'b0;
+    rx_ordered = 1'b0;
+    rx_pause = 1'b0;
+    inserted_beats.delete();
   endfunction
 
   int core_reset_cycles = 0;
@@ -553,8 +737,8 @@ module rxpcs_tb;
 
       // Return a beat while dec_rx_ready is high
       dec_rx_valid = 1'b0;
-      if (decoder_on && dec_rx_ready === 1'b1 && decoder_beats.size() > 0 && decoder_beats[0].due <= core_cycle) begin
-        present_beat(decoder_beats.pop_front());
+      if (decoder_on && dec_rx_ready === 1'b1) begin
+        return_next_beat();
       end
     end
   end
@@ -937,6 +1121,7 @@ module rxpcs_tb;
     int ret_dropped;
     int payloads;
     int overflows;
+    int ret_malformed;
   } counters_t;
 
   task automatic read_counters(int c, output counters_t counters);
@@ -958,12 +1143,16 @@ module rxpcs_tb;
     counters.payloads = int'(data[15:0]);
     read_register(channel_register(c, REG_CH_OVERFLOWS), data);
     counters.overflows = int'(data[15:0]);
+    read_register(channel_register(c, REG_CH_RET_MALFORMED), data);
+    counters.ret_malformed = int'(data[15:0]);
   endtask
 
   function automatic string counters_text(counters_t counters);
-    return $sformatf("delimiters %0d burst_ends %0d codewords %0d cw_dropped %0d crc_errors %0d ret_dropped %0d payloads %0d overflows %0d",
+    return $sformatf({"delimiters %0d burst_ends %0d codewords %0d cw_dropped %0d crc_errors %0d ret_dropped %0d",
+                      " payloads %0d overflows %0d ret_malformed %0d"},
                      counters.delimiters, counters.burst_ends, counters.codewords, counters.cw_dropped,
-                     counters.crc_errors, counters.ret_dropped, counters.payloads, counters.overflows);
+                     counters.crc_errors, counters.ret_dropped, counters.payloads, counters.overflows,
+                     counters.ret_malformed);
   endfunction
 
   // Count expected events since count_from
@@ -984,8 +1173,9 @@ module rxpcs_tb;
       end
     end
     counters.crc_errors = corrupted[c];
-    counters.ret_dropped = return_dropped[c];
-    counters.payloads = counters.codewords - corrupted[c] - return_dropped[c];
+    counters.ret_dropped = return_dropped[c] + copies_dropped[c];
+    counters.ret_malformed = malformed[c];
+    counters.payloads = counters.codewords - corrupted[c] - return_dropped[c] - framing_lost[c];
     return counters;
   endfunction
 
@@ -1043,7 +1233,7 @@ module rxpcs_tb;
     start = $realtime;
     do begin
       #(100);
-      busy = decoder_beats.size() != 0 || tx_open;
+      busy = decoder_beats.size() != 0 || inserted_beats.size() != 0 || tx_open;
       for (int c = 0; c < CHANNELS; c++) begin
         busy |= mac_state[c] == MAC_PAYLOAD;
         busy |= mac_state[c] != MAC_OFF && mac_state[c] != MAC_STREAM && mac_expected[c].size() != 0;
@@ -1334,6 +1524,70 @@ module rxpcs_tb;
     if (in_flight_peak < 5) begin
       fail($sformatf("only %0d codewords were inside the decoder at once", in_flight_peak));
     end
+  endtask
+
+  // Return codewords with wrong framing
+  function automatic void order_framing(int c, int number, framing_t kind, int beat = 0, int other = 0);
+    framing_orders.push_back('{channel: c, number: number, kind: kind, beat: beat, other: other});
+  endfunction
+
+  // Send one codeword alone and let everything behind it drain
+  // An order that adds beats delays every later return, so each one runs with nothing else of any
+  // channel close behind it, which the payload drain of the shadow would not cover.
+  task automatic send_alone(int c, framing_t kind, int beat, int other);
+    order_framing(c, source[c].count, kind, beat, other);
+    send_burst(c, 1);
+    wait_drained();
+  endtask
+
+  task automatic test_malformed();
+    bring_up();
+
+    // Stray beats straight after reset, then bursts with framing errors that add no beats
+    insert_strays(4, 3);
+    corrupt_channel = '{2, 3};
+    corrupt_number = '{3, 2};
+    corrupt_beat = '{40, 30};
+    corrupt_bit = '{5, 200};
+    order_framing(0, 1, FRAME_EOF_STRAY, 20);
+    order_framing(0, 3, FRAME_EOF, 65);
+    order_framing(1, 1, FRAME_LONG, 1);
+    order_framing(1, 2, FRAME_EOF_STRAY, 56);
+    order_framing(2, 1, FRAME_EOF_STRAY, 0);
+    order_framing(2, 2, FRAME_LONG, 0);
+    order_framing(2, 3, FRAME_EOF, 57);
+    order_framing(3, 1, FRAME_CHANNEL, 0, 0);
+    order_framing(3, 2, FRAME_EOF, 45);
+    order_framing(3, 3, FRAME_EOF_STRAY, 60);
+    for (int c = 0; c < 4; c++) begin
+      send_burst(c, 5);
+    end
+    note("channels 0 to 3: early and late eof, 67 and 68 beats without eof on beat 66, a changed channel tag");
+    wait_drained();
+
+    // Cuts and unexpected codewords, one at a time
+    send_alone(0, FRAME_CUT, 30, 6);
+    send_alone(1, FRAME_CUT, 56, 6);
+    send_alone(1, FRAME_CUT, 57, 7);
+    send_alone(2, FRAME_CUT, 1, 2);
+    send_alone(3, FRAME_STRAY, 4, 5);
+    send_alone(0, FRAME_EXTRA, 40, 6);
+    send_alone(2, FRAME_LONG, 130, 0);
+    note("cut codewords, codewords for channels with nothing in flight, stray beats after an eof");
+
+    // Return a codeword for a channel that flushes with nothing in flight
+    rst_mac_n[7] = 1'b0;
+    #(200);
+    send_alone(1, FRAME_EXTRA, 66, 7);
+    rst_mac_n[7] = 1'b1;
+    wait_status_ready();
+    note("a codeword for a flushing channel counts in RET_DROPPED alone");
+
+    // Expect every codeword after them whole
+    for (int c = 0; c < 4; c++) begin
+      send_burst(c, 2);
+    end
+    finish_checks();
   endtask
 
   // Switch the rate of a channel
@@ -1872,6 +2126,7 @@ module rxpcs_tb;
             "RET_DROPPED": expected.ret_dropped = value;
             "PAYLOADS": expected.payloads = value;
             "OVERFLOWS": expected.overflows = value;
+            "RET_MALFORMED": expected.ret_malformed = value;
             default: begin
             end
           endcase
@@ -1932,6 +2187,7 @@ module rxpcs_tb;
       "reset_line": test_reset_line();
       "reset_mac": test_reset_mac();
       "golden": test_golden();
+      "malformed": test_malformed();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -15,6 +15,7 @@ from .codeword import (
 )
 from .constants import (
     BLOCKS,
+    CHANNELS,
     CODEWORD_BEATS,
     CODEWORD_BITS,
     CODEWORD_SLOTS,
@@ -148,6 +149,7 @@ class Counters:
     RET_DROPPED: int = 0
     PAYLOADS: int = 0
     OVERFLOWS: int = 0
+    RET_MALFORMED: int = 0
 
     def count(self, name, amount=1):
         setattr(self, name, (getattr(self, name) + amount) & 0xFFFF)
@@ -251,6 +253,88 @@ class ReturnPath:
             self.counters.count("CRC_ERRORS")
             return None
         return payload_rows(beats)
+
+
+class ReturnPort:
+    """The dec_rx_* beat stream of all channels, with its framing rules.
+
+    A codeword is open from its sof to its eof or its beat 66. A beat without
+    sof while no codeword is open is stray. Framing errors count once per
+    codeword, or once per run of stray beats up to the next sof, in
+    RET_MALFORMED. dec_rx_chan is read at the sof only, and for a stray run at
+    its first beat.
+    """
+
+    def __init__(self, counters, in_flight, flushing=()):
+        if len(counters) != CHANNELS or len(in_flight) != CHANNELS:
+            raise ValueError("one counter set and one in-flight count per channel")
+        self.counters = counters
+        self.in_flight = list(in_flight)
+        self.flushing = set(flushing)
+        self.released = []
+        self.open = False
+        self.counted = False
+        self.channel = 0
+        self.refused = False
+        self.index = 0
+        self.rows = []
+
+    def _malformed(self, channel):
+        if not self.counted:
+            self.counters[channel].count("RET_MALFORMED")
+            self.counted = True
+
+    def _start(self, chan):
+        if self.open:
+            self._malformed(self.channel)
+        self.open = True
+        self.counted = False
+        self.channel = chan
+        self.index = 0
+        self.rows = []
+        self.refused = chan in self.flushing or self.in_flight[chan] == 0
+        if chan in self.flushing:
+            self.counters[chan].count("RET_DROPPED")
+        elif self.in_flight[chan] == 0:
+            self._malformed(chan)
+        if self.in_flight[chan]:
+            self.in_flight[chan] -= 1
+
+    def _check(self):
+        if self.refused:
+            return
+        if self.channel in self.flushing:
+            self.counters[self.channel].count("RET_DROPPED")
+        elif check_crc(self.rows):
+            self.released.append((self.channel, payload_rows(self.rows)))
+        else:
+            self.counters[self.channel].count("CRC_ERRORS")
+
+    def beat(self, data, chan, sof=False, eof=False):
+        """One beat taken from dec_rx_*."""
+        if sof:
+            self._start(chan)
+        elif not self.open:
+            self._malformed(chan)
+            return
+        else:
+            self.index += 1
+
+        # rows 0 to 56, judged at beat 56 unless the codeword ends there
+        if self.index < PAYLOAD_ROWS:
+            self.rows.append(data)
+        last = self.index == CODEWORD_BEATS - 1
+        if eof != last:
+            self._malformed(self.channel)
+        if self.index == PAYLOAD_ROWS - 1 and not eof:
+            self._check()
+        if eof or last:
+            self.open = False
+
+    def codeword(self, beats, chan):
+        """Beats with sof on the first and eof on the last, all tagged chan."""
+        for index, data in enumerate(beats):
+            self.beat(data, chan, sof=index == 0, eof=index == len(beats) - 1)
 
 
 @dataclass

@@ -32,6 +32,7 @@ module tb_top;
   localparam int COUNTER_RET_DROPPED = 6;
   localparam int COUNTER_PAYLOADS = 7;
   localparam int COUNTER_OVERFLOWS = 8;
+  localparam int COUNTER_RET_MALFORMED = 9;
 
   function automatic logic [11:0] channel_register(input int channel, input int field);
     return 12'(12'h100 + 12'h40 * channel + 4 * field);
@@ -706,7 +707,7 @@ module tb_top;
     read_expect(REG_ID, rxpcs_pkg::ID_VALUE, 2'b00);
     read_expect(12'h010, 32'd0, 2'b10);
     write_expect(12'h0FC, 32'd1, 4'hF, 2'b10);
-    read_expect(channel_register(2, 9), 32'd0, 2'b10);
+    read_expect(channel_register(2, 10), 32'd0, 2'b10);
     read_expect(12'h300, 32'd0, 2'b10);
     read_expect(channel_register(0, 0), 32'h0000_0400, 2'b00);
     read_expect(REG_STATUS, 32'h0000_FFFF, 2'b00);
@@ -902,6 +903,7 @@ module tb_top;
       check_counter(c, COUNTER_CRC_ERRORS, corrupted[c], "CRC_ERRORS");
       check_counter(c, COUNTER_RET_DROPPED, flush_drops[c], "RET_DROPPED");
       check_counter(c, COUNTER_PAYLOADS, received_payloads[c], "PAYLOADS");
+      check_counter(c, COUNTER_RET_MALFORMED, 0, "RET_MALFORMED");
       if (dropped_payload != flush_drops[c]) begin
         fail($sformatf("channel %0d lost %0d payloads, expected %0d", c, dropped_payload, flush_drops[c]));
       end
