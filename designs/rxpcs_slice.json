@@ -90,7 +90,6 @@
       "+test=reset_line",
       "+test=reset_mac",
       "+test=delimiter",
-      "+test=crc",
       "+test=backpressure",
       "+test=latency_max",
       "+test=rate_switch",

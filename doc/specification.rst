@@ -579,7 +579,9 @@ run                 what it checks
                     and once for longer than 3 us
 ``delimiter``       start and end delimiters with errors at and above the
                     threshold, several offsets in one word
-``crc``             decoded codewords with a wrong CRC
+``crc``             decoded codewords with a wrong CRC (not in sign-off's
+                    list of twelve runs, since ``malformed`` flips the
+                    same bits)
 ``backpressure``    ``dec_tx_ready`` low for long and short spells, one
                     channel
 ``latency_max``     decoder latency of 8,000 cycles, bursts on one channel
@@ -591,7 +593,8 @@ run                 what it checks
 ``malformed``       returned codewords with ``dec_rx_eof`` early, late or
                     missing, a ``dec_rx_sof`` inside a codeword, codewords
                     for channels with nothing in flight, stray beats and a
-                    changed channel tag, then well-framed codewords whole
+                    changed channel tag, payload, CRC and header bits
+                    flipped, then well-framed codewords whole
 ==================  ==========================================================
 
 The rate-switch run probes both muxes of the switched slice and fails on any

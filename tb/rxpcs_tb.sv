@@ -1543,12 +1543,13 @@ module rxpcs_tb;
   task automatic test_malformed();
     bring_up();
 
-    // Stray beats straight after reset, then bursts with framing errors that add no beats
+    // Stray beats straight after reset, then bursts with framing errors that add no beats, and
+    // corrupted payload, CRC and header bits on well-framed codewords
     insert_strays(4, 3);
-    corrupt_channel = '{2, 3};
-    corrupt_number = '{3, 2};
-    corrupt_beat = '{40, 30};
-    corrupt_bit = '{5, 200};
+    corrupt_channel = '{2, 3, 5, 5};
+    corrupt_number = '{3, 2, 0, 2};
+    corrupt_beat = '{40, 30, 0, 0};
+    corrupt_bit = '{5, 200, 60, 20};
     order_framing(0, 1, FRAME_EOF_STRAY, 20);
     order_framing(0, 3, FRAME_EOF, 65);
     order_framing(1, 1, FRAME_LONG, 1);
@@ -1562,7 +1563,9 @@ module rxpcs_tb;
     for (int c = 0; c < 4; c++) begin
       send_burst(c, 5);
     end
+    send_burst(5, 3);
     note("channels 0 to 3: early and late eof, 67 and 68 beats without eof on beat 66, a changed channel tag");
+    note("channels 2, 3 and 5: a payload, a CRC and a header bit corrupted in the decoder model");
     wait_drained();
 
     // Cuts and unexpected codewords, one at a time

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 jobs=${BENCH_JOBS:-4}
 budget_s=40
-tests=(sustained mixed reset_core reset_cfg reset_line reset_mac delimiter crc backpressure latency_max rate_switch malformed golden)
+tests=(sustained mixed reset_core reset_cfg reset_line reset_mac delimiter backpressure latency_max rate_switch malformed golden)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
