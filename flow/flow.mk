@@ -21,6 +21,7 @@ BLOCK_LEFS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LEF))
 SLICE_FAST_LIB := $(SLICE_VIEW_DIR)/rxpcs_slice_fast.lib
 BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_LIB))
 FAST_BLOCK_LIBS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_FAST_LIB))
+SLICE_GDS := $(BUILD)/rxpcs_slice/final/final.gds
 
 LAYOUT_ENV = LEVEL='$(LEVEL)' FLOW_THREADS='$(THREADS)' CELL_LIBS='$(CELL_LIBS)' \
   MACRO_LIBS='$(MACRO_LIBS) $(BLOCK_LIBS)' LEFS='$(LEFS)' BLOCK_LEFS='$(BLOCK_LEFS)'
@@ -187,7 +188,6 @@ KLAYOUT_TECH := $(PLATFORM)/KLayout/asap7.lyt
 CELL_GDS := $(wildcard $(PLATFORM)/gds/*.gds)
 
 # The top merges the routed slice, and keeps the SRAMs as black boxes
-SLICE_GDS := $(BUILD)/rxpcs_slice/final/final.gds
 BLOCK_GDS := $(if $(filter rxpcs_top,$(LEVEL)),$(SLICE_GDS))
 BLACK_BOXES := $(if $(filter rxpcs_top,$(LEVEL)),fakeram_256x128 fakeram7_64x256)
 
