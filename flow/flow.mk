@@ -215,12 +215,12 @@ views: $(SLICE_LEF) $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEW_DIR)/rxpcs_sli
 abstract: views
 
 define corner_view
-$(OUT)/views_$(1).sha256: $(OUT)/final/final.odb $(SDC_FILES) $(VIEWS_SCRIPTS) FORCE
+$(OUT)/views_$(1).sha256: $(OUT)/final/final.odb $(OUT)/final/final.spef $(SDC_FILES) $(VIEWS_SCRIPTS) FORCE
 	$$(call stamp,$$(LAYOUT_STAMP) $(CORNER_LIBS_$(1)))
 
 $(SLICE_VIEW_DIR)/rxpcs_slice_$(1).lib: $(OUT)/views_$(1).sha256
 	@echo "layout: $(1) timing view of $(LEVEL)"
-	$$(call run_layout,views,$$(@D),$(OUT)/final/final.odb,$(VIEWS_SDC),CORNER=$(1) CORNER_LIBS='$(CORNER_LIBS_$(1))')
+	$$(call run_layout,views,$$(@D),$(OUT)/final/final.odb,$(VIEWS_SDC),CORNER=$(1) CORNER_LIBS='$(CORNER_LIBS_$(1))' SPEF=$(OUT)/final/final.spef)
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_view,$(corner))))

@@ -67,6 +67,10 @@ global_route -end_incremental
 detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
 flow_save_stage eco
 
-# Time the result on fresh extraction
+# Time the result on fresh extraction, read back as the final stage does
 extract_parasitics -ext_model_file $extraction_rules
+write_spef [file join $stage_dir eco.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $stage_dir eco.spef]
+}
 flow_report_stage eco_after

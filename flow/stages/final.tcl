@@ -20,6 +20,11 @@ flow_save_stage final
 write_verilog [file join $stage_dir final.v]
 
 # Time the extracted layout in the main mode
+# The timer reads the written file back, because parasitics extracted in the session time clock
+# paths short by up to 75 ps against the same file read back.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $stage_dir final.spef]
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $stage_dir final.spef]
+}
 flow_report_stage final

@@ -15,8 +15,10 @@ if {$corner eq "slow"} {
   flow_note "wrote the abstract of $design"
 }
 
-# Time the extracted block on its built trees
-extract_parasitics -ext_model_file $extraction_rules
+# Time the block on its final parasitics and built trees
+# The file is read back because parasitics extracted in this session time the block short: its
+# clock-to-output arcs came out 60 to 75 ps below the same block timed on the written SPEF.
+read_spef [flow_require_file [flow_env SPEF]]
 set ::clock_tree_built 1
 flow_read_constraints
 set_propagated_clock [all_clocks]
