@@ -14,6 +14,7 @@ You run them from the repository's root once both levels are routed:
 .. code-block:: sh
 
    make flat-timing
+   make view-agreement
    make physical-checks
 
 Both targets read the routed files below and write text reports to
@@ -70,11 +71,16 @@ the target takes 30 to 40 minutes.
 
 A session links ``rxpcs_top`` over the slice's netlist, reads the top's SPEF
 and reads the slice's SPEF once for each copy (``read_spef -path
-u_slice_N``). It then reads ``constraints/rxpcs_flat_<mode>.sdc``, the top's
-``rxpcs_top_<mode>.sdc`` and ``rxpcs_top_scan.sdc``, and propagates every
-clock. The session fails when a driver whose net has a load carries no
-parasitics or only part of them, and when ``test_mode`` does not reach the
-clock muxes of every copy with the mode's value.
+u_slice_N``). It then reads the constraints in this order and propagates every
+clock:
+
+#. the slice's own constraint files of the mode, once in each copy,
+#. ``constraints/rxpcs_flat_common.sdc``, the flat layer,
+#. the top's ``rxpcs_top_<mode>.sdc`` and ``rxpcs_top_scan.sdc``.
+
+The session fails when a driver whose net has a load carries no parasitics or
+only part of them, and when ``test_mode`` does not reach the clock muxes of
+every copy with the mode's value.
 
 The kit's clock gates give their ``CLK`` to ``GCLK`` fall arc a condition on
 ``ENA`` and ``SE``. In shift, where ``test_mode`` holds ``SE`` high, OpenSTA
@@ -83,14 +89,54 @@ behind every FIFO row gate would lose their rising clock edge. The session
 therefore reads a copy of each sequential library without that condition,
 written to ``build/checks/liberty_<corner>/``, as the sign-off command does.
 
-The flat constraint files restate the slice's own settings inside each copy,
-because the top's constraints see the slice only as a timing view. They hold
-the mode's clock gates and the clock muxes' test input as in
-``rxpcs_slice_<mode>.sdc``, and every exception of
-``rxpcs_slice_common.sdc``. Each copy gets them with ``current_instance
-u_slice_N``, so that the patterns match as they do in the slice. The slice's
-clocks, port delays, drivers and loads are left out, because the top's clocks
-and wires reach every slice pin.
+Slice constraints
+~~~~~~~~~~~~~~~~~
+
+The top's constraints see the slice only as a timing view, so the slice's
+exceptions are taken from the slice's own files. Each copy reads the files
+that the slice's sign-off reads in the mode, as listed for the mode in
+``signoff/rxpcs_slice.toml`` (``rxpcs_slice_<mode>.sdc``, which sources
+``rxpcs_slice_common.sdc``, and ``rxpcs_slice_scan.sdc``). The make target
+passes them to the session in ``FLAT_SLICE_SDC``. The files are read under
+``current_instance u_slice_N``, so that their patterns match as they do in
+the slice, and a change to them reaches the flat timing with no further edit.
+
+Commands that belong at the slice's own boundary are left out, because the
+top's clocks, ports and wires reach every slice pin in the flat netlist. While
+the slice's files are read, the session puts stand-ins in place of these
+commands and restores them after the last copy:
+
+=====================================================  ==============================================
+commands                                               in the flat session
+=====================================================  ==============================================
+clocks, clock uncertainty, latency and transition      left out
+port delays, drivers, loads and input transitions      left out
+``set_timing_derate``                                  left out, the top's derates apply
+``get_ports``, ``all_inputs``, ``all_outputs``         give placeholders such as ``port:clk_core``
+``get_clocks``, ``all_clocks``, ``at_mean_arrival``    give placeholders such as ``clock:clk_core``
+``source`` of a file outside ``constraints/``          left out (the port budget helpers)
+``get_cells``, ``get_pins``                            fail on a pattern that matches nothing
+exceptions                                             applied and counted, or left out when they
+                                                       name a placeholder
+=====================================================  ==============================================
+
+The exceptions are ``set_false_path``, ``set_max_delay``, ``set_min_delay``,
+``set_multicycle_path``, ``set_case_analysis`` and ``set_disable_timing``.
+The report lists every command that was left out, with its file, and gives
+the number of exceptions that each copy took and of the objects that they
+name. The session fails when one copy takes other exceptions than the first,
+when an exception command fails and when a pattern matches nothing in a copy.
+Each copy takes 15 exceptions in func25 and func10 and 13 in shift.
+
+Because an exception that names a slice port is left out, the slice's own
+case analysis on ``test_mode`` and ``scan_en`` and its bound on the reset
+ports don't apply. The top's ports carry ``test_mode`` and ``scan_en`` to the
+slices, which the session checks. The flat layer holds the reset bound in its
+flat form, and nothing else. A slice reset pin is hierarchical in the flat
+netlist and can't start a path, so the bound of one core period runs from the
+startpoints that drive those pins (the top's reset ports) through them. If
+you add a slice exception that names a port or a clock, it is listed as left
+out, and you must add its flat form to ``rxpcs_flat_common.sdc``.
 
 Three commands of the top's constraints name the slice's timing view and are
 handled differently in the flat netlist:
@@ -101,18 +147,26 @@ handled differently in the flat netlist:
   clocks instead.
 * The bound of one core period on the paths to the slices' reset pins ends
   nowhere, because a hierarchical pin is no endpoint (OpenSTA warns about
-  it). The flat files bound every path through those pins from the top's reset
-  ports to one core period instead.
+  it). The flat layer's reset bound covers these paths.
 * The cut of the test clock's arcs to the SerDes, MAC and scan pins waits for
   the slice's Liberty view, which the flat session doesn't read, so it doesn't
   apply. The slice's own cut of the clock muxes' test input takes its place in
   the functional modes.
 
-The flat files are read ahead of the top's, so that the port budgets, which
+The top's ``port_arrival`` refers the line and MAC port budgets to the first
+cell inside a slice clock pin, which it finds with ``get_pins -leaf``.
+OpenSTA's ``get_pins`` has no such flag, so the session adds it. Together with
+``-of_objects`` it gives every leaf pin connected to the nets through the
+hierarchy.
+
+The slice's files are read ahead of the top's, so that the port budgets, which
 ``at_mean_arrival`` refers to the mean clock arrival at the registers, are
 measured on the mode's own clock paths. In the flat design that mean takes in
 the slices' flops. The report lists the register that each budget is referred
 to.
+
+Reports
+~~~~~~~
 
 Each session reports the worst setup and hold slack, which are judged, and
 the total negative slack of each. It gives the five worst setup paths and the
@@ -136,23 +190,58 @@ session. A clock that reaches no sink (``cfg_clk``, which is defined on an
 output port) is listed with 0 sinks and not judged.
 
 The reports are ``build/checks/flat_<mode>_<corner>.txt``, with each session's
-log beside it. The summary of every session is
+log beside it. Each session also writes every constraint that it applied to
+``build/checks/flat_<mode>_<corner>.sdc`` (``write_sdc``), so that you can
+compare the constraints of two runs. The summary of every session is
 ``build/checks/flat_timing.txt``, one row for each figure:
 
 .. code-block:: text
 
    mode    corner figure                                     value_ps   limit_ps  verdict
+   func10  slow   slice exceptions in each copy                    15          -  info
    func10  slow   setup WNS                                      63.9       >= 0  PASS
    func10  slow   clk_core insertion max                        417.3     <= 600  PASS
    func10  slow   clk_core skew in u_slice_7 (worst copy)        13.7      <= 80  PASS
    func10  slow   clk_core skew across levels                    64.5     <= 100  PASS
 
 You can also run one session by hand, with the ``FLAT_*`` variables that
-``scripts/checks.mk`` passes set in the environment, by calling ``sta
--no_init -exit scripts/flat_timing.tcl``. With ``FLAT_TOP_WITHOUT_SPEF=1``
-the top is timed without parasitics, which serves while the top is not
-routed. Such a session always ends in ``FAIL (development run)``, and the make
+``scripts/checks.mk`` passes set in the environment (``FLAT_SLICE_SDC`` among
+them), by calling ``sta -no_init -exit scripts/flat_timing.tcl``. With
+``FLAT_TOP_WITHOUT_SPEF=1`` the top is timed without parasitics, which serves
+while the top is not routed. Such a session always ends in ``FAIL (development run)``, and the make
 target never sets the variable.
+
+Timing views against flat timing
+--------------------------------
+
+The top's sign-off times each slice copy by its timing view. ``make
+view-agreement`` checks that the views tell the top what the slice's own
+netlist does. For every pin of every copy, it compares the worst setup and
+hold slack through the pin in two timings of the routed top, in each mode at
+the slow and the fast corner:
+
+* on the views: the top's netlist and SPEF with the slice's Liberty view of
+  the corner (``build/rxpcs_slice/abstract/rxpcs_slice_<corner>.lib``), and
+  the top's own constraints of the mode,
+* flat: the netlists of both levels with both SPEFs, and the constraints that
+  ``make flat-timing`` applied and wrote in the same mode and corner.
+
+Run ``make flat-timing`` first, since the flat sessions read its
+``build/checks/flat_<mode>_<corner>.sdc``. A flat session fails when that file
+is older than a netlist or SPEF, and when its worst and total slack differ
+from the flat timing's. A view pin is its own load. A slice pin in the flat
+netlist is hierarchical and has no slack, so the leaf pins on its net stand
+for it: the loads inside the copy for an input, and the loads outside it (and
+the top's output ports on the net) for an output. Clock pins are listed but
+not compared.
+
+The check fails when a pin's slack differs by more than 20 ps
+(``VIEW_AGREEMENT_MAX_PS``), when a pin has a path in one timing only, and
+when a table is missing or can't be read. The report is
+``build/checks/view_agreement/view_agreement.txt``, with the 20 largest
+differences. ``VIEW_AGREEMENT_PATHS`` names pins whose paths are written in
+full to ``<session>.paths.txt``, and ``VIEW_AGREEMENT_MODES`` limits the
+modes.
 
 SLVT share, utilization and IR drop
 -----------------------------------
@@ -169,8 +258,13 @@ SLVT when its master ends in ``_ASAP7_75t_SL``.
 The utilization of a level is the area of its placed cells, taps and macros
 over its core area, where the core is the box around every row of the level's
 DEF. The top counts its SRAMs and the outline of each slice copy as macro
-area. Fillers and decaps are left out. The check reports the figure with its
-parts and has no limit.
+area. Fillers and decaps are left out. The slice is judged after placement,
+on ``build/rxpcs_slice/place/place.def``, where its flops are scan flops and
+its ports and enables are buffered: the architecture places the slices at
+52% utilization, so the check fails outside 50% to 54%
+(``SLICE_UTILIZATION_PCT`` and ``SLICE_UTILIZATION_TOLERANCE``). The routed
+figures of both levels, with the clock tree and the repair buffers, are
+reported beside it without a limit.
 
 The IR drop of each level is the figure ``ir_drop_pct`` of the ``ir`` check in
 ``build/signoff/<level>/report.json``, written by the level's last whole

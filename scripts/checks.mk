@@ -42,16 +42,22 @@ FLAT_ENV = FLAT_OUT='$(CHECKS_DIR)' FLAT_SLICE_NETLIST='$(SLICE_NETLIST)' FLAT_S
   FLAT_CFG_INSERTION_MAX_PS='$(FLAT_CFG_INSERTION_MAX_PS)' FLAT_SLICE_SKEW_MAX_PS='$(FLAT_SLICE_SKEW_MAX_PS)' \
   FLAT_LEVEL_SKEW_MAX_PS='$(FLAT_LEVEL_SKEW_MAX_PS)'
 
+# List the slice's constraint files of a mode as its sign-off reads them
+FLAT_SLICE_SDC = python3 -c 'import sys, tomllib; \
+  modes = tomllib.load(open("signoff/rxpcs_slice.toml", "rb"))["mode"]; \
+  print(*next(mode["sdc"] for mode in modes if mode["name"] == sys.argv[1]))'
+
 flat-timing:
 	@for file in $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) $(TOP_SPEF); do \
 	  test -r $$file || { echo "flat-timing: FAIL, missing $$file"; exit 1; }; \
 	done
 	@mkdir -p $(CHECKS_DIR)
 	@for mode in $(FLAT_MODES); do \
+	  slice_sdc=$$($(FLAT_SLICE_SDC) $$mode) || { echo "flat-timing: FAIL, no slice constraints for $$mode"; exit 1; }; \
 	  for corner in slow fast; do \
 	    rm -f $(CHECKS_DIR)/flat_$${mode}_$$corner.result; \
 	    if [ $$corner = slow ]; then libs='$(FLAT_LIBS_slow)'; else libs='$(FLAT_LIBS_fast)'; fi; \
-	    { env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" \
+	    { env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SLICE_SDC="$$slice_sdc" \
 	        $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl 2>&1 \
 	        | tee $(CHECKS_DIR)/flat_$${mode}_$$corner.log | grep --line-buffered '^flat-timing:'; } & \
 	  done; \
@@ -59,6 +65,45 @@ flat-timing:
 	done
 	@env FLAT_SUMMARY='$(FLAT_SESSIONS)' FLAT_SUMMARY_REPORT='$(CHECKS_DIR)/flat_timing.txt' \
 	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# Compare the slice pins' slack on the timing views with flat timing
+# The flat sessions read the constraints that flat-timing wrote to FLAT_CHECKS_DIR, so run it first.
+.PHONY: view-agreement
+
+VIEW_AGREEMENT_MAX_PS ?= 20
+VIEW_AGREEMENT_MODES ?= $(FLAT_MODES)
+VIEW_AGREEMENT_PATHS ?=
+FLAT_CHECKS_DIR ?= $(CHECKS_DIR)
+VIEW_AGREEMENT_DIR ?= $(CHECKS_DIR)/view_agreement
+SLICE_VIEWS ?= $(BUILD)/rxpcs_slice/abstract
+SLICE_VIEW_slow ?= $(SLICE_VIEWS)/rxpcs_slice_slow.lib
+SLICE_VIEW_fast ?= $(SLICE_VIEWS)/rxpcs_slice_fast.lib
+VIEW_AGREEMENT_ENV = AGREE_OUT='$(VIEW_AGREEMENT_DIR)' AGREE_FLAT_DIR='$(FLAT_CHECKS_DIR)' \
+  AGREE_SLICE_NETLIST='$(SLICE_NETLIST)' AGREE_SLICE_SPEF='$(SLICE_SPEF)' AGREE_TOP_NETLIST='$(TOP_NETLIST)' \
+  AGREE_TOP_SPEF='$(TOP_SPEF)' AGREE_PATHS='$(VIEW_AGREEMENT_PATHS)'
+
+view-agreement:
+	@for file in $(SLICE_NETLIST) $(SLICE_SPEF) $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_VIEW_slow) $(SLICE_VIEW_fast); do \
+	  test -r $$file || { echo "view-agreement: FAIL, missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(VIEW_AGREEMENT_DIR)
+	@for mode in $(VIEW_AGREEMENT_MODES); do \
+	  for session in view flat; do \
+	    for corner in slow fast; do \
+	      rm -f $(VIEW_AGREEMENT_DIR)/$${session}_$${mode}_$$corner.tsv; \
+	      if [ $$corner = slow ]; then libs='$(FLAT_LIBS_slow)'; view='$(SLICE_VIEW_slow)'; \
+	      else libs='$(FLAT_LIBS_fast)'; view='$(SLICE_VIEW_fast)'; fi; \
+	      { env $(VIEW_AGREEMENT_ENV) AGREE_SESSION=$$session AGREE_MODE=$$mode AGREE_CORNER=$$corner \
+	          AGREE_LIBS="$$libs" AGREE_SLICE_VIEW="$$view" \
+	          $(STA) -no_init -no_splash -exit scripts/view_agreement.tcl 2>&1 \
+	          | tee $(VIEW_AGREEMENT_DIR)/$${session}_$${mode}_$$corner.log | grep --line-buffered '^view-agreement:'; } & \
+	    done; \
+	    wait; \
+	  done; \
+	done
+	@env AGREE_COMPARE='$(foreach mode,$(VIEW_AGREEMENT_MODES),$(mode)_slow $(mode)_fast)' \
+	  AGREE_OUT='$(VIEW_AGREEMENT_DIR)' AGREE_REPORT='$(VIEW_AGREEMENT_DIR)/view_agreement.txt' \
+	  AGREE_MAX_PS='$(VIEW_AGREEMENT_MAX_PS)' $(STA) -no_init -no_splash -exit scripts/view_agreement.tcl
 
 # Check SLVT share, utilization and IR drop
 PHYSICAL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -151,6 +151,158 @@ proc flat_spread {values} {
   expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
+# Sort the commands of the slice's constraints
+# Boundary commands are left out in the flat netlist, exceptions are applied in each copy, and
+# the queries are replaced while the slice's files are read.
+set flat_boundary_commands {create_clock create_generated_clock set_clock_uncertainty set_clock_latency
+  set_clock_transition set_propagated_clock set_input_delay set_output_delay set_input_transition
+  set_driving_cell set_drive set_load set_timing_derate}
+set flat_exception_commands {set_false_path set_max_delay set_min_delay set_multicycle_path
+  set_case_analysis set_disable_timing}
+set flat_query_commands {get_ports all_inputs all_outputs get_clocks all_clocks at_mean_arrival
+  get_cells get_pins source}
+
+# List a slice command that the flat netlist does without, once for each copy
+proc flat_leave_out {command arguments} {
+  set words {}
+  foreach argument $arguments {
+    if {[llength $argument] > 0 && [sta::is_object [lindex $argument 0]]} {
+      lappend words "([llength $argument] objects)"
+    } else {
+      lappend words $argument
+    }
+  }
+  dict incr ::flat_left_out "[file tail [info script]]: $command [join $words]"
+}
+
+# Stand-ins while the slice's files are read
+# Ports and clocks become placeholders such as port:clk_core, because a slice port is a
+# hierarchical pin in the flat netlist and the slice's clocks are the top's.
+foreach command $flat_boundary_commands {
+  proc flat_slice_$command {args} "flat_leave_out $command \$args"
+}
+
+foreach command $flat_exception_commands {
+  proc flat_slice_$command {args} "flat_slice_exception $command \$args"
+}
+
+proc flat_slice_get_ports {args} {
+  if {[llength $args] == 0} {
+    return port:*
+  }
+  lmap pattern [lindex $args end] { string cat port: $pattern }
+}
+
+proc flat_slice_all_inputs {args} {
+  return port:all_inputs
+}
+
+proc flat_slice_all_outputs {args} {
+  return port:all_outputs
+}
+
+proc flat_slice_get_clocks {args} {
+  if {[llength $args] == 0} {
+    return clock:*
+  }
+  lmap pattern [lindex $args end] { string cat clock: $pattern }
+}
+
+proc flat_slice_all_clocks {args} {
+  return clock:all_clocks
+}
+
+proc flat_slice_at_mean_arrival {clock} {
+  list -clock clock:$clock
+}
+
+proc flat_slice_get_cells {args} {
+  flat_slice_query get_cells $args
+}
+
+proc flat_slice_get_pins {args} {
+  flat_slice_query get_pins $args
+}
+
+# Read the slice's own files, but not the port budget helpers that they load
+proc flat_slice_source {path} {
+  if {[file dirname [file normalize $path]] ne $::constraints_dir} {
+    flat_leave_out source [list $path]
+    return
+  }
+  uplevel 1 [list ::flat_saved_source $path]
+}
+
+# Call a command with a list of arguments
+# OpenSTA finds the line of a warning by parsing the text of every calling command as a list,
+# which fails on {*}, so the call is built as a list first.
+proc flat_call {command arguments} {
+  set call [linsert $arguments 0 $command]
+  uplevel 1 $call
+}
+
+# Find cells or pins in the current copy, refusing a pattern that matches nothing
+# A pattern that has lost its cells would otherwise drop part of an exception with a warning.
+proc flat_slice_query {command arguments} {
+  set options [lrange $arguments 0 end-1]
+  if {[llength $arguments] == 0 || "-quiet" in $options || "-of_objects" in $options} {
+    return [flat_call ::flat_saved_$command $arguments]
+  }
+  set found {}
+  foreach pattern [string map {\\ \\\\} [lindex $arguments end]] {
+    set matches [flat_call ::flat_saved_$command [concat -quiet $options [list $pattern]]]
+    if {[llength $matches] == 0} {
+      error "[file tail [info script]]: $command '$pattern' matches nothing in $::flat_copy"
+    }
+    lappend found {*}$matches
+  }
+  return $found
+}
+
+# Apply one exception in the current copy, unless it names a slice port or clock
+proc flat_slice_exception {command arguments} {
+  set objects 0
+  foreach word [concat {*}$arguments] {
+    if {[regexp {^(port|clock):} $word]} {
+      flat_leave_out $command $arguments
+      return
+    }
+    if {[sta::is_object $word]} {
+      incr objects
+    }
+  }
+  if {[catch {flat_call ::flat_saved_$command $arguments} message]} {
+    error "[file tail [info script]]: $command failed in $::flat_copy: $message"
+  }
+  dict lappend ::flat_applied $::flat_copy [list $command $objects]
+}
+
+# Put the stand-ins in place of the commands, or the commands back
+proc flat_stand_in {commands} {
+  foreach command $commands {
+    if {[info commands ::$command] ne ""} {
+      rename ::$command ::flat_saved_$command
+    }
+    rename ::flat_slice_$command ::$command
+  }
+}
+
+proc flat_restore {commands} {
+  foreach command $commands {
+    rename ::$command ::flat_slice_$command
+    if {[info commands ::flat_saved_$command] ne ""} {
+      rename ::flat_saved_$command ::$command
+    }
+  }
+}
+
+# Source the slice's files in a frame of their own, so that their variables stay there
+proc flat_source_slice {flat_files} {
+  foreach flat_file $flat_files {
+    source $flat_file
+  }
+}
+
 # Add one judged figure to the session's table
 # The value is judged as measured and shown to 0.1 ps.
 proc flat_judge {figure value relation limit} {
@@ -254,9 +406,10 @@ if {[catch {
   set top_netlist [flat_require_file [flat_env FLAT_TOP_NETLIST]]
   set development [expr {[flat_env FLAT_TOP_WITHOUT_SPEF 0] eq "1"}]
   set top_spef [expr {$development ? "" : [flat_require_file [flat_env FLAT_TOP_SPEF]]}]
-  set sdc_files [list [file join $constraints_dir rxpcs_flat_$mode.sdc] \
+  set slice_sdc_files [lmap name [flat_env FLAT_SLICE_SDC] { file join [file dirname $constraints_dir] $name }]
+  set sdc_files [list [file join $constraints_dir rxpcs_flat_common.sdc] \
                    [file join $constraints_dir rxpcs_top_$mode.sdc] [file join $constraints_dir rxpcs_top_scan.sdc]]
-  foreach sdc $sdc_files {
+  foreach sdc [concat $slice_sdc_files $sdc_files] {
     flat_require_file $sdc
   }
 
@@ -264,6 +417,7 @@ if {[catch {
   puts $file "Flat timing of rxpcs_top with eight rxpcs_slice copies, mode $mode, $corner corner"
   puts $file "slice: $slice_netlist, $slice_spef"
   puts $file "top: $top_netlist, [expr {$development ? "no parasitics (development run)" : $top_spef}]"
+  puts $file "slice constraints, read in each copy: [join $slice_sdc_files {, }]"
   puts $file "constraints: [join $sdc_files {, }]"
   close $file
 
@@ -329,10 +483,10 @@ if {[catch {
     flat_judge "partly annotated drivers with loads" $partial max 0
   }
 
-  # Read the constraints, flat layer first
+  # Skip the top's cuts of the slice's timing view
   # The top's constraints cut arcs of the slice's timing view with set_disable_timing on the
   # slice instances. Flat, those are hierarchical instances with no arcs, and the command stops
-  # on them, so such calls are skipped and listed. The flat layer sets the slices' own arcs.
+  # on them, so such calls are skipped and listed. The slice's own files cut its arcs instead.
   rename ::set_disable_timing ::flat_set_disable_timing
   set ::flat_skipped {}
   proc ::set_disable_timing {args} {
@@ -344,7 +498,7 @@ if {[catch {
       }
     }
     if {[llength $blocks] == 0} {
-      return [uplevel 1 [list ::flat_set_disable_timing {*}$args]]
+      return [flat_call ::flat_set_disable_timing $args]
     }
     if {[llength $blocks] != [llength $objects]} {
       error "set_disable_timing names hierarchical and leaf instances at once"
@@ -354,11 +508,103 @@ if {[catch {
 
   set sta_recovery_removal_checks_enabled 1
   set ::clock_tree_built 1
+
+  # Count the port budgets of the line and MAC clocks from the slices' clock pins, as the top's
+  # layout and sign-off on the timing views do, so that the two timings compare
+  set ::port_reference_slices {clk_l25 clk_l10 clk_m25 clk_m10}
+
+  # Read the slice's own constraints in every copy
+  # Each copy reads the files that the slice's sign-off reads in this mode, under current_instance,
+  # so that their patterns match as in the slice. They come first, so that the top's port budgets
+  # are measured on the mode's clock paths through the slices. The slice's clocks, port delays,
+  # drivers, loads, uncertainty and derates are left out, and so is every exception that names a
+  # slice port or clock, because the top's own ports and clocks reach the slice pins here.
+  set ::flat_left_out {}
+  set ::flat_applied {}
+  set stand_ins [concat $flat_boundary_commands $flat_exception_commands $flat_query_commands]
+  flat_note "$mode $corner: reading [join [lmap sdc $slice_sdc_files { file tail $sdc }] {, }] in each copy"
+  flat_stand_in $stand_ins
+  try {
+    foreach ::flat_copy $copies {
+      current_instance $::flat_copy
+      flat_source_slice $slice_sdc_files
+    }
+  } finally {
+    current_instance
+    flat_restore $stand_ins
+  }
+
+  # Check that every copy took the same exceptions
+  set reference_copy [lindex $copies 0]
+  set reference [expr {[dict exists $::flat_applied $reference_copy] ? [dict get $::flat_applied $reference_copy] : {}}]
+  if {[llength $reference] == 0} {
+    error "the slice's constraints gave $reference_copy no exception"
+  }
+  set file [open $report_path a]
+  puts $file "\nExceptions of the slice's constraints applied in each copy"
+  puts $file [format "%-10s %10s %10s" copy exceptions objects]
+  set differing {}
+  foreach copy $copies {
+    set applied [expr {[dict exists $::flat_applied $copy] ? [dict get $::flat_applied $copy] : {}}]
+    set objects [tcl::mathop::+ 0 {*}[lmap entry $applied { lindex $entry 1 }]]
+    puts $file [format "%-10s %10d %10d" $copy [llength $applied] $objects]
+    if {$applied ne $reference} {
+      lappend differing "$copy took [llength $applied] exceptions on $objects objects"
+    }
+  }
+  puts $file "\nCommands of the slice's constraints left out in each copy:"
+  dict for {line count} $::flat_left_out {
+    puts $file "  $line[expr {$count == [llength $copies] ? "" : " ($count times)"}]"
+  }
+  close $file
+  if {[llength $differing] > 0} {
+    set objects [tcl::mathop::+ 0 {*}[lmap entry $reference { lindex $entry 1 }]]
+    error "the copies took different exceptions from the slice's constraints: [join $differing {, }],\
+      where $reference_copy took [llength $reference] on $objects objects"
+  }
+  lappend ::flat_rows [list "slice exceptions in each copy" [llength $reference] - info]
+  flat_note "$mode $corner: [llength $reference] slice exceptions in each copy, [dict size $::flat_left_out] commands left out"
+
+  # Give get_pins the -leaf flag that port_arrival uses
+  # port_arrival in the top's constraints asks for the leaf pins on the net of a hierarchical
+  # slice clock pin, which only the flat netlist has, and OpenSTA's get_pins knows no -leaf.
+  # With -of_objects, the flag gives every leaf pin connected to the nets through the hierarchy.
+  rename ::get_pins ::flat_get_pins
+  proc ::get_pins {args} {
+    set leaf [lsearch -exact $args -leaf]
+    if {$leaf < 0} {
+      return [flat_call ::flat_get_pins $args]
+    }
+    set args [lreplace $args $leaf $leaf]
+    set of [lsearch -exact $args -of_objects]
+    if {$of < 0} {
+      error "get_pins -leaf needs -of_objects"
+    }
+    set pins {}
+    foreach net [get_nets -quiet [lindex $args $of+1]] {
+      set iterator [$net connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![get_property $pin is_hierarchical]} {
+          lappend pins $pin
+        }
+      }
+      $iterator finish
+    }
+    set filter [lsearch -exact $args -filter]
+    if {$filter < 0 || [llength $pins] == 0} {
+      return $pins
+    }
+    flat_call ::flat_get_pins [list -quiet -filter [lindex $args $filter+1] $pins]
+  }
+
+  # Read the flat layer and the top's constraints
   foreach sdc $sdc_files {
     flat_note "$mode $corner: reading [file tail $sdc]"
     read_sdc $sdc
   }
   set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp [file join $out_dir $session_name.sdc]
   set file [open $report_path a]
   puts $file "\nCommands of the top's constraints that name a slice's timing view, skipped:"
   foreach line [lsort -unique $::flat_skipped] {
