@@ -71,6 +71,11 @@ SIMULATOR_BUILD := $(SIM) verilate
 SIMULATOR_RUN := $(SIM) sim
 export SIMULATOR_BUILD SIMULATOR_RUN
 
+# A run of a netlist with a delay file goes through this hook, which also checks that the file was
+# applied whole and lists the timing-check violations.
+SIMULATOR_SDF := tools/sdf_sim.sh
+export SIMULATOR_SDF
+
 sim:
 	@test -n "$(SIM_TOP)" -a -n "$(SIM_FILES)" || { echo "give SIM_TOP and SIM_FILES (a file list)"; exit 1; }
 	@echo "simulation of $(SIM_TOP), seed $(SIM_SEED)"
