@@ -282,3 +282,168 @@ Limitations
 * The path from a top reset port to a slice flop is bounded flat by one core
   period, where the levels each allow one period for their own part.
 * Crosstalk and the IR drop's effect on delay are not timed.
+
+Rate switch
+-----------
+
+Each slice takes its line and MAC clocks through a glitch-free mux
+(``u_line_clock_mux`` and ``u_mac_clock_mux``), which moves from the 25G to
+the 10G clock when ``cfg_rate_10g`` changes. A side's clock gate opens only
+after both enable flops of the other side are low, so no phase at a mux
+output may be shorter than a phase of the 25G clock. Two runs check this: the
+top in zero delay, and the routed slice with the delays of both corners.
+
+.. code-block:: sh
+
+   make rate-switch
+   make rate-switch-sdf
+
+Each run prints a result table, writes it to ``result.txt`` in its folder
+under ``build/sim/rate_switch/`` (``RATE_SWITCH_BUILD``), and ends with
+``RATE SWITCH PASS`` or ``RATE SWITCH SDF PASS``. The table names the run and
+the commit, with ``-dirty`` when the working tree differed from it. A figure
+that is missing from the simulation log fails the run, as does a figure
+beyond its limit.
+
+A switch window opens when the slice's ``cfg_rate_10g`` pin changes, and
+lasts 100 ns. It takes in the last phases of the old clock, the pause and the
+first phases of the new clock, because both domains of the slice were ready
+again at most 33 ns after the change in the back-annotated runs. The figure
+of a direction is the shortest high and the shortest low phase at the mux
+output in the windows of that direction.
+
+Zero-delay run
+~~~~~~~~~~~~~~
+
+``make rate-switch`` runs the top testbench's ``rate_switch`` run, which
+switches channel 3 to 10G and back while the other seven channels carry
+traffic (see "Rate-switch simulation" in "Top testbench"). A probe
+sits on the output of both muxes of every slice. ``RATE_SWITCH_CHANNELS``
+switches other channels, one run each.
+
+==============  ========  ===========================  ===============================
+figure          limit     variable                     reason
+==============  ========  ===========================  ===============================
+line mux phase  620.6 ps  ``RATE_SWITCH_LINE_MIN_PS``  half of ``clk_l25``, 1,241.2 ps
+MAC mux phase   1,280 ps  ``RATE_SWITCH_MAC_MIN_PS``   half of ``clk_m25``, 2,560 ps
+==============  ========  ===========================  ===============================
+
+The variables set the limits of the result table. The probes also hold every
+phase of every slice to the half periods. The run fails as well on an
+unknown value at a mux output, on any testbench error, when the switched
+slice never runs on its 10G clocks, and on an error of the other seven
+channels. That count adds the short phases at their muxes and the testbench
+errors whose message names one of those channels.
+
+Back-annotated run
+~~~~~~~~~~~~~~~~~~
+
+``make rate-switch-sdf`` runs the routed slice (``final.v``) in
+``rate_switch_netlist_tb``, a harness that drives the slice's pins as the top
+does in the ``rate_switch`` run. It runs the five clocks at the top
+testbench's periods and start phases, releases the three resets at 40 ns,
+sets ``cfg_enable`` and then changes ``cfg_rate_10g`` on a falling
+``clk_core`` edge. The line word toggles on the falling edge of the line
+clock in use. After each change of the rate select, the harness waits for
+``line_ready`` and ``mac_ready`` to fall and to rise again within 3 us, and
+then for 200 ns. ``RATE_SWITCH_SWITCHES`` sets the number of switches each
+way (1 by default).
+
+For each corner, OpenSTA (``sta``, running ``tests/rate_switch/write_sdf.tcl``)
+reads the LVT, RVT and SLVT cell Liberty files of the corner (SS at the slow
+corner, FF at the fast corner), the netlist and ``final.spef``, and writes
+the delay file with ``write_sdf``. The inputs are driven by a ``BUFx4`` and
+the outputs loaded with 10 fF, as in the mode constraints. The mode
+constraints themselves are not read, because they disable the arcs of the
+idle clock gate, which the delay file must carry. The session fails when a
+driver with a load has no parasitics. The 132 drivers without parasitics are
+full-adder ``CON`` outputs with no load.
+
+The simulator runs the harness in four states, with the late delays at the
+slow corner and the early delays at the fast corner. The cell models are the
+kit's RVT models, copied into the run folder also under the LVT and SLVT
+names, and with a time precision of 1 ps, because their own 10 ps would round
+the annotated delays. The run fails unless every cell, path, wire and timing
+check of the delay file is annotated.
+
+The annotated clock path has unequal rise and fall delays, so steady phases
+differ from the half period by up to 6.0 ps. A runt or merged pulse from a
+switch would be shorter than any phase of steady running. Each window figure
+is therefore held to the shortest phase of the same level at the same output
+outside every window of the run, and the steady figures are listed against
+the half periods for information.
+
+Timing checks report their violations and leave the cells' notifiers alone,
+because a synchronizer's first flop violates by design and an unknown value
+there would spread through the mux. The run fails on a violation at a mux's
+clock gates, OR gate, test select or second enable flops, and on a violation
+elsewhere in steady running. Violations at the synchronizer flops that sample
+another domain or a reset release (``sync_stage1``, a mux's first enable
+flops, both flops of each reset synchronizer) are counted for information. So are violations at other flops inside a switch
+window, where the switching domain's reset is asserted asynchronously and
+the flops with a synchronous reset see their data change at any time.
+
+To see the run fail, set ``RATE_SWITCH_SDF_FAULT=late_enable``. The wire to
+the enable of the 25G line gate then takes 40 ns, so both gates are open
+together for a while after a switch to 10G.
+
+Figures
+~~~~~~~
+
+``make rate-switch`` on commit ``851d806`` with the rate-switch files of the
+working tree (``851d806-dirty``), channel 3. The other seven channels had no
+error, and the testbench none. The same run with
+``RATE_SWITCH_LINE_MIN_PS=700`` failed its four line figures.
+
+===========  ==========  ==========  ==========  ==========
+direction    line high   line low    MAC high    MAC low
+===========  ==========  ==========  ==========  ==========
+25G to 10G   620.606 ps  620.606 ps  1,280 ps    1,280 ps
+10G to 25G   620.606 ps  620.606 ps  1,280 ps    1,280 ps
+===========  ==========  ==========  ==========  ==========
+
+``make rate-switch-sdf`` on ``851d806-dirty``, in 35 s. Every one of the
+20,183 cells was annotated, and no timing check was violated at either
+corner.
+
+=================================  ===========  ===========  ===========  ===========
+figure (ps)                        slow, line   slow, MAC    fast, line   fast, MAC
+=================================  ===========  ===========  ===========  ===========
+steady shortest high               622.595      1,281.552    619.585      1,278.871
+steady shortest low                614.592      1,274.514    619.319      1,278.856
+25G to 10G, shortest high          622.595      1,281.552    619.585      1,278.871
+25G to 10G, shortest low           615.393      1,275.312    620.021      1,279.556
+10G to 25G, shortest high          622.595      1,281.552    619.585      1,278.871
+10G to 25G, shortest low           614.592      1,274.514    619.319      1,278.856
+=================================  ===========  ===========  ===========  ===========
+
+With ``RATE_SWITCH_SWITCHES=8`` on the same commit, the window figures were
+those of steady running at both corners. The slow corner had 5 violations,
+all at synchronizer flops. The fast corner had 6 setup violations, by
+2.0 to 4.5 ps, at ``u_correlator.primed[0]`` to ``[3]``, 1.7 ns after a
+switch to 10G, when the line reset was asserted. With
+``RATE_SWITCH_SDF_FAULT=late_enable`` both corners failed. The line mux gave
+a low phase of 109.6 ps (slow) and 113.2 ps (fast) from 25G to 10G, and 32
+unknown values in the first 40 ns, while the late enable was still unknown.
+
+Limitations of the rate-switch runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The back-annotated run holds one slice. The top's clock trees and register
+  block are not in it, and every clock reaches its slice pin from an ideal
+  source through the ``BUFx4`` drive.
+* Each switch meets one phase relation of the asynchronous clocks, so a
+  run covers as many relations as it has switches.
+* Both corners use the one SPEF.
+* A synchronizer's first flop never goes metastable in the simulation. The
+  slice constraints bound each mux's first enable flop to one core period
+  from the rate select and from the other side's flops, and time the second
+  flop and the gate enable as paths of the mux's own clock.
+* A testbench error counts against the other seven channels only when its
+  message names one of them.
+* Icarus Verilog 13 can't run the back-annotated slice. It reads the escaped
+  dots of the flattened instance names as hierarchy (``Submodule
+  u_core_clock_select in port path not found!``, ``Could not find handles for
+  both ports!``), it takes the typical value, which the file leaves empty
+  (``Chosen value not defined``), and it drops the edge-sensitive ``ifnone``
+  paths of the flops and runs no timing checks.

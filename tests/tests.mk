@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch scan-shift
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -22,8 +22,21 @@ four-state:
 bench-local:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench.sh
 
+# Switch a channel's rate in the top, then the routed slice with the delays of both corners
+RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
+RATE_SWITCH_LINE_MIN_PS ?= 620.6
+RATE_SWITCH_MAC_MIN_PS ?= 1280
+RATE_SWITCH_NETLIST ?= $(BUILD)/rxpcs_slice/final/final.v
+RATE_SWITCH_SPEF ?= $(BUILD)/rxpcs_slice/final/final.spef
+
 rate-switch:
-	RATE_SWITCH_BUILD=$(TEST_BUILD)/rate_switch tests/rate_switch/run.sh $(RATE_SWITCH_CHANNELS)
+	RATE_SWITCH_BUILD=$(RATE_SWITCH_BUILD) RATE_SWITCH_LINE_MIN_PS=$(RATE_SWITCH_LINE_MIN_PS) \
+	  RATE_SWITCH_MAC_MIN_PS=$(RATE_SWITCH_MAC_MIN_PS) tests/rate_switch/run.sh $(RATE_SWITCH_CHANNELS)
+
+rate-switch-sdf:
+	@RATE_SWITCH_BUILD=$(RATE_SWITCH_BUILD) RATE_SWITCH_NETLIST=$(abspath $(RATE_SWITCH_NETLIST)) \
+	  RATE_SWITCH_SPEF=$(abspath $(RATE_SWITCH_SPEF)) RATE_SWITCH_SLOW_LIBS='$(CELL_LIBS)' \
+	  RATE_SWITCH_FAST_LIBS='$(subst _SS_,_FF_,$(CELL_LIBS))' tests/rate_switch/netlist_run.sh
 
 # Shift the chains of the routed netlist, at the top with the routed slice in every copy
 SCAN_SHIFT_NETLIST ?= $(OUT)/final/final.v

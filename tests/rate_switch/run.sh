@@ -5,6 +5,8 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${RATE_SWITCH_BUILD:-$root/build/rate_switch}
 jobs=${BENCH_JOBS:-4}
+line_minimum_ps=${RATE_SWITCH_LINE_MIN_PS:-620.6}
+mac_minimum_ps=${RATE_SWITCH_MAC_MIN_PS:-1280}
 channels=("$@")
 if [ ${#channels[@]} -eq 0 ]; then
   channels=(3)
@@ -48,23 +50,33 @@ if ! "${simulator[@]}" --binary --timing -j "$jobs" --timescale 1ns/1ps \
 fi
 
 # One run per channel: switch it to 10G and back under traffic on all eight
+commit=$(git -C "$root" describe --always --dirty 2> /dev/null)
+rm -f "$build/result.txt"
 failed=0
 for channel in "${channels[@]}"; do
   log="$build/channel_$channel.log"
   echo "rate_switch: channel $channel"
   "$build/obj/Vrate_switch_tb" +test=rate_switch "+channel=$channel" +period_ns=1 > "$log" 2>&1
-  grep -e '^\[' -e '^ERROR' -e '^slice' "$log" | sed 's/^/  /'
+  grep -e '^\[' -e '^ERROR' "$log" | sed 's/^/  /'
   verdict=$(grep -e '^RATE SWITCH' "$log" | tail -n 1)
   if [[ "$verdict" != "RATE SWITCH PASS"* ]] || grep -q -e '%Error' -e 'BENCH FAIL' "$log"; then
     echo "rate_switch: channel $channel failed: ${verdict:-no verdict}, see $log"
     failed=$(( failed + 1 ))
-  else
-    echo "rate_switch: channel $channel passed"
   fi
+
+  # Tabulate the switched slice's phases against the limits
+  if ! python3 tests/rate_switch/rate_switch_result.py --log "$log" --out "$build/channel_$channel.result.txt" \
+      --run "make rate-switch, channel $channel, RTL" --commit "$commit" \
+      --line-min-ps "$line_minimum_ps" --mac-min-ps "$mac_minimum_ps"; then
+    echo "rate_switch: channel $channel failed its result table"
+    failed=$(( failed + 1 ))
+  fi
+  cat "$build/channel_$channel.result.txt" >> "$build/result.txt" 2> /dev/null
 done
 
 if [ "$failed" -ne 0 ]; then
   echo "RATE SWITCH FAIL"
   exit 1
 fi
+echo "rate_switch: result in $build/result.txt"
 echo "RATE SWITCH PASS"
