@@ -96,7 +96,7 @@ signoff:
 	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
 	{ signoff run signoff/rxpcs_top.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
-	for check in flat-timing view-agreement four-state rate-switch; do \
+	for check in flat-timing view-agreement four-state rate-switch rate-switch-sdf; do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
 	done; \
 	for level in $(LEVELS); do \

@@ -237,7 +237,12 @@ not compared.
 
 The check fails when a pin's slack differs by more than 20 ps
 (``VIEW_AGREEMENT_MAX_PS``), when a pin has a path in one timing only, and
-when a table is missing or can't be read. The report is
+when a table is missing or can't be read. The reset pins (``rst_core_n``,
+``rst_line_n`` and ``rst_mac_n``, ``VIEW_AGREEMENT_UNCOMPARED``) are listed
+with both slacks but not compared, because the two timings bound them
+differently: on the views the top bounds the path to the slice pin to one
+core period and the slice bounds its own part to another, while flat timing
+bounds the whole path to one period. The report is
 ``build/checks/view_agreement/view_agreement.txt``, with the 20 largest
 differences. ``VIEW_AGREEMENT_PATHS`` names pins whose paths are written in
 full to ``<session>.paths.txt``, and ``VIEW_AGREEMENT_MODES`` limits the

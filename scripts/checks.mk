@@ -71,6 +71,10 @@ flat-timing:
 .PHONY: view-agreement
 
 VIEW_AGREEMENT_MAX_PS ?= 20
+
+# The reset pins are listed, not compared: on the views the top bounds the path to the slice pin to
+# one core period and the slice bounds its own part, while flat timing bounds the whole path to one.
+VIEW_AGREEMENT_UNCOMPARED ?= rst_core_n rst_line_n rst_mac_n
 VIEW_AGREEMENT_MODES ?= $(FLAT_MODES)
 VIEW_AGREEMENT_PATHS ?=
 FLAT_CHECKS_DIR ?= $(CHECKS_DIR)
@@ -103,7 +107,7 @@ view-agreement:
 	done
 	@env AGREE_COMPARE='$(foreach mode,$(VIEW_AGREEMENT_MODES),$(mode)_slow $(mode)_fast)' \
 	  AGREE_OUT='$(VIEW_AGREEMENT_DIR)' AGREE_REPORT='$(VIEW_AGREEMENT_DIR)/view_agreement.txt' \
-	  AGREE_MAX_PS='$(VIEW_AGREEMENT_MAX_PS)' $(STA) -no_init -no_splash -exit scripts/view_agreement.tcl
+	  AGREE_MAX_PS='$(VIEW_AGREEMENT_MAX_PS)' AGREE_UNCOMPARED='$(VIEW_AGREEMENT_UNCOMPARED)' $(STA) -no_init -no_splash -exit scripts/view_agreement.tcl
 
 # Check SLVT share, utilization and IR drop
 PHYSICAL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -129,6 +129,8 @@ proc agree_read_table {path session mode corner} {
 # Compare the sessions
 if {[agree_env AGREE_COMPARE {}] ne ""} {
   set limit [agree_env AGREE_MAX_PS]
+  set uncompared [agree_env AGREE_UNCOMPARED {}]
+  set uncompared_rows {}
   set report_path [agree_env AGREE_REPORT]
   set table_dir [agree_env AGREE_OUT]
   set errors {}
@@ -163,6 +165,20 @@ if {[agree_env AGREE_COMPARE {}] ne ""} {
         continue
       }
       if {[lindex $view_row 0] eq "clock"} {
+        continue
+      }
+
+      # List the pins whose bound differs between the two timings by definition
+      set short_name [regsub {^[^/]*/} $pin {}]
+      set skipped 0
+      foreach pattern $uncompared {
+        if {[string match $pattern $short_name]} {
+          set skipped 1
+        }
+      }
+      if {$skipped} {
+        lappend uncompared_rows [format "%-28s %-7s %-6s %10s %10s %10s %10s" $pin $mode $corner \
+          [lindex $view_row 1] [lindex $flat_row 1] [lindex $view_row 2] [lindex $flat_row 2]]
         continue
       }
       foreach check {setup hold} index {1 2} {
@@ -205,6 +221,11 @@ if {[agree_env AGREE_COMPARE {}] ne ""} {
       lappend lines [format "%-28s %-7s %-6s %-6s %10s %10s %10s" $pin $mode $corner $check $view_slack $flat_slack \
         [expr {$difference == Inf ? "no path" : [format %.1f $difference]}]]
     }
+  }
+  if {[llength $uncompared_rows] > 0} {
+    lappend lines "" "Pins not compared ($uncompared), slack in ps"
+    lappend lines [format "%-28s %-7s %-6s %10s %10s %10s %10s" pin mode corner view_setup flat_setup view_hold flat_hold]
+    lappend lines {*}$uncompared_rows
   }
   foreach error $errors {
     lappend lines "FAIL: $error"
