@@ -1,37 +1,31 @@
 Integration notes
 =================
 
-``rxpcs_top`` is integrated as one hard block. Its pins lie on three edges:
-the decoder port on the north edge, the AXI4-Lite port, the clocks, the core
-reset and the test controls on the west edge, and each channel's SerDes, MAC,
-reset and scan pins on the south edge within the span of that channel's
-slice, channels 0 to 7 from west to east. :doc:`interface` gives every port
-and the slice's pin order.
+``rxpcs_top`` is delivered as one hard block of 568.944 x 298.620 um. It
+holds eight copies of the channel slice ``rxpcs_slice`` in a row along its
+south edge, the 24 SRAMs above them, and the dispatcher, return path and
+registers. You place it as a macro and feed its supply at M9. The decoder
+connects on the north edge, the AXI4-Lite master, the clocks and the test
+controls on the west edge, and each channel's SerDes and MAC on the south edge
+under that channel's slice. What the block does at its ports is specified in
+:doc:`interface`.
 
-Views
------
+Measured figures on this page come from the layout of commit ``bc29ac8``, and
+the text names the command that measured each of them.
 
-* RTL: ``rtl/*.sv``, with ``rxpcs_pkg.sv`` first. Complete.
-* Netlists: ``build/<level>/synth/synth.v`` after synthesis,
-  ``build/<level>/place/place.v`` after placement and
-  ``build/<level>/final/final.v`` after routing.
-* Constraints: ``constraints/<level>_<mode>.sdc`` with ``<level>_common.sdc``
-  and ``<level>_scan.sdc``, for the modes func25, func10 and shift.
-* Layout: ``build/<level>/final/final.def`` and ``final.gds``, and the
-  extracted parasitics in ``final.spef``. The top's GDS holds the slice's
-  routed GDS in every copy and keeps the SRAMs as their LEF views, because
-  the kit ships no layout of them.
-* Slice views for the top: ``build/rxpcs_slice/abstract/rxpcs_slice.lef`` and
-  one Liberty view a corner (``rxpcs_slice_slow.lib``, ``_typical.lib``,
-  ``_fast.lib``), each written in a session with that corner alone, from the
-  routed slice and an SDC without driving cells
-  (``constraints/rxpcs_slice_views.sdc``). The views hold the arcs of every
-  mode. The top's SDC of each mode disables the clock pins that the mode
-  leaves unused. Each view's minimum period of ``clk_core`` is the functional
-  one, because in shift ``clk_core`` runs at 10 ns.
-* Slice pin order: :doc:`interface`.
+What you receive
+----------------
 
-Run ``make final LEVEL=rxpcs_top`` to build all of them from a clean checkout.
+You receive both levels as hard blocks, each with its layout, abstract, timing
+views, netlist, parasitics and constraints, and the slice with its pin order.
+The section below lists the files and how each one is made. ``make final
+LEVEL=rxpcs_top`` lays out both levels from a clean checkout, and ``make
+handoff`` then writes the views from the routed databases. The manifest names
+the commit behind every file. Check it against the layout that you sign off
+with, and run ``make handoff`` again when the two differ.
+
+For simulation you also get the RTL (``rtl/*.sv``, with ``rxpcs_pkg.sv``
+first) and behavioural models of both SRAMs in ``models/``.
 
 Hand-off views
 --------------
@@ -121,40 +115,336 @@ corners the worst and total negative slack of setup and hold, and the worst
 slack through every port, must agree within 1 ps. A missing figure fails the
 check, as does a line that sources a file or calls one of the helpers.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-* Drive ``clk_core`` (1.000 GHz) from the chip tree. The block budgets 300 ps
-  from each clock pin to the slice pins and 270 ps inside the slice, so every
-  register sits near 570 ps of insertion delay. Balance the chip's decoder,
-  SerDes and MAC trees to these figures.
-* ``clk_l25``, ``clk_l10``, ``clk_m25`` and ``clk_m10`` come from the receive
-  and MAC PLLs and are asynchronous to ``clk_core``. All four must run in
-  every functional mode, because each channel picks its own rate.
-* The AXI4-Lite master must be clocked by ``cfg_clk``. The port budgets are
-  given against it.
-* Release ``rst_core_n``, ``s_axil_aresetn``, ``rst_line_n`` and ``rst_mac_n``
-  in any order. While ``rst_core_n`` is low ``cfg_clk`` stops low.
+The slice is 58.320 x 112.860 um. Its core is sized for the placed cells,
+scan flops and buffers included, to fill 52% of it. The top's die follows from
+the slice. Its width is a 12 um west band, eight slices, seven 12 um channels
+and a 6 um east band, 568.56 um rounded up to the 0.432 um placement step.
+Each channel thus owns a column of 70.320 um, its slice and the channel east
+of it. The height is a 10.8 um row of port buffers under the slices, the
+slice, an 8 um interface band, the payload SRAM (46.8 um), a 6 um gap, the
+ingress SRAMs (84 um) and a 30 um north band, 298.46 um rounded up to the
+0.54 um row step.
+
+Every macro is fixed with a 2 um halo. The lower-left corners below are those
+of channel 0, and channel c (0 to 7) is shifted east by 70.320 c um.
+
+==============================================  ===================  ===================  ===================  ===========
+instance                                        cell                 size (um)            corner (um)          orientation
+==============================================  ===================  ===================  ===================  ===========
+``u_slice_c``                                   ``rxpcs_slice``      58.320 x 112.860     12.000, 10.800       N
+``u_payload_buffer_c.u_sram.u_macro``           ``fakeram7_64x256``  33.250 x 46.800      37.070, 131.664      N
+``u_codeword_buffer_c.u_sram_even.u_macro``     ``fakeram_256x128``  16.720 x 84.000      12.000, 184.464      FN
+``u_codeword_buffer_c.u_sram_odd.u_macro``      ``fakeram_256x128``  16.720 x 84.000      53.600, 184.464      N
+==============================================  ===================  ===================  ===================  ===========
+
+The even ingress SRAM is mirrored, so that the pin edges of a pair face the
+logic between them. The configuration registers and the divider are fenced in
+the west band.
+
+The top's pins lie on three edges. North and south pins are on M5 and west
+pins on M4. Every bus runs in bit order from west to east or from south to
+north within its stretch, and the abstract gives each pin's exact centre.
+
+=========  ==============================================================  ===================================
+edge       pins                                                            stretch (um)
+=========  ==============================================================  ===================================
+north      ``dec_tx_*``                                                    x 170.683 to 278.783
+north      ``dec_rx_*``                                                    x 290.161 to 398.261
+west       ``clk_core``, ``clk_l25``, ``clk_l10``, ``clk_m25``,            y 89.586 to 125.420
+           ``clk_m10``, ``cfg_clk``, ``rst_core_n``, ``test_mode``,
+           ``scan_en``, ``scan_in_top``, ``scan_out_top``
+west       ``s_axil_*``, ``s_axil_aresetn`` among them                     y 137.365 to 268.758
+south      ``serdes_rxd[32c+31:32c]``                                      x 13.166 to 29.496, plus 70.320 c
+south      ``rst_line_n[c]``, ``scan_in_ch[3c+2:3c]``,                     x 30.662 to 35.328, plus 70.320 c
+           ``scan_out_ch[3c+2:3c]``, ``rst_mac_n[c]``
+south      ``mac_rxc[8c+7:8c]``, ``mac_rxd[64c+63:64c]``                   x 36.494 to 69.154, plus 70.320 c
+east       none
+=========  ==============================================================  ===================================
+
+The south stretches repeat the slice's south pin groups at the same shares of
+its width. A channel port therefore lies under its slice pin or within one
+track (0.096 um) of it. The slice pin order is in :doc:`interface` and in
+``rxpcs_slice_pins.tsv``.
+
+Clocks
+------
+
+=============  ===  ===================================  ===================  ===================
+port           dir  period                               setup uncertainty    source
+=============  ===  ===================================  ===================  ===================
+``clk_core``   in   1,000 ps, 10,000 ps in shift         30 ps, 300 in shift  chip core clock
+``clk_l25``    in   1,241.212 ps                         37.3 ps              receive PLL
+``clk_l10``    in   3,103.03 ps                          93.1 ps              receive PLL
+``clk_m25``    in   2,560 ps                             76.8 ps              MAC PLL
+``clk_m10``    in   6,400 ps                             192 ps               MAC PLL
+``cfg_clk``    out  2,000 ps, ``clk_core`` in shift      60 ps, 600 in shift  ``clk_cfg`` forwarded
+=============  ===  ===================================  ===================  ===================
+
+Hold uncertainty is 10 ps on every clock. ``clk_core`` must run through every
+reset. The line and MAC clocks are asynchronous to ``clk_core`` and to each
+other, and all four must run in every functional mode, because each channel
+picks its own rate. ``clk_cfg`` is ``clk_core`` divided by two inside the
+block. Clock the AXI4-Lite master with ``cfg_clk``.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's budgets cap the insertion delay at 600 ps, or 700 ps for
+``clk_cfg``, and the skew at 80 ps within a slice and 100 ps across the
+levels. The insertion delay runs from the block's clock pin to the clock pin
+of each flop, latch or SRAM, taken as the late arrival at the slow corner with
+the 5% derate. For ``clk_cfg`` it runs from the ``clk_core`` pin through the
+divider. The first table gives the earliest and latest sink over the top and
+all eight slices, and the second the skew, both measured by ``make
+flat-timing`` on the layout of commit ``bc29ac8``.
+
+============  =====  ========================  ========================  ========================
+clock         cap    func25 (ps)               func10 (ps)               shift (ps)
+============  =====  ========================  ========================  ========================
+``clk_core``    600  368.1 to 415.0            368.1 to 415.0            368.1 to 415.2
+``clk_l25``     600  425.4 to 457.2            452.7 to 457.2, mux only  452.7 to 457.2, mux only
+``clk_l10``     600  449.3 to 457.4, mux only  422.9 to 457.4            449.3 to 457.4, mux only
+``clk_m25``     600  391.8 to 404.6            391.8 to 394.7, mux only  391.8 to 394.7, mux only
+``clk_m10``     600  401.5 to 405.4, mux only  396.9 to 405.4            401.5 to 405.4, mux only
+``clk_cfg``     700  488.3 to 489.9            488.3 to 489.9            not defined
+============  =====  ========================  ========================  ========================
+
+A figure marked "mux only" covers the two synchronizer flops of each slice's
+clock mux alone, because the mode does not select that clock. In shift every
+mux and the divider pass the ``clk_core`` pin, and ``clk_core`` then clocks
+all scan flops, the configuration registers among them.
+
+============  ==================================  ==================================
+clock         skew within a slice, worst copy     skew across the levels
+              (func25, func10, shift, ps)         (func25, func10, shift, ps)
+============  ==================================  ==================================
+``clk_core``  13.8, 13.8, 18.1                    46.9, 46.9, 47.1
+``clk_l25``   27.3, 0.0, 0.0                      31.8, 4.5, 4.5
+``clk_l10``   0.0, 26.5, 0.0                      8.1, 34.5, 8.1
+``clk_m25``   9.9, 0.0, 0.0                       12.8, 2.9, 2.9
+``clk_m10``   0.0, 4.6, 0.0                       3.9, 8.5, 3.9
+``clk_cfg``   none in the slices                  1.6, 1.6, not defined
+============  ==================================  ==================================
+
+All these figures are inside the specification's budgets. The ``clk_core``
+insertion delay is 155 ps or more below the 570 ps that the specification plans
+(300 ps of top trunk and 270 ps in the slice). Balance your decoder, SerDes,
+MAC and AXI4-Lite clocks to the reference points of the port budgets below, not
+to the plan.
+
+Port budgets
+------------
+
+Each budget counts from a clock arrival inside the block, not from the clock
+pin:
+
+* A budget on a clock that reaches registers of the top counts from the mean
+  arrival of that clock at its registers. The written constraints name the
+  register nearest that mean.
+* The line and MAC clocks reach only the slices, so their budgets count from
+  the arrival at a slice's clock pin, the one nearest the mean over the eight
+  slices.
+* ``cfg_clk`` reaches no register. Its budgets count from its edge at the
+  ``cfg_clk`` pin.
+
+An input delay is the time after the reference edge at which data arrives at
+the pin. An output delay is the time before the next edge by which the block
+must have driven the pin, and its minimum of 0 ps is the hold check. The
+budgets assume that a ``BUFx4_ASAP7_75t_R`` drives every input and that every
+output carries 10 fF. The figures below hold in func25 and func10, and where they differ the
+func25 figure comes first.
+
+===============================================  ===========================  ==================  ==================  ==========================
+ports                                            clock                        input min, max      output min, max     reference
+===============================================  ===========================  ==================  ==================  ==========================
+``dec_rx_*``, ``dec_tx_ready``                   ``clk_core``                 500, 500 ps                             mean register arrival
+``dec_tx_*``, ``dec_rx_ready``                   ``clk_core``                                     0, 500 ps           mean register arrival
+``s_axil_*`` inputs                              ``cfg_clk``                  800, 800 ps                             ``cfg_clk`` pin
+``s_axil_*`` outputs                             ``cfg_clk``                                      0, 800 ps           ``cfg_clk`` pin
+``serdes_rxd``                                   ``clk_l25``, ``clk_l10``     560, 560 ps and                         slice clock pin
+                                                                              1,400, 1,400 ps
+``mac_rxd``, ``mac_rxc``                         ``clk_m25``, ``clk_m10``                         0, 1,020 ps and     slice clock pin
+                                                                                                  0, 2,560 ps
+``scan_in_top[2:0]``, ``scan_out_top[2:0]``      ``clk_core``                 0, 350 ps           0, 350 ps           mean register arrival
+``scan_in_top[3]``, ``scan_out_top[3]``          ``cfg_clk``                  0, 350 ps           0, 350 ps           ``cfg_clk`` pin
+``scan_in_ch[3c]``, ``scan_out_ch[3c]``          ``clk_l25``, ``clk_l10``     0, 350 ps           0, 350 ps           slice clock pin
+``scan_in_ch[3c+1]``, ``scan_out_ch[3c+1]``      ``clk_m25``, ``clk_m10``     0, 350 ps           0, 350 ps           slice clock pin
+``scan_in_ch[3c+2]``, ``scan_out_ch[3c+2]``      ``clk_core``                 0, 350 ps           0, 350 ps           mean register arrival
+===============================================  ===========================  ==================  ==================  ==========================
+
+In shift every port above except the ``cfg_clk`` group is timed on
+``clk_core`` at 10 ns, from the mean ``clk_core`` arrival at the registers,
+with the func25 figures. ``cfg_clk`` then forwards the ``clk_core`` pin.
+
+The resets and test controls have no port budget.
+
+=====================================  ================================================================
+ports                                  timing
+=====================================  ================================================================
+``rst_core_n``, ``s_axil_aresetn``     asynchronous, every path from the pin bounded to 1,000 ps
+                                       without clock latency, no hold check
+``rst_line_n``, ``rst_mac_n``          asynchronous, the paths to the slices' reset pins bounded to
+                                       1,000 ps without clock latency, no hold check
+``test_mode``                          static, 0 in func25 and func10, 1 in shift
+``scan_en``                            static in every timed mode, 0 in func25 and func10, 1 in shift
+=====================================  ================================================================
+
+The hand-off constraints of each mode name the reference pin of every budget,
+so your timing of the block with its views and those constraints uses the
+same references.
+
+Resets
+------
+
+No order is required between ``rst_core_n``, ``s_axil_aresetn``,
+``rst_line_n`` and ``rst_mac_n``, and at power-up you can release them
+together. Each one asserts asynchronously and releases through a synchronizer
+in its own domain. The effect of each is given in Resets in
+:doc:`specification`. Around them you must do the following:
+
+* Keep ``clk_core`` running. While ``rst_core_n`` is low, ``clk_cfg`` and
+  ``cfg_clk`` stop low.
 * Reset the decoder with ``rst_core_n``, so that no codeword sent before a
   core reset returns after it.
+* Expect no AXI4-Lite ready or response while ``s_axil_aresetn`` is low or
+  ``cfg_clk`` is stopped. After a reset a ready can stay low for up to three
+  cycles of its clock while the synchronizer releases.
+* Write ``CTRL`` again after ``s_axil_aresetn``, which disables every channel
+  and returns it to 25G. The counters keep their values. A core reset clears
+  the counters and keeps the configuration.
+* ``rst_line_n[c]`` and ``rst_mac_n[c]`` act on channel c alone. A MAC reset
+  flushes the channel, and a long one makes the channel drop whole codewords
+  at its codeword buffer, counted in ``CW_DROPPED``.
+* Hold every reset inactive while the chains shift.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are high in shift, with ``clk_core`` at
-100 MHz. Each slice has three chains (``scan_in_ch[3c+2:3c]`` to
-``scan_out_ch[3c+2:3c]``, line, MAC and core flops) and the top four
-(``scan_in_top[3:0]``). Chains built from ``SDFH`` flops invert: each chain's
-record in ``build/<level>/place/scan_chains.json`` says whether it inverts
-overall. Hold both at 0 in the functional modes.
+In shift, ``test_mode`` and ``scan_en`` are high and ``clk_core`` runs at
+100 MHz. Hold both at 0 in the functional modes. The chains are stitched
+after the floorplan and exist only in the placed and routed netlists. The
+RTL ties ``scan_out_top`` and ``scan_out_ch`` low. The chains below are those
+that placement recorded in ``build/<level>/place/scan_chains.json`` for the
+layout of commit ``bc29ac8``.
 
-Power
------
+================  ==========================================  ======  ================  ==========================  =======
+chain             ports                                       flops   clock in shift    clock domain in function    inverts
+================  ==========================================  ======  ================  ==========================  =======
+slice c, line     ``scan_in_ch[3c]`` to ``scan_out_ch[3c]``    2,869  ``clk_core``      line clock of c             yes
+slice c, MAC      ``scan_in_ch[3c+1]`` to                        594  ``clk_core``      MAC clock of c              no
+                  ``scan_out_ch[3c+1]``
+slice c, core     ``scan_in_ch[3c+2]`` to                      1,866  ``clk_core``      ``clk_core``                no
+                  ``scan_out_ch[3c+2]``
+top 0             ``scan_in_top[0]`` to ``scan_out_top[0]``    3,492  ``clk_core``      ``clk_core``                no
+top 1             ``scan_in_top[1]`` to ``scan_out_top[1]``    3,492  ``clk_core``      ``clk_core``                no
+top 2             ``scan_in_top[2]`` to ``scan_out_top[2]``    3,493  ``clk_core``      ``clk_core``                yes
+top 3             ``scan_in_top[3]`` to ``scan_out_top[3]``      129  ``clk_core``      ``clk_cfg``                 yes
+================  ==========================================  ======  ================  ==========================  =======
 
-The top's supply grid ends in M8 and M9 straps. The static IR-drop budget is
-2% for the top and 1% for the slices, 3% together, with 6 mW for each
-``fakeram_256x128`` and 5 mW for each ``fakeram7_64x256``. The top's drop is
-analysed with bumps on the M9 straps at a 50 um pitch for each rail, VSS a
-half pitch off VDD, and five feed points under each 16 um pad
-(``signoff/rxpcs_top_bumps.toml``, written by ``make bump-sources``). Replace
-them with the chip's bump map when it is known.
+Every scan flop is an ``SDFH``, which has only the inverting output ``QN``, so
+each stage inverts its scan input. A chain of odd length therefore inverts
+from its input to its output. The routed top has only buffers between the
+channel scan ports and the slice pins, and each channel chain therefore
+inverts as the slice's does. No chain crosses from a slice into the top.
+
+The synchronizer stages, the reset synchronizers, the clock muxes and the
+divider stay off the chains, and the SRAMs have no test access. No mode times
+capture with ``test_mode`` high and ``scan_en`` low, or the switch of
+``scan_en``. Time the capture cycle of your scan test with constraints of
+your own.
+
+Power and IR drop
+-----------------
+
+The top's grid has M1 and M2 rails on every row, M5 and M6 straps as in the
+slice, M7 straps, and an M8 and M9 mesh that carries only the supply. The
+slice's grid ends in M6 straps, which are its supply pins, and the top
+joins them from M7. Over each SRAM, M5 straps join the macro's M4 supply pins.
+The block's supply pins are the M9 straps.
+
+======================  ==========  ============  ==========  ==========
+straps                  width (um)  spacing (um)  pitch (um)  offset (um)
+======================  ==========  ============  ==========  ==========
+M5                      0.120       0.144         4.32        1.08
+M6                      0.288       0.192         5.4         1.35
+M7                      0.544       0.512         10.8        2.0
+M8, M9                  1.6         1.6           10.8        4.0
+M5 over the SRAMs       0.120       0.555         1.35        1.0
+======================  ==========  ============  ==========  ==========
+
+The specification limits the static IR drop to 3% of the supply on each rail
+(18.9 mV at 0.63 V). Because the levels' drops add, the limit is split into 2%
+(12.6 mV) for the top, from the bumps to the slices' M6 pins and the SRAMs'
+pins, and 1% (6.3 mV) for the slice, from its M6 pins to its cells.
+
+No bump map was known when the block was laid out, so the top's drop is
+analysed with assumed bumps. ``make bump-sources`` writes them to
+``signoff/rxpcs_top_bumps.toml`` from the M9 straps of the floorplan. Each rail
+has its bumps on a 50 um square grid, with VSS half a pitch off VDD in both
+directions. Each bump is a 16 um pad, and every M9 strap of its rail under the
+pad is fed at five points spread over the pad's width, or the nearest strap
+where none lies under it. The file written at commit ``220ac86`` holds 66 VDD
+bumps with 480 feed points and 55 VSS bumps with 400.
+
+Your bump map replaces the assumed one. Give the feed points of your bumps on
+the M9 straps in the same form and analyse the top's drop again, because the
+block's IR figures hold only for the assumed map.
+
+Results
+-------
+
+``make flat-timing`` on the layout of commit ``bc29ac8`` times the top with
+its eight slices as one netlist, with the parasitics of both levels. Every
+total negative slack is 0.
+
+=========  ===============  ==============  ===============  ==============
+mode       setup, SS (ps)   hold, SS (ps)   setup, FF (ps)   hold, FF (ps)
+=========  ===============  ==============  ===============  ==============
+func25     +48.9            +36.8           +241.8           +11.8
+func10     +48.9            +36.8           +241.8           +11.8
+shift      +174.0           +36.8           +583.6           +11.8
+=========  ===============  ==============  ===============  ==============
+
+The sizes come from synthesis of the present RTL, from the placed netlists
+and from ``make physical-checks`` on the same layout. Cell counts leave out
+taps and fillers.
+
+=================================  ======================  ==========================
+figure                             ``rxpcs_slice``         ``rxpcs_top``
+=================================  ======================  ==========================
+standard cells after synthesis     15,448                  32,576
+standard cells after placement     16,829                  58,876
+standard cells after routing       20,190                  72,904
+die                                58.320 x 112.860 um     568.944 x 298.620 um
+routed utilization of the core     57.6%                   58.3%, with the SRAMs and
+                                                           the slices' outlines
+SLVT cells after routing           364 (1.8%)              4,390 (6.0%)
+=================================  ======================  ==========================
+
+The routed block has 234,424 standard cells, 3.11% of them SLVT against the
+specification's cap of 32%. The IR drop of each level and of both together,
+the power and the sign-off slacks of each level are those of the sign-off
+run recorded in ``runs/signoff.csv``.
+
+Estimates from the SRAM models
+------------------------------
+
+The kit's ``fakeram_256x128`` and ``fakeram7_64x256`` come with one typical
+Liberty view and an abstract, and no layout. Every figure that depends on
+them is an estimate:
+
+* SRAM timing. The one view is read at the slow and fast corners alike, and
+  the constraints derate the SRAM cell delays by 10% either way. The decoder
+  read path, the payload buffer reads and the load of the SRAM clock pins on
+  the ``clk_core`` tree rest on it.
+* SRAM power. Each ``fakeram_256x128`` is assumed to draw 6 mW and each
+  ``fakeram7_64x256`` 5 mW, 136 mW for the 24 macros.
+* IR drop. The top's drop carries these currents at the SRAM pins.
+* Layout. The top's GDS holds the SRAMs as their abstracts, and DRC and LVS
+  inside them wait for the real macros.
+
+Once your SRAMs' views are known, analyse the top's timing, power and IR drop
+again with them.

@@ -121,8 +121,10 @@ unit                    function
                         ``cfg_clk``
 ======================  ======================================================
 
-The top is estimated at 18,000 cells. The block is about 218,000 cells in all
-(estimate). The 257-bit shifter and the correlator run at 805.664 MHz under the
+The top was estimated at 18,000 cells and the block at about 218,000 in all.
+After synthesis the slice is about 15,500 cells, the top about 32,000 and the
+block about 156,000. Sizes gives the figures and the reasons for the
+differences. The 257-bit shifter and the correlator run at 805.664 MHz under the
 SLVT cap of 32% of cells, so their depth is set in the RTL by pipelining and
 not left to cell choice. The aligner's bit-offset recurrence (fill + 32 - 257
 when a block is taken) closes in one line cycle.
@@ -408,16 +410,19 @@ Floorplan
     | [A|B] [A|B] [A|B] [A|B] [A|B] [A|B] [A|B] [A|B]  ingress, 84 um  |
     | [ P ] [ P ] [ P ] [ P ] [ P ] [ P ] [ P ] [ P ]  payload, 46.8 um|
     | clock trunks, slice interface                        band ~8 um  |
-   W| S0 | S1 | S2 | S3 | S4 | S5 | S6 | S7 |   slices 56 x 112 um      |
+   W| S0 | S1 | S2 | S3 | S4 | S5 | S6 | S7 |   slices 58 x 113 um      |
     | port buffers                                         band ~6 um  |
     +------------------------------------------------------------------+
     south edge: SerDes, MAC, resets and scan of each channel under its slice
 
 The slices sit in one row along the south edge, channel 0 in the west. A
-slice is about 56 x 112 um at 52% utilization (25,000 cells of about
-0.13 um\ :sup:`2`), and the channels between slices are 12 um wide. The
-shifters are wire-bound, so the 1:2 shape keeps the 257-bit shifter's
-columns short. The slice outline is set from the first synthesis.
+slice is placed at 52% utilization, and the channels between slices are
+12 um wide. The shifters are wire-bound, so the 1:2 shape keeps the 257-bit
+shifter's columns short. The slice's core is sized from the area that is
+placed: the synthesized cells with every flop counted at its scan twin's
+area, a buffer for each port and scan enable branch, and the taps. This gives
+a die of 58.32 x 112.86 um (6,582 um\ :sup:`2`) for the 15,448 cells of
+``FIFO_DEPTH`` 12 (run R10).
 
 Each channel owns a column of 68 um: its slice, its payload buffer above it and
 its two ingress macros above that. The ingress macros (16.72 x 84 um) sit next
@@ -428,8 +433,10 @@ logic channel with the pair's write and read registers. The payload macro
 Macros obstruct M1 to M4, so buses cross them on M5 to M7. The west end holds
 the AXI4-Lite registers, the divider and the clock entry points.
 
-The die is about 550 x 290 um (estimate): 8 x 56 um of slices and 7 x 12 um
-of channels give 532 um, and 6 + 112 + 8 + 46.8 + 84 + 30 um give 287 um.
+The die is 568.944 x 298.620 um (run R10). It follows from the slices: eight
+58.32 um slices and seven 12 um channels give 492.2 um, with the west band
+and the east margin on either side, and the slice row, the macro rows and
+the bands give the height.
 
 ==========  ==========================================================
 edge        pins
@@ -529,26 +536,51 @@ slice, from its M6 pins to its cells. Each ``sram_256x128`` is assumed to draw
 Sizes
 -----
 
-=============================  ==============================  ============
+=============================  ==============================  ==============================
 item                           size                            note
-=============================  ==============================  ============
-slice                          25,000 cells, 56 x 112 um       estimate
-top logic                      18,000 cells                    estimate
-block                          about 218,000 cells             estimate
+=============================  ==============================  ==============================
+slice                          about 15,500 cells              synthesis, ``FIFO_DEPTH`` 12
+slice outline                  58.32 x 112.86 um               floorplan, 52% placed
+top logic                      about 32,000 cells              synthesis
+block                          about 156,000 cells             eight slices and the top,
+                                                               synthesis
 ingress macros                 16 x ``fakeram_256x128``
 payload macros                 8 x ``fakeram7_64x256``
 SRAM area                      34,920 um\ :sup:`2`
-die                            550 x 290 um                    estimate
-=============================  ==============================  ============
+die                            568.944 x 298.620 um            floorplan
+=============================  ==============================  ==============================
 
-``FIFO_DEPTH`` sets both FIFOs of the slice. It was planned at 8 and is
-accepted from 4 to 12, and the first synthesis set it to bring the slice
-nearest 25,000 cells. The slice came out at 12,383, 13,811 and 15,457 cells
-at depths 4, 8 and 12, so no depth reaches the estimate and ``FIFO_DEPTH`` is
-12, the nearest. The correlator came out at about half of its estimate,
-which accounts for most of the difference. For depths that are not powers of two the Gray
-pointers take the middle 2 x ``FIFO_DEPTH`` codes of the reflected Gray code,
-so the wrap changes one bit like every other step.
+The first estimates were 25,000 cells for the slice, 18,000 for the top and
+about 218,000 for the block. Synthesis of the present RTL gives 15,448 cells
+for the slice and 32,576 standard cells for the top, whose synthesis log
+counts 32,608 with the eight slices and 24 SRAMs as cells. The block therefore
+has 8 x 15,448 + 32,576 = 156,160 cells after synthesis, about 62,000 fewer
+than estimated.
+
+The slice is 9,552 cells under its estimate. The correlator came out at about
+4,800 cells against its estimate of 10,000 when synthesized alone, which
+accounts for most of the difference. ``FIFO_DEPTH`` sets both FIFOs of the
+slice. It was planned at 8 and is accepted from 4 to 12, and the first
+synthesis set it to bring the slice nearest 25,000 cells. The slice came out
+at 12,383, 13,811 and 15,457 cells at depths 4, 8 and 12, so no depth reaches
+the estimate and ``FIFO_DEPTH`` is 12, the nearest. For depths that are not
+powers of two the Gray pointers take the middle 2 x ``FIFO_DEPTH`` codes of
+the reflected Gray code, so the wrap changes one bit like every other step.
+
+The top is 14,576 cells over its estimate. Synthesis infers no clock gates, so
+the top's output stage (eight entries of 261 bits), its 64 counters and its
+wide enabled registers are built as flops with multiplexers. Both levels stay
+under their locked limits of 50,000 and 36,000 cells.
+
+Placement adds the port and scan enable buffers and the buffers of timing
+repair, and routing adds the clock trees and the hold buffers. In the layout
+of commit ``bc29ac8`` the slice has 16,829 standard cells after placement and
+20,190 after routing, and the top has 58,876 and 72,904. The routed block
+thus has 234,424 standard cells. Taps and fillers are not counted. Logic
+gates and registers stay within six cells of their synthesized counts, and
+the growth is buffers and inverters alone. The routed counts are those of
+``make physical-checks``, and the placed counts are taken from the placed
+netlists.
 
 Verification
 ------------
