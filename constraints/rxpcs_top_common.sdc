@@ -3,15 +3,16 @@
 source /opt/signoff/sdc.tcl
 
 # Port budgets of the clocks that reach only the slices
-# The router's session counts hardened blocks as no registers, so at_mean_arrival gives these
-# clocks no reference pin there and their budgets count from the ideal clock, 200 ps ahead of the
-# slices' clock pins. Hold repair then padded the line and MAC scan inputs by 900 ps. A session
-# that lists these clocks in port_reference_slices (the layout stages and flat timing) refers them
-# to the slice clock pin nearest the mean, as the sign-off session on the slices' timing views
-# does. Flat, a slice's pin is hierarchical, so the first cell inside it stands for it.
+# These clocks have no register at the top. at_mean_arrival finds no reference pin for them once the
+# slices are blocks or timing views, so their budgets would count from the ideal clock edge, some
+# 200 ps ahead of the slices' clock pins, and hold repair padded the line and MAC scan inputs by
+# 900 ps. Once the trees are built, their budgets count from the slice clock pin nearest the mean
+# instead, in every session. Flat, a slice's pin is hierarchical, so the first cell inside it
+# stands for it.
+set ::port_reference_slices {clk_l25 clk_l10 clk_m25 clk_m10}
+
 proc port_arrival {clock} {
-  if {![info exists ::port_reference_slices] || $clock ni $::port_reference_slices
-      || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+  if {$clock ni $::port_reference_slices || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
     return [at_mean_arrival $clock]
   }
   set_propagated_clock [all_clocks]

@@ -509,10 +509,6 @@ if {[catch {
   set sta_recovery_removal_checks_enabled 1
   set ::clock_tree_built 1
 
-  # Count the port budgets of the line and MAC clocks from the slices' clock pins, as the top's
-  # layout and sign-off on the timing views do, so that the two timings compare
-  set ::port_reference_slices {clk_l25 clk_l10 clk_m25 clk_m10}
-
   # Read the slice's own constraints in every copy
   # Each copy reads the files that the slice's sign-off reads in this mode, under current_instance,
   # so that their patterns match as in the slice. They come first, so that the top's port budgets

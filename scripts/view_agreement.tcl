@@ -382,11 +382,9 @@ if {[catch {
   agree_note "$name: parasitics read, $unannotated drivers unannotated"
 
   # Read the constraints
-  # The view session sets what the flat timing sets for the top's constraints: built clock trees,
-  # and port budgets of the line and MAC clocks counted from the slices' clock pins.
+  # The view session sets what the flat timing sets for the top's constraints: built clock trees.
   set sta_recovery_removal_checks_enabled 1
   set ::clock_tree_built 1
-  set ::port_reference_slices {clk_l25 clk_l10 clk_m25 clk_m10}
   foreach sdc $sdc_files {
     agree_note "$name: reading [file tail $sdc]"
     read_sdc $sdc

@@ -95,6 +95,3 @@ set place_density 0.62
 # clk_cfg took a tree of 17 levels and 519 ps, over the clock's 700 ps cap once the divider is added.
 set config_region {1.08 60.0 10.0 270.0}
 set config_instances {u_axil_registers.* u_cfg_reset.* u_clock_divider.*}
-
-# Port budgets of the clocks that reach only the slices count from a slice clock pin
-set port_reference_slices {clk_l25 clk_l10 clk_m25 clk_m10}
