@@ -80,7 +80,7 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	  --out $(BUILD)/signoff/$(LEVEL).early
 
 # Sign-off of both levels from one run
-# The slice is laid out and its views written first. Its sign-off then runs beside the top's
+# The slice is laid out and its views and GDS written first. Its sign-off then runs beside the top's
 # layout, the top's sign-off beside the own checks, and each result is recorded. The run fails
 # when any of them fails, and lists them all first.
 SIGNOFF_THREADS ?= 4
@@ -88,7 +88,7 @@ SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.rc
-	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views
+	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views gds
 	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
 	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
