@@ -8,3 +8,6 @@ set hold_margin 10
 # the flow's extraction and sign-off's.
 set eco_hold_margin 10
 set eco_setup_margin 10
+
+# Buffer of an input port that the repairs left unbuffered
+set eco_port_buffer BUFx2_ASAP7_75t_R

@@ -39,49 +39,38 @@ foreach net [$block getNets] {
   }
 }
 
-# Note the input ports that drive one buffer
-proc input_port_buffers {block} {
-  set buffered [dict create]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set master [[[lindex [$net getITerms] 0] getInst] getMaster]
-    if {[string match {BUF*} [$master getName]]} {
-      dict set buffered [$bterm getName] [$master getName]
-    }
-  }
-  return $buffered
-}
-set port_buffers [input_port_buffers $block]
-
 # Repair hold, then setup, on the extracted routes
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# Buffer again each input port whose buffer the repair removed, since sign-off wants none to meet
-# logic directly
-set kept [input_port_buffers $block]
-dict for {port master} $port_buffers {
-  if {[dict exists $kept $port]} {
+# Buffer each input port that no longer drives one buffer alone
+# The repairs of the earlier stages take port buffers out where that gains time, and sign-off wants
+# no port to meet logic directly. Clock ports drive one tree buffer and pass as they are.
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL"} {
     continue
   }
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
-  set net [odb::dbNet_create $block ${port}_buffered]
-  foreach iterm [$port_net getITerms] {
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1
+      && [string match {BUF*} [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  set port [$bterm getName]
+  set name [string map {\[ _ \] _} $port]
+  set net [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_port_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_buffer] ${name}_port_buffer]
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net
   set rect [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   $buffer setLocation [$rect xMin] [$rect yMin]
   $buffer setPlacementStatus PLACED
-  flow_note "eco: buffered input port $port again with $master"
+  flow_note "eco: buffered input port $port, which drove [llength $loads] pins"
 }
 detailed_placement
 check_placement
