@@ -62,6 +62,7 @@ include flow/flow.mk
 include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include scripts/ir.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 
