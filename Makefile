@@ -123,14 +123,24 @@ model-test:
 	python3 -m pytest -q model/tests
 
 # Continuous integration
-CI_STEPS := tools-check \
-  bench.rxpcs_slice bench.rxpcs_top model-test \
+# The two bench runs take most of the time, so they start first in the background and the other
+# steps run one after another beside them.
+CI_BACKGROUND := bench.rxpcs_top bench.rxpcs_slice
+CI_STEPS := tools-check model-test \
   unit-line unit-slice unit-top gray-check four-state rate-switch \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
+CI_LOGS := $(BUILD)/ci
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.rc $(CI_LOGS)/*.log
+	@for step in $(CI_BACKGROUND); do \
+	  target=$${step%%.*}; level=$${step#*.}; \
+	  echo "=== $$step started in the background"; \
+	  { start=$$(date +%s); $(MAKE) --no-print-directory LEVEL=$$level $$target > $(CI_LOGS)/$$step.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.rc; } & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  target=$${step%%.*}; level=$${step#*.}; \
 	  [ "$$level" = "$$step" ] && level=$(LEVEL); \
@@ -142,6 +152,17 @@ ci:
 	    failed=$$((failed + 1)); verdict=FAILED; \
 	  fi; \
 	  echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	wait; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "=== $$step"; \
+	  cat $(CI_LOGS)/$$step.log; \
+	  if [ -f $(CI_LOGS)/$$step.rc ] && [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.rc)" = 0 ]; then \
+	    passed=$$((passed + 1)); verdict=passed; \
+	  else \
+	    failed=$$((failed + 1)); verdict=FAILED; \
+	  fi; \
+	  echo "=== $$step $$verdict in $$(cut -s -d' ' -f2 $(CI_LOGS)/$$step.rc 2>/dev/null) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
