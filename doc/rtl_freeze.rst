@@ -31,3 +31,24 @@ The slice is placed eight times in one row along the top's south edge at a
 column pitch of 65.568 um, with 12 um channels between the slices. The
 utilization and SLVT figures are those of ``make physical-checks`` on the
 routed databases.
+
+Changes after the freeze
+------------------------
+
+================  ============================================================
+commit            change and reason
+================  ============================================================
+``5e2a5bc``       The decoder return path reads ``dec_rx_eof`` and counts
+                  malformed returns in ``RET_MALFORMED``. A review found that
+                  a return of 66 or 68 beats, a ``dec_rx_sof`` inside a
+                  codeword or a tag with nothing in flight was handled in a
+                  way that the specification did not state (review row S8,
+                  bench run ``malformed``). The top has 32,576 cells after
+                  synthesis with this change.
+================  ============================================================
+
+The slice's outline changed after the freeze as well, from the core sizing
+above to 52% of the placed, scan-inserted area (run R10): the die is now
+58.320 x 112.860 um, the top's die 568.944 x 298.620 um with a column pitch
+of 70.320 um. The table above keeps the figures of the frozen layout, and the
+README gives those of the last sign-off run.
