@@ -25,9 +25,23 @@ R08    d2e18e6   rxpcs_top    routing, ECO   +72.4 / +72.4 (SS,        0        
                                                                                                edges)
 R09    a09e059   rxpcs_top    sign-off       +84.6 / +84.6 (SS)        0         +12.1 (FF)    0            0 (deck)    59.3% of the core with
                                                                                                                         macros
+R10    64ed237   both         GDS            slice +164.0, top +12.3   0         slice +1.5,   0            0           slice 53.0% placed, 57.6%
+                                             (SS, flow extraction in             top +12.5                              routed, die 6,582 um2; top
+                                             the session)                        (FF)                                   die 169,898 um2
+R11    bc29ac8   both         GDS, flat      top +48.0 (SS, SPEF       0         +12.6 (FF);   0            0           as R10
+                              timing         read back); flat +48.9              flat +11.8
+R12    64ed237   rxpcs_top    sign-off       +23.0 (SS)                0         -131.2 (TT,   0            not run     as R10; IR 1.358% (VDD),
+                              (slack,                                            scan_in_ch,                            1.262% (VSS)
+                              clocks, ir)                                        ideal budget
+                                                                                 of R11)
+R13    4db2a23   both         sign-off       slice +165.8, top +61.5   0         slice +8.0,   0            0 (deck)    slice 57.6%, top 58.3% with
+                              (record)       (SS); flat +49.1                    top +10.6                              macros; IR 1.37% top
+                                                                                 (FF)
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R03_slice_placement`, :doc:`R04_top_placement`,
 :doc:`R05_slice_routed`, :doc:`R06_slice_signoff`, :doc:`R07_slice_record`,
-:doc:`R08_top_clock_route`, :doc:`R09_top_signoff`.
+:doc:`R08_top_clock_route`, :doc:`R09_top_signoff`,
+:doc:`R10_slice_outline`, :doc:`R11_views_flat`, :doc:`R12_top_ir`,
+:doc:`R13_signoff`.

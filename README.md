@@ -11,34 +11,52 @@ the MAC's full rate with idles in the gaps. The block is built in ASAP7 at
 times, under a top (`rxpcs_top`) that holds 24 SRAMs, the dispatcher to the
 decoder, the return path and the AXI4-Lite registers.
 
-![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_routed.png)
+![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_small.png)
 
-The picture is the routed top of run R08 (`runs/R08_top_clock_route.rst`).
+The picture is the routed top of run R13 (`runs/R13_signoff.rst`). Larger
+pictures of both levels are in `doc/images/`.
 
 ## Status
 
-The RTL is frozen at commit `f48d132` ([doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
-Both levels are routed to GDS. The slice's recorded whole sign-off run gave
-SIGNOFF PASS in func25, func10 and shift (run R07). The top's whole run
-(run R09) passed 28 checks and failed `ir`, where the drop is 2.03% (VDD) and 2.07% (VSS) against the top's 2% share; flat timing across the levels misses setup in func25 on the scan inputs of the slices' line chains. The design is **not signed off**: `signoff/pending`
-lists every open item with its figure.
+The RTL is frozen at commit `f48d132`, with one change after the freeze
+(the decoder return path, [doc/rtl_freeze.rst](doc/rtl_freeze.rst)). One
+`make signoff` from a clean checkout of commit `4db2a23` (run R13,
+[runs/R13_signoff.rst](runs/R13_signoff.rst)) built both levels to GDS and gave
+**SIGNOFF PASS rxpcs_top** and **SIGNOFF PASS rxpcs_slice**, both with `--record`,
+in func25, func10 and shift. In the same run flat timing, the physical checks,
+the scan shift of every chain at both levels, the four-state reset check and
+both rate-switch simulations passed. The run recorded both levels in `runs/signoff.csv`.
+
+The design is **not yet signed off as a whole**, because one of the
+project's own checks fails in that run: the comparison of the slice's timing
+views with flat timing (`make view-agreement`). 183 of 37,536 pin slacks
+differ by more than 20 ps, by at most 45.1 ps, and every one reads less slack
+on the views than flat, so the top's timing on the views errs on the safe
+side. `signoff/pending` holds this one row with its cause, and `make signoff`
+ends with exit 2 for it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +166.4 ps (SS), hold +13.5 ps (FF) | R07 f48d132 |
-| `clk_core` and every clock, top | setup and hold >= 0 in func25, func10, shift | setup +84.6 ps (SS) in func25 and func10, +451.6 ps in shift; hold +12.1 ps (FF), slices by their views | R09 a09e059 |
-| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at every corner | R07 f48d132 |
-| shift, slice | 100 MHz | setup +336.4 ps (SS), hold +13.5 ps (FF) | R07 f48d132 |
-| flat timing, top with 8 slices | setup and hold >= 0, every mode, SS and FF | func25 SS setup -246.7 ps (scan inputs of the line chains); all else met, hold +12.4 ps (FF) | `make flat-timing`, a09e059 |
-| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R07, R09 |
-| insertion delay | 600 ps cap, 700 ps for `clk_cfg` | 432.8 ps (`clk_l10`), `clk_cfg` 442.4 ps, flat, SS | `make flat-timing` |
-| skew | 80 ps in a slice, 100 ps across levels | 27.6 ps, 64.6 ps (`clk_core`), flat, SS | `make flat-timing` |
-| static IR drop | slice 1%, top 2%, 3% together | slice 0.22%; top 2.03% (VDD) and 2.07% (VSS), over its 2% share | R07, R09 |
-| SLVT share | at most 32% of cells | 2.9% (slice 1.8%, top 5.4%) | `make physical-checks` |
-| utilization | slice about 52% at floorplan | slice 68.0%, top 59.3% with macros | `make physical-checks` |
-| scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift` |
-| coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.3% / 97.9% | R07, R09 |
-| cells | slice 25,000, top 18,000 (estimates) | slice 15,448, top 32,354 after synthesis | R07, R09 |
+| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +165.8 ps (SS), hold +8.0 ps (FF) | R13 `4db2a23` |
+| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at SS, TT and FF | R13 `4db2a23` |
+| shift, slice | 100 MHz | setup +355.0 ps (SS), hold +8.0 ps (FF) | R13 `4db2a23` |
+| every clock, top | setup and hold >= 0 in func25, func10, shift | setup +61.5 ps (SS) in func25 and func10, +330.9 ps in shift; hold +10.6 ps (FF); slices by their views | R13 `4db2a23` |
+| flat timing, top with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +49.1 ps (SS, func25 and func10), +173.9 ps (shift); hold +11.8 ps (FF) | `make flat-timing`, R13 |
+| slice views against flat timing | every pin within about 20 ps | **open**: 183 of 37,536 slacks over 20 ps, worst 45.1 ps, all pessimistic | `make view-agreement`, R13 |
+| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R13 |
+| insertion delay | 600 ps cap, 700 ps for `clk_cfg` | 457.4 ps (`clk_l10`), `clk_cfg` 489.7 ps, flat, SS | `make flat-timing`, R13 |
+| skew | 80 ps in a slice, 100 ps across levels | 27.3 ps (`clk_l25`), 47.1 ps (`clk_core`), flat, SS | `make flat-timing`, R13 |
+| port-register skew | sign-off's limit of each clock | slice 9.9 ps, top 26.1 ps | R13 |
+| static IR drop | slice 1%, top 2%, 3% together | slice 0.18%, top 1.37% (VDD, 9.56 mV) and 1.28% (VSS), together 1.54% | R13, `make physical-checks` |
+| SLVT share | at most 32% of cells | 3.11% (slice 1.8%, top 6.0%) | `make physical-checks`, R13 |
+| slice utilization | 52% +/- 2 points, placed with scan | 53.0% placed, 57.6% routed | `make physical-checks`, R13 |
+| outline | slice 6,300 to 6,900 um2, top at most 180,000 um2 | slice 58.32 x 112.86 um (6,582 um2), top 568.944 x 298.620 um (169,898 um2) | R13 |
+| scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift`, R13 |
+| rate switch | no mux phase under 620.6 ps (line) or 1,280 ps (MAC) | zero delay 620.606 ps and 1,280 ps; routed slice at SS and FF no shorter than steady running; 0 errors on the other channels | `make rate-switch`, `make rate-switch-sdf`, R13 |
+| coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.4% / 98.3% | R13 |
+| mutants | 85% of all, 70% of control | slice 96.7% / 80.0%, top 86.7% / 80.0% | R13 |
+| power | reported | slice 5.67 mW, top 282.7 mW (`sustained` run) | R13 |
+| cells | slice 25,000, top 18,000 (first estimates) | slice 15,448, top 32,576 after synthesis | R13 |
 
 `FIFO_DEPTH` is 12: no allowed depth (4 to 12) brings the slice near its
 25,000-cell estimate, and 12 is the nearest (run R01).
@@ -59,13 +77,16 @@ in [tools/README.rst](tools/README.rst).
 | `make equiv LEVEL=...`, `make equiv-place LEVEL=...` | equivalence of the synthesized or placed netlist with the RTL |
 | `make bench LEVEL=...` | the sign-off command's design, bench and mutant checks |
 | `make unit-line unit-slice unit-top gray-check four-state rate-switch` | the own simulations |
+| `make rate-switch-sdf` | the rate switch on the routed slice with its slow and fast delays |
 | `make early LEVEL=...` | the sign-off command's early constraint checks |
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
-| `make signoff` | every level to GDS and the whole sign-off of each |
+| `make signoff` | every level to GDS, the whole sign-off of each with `--record`, and every own check below, from one run |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
-| `make flat-timing`, `make physical-checks` | flat timing across the levels, insertion delay and skew; SLVT share, utilization and IR drop of both levels |
+| `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
+| `make handoff` | every hand-off view of both levels with a manifest, in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
+| `make ir-layers` | the top's static drop on each layer, for the routed grid and the grid before R12 |
 | `make bump-sources` | the top's bump feed points for IR drop, from its floorplan |
 
 `build/` is where every result goes. Make it a link to a folder outside the
@@ -84,7 +105,7 @@ redone when the content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: per-level setup, floorplan and clock files, stage scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing and physical checks |
+| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing, view agreement, physical checks, hand-off views, IR by layer |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, formats, review table |
