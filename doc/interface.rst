@@ -268,13 +268,19 @@ offset   register        bits    access  reset  content
 
 ``CTRL`` reaches the slice through a register in ``clk_core``. Clearing ENABLE
 lets a burst in progress end normally and starts no new one. The slice takes
-THRESHOLD into the line domain only while ENABLE is 0, so you must change it
-with the channel disabled. A write of THRESHOLD while ENABLE is 1 is stored
-and read back, and takes effect when the channel is next disabled. A change of
-RATE_10G switches both clock muxes of the channel. The line and MAC domains of
-the channel are held in reset until both muxes run at the new rate, so a
-burst in progress is lost and the channel flushes. Other channels are not
-affected.
+THRESHOLD into the line domain only while ENABLE is 0. A write of THRESHOLD
+while ENABLE is 1 is stored and reads back at once, but the channel keeps
+judging start and end delimiters by the previous value until ENABLE is next
+cleared. The new value then also judges the end delimiter of a burst in
+progress. A change of RATE_10G switches both clock muxes of the channel. The
+line and MAC domains of the channel are held in reset until both muxes run at
+the new rate, so a burst in progress is lost and the channel flushes. Other
+channels are not affected.
+
+PAYLOADS counts a payload when the payload buffer hands its last word to the
+slice. A payload that a MAC reset cuts before then does not count, and one cut
+later counts although its end never reaches the MAC. Resets in
+:doc:`specification` gives the MAC words between which this happens.
 
 Requests that meet
 ------------------

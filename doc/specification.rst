@@ -78,6 +78,12 @@ sends 113 words to the slice's egress FIFO, and the idle reinserter
 descrambles, transcodes and decodes them into MAC words. Whenever no whole
 257-bit block is ready, it sends the idle word.
 
+The slice takes the channel's ``THRESHOLD`` into the line domain only while
+the channel is disabled. A ``THRESHOLD`` written while ``ENABLE`` is 1 reads
+back at once, but start and end delimiters are judged by the previous value
+until ``ENABLE`` is next cleared. From then on the new value applies, also to
+the end delimiter of a burst that is still in progress.
+
 Units
 -----
 
@@ -321,6 +327,15 @@ reset                effect
                      in-flight count is zero. ``mac_rxd`` and ``mac_rxc``
                      carry the idle word.
 ===================  =========================================================
+
+A payload that a MAC reset cuts counts in ``PAYLOADS`` only if the payload
+buffer had already handed its last word to the slice, and the rest of it never
+reaches the MAC. The slice holds at most ``FIFO_DEPTH`` + 1 words that the
+reinserter has not taken, and while the MAC shows block b the reinserter has
+taken at most 2b + 5 of the 113 words. With ``FIFO_DEPTH`` at 12 the payload
+therefore does not count when the reset comes before the MAC has shown word
+192 of its 224 words (block 48), and it always counts once its last block
+(words 220 to 223) has started.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 channels accept nothing while ``s_axil_aresetn`` is low or ``clk_cfg`` is

@@ -95,10 +95,16 @@ module rxpcs_tb;
   endfunction
 
   // Generate the clocks
+  // A run may change the clk_core period for a while, or hold the line and MAC clocks high, which they
+  // reach at their next edge.
+  real core_nominal_ns = 0.0;
+  bit line_mac_hold = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
       core_period_ns = 1.0;
     end
+    core_nominal_ns = core_period_ns;
     forever begin
       #(core_period_ns / 2.0) clk_core = ~clk_core;
     end
@@ -108,28 +114,40 @@ module rxpcs_tb;
   initial begin
     #0.311;
     forever begin
-      #(L25_PERIOD_NS / 2.0) clk_l25 = ~clk_l25;
+      #(L25_PERIOD_NS / 2.0);
+      if (!line_mac_hold || !clk_l25) begin
+        clk_l25 = ~clk_l25;
+      end
     end
   end
 
   initial begin
     #0.737;
     forever begin
-      #(L10_PERIOD_NS / 2.0) clk_l10 = ~clk_l10;
+      #(L10_PERIOD_NS / 2.0);
+      if (!line_mac_hold || !clk_l10) begin
+        clk_l10 = ~clk_l10;
+      end
     end
   end
 
   initial begin
     #0.453;
     forever begin
-      #(M25_PERIOD_NS / 2.0) clk_m25 = ~clk_m25;
+      #(M25_PERIOD_NS / 2.0);
+      if (!line_mac_hold || !clk_m25) begin
+        clk_m25 = ~clk_m25;
+      end
     end
   end
 
   initial begin
     #1.129;
     forever begin
-      #(M10_PERIOD_NS / 2.0) clk_m10 = ~clk_m10;
+      #(M10_PERIOD_NS / 2.0);
+      if (!line_mac_hold || !clk_m10) begin
+        clk_m10 = ~clk_m10;
+      end
     end
   end
 
@@ -137,6 +155,7 @@ module rxpcs_tb;
   bit line_rate_10g[CHANNELS] = '{default: 0};
   bit mac_rate_10g[CHANNELS] = '{default: 0};
   int threshold[CHANNELS] = '{default: 0};
+  int line_threshold[CHANNELS] = '{default: THRESHOLD_RESET};
 
   // Drive the lines
   channel_source source[CHANNELS];
@@ -162,11 +181,14 @@ module rxpcs_tb;
     assign serdes_rxd[32*c +: 32] = serdes_word[c];
 
     // Change the word on the falling edge, half a period away from the sampling edge
+    // In test mode every line runs on clk_core.
     always begin
-      if (line_rate_10g[c]) begin
-        @(negedge clk_l10);
+      if (test_mode) begin
+        @(negedge clk_core);
+      end else if (line_rate_10g[c]) begin
+        @(negedge clk_l10 or posedge test_mode);
       end else begin
-        @(negedge clk_l25);
+        @(negedge clk_l25 or posedge test_mode);
       end
       serdes_word[c] = line[c].next_word($realtime);
     end
@@ -186,6 +208,8 @@ module rxpcs_tb;
     codeword cw;
     bit found;
     bit ended;
+    bit [63:0] flips;
+    int tries;
 
     if (offset < 0) begin
       offset = random.below(SERDES_WIDTH);
@@ -193,11 +217,22 @@ module rxpcs_tb;
     if (preamble_words < 0) begin
       preamble_words = random.between(1, 3);
     end
-    found = enabled[c] && start_errors <= threshold[c];
-    ended = found && end_errors <= threshold[c];
+    found = enabled[c] && start_errors <= line_threshold[c];
+    ended = found && end_errors <= line_threshold[c];
 
     line[c].put_idle(SERDES_WIDTH * preamble_words + offset);
-    line[c].put_delimiter(START_DELIMITER, delimiter_flips(random, start_errors));
+
+    // Draw the errors again where a window that begins earlier on the idle line would match first
+    flips = delimiter_flips(random, start_errors);
+    tries = 0;
+    while (found && earlier_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill)) <= line_threshold[c]) begin
+      if (++tries == 100) begin
+        fail($sformatf("ch%0d: no start delimiter with %0d errors stands clear of the idle line", c, start_errors));
+        break;
+      end
+      flips = delimiter_flips(random, start_errors);
+    end
+    line[c].put_delimiter(START_DELIMITER, flips);
     for (int k = 0; k < count; k++) begin
       cw = source[c].next_codeword();
       if (tail >= 0) begin
@@ -295,6 +330,8 @@ module rxpcs_tb;
   } ready_mode_t;
 
   longint core_cycle = 0;
+  int core_reset_cycles = 0;
+  int core_run_cycles = 0;
   int latency = 150;
   ready_mode_t ready_mode = READY_ALWAYS;
   int ready_low_cycles = 300;
@@ -398,6 +435,102 @@ module rxpcs_tb;
     return -1;
   endfunction
 
+  // Check the round robin of the grants
+  // A channel is surely eligible when a whole codeword of it has been off the line long enough to be
+  // stored, its shadow has run out, its MAC side has been ready with nothing in flight for a while, and
+  // it has room in flight. Only its own grant, a MAC reset or a rate change takes that away. A grant
+  // follows the read of the codeword before it, which ends only after beat 50 of that codeword has
+  // passed dec_tx, so every channel surely eligible then and still now must come first. A grant that
+  // shows up soon after a flush may have been made before the flush, so the channel counts as flushing
+  // again until that codeword has returned.
+  localparam int ROUND_ROBIN_BEAT = 50;
+  localparam int MAC_QUIET_CYCLES = 200;
+  localparam int FLUSH_GUARD_CYCLES = 2000;
+
+  int rr_last = CHANNELS - 1;
+  bit [CHANNELS-1:0] rr_waiting = '0;
+  int rr_grants = 0;
+  int rr_contested = 0;
+  int rr_granted[CHANNELS] = '{default: 0};
+  int grant_order[$];
+  int mac_quiet[CHANNELS] = '{default: 0};
+  bit mac_flush_pending[CHANNELS] = '{default: 1};
+  bit mac_rate_seen[CHANNELS] = '{default: 0};
+
+  function automatic bit surely_eligible(int c);
+    realtime margin;
+    int drain;
+
+    if (core_run_cycles < 50 || ingress_skip_ok[c] || mac_quiet[c] < MAC_QUIET_CYCLES
+        || channel_in_flight[c] > MAX_IN_FLIGHT - 3 || ingress_expected[c].size() == 0) begin
+      return 1'b0;
+    end
+    if (rr_granted[c] > 0) begin
+      drain = grant_rate_10g[c] ? DRAIN_CYCLES_10G : DRAIN_CYCLES_25G;
+      if (ready_since_grant[c] < drain + 4) begin
+        return 1'b0;
+      end
+    end
+    margin = 40.0 * (line_rate_10g[c] ? L10_PERIOD_NS : L25_PERIOD_NS) + 20.0 * core_period_ns;
+    return ingress_expected[c][0].line_end >= 0.0 && $realtime - ingress_expected[c][0].line_end > margin;
+  endfunction
+
+  function automatic void check_round_robin(int granted);
+    int c;
+
+    rr_grants++;
+    grant_order.push_back(granted);
+    if ((rr_waiting & ~(8'(1) << granted)) != 0) begin
+      rr_contested++;
+    end
+    for (int step = 1; step < CHANNELS; step++) begin
+      c = (rr_last + step) % CHANNELS;
+      if (c == granted) begin
+        break;
+      end
+      if (rr_waiting[c] && surely_eligible(c)) begin
+        fail($sformatf("round robin: ch%0d granted after ch%0d while ch%0d was eligible", granted, rr_last, c));
+      end
+    end
+    rr_last = granted;
+    rr_waiting = '0;
+    rr_granted[granted]++;
+    if (mac_quiet[granted] < FLUSH_GUARD_CYCLES) begin
+      mac_flush_pending[granted] = 1'b1;
+    end
+  endfunction
+
+  // Count the words that a slow clk_core lost from a codeword
+  // A write into the full ingress FIFO is lost. The codeword buffer then writes the pair of a lost even
+  // word with the even word before it, which waits in its register, and leaves the pair of a lost odd
+  // word unwritten. The losses are never next to each other, so each beat tells which word it lost. Only
+  // the blocks cross the FIFO while the core is slow.
+  bit [127:0] kept_even;
+
+  function automatic void check_slow_core_beat(bit [255:0] data);
+    bit [127:0] even;
+    bit [127:0] odd;
+
+    even = tx_codeword.word(2 * tx_index);
+    odd = tx_codeword.word(2 * tx_index + 1);
+    if (tx_index == 0 || tx_index >= PAYLOAD_ROWS) begin
+      if (data != {odd, even}) begin
+        fail($sformatf("dec_tx: beat %0d of %s: expected %h got %h", tx_index, tx_codeword.name(), {odd, even},
+                       data));
+      end
+    end else if (data[255:128] != odd) begin
+      tx_codeword.words_lost++;
+      kept_even = even;
+    end else if (data[127:0] == even) begin
+      kept_even = even;
+    end else if (tx_index > 1 && data[127:0] == kept_even) begin
+      tx_codeword.words_lost++;
+    end else begin
+      fail($sformatf("dec_tx: beat %0d of %s holds neither its even word nor the one before", tx_index,
+                     tx_codeword.name()));
+    end
+  endfunction
+
   // Check a beat taken from dec_tx
   function automatic void take_beat(bit [255:0] data, int c, bit sof, bit eof);
     int position;
@@ -405,6 +538,7 @@ module rxpcs_tb;
 
     tx_beats++;
     if (sof) begin
+      check_round_robin(c);
       if (tx_open) begin
         fail($sformatf("dec_tx: sof for channel %0d inside a codeword of %s", c, tx_codeword.name()));
       end
@@ -466,12 +600,19 @@ module rxpcs_tb;
     if (c != tx_codeword.channel) begin
       fail($sformatf("dec_tx: beat %0d of %s tagged channel %0d", tx_index, tx_codeword.name(), c));
     end
-    if (data != tx_codeword.beat(tx_index)) begin
+    if (tx_codeword.slow_core) begin
+      check_slow_core_beat(data);
+    end else if (data != tx_codeword.beat(tx_index)) begin
       fail($sformatf("dec_tx: beat %0d of %s: expected %h got %h", tx_index, tx_codeword.name(),
                      tx_codeword.beat(tx_index), data));
     end
     if (eof != (tx_index == CODEWORD_BEATS - 1)) begin
       fail($sformatf("dec_tx: eof %0b on beat %0d of %s", eof, tx_index, tx_codeword.name()));
+    end
+    if (tx_index == ROUND_ROBIN_BEAT) begin
+      for (int other = 0; other < CHANNELS; other++) begin
+        rr_waiting[other] = other != c && surely_eligible(other);
+      end
     end
     tx_index++;
     if (eof || tx_index == CODEWORD_BEATS) begin
@@ -563,7 +704,8 @@ module rxpcs_tb;
     end else if (lost) begin
       framing_lost[c]++;
       note($sformatf("%s ends before its check: %s", rx_codeword.name(), order_text(rx_order)));
-    end else if (rx_corrupt || crc_of(rx_codeword.headers, rx_codeword.scrambled) != rx_codeword.crc) begin
+    end else if (rx_corrupt || rx_codeword.words_lost > 0
+                 || crc_of(rx_codeword.headers, rx_codeword.scrambled) != rx_codeword.crc) begin
       corrupted[c]++;
       note($sformatf("%s returns with a CRC error", rx_codeword.name()));
     end else begin
@@ -676,6 +818,9 @@ module rxpcs_tb;
 
   // Empty the decoder with the core reset
   function automatic void decoder_reset();
+    rr_last = CHANNELS - 1;
+    rr_waiting = '0;
+    rr_granted = '{default: 0};
     decoder_beats.delete();
     decoder_codewords.delete();
     tx_open = 1'b0;
@@ -688,9 +833,6 @@ module rxpcs_tb;
     inserted_beats.delete();
   endfunction
 
-  int core_reset_cycles = 0;
-  int core_run_cycles = 0;
-
   // Step the decoder port on each falling edge
   always @(negedge clk_core) begin
     bit ready;
@@ -700,6 +842,17 @@ module rxpcs_tb;
     core_run_cycles = rst_core_n ? core_run_cycles + 1 : 0;
     for (int c = 0; c < CHANNELS; c++) begin
       ready_since_grant[c] += longint'(dec_tx_ready === 1'b1);
+    end
+
+    // Follow each channel's MAC side for the round robin check
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rst_mac_n[c] !== 1'b1 || mac_rate_10g[c] != mac_rate_seen[c] || !rst_core_n || test_mode) begin
+        mac_flush_pending[c] = 1'b1;
+        mac_rate_seen[c] = mac_rate_10g[c];
+      end else if (mac_flush_pending[c] && channel_in_flight[c] == 0 && !(tx_open && tx_codeword.channel == c)) begin
+        mac_flush_pending[c] = 1'b0;
+      end
+      mac_quiet[c] = mac_flush_pending[c] ? 0 : mac_quiet[c] + 1;
     end
 
     // Check both directions in reset
@@ -746,13 +899,17 @@ module rxpcs_tb;
   // Monitor clocks and resets
 
   realtime cfg_rise = -1.0;
+  real cfg_rise_period = 0.0;
+  realtime cfg_check_from = 0.0;
   int cfg_edges_in_reset = 0;
   int cfg_high_checked = 0;
   int axi_reset_cycles = 0;
 
   // Check cfg_clk high phases
+  // In test mode cfg_clk is clk_core itself, and a phase that spans a change of test_mode is not judged.
   always @(posedge cfg_clk) begin
-    cfg_rise = core_run_cycles > 2 ? $realtime : -1.0;
+    cfg_rise = core_run_cycles > 2 && !test_mode && $realtime >= cfg_check_from ? $realtime : -1.0;
+    cfg_rise_period = core_period_ns;
     if (core_reset_cycles > 3) begin
       cfg_edges_in_reset++;
     end
@@ -761,7 +918,7 @@ module rxpcs_tb;
   always @(negedge cfg_clk) begin
     if (cfg_rise >= 0.0) begin
       cfg_high_checked++;
-      if ($realtime - cfg_rise < 0.999 * core_period_ns) begin
+      if ($realtime - cfg_rise < 0.999 * (cfg_rise_period < core_period_ns ? cfg_rise_period : core_period_ns)) begin
         fail($sformatf("cfg_clk high for only %0.3f ns", $realtime - cfg_rise));
       end
     end
@@ -794,10 +951,8 @@ module rxpcs_tb;
   int mac_payloads[CHANNELS] = '{default: 0};
   int mac_cut[CHANNELS] = '{default: 0};
   int mac_reset_cuts[CHANNELS] = '{default: 0};
-  int payload_slack[CHANNELS] = '{default: 0};
+  int payloads_uncounted[CHANNELS] = '{default: 0};
   int mac_fill[CHANNELS] = '{default: 0};
-  mac_word_t mac_last[CHANNELS];
-  bit mac_reset_first[CHANNELS] = '{default: 0};
   mac_word_t mac_stream[$];
   int mac_stream_seen = 0;
 
@@ -868,22 +1023,15 @@ module rxpcs_tb;
         mac_payload_end(c);
       end
 
-      // Allow the held word until the first idle word
-      // The first word after the cut may still be the payload's next word, which left before the reset.
+      // Expect the idle word at once after the cut
       MAC_RESET: begin
-        next = mac_index[c];
-        while (next < MAC_WORDS && is_idle(mac_current[c].mac[next])) begin
-          next++;
-        end
         if (is_idle(word)) begin
           mac_state[c] = MAC_GAP;
-        end else if (word != mac_last[c]
-                     && !(mac_reset_first[c] && next < MAC_WORDS && word == mac_current[c].mac[next])) begin
+        end else begin
           fail($sformatf("MAC ch%0d: word %s after %s was cut by the MAC reset", c, word_text(word),
                          mac_current[c].name()));
           mac_state[c] = MAC_RESYNC;
         end
-        mac_reset_first[c] = 1'b0;
       end
 
       MAC_STREAM: begin
@@ -929,9 +1077,16 @@ module rxpcs_tb;
     mac_state[c] = MAC_RESYNC;
   endfunction
 
-  int mac_reset_cycles[CHANNELS] = '{default: 0};
+  realtime mac_reset_fall[CHANNELS] = '{default: -1.0};
 
+  // Sample each MAC stream
+  // The idle word must be there at every sample while rst_mac_n is low, except one taken at the very
+  // instant the reset falls, which may see the port before the reset reaches it.
   for (genvar c = 0; c < CHANNELS; c++) begin : g_mac
+    always @(negedge rst_mac_n[c]) begin
+      mac_reset_fall[c] = $realtime;
+    end
+
     always begin
       mac_word_t word;
 
@@ -940,18 +1095,16 @@ module rxpcs_tb;
       end else begin
         @(negedge clk_m25);
       end
-      mac_reset_cycles[c] = rst_mac_n[c] ? 0 : mac_reset_cycles[c] + 1;
       word = {mac_rxc[8*c +: 8], mac_rxd[64*c +: 64]};
       if (mac_state[c] != MAC_OFF) begin
         if ($isunknown(word)) begin
           fail($sformatf("MAC ch%0d: unknown output", c));
         end
-        if (mac_reset_cycles[c] > 2 && !is_idle(word)) begin
+        if (rst_mac_n[c] !== 1'b1 && $realtime != mac_reset_fall[c] && !is_idle(word)) begin
           fail($sformatf("MAC ch%0d: word %s while rst_mac_n is low", c, word_text(word)));
         end
         mac_word(c, word);
       end
-      mac_last[c] = word;
     end
   end
 
@@ -1148,11 +1301,12 @@ module rxpcs_tb;
   endtask
 
   function automatic string counters_text(counters_t counters);
-    return $sformatf({"delimiters %0d burst_ends %0d codewords %0d cw_dropped %0d crc_errors %0d ret_dropped %0d",
-                      " payloads %0d overflows %0d ret_malformed %0d"},
-                     counters.delimiters, counters.burst_ends, counters.codewords, counters.cw_dropped,
-                     counters.crc_errors, counters.ret_dropped, counters.payloads, counters.overflows,
-                     counters.ret_malformed);
+    string text;
+
+    text = $sformatf("delimiters %0d burst_ends %0d codewords %0d cw_dropped %0d crc_errors %0d", counters.delimiters,
+                     counters.burst_ends, counters.codewords, counters.cw_dropped, counters.crc_errors);
+    return {text, $sformatf(" ret_dropped %0d payloads %0d overflows %0d ret_malformed %0d", counters.ret_dropped,
+                            counters.payloads, counters.overflows, counters.ret_malformed)};
   endfunction
 
   // Count expected events since count_from
@@ -1170,26 +1324,31 @@ module rxpcs_tb;
       if (sent[c][k].line_start > from) begin
         counters.codewords += int'(sent[c][k].fate == RECEIVED);
         counters.cw_dropped += int'(sent[c][k].fate == BUFFER_DROP);
+        counters.overflows += sent[c][k].words_lost;
       end
     end
     counters.crc_errors = corrupted[c];
     counters.ret_dropped = return_dropped[c] + copies_dropped[c];
     counters.ret_malformed = malformed[c];
-    counters.payloads = counters.codewords - corrupted[c] - return_dropped[c] - framing_lost[c];
+    counters.payloads = payloads_delivered(c) - payloads_uncounted[c];
     return counters;
+  endfunction
+
+  // Count the payloads that reach the MAC whole or until a MAC reset cuts them
+  function automatic int payloads_delivered(int c);
+    int codewords;
+
+    codewords = 0;
+    for (int k = 0; k < sent[c].size(); k++) begin
+      codewords += int'(sent[c][k].line_start > count_from[c] && sent[c][k].fate == RECEIVED);
+    end
+    return codewords - corrupted[c] - return_dropped[c] - framing_lost[c];
   endfunction
 
   task automatic check_counters(int c, counters_t expected);
     counters_t counters;
 
     read_counters(c, counters);
-    if (payload_slack[c] > 0) begin
-      note($sformatf("ch%0d: PAYLOADS %0d with %0d payloads cut before the buffer sent them whole", c,
-                     counters.payloads, payload_slack[c]));
-    end
-    if (counters.payloads < expected.payloads && counters.payloads >= expected.payloads - payload_slack[c]) begin
-      counters.payloads = expected.payloads;
-    end
     if (counters != expected) begin
       fail($sformatf("ch%0d counters: expected %s", c, counters_text(expected)));
       fail($sformatf("ch%0d counters:      got %s", c, counters_text(counters)));
@@ -1200,7 +1359,7 @@ module rxpcs_tb;
   function automatic void check_channel(int c);
     int payloads;
 
-    payloads = expected_counters(c).payloads;
+    payloads = payloads_delivered(c);
     if (ingress_expected[c].size() != 0) begin
       fail($sformatf("ch%0d: %0d codewords never reached dec_tx, first %s", c, ingress_expected[c].size(),
                      ingress_expected[c][0].name()));
@@ -1288,6 +1447,7 @@ module rxpcs_tb;
     end
     for (int c = 0; c < CHANNELS; c++) begin
       mac_rate_10g[c] = line_rate_10g[c];
+      line_threshold[c] = threshold[c];
       write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
       enabled[c] = 1'b1;
       mac_state[c] = MAC_GAP;
@@ -1363,8 +1523,8 @@ module rxpcs_tb;
   // Flips that come within the threshold at a neighbouring offset are a fault of the run.
   function automatic void put_near_miss(int c, int offset, bit [63:0] flips);
     line[c].put_idle(2 * SERDES_WIDTH + offset);
-    if ($countones(flips) <= threshold[c]
-        || nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill)) <= threshold[c]) begin
+    if ($countones(flips) <= line_threshold[c]
+        || nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill)) <= line_threshold[c]) begin
       fail($sformatf("ch%0d: near miss %h is within the threshold", c, flips));
     end
     line[c].put_delimiter(START_DELIMITER, flips);
@@ -1380,16 +1540,113 @@ module rxpcs_tb;
     int other_errors;
     int tries;
 
-    other_errors = random.between(threshold[c] + 1 > field_errors ? threshold[c] + 1 - field_errors : 0,
-                                  threshold[c] + 8 > field_errors ? threshold[c] + 8 - field_errors : 0);
+    other_errors = random.between(line_threshold[c] + 1 > field_errors ? line_threshold[c] + 1 - field_errors : 0,
+                                  line_threshold[c] + 8 > field_errors ? line_threshold[c] + 8 - field_errors : 0);
     tries = 0;
     do begin
       flips = field_flips(random, first, width, field_errors, other_errors);
       tries++;
-    end while (nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill + offset)) <= threshold[c]
+    end while (nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill + offset)) <= line_threshold[c]
                && tries < 100);
     return flips;
   endfunction
+
+  // Draw spread errors for a near miss that no neighbouring window finds
+  function automatic bit [63:0] spread_flips(int c, int count, int offset);
+    bit [63:0] flips;
+    int tries;
+
+    tries = 0;
+    do begin
+      flips = delimiter_flips(random, count);
+      tries++;
+    end while (nearby_start_distance(START_DELIMITER ^ flips, 1'(line[c].fill + offset)) <= line_threshold[c]
+               && tries < 100);
+    return flips;
+  endfunction
+
+  // Follow an end delimiter with the last 63 bits of a start delimiter
+  // With the last bit of the end delimiter they differ from a start delimiter in one bit, but that window
+  // begins before the end delimiter ends, so it must not start a burst. Its hit comes in the last cycle of
+  // the end check.
+  function automatic void put_start_tail(int c);
+    bit tail[$];
+
+    for (int k = 1; k < 64; k++) begin
+      tail.push_back(START_DELIMITER[k]);
+    end
+    if (after_end_start_distance(tail, 1'(line[c].fill)) <= line_threshold[c]) begin
+      fail($sformatf("ch%0d: a window after the end delimiter finds the start delimiter", c));
+    end
+    foreach (tail[k]) begin
+      line[c].put_bit(tail[k]);
+    end
+    line[c].finish_word();
+  endfunction
+
+  // Send a burst whose start delimiter matches at two offsets of one SerDes word
+  // The second window starts shift bits after the first and ends on the first bits of the codeword. Where
+  // the delimiter differs from itself shifted, one of the two windows must differ, and the first takes
+  // exactly the threshold of these errors. The burst must start after the first window, at the lower
+  // offset. offset is where the first window ends in its word.
+  task automatic send_double_start(int c, int shift, int offset);
+    codeword cw;
+    bit [63:0] first;
+    bit [63:0] second;
+    bit [63:0] flips;
+    int candidates[$];
+    int pick;
+    int tries;
+    bit clear;
+
+    if (offset + shift >= SERDES_WIDTH) begin
+      fail($sformatf("ch%0d: offsets %0d and %0d are not in one word", c, offset, offset + shift));
+      return;
+    end
+    cw = source[c].next_codeword();
+    line[c].put_idle(SERDES_WIDTH + offset);
+    for (int i = shift; i < 64; i++) begin
+      if (START_DELIMITER[i] != START_DELIMITER[i - shift]) begin
+        candidates.push_back(i);
+      end
+    end
+    tries = 0;
+    do begin
+      first = START_DELIMITER;
+      flips = '0;
+      while ($countones(flips) < line_threshold[c] && $countones(flips) < candidates.size()) begin
+        pick = candidates[random.below(candidates.size())];
+        flips[pick] = 1'b1;
+        first[pick] = START_DELIMITER[pick - shift];
+      end
+      for (int k = 0; k < 64 - shift; k++) begin
+        second[k] = first[k + shift];
+      end
+      for (int k = 0; k < shift; k++) begin
+        second[64 - shift + k] = k == 0 ? cw.headers[0] : cw.scrambled[0][k - 1];
+      end
+      clear = earlier_start_distance(first, 1'(line[c].fill)) > line_threshold[c];
+      tries++;
+    end while (!clear && tries < 100);
+    if (!clear || $countones(first ^ START_DELIMITER) != line_threshold[c]
+        || $countones(second ^ START_DELIMITER) > line_threshold[c]) begin
+      fail($sformatf("ch%0d: no double match at shift %0d (%0d and %0d errors)", c, shift,
+                     $countones(first ^ START_DELIMITER), $countones(second ^ START_DELIMITER)));
+      return;
+    end
+
+    line[c].put_delimiter(first, '0);
+    line[c].put_codeword(cw);
+    line[c].put_delimiter(END_DELIMITER, '0);
+    line[c].finish_word();
+    if (enabled[c]) begin
+      ingress_expected[c].push_back(cw);
+      sent[c].push_back(cw);
+      burst_first[c].push_back(cw);
+      burst_last[c].push_back(cw);
+      burst_ended[c].push_back(1'b1);
+    end
+  endtask
 
   // Probe every offset of every correlator at the threshold
   // Each channel gets a found burst at each of the 32 bit offsets, with as many start errors as its
@@ -1473,7 +1730,87 @@ module rxpcs_tb;
                             field_flips(random, 16 * (c % 4), 16, field_errors, other_errors));
     end
     note("missed end delimiters, errors spread on the even channels and packed into an octet or a quarter on all");
+    change_thresholds();
     finish_checks();
+  endtask
+
+  // Write THRESHOLD with the channels enabled, then probe the new thresholds
+  // The new value reads back at once, but the line keeps the old one until ENABLE is cleared. Channel 7
+  // lowers its threshold and the others raise theirs to 9 to 15.
+  task automatic change_thresholds();
+    int next[CHANNELS] = '{9, 15, 12, 10, 14, 11, 13, 2};
+    int tails[8] = '{0, 5, 31, 64, -1, -7, -13, -19};
+    int offset;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!line_idle(c)) begin
+        #(100);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      threshold[c] = next[c];
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1),
+                      $sformatf("CTRL of channel %0d after a THRESHOLD write with ENABLE set", c));
+    end
+
+    // Expect the old thresholds to judge until ENABLE is cleared
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (threshold[c] > line_threshold[c]) begin
+        offset = (5 * c + 2) % SERDES_WIDTH;
+        put_near_miss(c, offset, spread_flips(c, random.between(line_threshold[c] + 1, threshold[c]), offset));
+      end
+      send_burst(c, 1, (3 * c + 7) % SERDES_WIDTH, line_threshold[c], line_threshold[c], 1);
+    end
+    note("THRESHOLD written with ENABLE set, start delimiters judged by the old thresholds");
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!line_idle(c)) begin
+        #(100);
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b0));
+      enabled[c] = 1'b0;
+    end
+    #(100);
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_threshold[c] = threshold[c];
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      enabled[c] = 1'b1;
+    end
+    put_near_miss(7, 9, spread_flips(7, 8, 9));
+    note("ENABLE cleared and set again, the new thresholds apply");
+
+    // Probe the new thresholds at eight offsets a channel
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        offset = (4 * k + 3 * c) % SERDES_WIDTH;
+        put_near_miss(c, offset, spread_flips(c, line_threshold[c] + 1, offset));
+        offset = (offset + 7) % SERDES_WIDTH;
+        put_near_miss(c, offset, packed_flips(c, offset, 8 * ((k + c) % 8), 8, 8));
+        offset = (offset + 6) % SERDES_WIDTH;
+        put_near_miss(c, offset, packed_flips(c, offset, 16 * ((k + c) % 4), 16, random.between(8, 15)));
+        send_burst(c, 1, (offset + 11) % SERDES_WIDTH, line_threshold[c], k % 2 == 0 ? line_threshold[c] : 0, 1,
+                   tails[(k + c) % 8], k == 5);
+        if (k == 5) begin
+          put_start_tail(c);
+        end
+      end
+    end
+    note("thresholds 9 to 15 and 2 at eight offsets a channel, a start delimiter tail after each end delimiter");
+
+    // Match the start delimiter at two offsets of one word
+    send_double_start(1, 3, 20);
+    send_double_start(1, 4, 2);
+    send_double_start(4, 3, 27);
+    send_double_start(4, 4, 11);
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst_missed_end(c, (9 * c + 4) % SERDES_WIDTH, delimiter_flips(random, line_threshold[c] + 1));
+    end
+    note("start delimiters that match twice in one word at thresholds 14 and 15, missed end delimiters");
   endtask
 
   task automatic test_crc();
@@ -1494,6 +1831,17 @@ module rxpcs_tb;
   task automatic test_backpressure();
     bring_up();
 
+    // Let the codewords of channels 5 and 0 end on the line in the same cycle
+    // Both channels become eligible at once, and after reset the search starts at channel 0.
+    send_burst(5, 1, 9, 0, 0, 1);
+    send_burst(0, 1, 9, 0, 0, 1);
+    wait_drained();
+    if (grant_order.size() != 2 || grant_order[0] != 0 || grant_order[1] != 5) begin
+      fail("the first grants after reset are not channel 0, then channel 5");
+    end else begin
+      note("two codewords ready at once after reset, channel 0 granted first");
+    end
+
     ready_mode = READY_STRETCH;
     ready_low_cycles = 300;
     ready_high_cycles = 400;
@@ -1507,7 +1855,53 @@ module rxpcs_tb;
       send_burst(c, 2);
     end
     note("channels 0 to 3, dec_tx_ready high in 80% of cycles at random");
+    wait_drained();
+    backlog_round_robin();
     finish_checks();
+  endtask
+
+  // Backlog every channel and let one drop out and come back
+  // dec_tx_ready stays low until all eight channels hold two codewords. Channel 3 is in MAC reset
+  // meanwhile, so it is skipped at first, and it comes back during the first round. Each channel must
+  // then get one grant before any gets its second, and the round robin check sees every grant of that
+  // round but the first with other channels waiting.
+  task automatic backlog_round_robin();
+    int contested;
+    int first;
+    string order;
+
+    ready_mode = READY_ALWAYS;
+    ready_hold_until = core_cycle + 2000;
+    contested = rr_contested;
+    first = grant_order.size();
+    rst_mac_n[3] = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 2, -1, 0, 0, 1);
+    end
+    note("dec_tx_ready low until every channel holds two codewords, channel 3 in MAC reset");
+    while (core_cycle < ready_hold_until + 200) begin
+      @(negedge clk_core);
+    end
+    rst_mac_n[3] = 1'b1;
+    note("rst_mac_n[3] released");
+    wait_drained();
+    order = "";
+    for (int k = first; k < grant_order.size(); k++) begin
+      order = {order, $sformatf(" %0d", grant_order[k])};
+    end
+    note($sformatf("grants after the backlog:%s", order));
+    note($sformatf("%0d grants of the backlog had another channel waiting", rr_contested - contested));
+    for (int k = first; k < first + CHANNELS; k++) begin
+      for (int j = first; j < k; j++) begin
+        if (k >= grant_order.size() || grant_order[j] == grant_order[k]) begin
+          fail($sformatf("the first %0d grants of the backlog do not cover every channel once", CHANNELS));
+          return;
+        end
+      end
+    end
+    if (rr_contested - contested < CHANNELS - 2) begin
+      fail($sformatf("only %0d grants of the backlog had another channel waiting", rr_contested - contested));
+    end
   endtask
 
   // Run one channel with the longest decoder latency
@@ -1524,6 +1918,46 @@ module rxpcs_tb;
     if (in_flight_peak < 5) begin
       fail($sformatf("only %0d codewords were inside the decoder at once", in_flight_peak));
     end
+    overflow_ingress();
+  endtask
+
+  // Overflow the ingress FIFO of channel 0 with a slow clk_core
+  // clk_core runs at 8 ns from before a codeword starts until 450 ns into it, slower than the words
+  // that come every four or five line cycles, so the FIFO fills and later writes are lost. Any three
+  // writes in a row span at least eight line cycles, more than one read, so a read frees a place
+  // between the first and the third. No two lost words are then adjacent, and each overflow counts on
+  // its own. The design asserts that the FIFO is never written while full, so the bench turns
+  // assertions off until the FIFO has drained.
+  localparam real SLOW_CORE_NS = 8.0;
+  localparam real SLOW_CORE_SPAN_NS = 450.0;
+
+  task automatic overflow_ingress();
+    codeword cw;
+
+    latency = 150;
+    $assertoff;
+    core_period_ns = SLOW_CORE_NS;
+    #(20);
+    send_burst(0, 1, -1, 0, 0, 2);
+    cw = ingress_expected[0][$];
+    cw.slow_core = 1'b1;
+    note($sformatf("clk_core at %0.1f ns while %s starts", SLOW_CORE_NS, cw.name()));
+    while (!(cw.line_start >= 0.0)) begin
+      #(1);
+    end
+    #(SLOW_CORE_SPAN_NS);
+    core_period_ns = core_nominal_ns;
+    note($sformatf("clk_core back at %0.1f ns", core_period_ns));
+    wait_drained();
+    $asserton;
+    note($sformatf("%0d words of %s lost in the ingress FIFO", cw.words_lost, cw.name()));
+    if (cw.words_lost == 0) begin
+      fail($sformatf("the slow clk_core lost no word of %s", cw.name()));
+    end
+
+    // Expect the channel to recover
+    send_burst(0, 2);
+    finish_checks();
   endtask
 
   // Return codewords with wrong framing
@@ -1660,14 +2094,118 @@ module rxpcs_tb;
     end
   endtask
 
+  // Run every clock mux on clk_core in test mode
+  // With test_mode high and scan_en low, every line and MAC mux and the divider pass the clk_core pin. The
+  // line and MAC clocks are held high meanwhile, so that a mux that still followed them, or ORed them in,
+  // would stop its domain. Each line sends a burst at the clk_core rate, and one codeword of each channel
+  // returns from the decoder and drains through the MAC side. In test mode the FIFO storage rows take
+  // every clock edge, so the words that cross them are not checked, only the counters.
+  task automatic run_test_mode();
+    codeword cw;
+    counters_t counters;
+    counters_t expected;
+    int wrong;
+    bit busy;
+
+    latency = 3000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, 1);
+    end
+    do begin
+      @(negedge clk_core);
+      busy = tx_open;
+      for (int c = 0; c < CHANNELS; c++) begin
+        busy |= dispatched[c] == 0;
+      end
+    end while (busy);
+
+    // Hold the line and MAC clocks and raise test_mode while cfg_clk is low
+    for (int c = 0; c < CHANNELS; c++) begin
+      mac_state[c] = MAC_OFF;
+    end
+    line_mac_hold = 1'b1;
+    while (!(clk_l25 && clk_l10 && clk_m25 && clk_m10)) begin
+      #(0.5);
+    end
+    do begin
+      @(negedge clk_core);
+    end while (cfg_clk !== 1'b0);
+    test_mode = 1'b1;
+    note("test_mode high, line and MAC clocks held high");
+
+    // Expect cfg_clk to follow clk_core
+    wrong = 0;
+    repeat (40) begin
+      @(posedge clk_core);
+      #(0.1);
+      wrong += int'(cfg_clk !== 1'b1);
+      @(negedge clk_core);
+      #(0.1);
+      wrong += int'(cfg_clk !== 1'b0);
+    end
+    if (wrong != 0) begin
+      fail($sformatf("cfg_clk differs from clk_core in %0d of 80 half periods in test mode", wrong));
+    end
+
+    // Send a burst on every line at the clk_core rate
+    for (int c = 0; c < CHANNELS; c++) begin
+      cw = source[c].next_codeword();
+      line[c].put_idle(SERDES_WIDTH + 3 * c);
+      line[c].put_delimiter(START_DELIMITER, '0);
+      line[c].put_codeword(cw);
+      line[c].put_delimiter(END_DELIMITER, '0);
+      line[c].finish_word();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      while (!line_idle(c)) begin
+        #(50);
+      end
+    end
+    while (decoder_beats.size() != 0) begin
+      #(50);
+    end
+    #(1000);
+
+    // Leave test mode
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    cfg_check_from = $realtime + 4.0 * core_period_ns;
+    line_mac_hold = 1'b0;
+    note("test_mode low again");
+
+    // Expect both bursts found and ended, one codeword stored and its payload sent
+    // The counters are read in the functional mode, since in test mode a read of a core register returns
+    // the one read before it.
+    expected = '{delimiters: 2, burst_ends: 2, codewords: 1, payloads: 1, default: 0};
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_counters(c, counters);
+      if (counters != expected) begin
+        fail($sformatf("ch%0d counters after test mode: expected %s", c, counters_text(expected)));
+        fail($sformatf("ch%0d counters after test mode:      got %s", c, counters_text(counters)));
+      end
+    end
+    note("every line and MAC domain ran on clk_core in test mode");
+
+    // Restart the MAC domains from the idle word
+    rst_mac_n = '0;
+    #(50);
+    rst_mac_n = '1;
+    wait_status_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      mac_expected[c].delete();
+      mac_state[c] = MAC_GAP;
+    end
+    latency = 150;
+  endtask
+
   // Reset the core in mid-burst
   task automatic test_reset_core();
     codeword marker;
     bit [31:0] data;
     bit [1:0] response;
-    realtime release_time;
 
     bring_up();
+    run_test_mode();
     for (int c = 0; c < CHANNELS - 1; c++) begin
       send_burst(c, 5);
     end
@@ -1695,20 +2233,7 @@ module rxpcs_tb;
     @(posedge clk_l25);
     send_burst(CHANNELS - 1, 2, 0, 0, 0, 0);
     rst_core_n = 1'b1;
-    release_time = $realtime;
-    for (int c = 0; c < CHANNELS; c++) begin
-      count_from[c] = release_time;
-      mac_resync(c);
-      mac_payloads[c] = 0;
-      mac_fill[c] = 0;
-      mac_cut[c] = 0;
-      for (int k = ingress_expected[c].size() - 1; k >= 0; k--) begin
-        if (ingress_expected[c][k].line_start >= 0.0) begin
-          ingress_expected[c][k].fate = LOST;
-          ingress_expected[c].delete(k);
-        end
-      end
-    end
+    restart_counts($realtime);
 
     // Read ID in the first cfg_clk cycle
     axi_read(REG_ID, data, response);
@@ -1722,7 +2247,61 @@ module rxpcs_tb;
     note("first access after the core reset completed");
 
     finish_checks();
+
+    // Pulse the reset with word 2 of a codeword in an ingress FIFO, at three points around its write
+    pulse_core_reset(0, -2.0);
+    pulse_core_reset(1, 0.0);
+    pulse_core_reset(2, 2.0);
+    finish_checks();
     note($sformatf("%0d cfg_clk high phases checked", cfg_high_checked));
+  endtask
+
+  // Count from a core reset release
+  // Codewords that started on the line before it are lost.
+  function automatic void restart_counts(realtime release_time);
+    for (int c = 0; c < CHANNELS; c++) begin
+      count_from[c] = release_time;
+      mac_resync(c);
+      mac_payloads[c] = 0;
+      mac_fill[c] = 0;
+      mac_cut[c] = 0;
+      for (int k = ingress_expected[c].size() - 1; k >= 0; k--) begin
+        if (ingress_expected[c][k].line_start >= 0.0) begin
+          ingress_expected[c][k].fate = LOST;
+          ingress_expected[c].delete(k);
+        end
+      end
+    end
+  endfunction
+
+  // Pulse rst_core_n for 1.5 ns around the write of word 2 of a codeword into its ingress FIFO
+  // The FIFO's read side leaves its reset before the flush that the reset starts has reached it, and it
+  // must not read the word meanwhile, so the codeword is lost like every other word in the FIFO. Word 2
+  // is complete (offset + 128) / 32 line cycles after the codeword starts and is written about seven and
+  // a half line cycles later, which shift moves the pulse around.
+  task automatic pulse_core_reset(int c, real shift_ns);
+    codeword cw;
+    realtime written;
+    int offset;
+
+    offset = (7 * c + 5) % SERDES_WIDTH;
+    send_burst(c, 2, offset, 0, 0, 1);
+    cw = ingress_expected[c][ingress_expected[c].size() - 2];
+    while (!(cw.line_start >= 0.0)) begin
+      @(negedge clk_l25);
+    end
+    written = cw.line_start + (real'((offset + 128) / SERDES_WIDTH) + 7.5) * L25_PERIOD_NS;
+    #(written + shift_ns - $realtime);
+    for (int k = 0; k < CHANNELS; k++) begin
+      mac_expected[k].delete();
+    end
+    rst_core_n = 1'b0;
+    #(1.5);
+    rst_core_n = 1'b1;
+    restart_counts($realtime);
+    note($sformatf("rst_core_n low for 1.5 ns, %0.1f ns from the estimated write of word 2 of %s", shift_ns,
+                   cw.name()));
+    wait_drained();
   endtask
 
   // Reset the configuration in mid-burst
@@ -1749,6 +2328,7 @@ module rxpcs_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       enabled[c] = 1'b0;
       threshold[c] = THRESHOLD_RESET;
+      line_threshold[c] = THRESHOLD_RESET;
     end
     line_rate_10g[6] = 1'b0;
     mac_rate_10g[6] = 1'b0;
@@ -1917,8 +2497,11 @@ module rxpcs_tb;
   // Cut a payload at the MAC with a short reset of the MAC domain
   // The reset falls where no grant or return of the channel is near and no other payload waits, so that
   // exactly the codewords inside the decoder are lost. A grant is near when the shadow may have run out
-  // and the next codeword has been on the line for most of its 664 ns. Before MAC word 212 the payload
-  // buffer may still hold the end of the cut payload, and PAYLOADS may then count it or not.
+  // and the next codeword has been on the line for most of its 664 ns. A payload cut before its MAC word
+  // 192 does not count in PAYLOADS, and one cut after its last block has started does.
+  localparam int CUT_UNCOUNTED_BEFORE = 192;
+  localparam int CUT_COUNTED_FROM = 221;
+
   task automatic reset_mac_cut(int c, int word, int length_ns);
     realtime start;
     longint due;
@@ -1956,10 +2539,11 @@ module rxpcs_tb;
       end
     end
     mac_state[c] = MAC_RESET;
-    mac_reset_first[c] = 1'b1;
     mac_reset_cuts[c]++;
-    if (index < 212) begin
-      payload_slack[c]++;
+    if (index < CUT_UNCOUNTED_BEFORE) begin
+      payloads_uncounted[c]++;
+    end else if (index < CUT_COUNTED_FROM) begin
+      fail($sformatf("ch%0d: cut at MAC word %0d, where PAYLOADS may count the payload or not", c, index));
     end
     note($sformatf("rst_mac_n[%0d] low for %0d ns at word %0d of %s, %0d codewords inside the decoder", c,
                    length_ns, index, mac_current[c].name(), dispatched[c] - returned[c]));
@@ -1970,7 +2554,7 @@ module rxpcs_tb;
   task automatic test_reset_mac();
     int dropped;
     int finished;
-    int cut_words[CHANNELS] = '{4, 40, 100, 150, 190, 217, 60, 221};
+    int cut_words[CHANNELS] = '{4, 40, 100, 150, 186, 221, 60, 222};
     int cut_lengths[CHANNELS] = '{12, 20, 35, 60, 100, 150, 250, 400};
 
     bring_up();
@@ -2198,6 +2782,7 @@ module rxpcs_tb;
       note($sformatf("ch%0d: %0d codewords to the decoder, %0d payloads at the MAC, %0d idle words inside payloads",
                      c, dispatched[c], mac_payloads[c], mac_fill[c]));
     end
+    note($sformatf("round robin: %0d grants, %0d of them with another channel waiting", rr_grants, rr_contested));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

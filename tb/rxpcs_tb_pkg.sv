@@ -292,6 +292,8 @@ package rxpcs_tb_pkg;
     realtime line_start = -1.0;
     realtime line_end = -1.0;
     fate_t fate = RECEIVED;
+    bit slow_core = 0;
+    int words_lost = 0;
 
     function bit [127:0] word(int index);
       if (index == 0) begin
@@ -693,6 +695,47 @@ package rxpcs_tb_pkg;
       end
     end
     return flips;
+  endfunction
+
+  // Find the closest start delimiter match among the windows of a bit string
+  function automatic int window_start_distance(bit line_bits[], int first, int last);
+    int best;
+    int count;
+
+    best = 64;
+    for (int position = first; position <= last; position++) begin
+      count = 0;
+      for (int k = 0; k < 64; k++) begin
+        count += int'(line_bits[position + k] != START_DELIMITER[k]);
+      end
+      best = count < best ? count : best;
+    end
+    return best;
+  endfunction
+
+  // Find the closest start delimiter match in the windows that begin on the idle line before a pattern
+  // Only these can be found ahead of the pattern itself. phase is the position parity of its first bit.
+  function automatic int earlier_start_distance(bit [63:0] value, bit phase);
+    bit line_bits[];
+
+    line_bits = new[128];
+    for (int k = 0; k < 128; k++) begin
+      line_bits[k] = k >= 64 ? value[k - 64] : (k + int'(phase)) % 2 == 0;
+    end
+    return window_start_distance(line_bits, 1, 63);
+  endfunction
+
+  // Find the closest start delimiter match in the windows that begin after an end delimiter
+  // The line right after it carries the bits of tail, then the idle line, and phase is the position
+  // parity of the first bit after the end delimiter.
+  function automatic int after_end_start_distance(bit tail[$], bit phase);
+    bit line_bits[];
+
+    line_bits = new[tail.size() + 128];
+    foreach (line_bits[k]) begin
+      line_bits[k] = k < tail.size() ? tail[k] : (k + int'(phase)) % 2 == 0;
+    end
+    return window_start_distance(line_bits, 0, tail.size() + 63);
   endfunction
 
   // Find the closest start delimiter match beside a pattern placed on the idle line

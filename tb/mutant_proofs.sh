@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Mutant equivalence proofs
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${PROOF_BUILD:-$root/build/proofs}
+cd "$root"
+for tool in sby yosys; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "proofs: $tool is not installed" >&2
+    exit 1
+  fi
+done
+rm -rf "$work"
+mkdir -p "$work"
+
+# Derive a mutant from its RTL, and fail when an edit matches nothing
+derive() {
+  local source=$1 target=$2
+  shift 2
+  cp "$source" "$work/$target"
+  for edit in "$@"; do
+    if ! grep -q -e "${edit%%|*}" "$work/$target"; then
+      echo "proofs: '${edit%%|*}' not found in $source" >&2
+      exit 1
+    fi
+    sed -i -e "s|${edit}|" "$work/$target"
+  done
+}
+
+derive rtl/sync_cell.sv sync_cell_inverted.sv \
+  'module sync_cell (|module sync_cell_inverted (' 'assign q = sync_stage2;|assign q = ~sync_stage2;'
+derive rtl/event_synchronizer.sv event_synchronizer_mutant.sv \
+  'module event_synchronizer (|module event_synchronizer_mutant (' 'sync_cell u_toggle_sync|sync_cell_inverted u_toggle_sync'
+cp rtl/sync_cell.sv rtl/reset_synchronizer.sv rtl/event_synchronizer.sv tb/mutant_proofs.sv tb/mutant_proofs.sby "$work"/
+
+# Run each proof; a task ending in _cut is a negative control and must find a counterexample
+failed=0
+cd "$work"
+for task in event_toggle event_toggle_cut; do
+  echo "proofs: $task"
+  sby -f mutant_proofs.sby "$task" > "$task.log" 2>&1
+  status=$(cat "mutant_proofs_$task/status" 2> /dev/null | cut -d ' ' -f 1)
+  expected=PASS
+  [ "${task%_cut}" != "$task" ] && expected=FAIL
+  if [ "$status" = "$expected" ]; then
+    echo "proofs: $task $status as expected"
+  else
+    echo "proofs: $task gave '${status:-no status}', expected $expected (see $work/$task.log)"
+    failed=$(( failed + 1 ))
+  fi
+done
+echo "proofs: $failed failed"
+[ "$failed" -eq 0 ]
