@@ -58,6 +58,13 @@ ends with exit 2 for it.
 | power | reported | slice 5.67 mW, top 282.7 mW (`sustained` run) | R13 |
 | cells | slice 25,000, top 18,000 (first estimates) | slice 15,448, top 32,576 after synthesis | R13 |
 
+After R13 the testbench gained the checks of the round-robin order,
+thresholds 9 to 15, the ingress overflow, test mode and the PAYLOADS and
+THRESHOLD rules (commit `a206daa`, [tb/README.rst](tb/README.rst)). With it,
+`signoff run ... --only lock,design,bench,coverage,mutants` caught 28 of 30
+mutants at the top (16 of 20 in control logic) and 30 of 30 at the slice
+(20 of 20). The RTL and the layouts are the same as in R13.
+
 `FIFO_DEPTH` is 12: no allowed depth (4 to 12) brings the slice near its
 25,000-cell estimate, and 12 is the nearest (run R01).
 
