@@ -87,8 +87,11 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 SIGNOFF_THREADS ?= 4
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
+# The commit is taken once at the start, because the runs' --record changes runs/signoff.csv.
+signoff: export RUN_COMMIT := $(shell git describe --always --dirty 2> /dev/null)
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.rc
+	@echo "signoff: commit $$RUN_COMMIT"
 	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views gds
 	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \

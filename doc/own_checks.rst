@@ -306,7 +306,9 @@ top in zero delay, and the routed slice with the delays of both corners.
 Each run prints a result table, writes it to ``result.txt`` in its folder
 under ``build/sim/rate_switch/`` (``RATE_SWITCH_BUILD``), and ends with
 ``RATE SWITCH PASS`` or ``RATE SWITCH SDF PASS``. The table names the run and
-the commit, with ``-dirty`` when the working tree differed from it. A figure
+the commit, with ``-dirty`` when the working tree differed from it; under
+``make signoff`` it is the commit that the run started from (``RUN_COMMIT``),
+since the run's own records change the tree before these steps. A figure
 that is missing from the simulation log fails the run, as does a figure
 beyond its limit.
 

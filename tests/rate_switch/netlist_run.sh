@@ -48,7 +48,8 @@ done
 printf '%s\n' "$here/clock_pulse_probe.sv" "$here/rate_switch_netlist_tb.sv" "${models[@]}" "$netlist" \
   > "$build/files.f"
 
-commit=$(git -C "$root" describe --always --dirty 2> /dev/null)
+# A whole sign-off run passes the commit it started from, since its own records change the tree
+commit=${RUN_COMMIT:-$(git -C "$root" describe --always --dirty 2> /dev/null)}
 failed=0
 for corner in slow fast; do
   libraries=RATE_SWITCH_${corner^^}_LIBS

@@ -50,7 +50,8 @@ if ! "${simulator[@]}" --binary --timing -j "$jobs" --timescale 1ns/1ps \
 fi
 
 # One run per channel: switch it to 10G and back under traffic on all eight
-commit=$(git -C "$root" describe --always --dirty 2> /dev/null)
+# A whole sign-off run passes the commit it started from, since its own records change the tree
+commit=${RUN_COMMIT:-$(git -C "$root" describe --always --dirty 2> /dev/null)}
 rm -f "$build/result.txt"
 failed=0
 for channel in "${channels[@]}"; do
