@@ -85,6 +85,8 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 # layout, the top's sign-off beside the own checks, and each result is recorded. The run fails
 # when any of them fails, and lists them all first.
 SIGNOFF_THREADS ?= 4
+# Flags of both sign-off runs; add --release for a release run, in which an open item fails
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 
 # The commit is taken once at the start, because the runs' --record changes runs/signoff.csv.
@@ -93,12 +95,12 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.rc
 	@echo "signoff: commit $$RUN_COMMIT"
 	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views gds
-	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
+	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
 	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
 	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out $(SIGNOFF_LOGS)/bumps.toml \
 	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
-	{ signoff run signoff/rxpcs_top.toml -j $(THREADS) --record > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
+	{ signoff run signoff/rxpcs_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
 	for check in flat-timing view-agreement four-state rate-switch rate-switch-sdf; do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \

@@ -235,6 +235,26 @@ for it: the loads inside the copy for an input, and the loads outside it (and
 the top's output ports on the net) for an output. Clock pins are listed but
 not compared.
 
+Both timings take the pin slacks with clock reconvergence pessimism removal
+(CRPR) turned off, after the worst and total slack have been taken with it.
+With the credit on, the timer's slack at a pin that is not an endpoint is not
+the slack of the worst path through that pin: at the leaf load of
+``u_slice_4/ing_index[3]`` it read 256.8 ps of hold slack, while the worst
+hold path through the pin had 224.9 ps (func25, SS, commit ``430e26b``). With
+the credit off, the pin slack and the worst path slack were equal at every
+load examined. The credit also stops at a view's clock pin, because a view
+holds no clock tree: a path that leaves a copy and comes back into it, such as
+``egr_ready`` to ``egr_valid``, gets the credit of the slice's own tree in
+flat timing and not on the views, which made the views read up to 35.6 ps
+less setup slack on that path. Without the credit, the check compares the
+views' arcs with the slice's paths alone. The top's sign-off on the views
+keeps the credit up to each slice's clock pin, so it errs on the safe side by
+at most the credit of the slice's own tree.
+
+In runs R13 and R14 the check still took the pin slacks with the credit on,
+and failed on 183 of 37,536 slacks (worst 45.1 ps). On the same databases
+with the credit off, run R15, every compared slack agreed within 20 ps.
+
 The check fails when a pin's slack differs by more than 20 ps
 (``VIEW_AGREEMENT_MAX_PS``), when a pin has a path in one timing only, and
 when a table is missing or can't be read. The reset pins (``rst_core_n``,

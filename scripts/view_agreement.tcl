@@ -417,6 +417,17 @@ if {[catch {
     agree_note "$name: worst and total slack as in the flat timing"
   }
 
+  # Compare without clock reconvergence pessimism removal
+  # The timer's slack at a pin that is no endpoint is not that of the worst path through it once
+  # the credit is on: at the leaf load of u_slice_4/ing_index[3] the pin read 256.8 ps of hold
+  # slack and the worst hold path through it 224.9 ps. With the credit off, the two are equal. The
+  # credit also stops at a view's clock pin, since the view holds no clock tree, so a path that
+  # leaves a copy and comes back into it gets the credit of the slice's own tree flat and not on
+  # the views. Both timings here leave the credit out, and then compare the views' arcs with the
+  # slice's paths alone; the worst and total slack above are taken with it.
+  set ::sta_crpr_enabled 0
+  agree_note "$name: reconvergence pessimism removal off for the pin slacks"
+
   # Record the worst slack through every slice pin
   # A view pin is its own load. The flat netlist's slice pins are hierarchical and have no slack,
   # so the leaf pins on their nets, whose paths all pass through the pin, stand for them.
