@@ -11,3 +11,4 @@ Daloa-RXPCS
    integration
    own_checks
    rtl_freeze
+   release_1.0

@@ -102,6 +102,17 @@ model can count the clock port's driver into every arc. The minimum period of
 ``clk_core`` runs at 10 ns in shift. The top's views are made with the
 slice's hand-off views of the same corner.
 
+How far a view can be trusted was measured on the slice. ``make
+view-agreement`` times the routed top once on the slice's views and once flat,
+and every slack through a slice pin agreed within 18.6 ps in every mode at
+the slow and fast corners, with reconvergence credit left out of both (run
+R15, :doc:`own_checks`). A timer that reads a view credits reconvergence
+only up to the block's clock pin, since the view holds no clock tree. On a
+path that leaves a block and comes back into it, your timing on the views
+therefore reads less slack than flat timing, by up to the credit of the
+block's own tree: 35.6 ps of setup on the slice's ``egr_ready`` to
+``egr_valid`` loop at SS.
+
 The constraints files stand alone. The timer reads the project's constraints
 of the mode (``constraints/<level>_<mode>.sdc`` with ``<level>_scan.sdc``) on
 the routed database and its SPEF, with propagated clocks, the clock tree

@@ -37,6 +37,14 @@ R12    64ed237   rxpcs_top    sign-off       +23.0 (SS)                0        
 R13    4db2a23   both         sign-off       slice +165.8, top +61.5   0         slice +8.0,   0            0 (deck)    slice 57.6%, top 58.3% with
                               (record)       (SS); flat +49.1                    top +10.6                              macros; IR 1.37% top
                                                                                  (FF)
+R14    430e26b   both         sign-off       as R13                    0         as R13        0            0 (deck)    as R13; byte-identical DEF
+                              (record)                                                                                  and netlists
+R15    9296cf4   both         view           -                         -         -             -            -           37,536 slacks within 20 ps,
+                              agreement on                                                                              worst 18.6 ps, credit off
+                              R14
+R16    9296cf4   both         sign-off       slice +165.8, top +61.5   0         slice +8.0,   0            0 (deck)    as R13; SIGNOFF PASS with
+                              (release)      (SS); flat +49.1                    top +10.6                              --release at both levels
+                                                                                 (FF)
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -44,4 +52,5 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R05_slice_routed`, :doc:`R06_slice_signoff`, :doc:`R07_slice_record`,
 :doc:`R08_top_clock_route`, :doc:`R09_top_signoff`,
 :doc:`R10_slice_outline`, :doc:`R11_views_flat`, :doc:`R12_top_ir`,
-:doc:`R13_signoff`.
+:doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
+:doc:`R16_release`.

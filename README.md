@@ -16,54 +16,48 @@ decoder, the return path and the AXI4-Lite registers.
 The picture is the routed top of run R13 (`runs/R13_signoff.rst`). Larger
 pictures of both levels are in `doc/images/`.
 
-## Status
+## Status: release 1.0
 
-The RTL is frozen at commit `f48d132`, with one change after the freeze
-(the decoder return path, [doc/rtl_freeze.rst](doc/rtl_freeze.rst)). One
-`make signoff` from a clean checkout of commit `4db2a23` (run R13,
-[runs/R13_signoff.rst](runs/R13_signoff.rst)) built both levels to GDS and gave
-**SIGNOFF PASS rxpcs_top** and **SIGNOFF PASS rxpcs_slice**, both with `--record`,
-in func25, func10 and shift. In the same run flat timing, the physical checks,
-the scan shift of every chain at both levels, the four-state reset check and
-both rate-switch simulations passed. The run recorded both levels in `runs/signoff.csv`.
+**Release 1.0 is commit `9296cf4`** ([doc/release_1.0.rst](doc/release_1.0.rst)).
+The RTL is frozen at commit `f48d132`, with one change after the freeze (the
+decoder return path, [doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 
-The design is **not yet signed off as a whole**, because one of the
-project's own checks fails in that run: the comparison of the slice's timing
-views with flat timing (`make view-agreement`). 183 of 37,536 pin slacks
-differ by more than 20 ps, by at most 45.1 ps, and every one reads less slack
-on the views than flat, so the top's timing on the views errs on the safe
-side. `signoff/pending` holds this one row with its cause, and `make signoff`
-ends with exit 2 for it.
+One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of `9296cf4`
+(run R16, [runs/R16_release.rst](runs/R16_release.rst)) built both levels to
+GDS and ran the sign-off command on each with its release bars, in func25,
+func10 and shift: **SIGNOFF PASS rxpcs_slice** and **SIGNOFF PASS rxpcs_top**. The
+release run compared its figures with the record in `runs/signoff.csv`, which
+`--record` runs R13 and R14 wrote; the command takes `--record` and
+`--release` only in separate runs. In the same run every own check of the
+project passed: flat timing, the agreement of the slice's timing views with
+flat timing, the physical checks, the scan shift of every chain at both
+levels, the four-state reset check and both rate-switch simulations.
+`signoff/pending` is empty. The weaknesses that remain are listed in the
+release notes.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +165.8 ps (SS), hold +8.0 ps (FF) | R13 `4db2a23` |
-| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at SS, TT and FF | R13 `4db2a23` |
-| shift, slice | 100 MHz | setup +355.0 ps (SS), hold +8.0 ps (FF) | R13 `4db2a23` |
-| every clock, top | setup and hold >= 0 in func25, func10, shift | setup +61.5 ps (SS) in func25 and func10, +330.9 ps in shift; hold +10.6 ps (FF); slices by their views | R13 `4db2a23` |
-| flat timing, top with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +49.1 ps (SS, func25 and func10), +173.9 ps (shift); hold +11.8 ps (FF) | `make flat-timing`, R13 |
-| slice views against flat timing | every pin within about 20 ps | **open**: 183 of 37,536 slacks over 20 ps, worst 45.1 ps, all pessimistic | `make view-agreement`, R13 |
-| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R13 |
-| insertion delay | 600 ps cap, 700 ps for `clk_cfg` | 457.4 ps (`clk_l10`), `clk_cfg` 489.7 ps, flat, SS | `make flat-timing`, R13 |
-| skew | 80 ps in a slice, 100 ps across levels | 27.3 ps (`clk_l25`), 47.1 ps (`clk_core`), flat, SS | `make flat-timing`, R13 |
-| port-register skew | sign-off's limit of each clock | slice 9.9 ps, top 26.1 ps | R13 |
-| static IR drop | slice 1%, top 2%, 3% together | slice 0.18%, top 1.37% (VDD, 9.56 mV) and 1.28% (VSS), together 1.54% | R13, `make physical-checks` |
-| SLVT share | at most 32% of cells | 3.11% (slice 1.8%, top 6.0%) | `make physical-checks`, R13 |
-| slice utilization | 52% +/- 2 points, placed with scan | 53.0% placed, 57.6% routed | `make physical-checks`, R13 |
-| outline | slice 6,300 to 6,900 um2, top at most 180,000 um2 | slice 58.32 x 112.86 um (6,582 um2), top 568.944 x 298.620 um (169,898 um2) | R13 |
-| scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift`, R13 |
-| rate switch | no mux phase under 620.6 ps (line) or 1,280 ps (MAC) | zero delay 620.606 ps and 1,280 ps; routed slice at SS and FF no shorter than steady running; 0 errors on the other channels | `make rate-switch`, `make rate-switch-sdf`, R13 |
-| coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.4% / 98.3% | R13 |
-| mutants | 85% of all, 70% of control | slice 96.7% / 80.0%, top 86.7% / 80.0% | R13 |
-| power | reported | slice 5.67 mW, top 282.7 mW (`sustained` run) | R13 |
-| cells | slice 25,000, top 18,000 (first estimates) | slice 15,448, top 32,576 after synthesis | R13 |
-
-After R13 the testbench gained the checks of the round-robin order,
-thresholds 9 to 15, the ingress overflow, test mode and the PAYLOADS and
-THRESHOLD rules (commit `a206daa`, [tb/README.rst](tb/README.rst)). With it,
-`signoff run ... --only lock,design,bench,coverage,mutants` caught 28 of 30
-mutants at the top (16 of 20 in control logic) and 30 of 30 at the slice
-(20 of 20). The RTL and the layouts are the same as in R13.
+| `clk_core`, slice | 1.000 GHz, setup and hold >= 0 | setup +165.8 ps (SS), hold +8.0 ps (FF) | R16 `9296cf4` |
+| line and MAC clocks, slice | 805.664 / 322.266 / 390.625 / 156.25 MHz | met in func25 and func10 at SS, TT and FF | R16 `9296cf4` |
+| shift, slice | 100 MHz | setup +355.0 ps (SS), hold +8.0 ps (FF) | R16 `9296cf4` |
+| every clock, top | setup and hold >= 0 in func25, func10, shift | setup +61.5 ps (SS) in func25 and func10, +330.9 ps in shift; hold +10.6 ps (FF); slices by their views | R16 `9296cf4` |
+| flat timing, top with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +49.1 ps (SS, func25 and func10), +173.9 ps (shift); hold +11.8 ps (FF) | `make flat-timing`, R16 |
+| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536 slacks, worst 18.6 ps (shift, SS), reconvergence credit off in both | `make view-agreement`, R16 |
+| decoder load, 8 x 25G | at least 80% | 80.72% (`sustained` run) | R16 |
+| insertion delay | 600 ps cap, 700 ps for `clk_cfg` | 457.4 ps (`clk_l10`), `clk_cfg` 489.7 ps, flat, SS | `make flat-timing`, R16 |
+| skew | 80 ps in a slice, 100 ps across levels | 27.3 ps (`clk_l25`), 47.1 ps (`clk_core`), flat, SS | `make flat-timing`, R16 |
+| port-register skew | sign-off's limit of each clock | slice 9.9 ps, top 26.1 ps | R16 |
+| static IR drop | slice 1%, top 2%, 3% together | slice 0.18%, top 1.37% (VDD, 9.56 mV) and 1.28% (VSS), together 1.54% | R16, `make physical-checks` |
+| SLVT share | at most 32% of cells | 3.11% (slice 1.8%, top 6.0%) | `make physical-checks`, R16 |
+| slice utilization | 52% +/- 2 points, placed with scan | 53.0% placed, 57.6% routed | `make physical-checks`, R16 |
+| outline | slice 6,300 to 6,900 um2, top at most 180,000 um2 | slice 58.32 x 112.86 um (6,582 um2), top 568.944 x 298.620 um (169,898 um2) | R16 |
+| scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift`, R16 |
+| rate switch | no mux phase under 620.6 ps (line) or 1,280 ps (MAC) | zero delay 620.606 ps and 1,280 ps; routed slice at SS and FF no shorter than steady running; 0 errors on the other channels | `make rate-switch`, `make rate-switch-sdf`, R16 |
+| coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.4% / 98.3% | R16 |
+| mutants | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 80.0% (28 of 30, 16 of 20) | R16 |
+| power | reported | slice 5.67 mW, top 282.7 mW (`sustained` run) | R16 |
+| cells | slice 25,000, top 18,000 (first estimates) | slice 15,448, top 32,576 after synthesis | R16 |
+| hand-off views | every view of both levels, SDC standing alone | 21 files; 36 of 36 SDC comparisons within 1 ps | `make handoff` on `9296cf4`, R14 databases |
 
 `FIFO_DEPTH` is 12: no allowed depth (4 to 12) brings the slice near its
 25,000-cell estimate, and 12 is the nearest (run R01).
@@ -89,7 +83,7 @@ in [tools/README.rst](tools/README.rst).
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
-| `make signoff` | every level to GDS, the whole sign-off of each with `--record`, and every own check below, from one run |
+| `make signoff` | every level to GDS, the whole sign-off of each with `--record`, and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
 | `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
 | `make handoff` | every hand-off view of both levels with a manifest, in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
