@@ -32,12 +32,23 @@ derive rtl/sync_cell.sv sync_cell_inverted.sv \
   'module sync_cell (|module sync_cell_inverted (' 'assign q = sync_stage2;|assign q = ~sync_stage2;'
 derive rtl/event_synchronizer.sv event_synchronizer_mutant.sv \
   'module event_synchronizer (|module event_synchronizer_mutant (' 'sync_cell u_toggle_sync|sync_cell_inverted u_toggle_sync'
+derive rtl/axil_registers.sv axil_registers_mutant.sv \
+  'module axil_registers (|module axil_registers_mutant (' "if (cfg_phase) begin|if (1'b1) begin"
 cp rtl/sync_cell.sv rtl/reset_synchronizer.sv rtl/event_synchronizer.sv tb/mutant_proofs.sv tb/mutant_proofs.sby "$work"/
+cp rtl/rxpcs_pkg.sv rtl/axil_registers.sv rtl/clock_divider.sv rtl/clock_select.sv "$work"/
+
+# Take the clock select's cell function from the kit, without its timing
+cell_models=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+sed -n '/^module AO22x2_ASAP7_75t_R /,/^endmodule/p' "$cell_models" | sed '/specify/,/endspecify/d' > "$work/clock_select_cell.v"
+if ! grep -q '^module AO22x2_ASAP7_75t_R ' "$work/clock_select_cell.v"; then
+  echo "proofs: no AO22x2_ASAP7_75t_R model in $cell_models" >&2
+  exit 1
+fi
 
 # Run each proof; a task ending in _cut is a negative control and must find a counterexample
 failed=0
 cd "$work"
-for task in event_toggle event_toggle_cut; do
+for task in event_toggle event_toggle_cut counter_sample counter_sample_cut counter_sample_status_cut counter_sample_test_cut; do
   echo "proofs: $task"
   sby -f mutant_proofs.sby "$task" > "$task.log" 2>&1
   status=$(cat "mutant_proofs_$task/status" 2> /dev/null | cut -d ' ' -f 1)
