@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -21,6 +21,10 @@ four-state:
 
 bench-local:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench.sh
+
+# Prove the surviving mutants equivalent, each beside its negative control
+mutant-proofs:
+	PROOF_BUILD=$(abspath $(BUILD))/proofs tb/mutant_proofs.sh
 
 # Switch a channel's rate in the top, then the routed slice with the delays of both corners
 RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
