@@ -132,7 +132,7 @@ model-test:
 # steps run one after another beside them.
 CI_BACKGROUND := bench.rxpcs_top bench.rxpcs_slice
 CI_STEPS := tools-check model-test \
-  unit-line unit-slice unit-top gray-check four-state rate-switch \
+  unit-line unit-slice unit-top gray-check four-state rate-switch mutant-proofs \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 CI_LOGS := $(BUILD)/ci

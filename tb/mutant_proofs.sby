@@ -21,7 +21,6 @@ read -formal event_synchronizer.sv event_synchronizer_mutant.sv mutant_proofs.sv
 prep -top event_toggle_proof
 --
 sample:
-plugin -i slang
 read_slang rxpcs_pkg.sv sync_cell.sv reset_synchronizer.sv clock_select_cell.v clock_select.sv clock_divider.sv axil_registers.sv axil_registers_mutant.sv
 read -formal mutant_proofs.sv
 prep -top counter_sample_proof

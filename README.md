@@ -65,7 +65,7 @@ release notes.
 ## Using the repository
 
 You need the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator,
-OpenROAD, Python 3 with pytest, and the sign-off command `signoff`, which is
+OpenROAD, Yosys with SymbiYosys, Python 3 with pytest, and the sign-off command `signoff`, which is
 the project's sign-off and must be installed. The synthesis, layout,
 simulation and equivalence tools, their versions and which step each runs are
 in [tools/README.rst](tools/README.rst).
@@ -78,6 +78,7 @@ in [tools/README.rst](tools/README.rst).
 | `make equiv LEVEL=...`, `make equiv-place LEVEL=...` | equivalence of the synthesized or placed netlist with the RTL |
 | `make bench LEVEL=...` | the sign-off command's design, bench and mutant checks |
 | `make unit-line unit-slice unit-top gray-check four-state rate-switch` | the own simulations |
+| `make mutant-proofs` | the equivalence proofs of mutants that no test can catch, each with a control that must fail (`tb/README.rst`) |
 | `make rate-switch-sdf` | the rate switch on the routed slice with its slow and fast delays |
 | `make early LEVEL=...` | the sign-off command's early constraint checks |
 | `make model-test` | the reference model's tests |
