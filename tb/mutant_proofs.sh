@@ -34,13 +34,29 @@ derive rtl/event_synchronizer.sv event_synchronizer_mutant.sv \
   'module event_synchronizer (|module event_synchronizer_mutant (' 'sync_cell u_toggle_sync|sync_cell_inverted u_toggle_sync'
 cp rtl/sync_cell.sv rtl/reset_synchronizer.sv rtl/event_synchronizer.sv tb/mutant_proofs.sv tb/mutant_proofs.sby "$work"/
 
+# Derive the FIFO flush mutants and copy what their proofs read
+derive rtl/async_fifo.sv async_fifo_pending.sv \
+  'module async_fifo #(|module async_fifo_pending #(' \
+  '(write_pending & ~write_flush);|(write_pending \& 1'"'"'b0);'
+derive rtl/async_fifo.sv async_fifo_leave.sv \
+  'module async_fifo #(|module async_fifo_leave #(' \
+  'assign write_leave_flush = wr_rst_n & read_ack_at_write|assign write_leave_flush = 1'"'"'b1 \& read_ack_at_write'
+derive rtl/async_fifo.sv async_fifo_write_active.sv \
+  'module async_fifo #(|module async_fifo_write_active #(' \
+  'assign write_enable = wr_valid & write_active & ~write_full;|assign write_enable = wr_valid \& 1'"'"'b1 \& ~write_full;'
+cp rtl/rxpcs_pkg.sv rtl/clock_gate.sv rtl/clock_or.sv rtl/clock_select.sv rtl/glitch_free_clock_mux.sv \
+  rtl/slice_control.sv rtl/delimiter_correlator.sv rtl/block_aligner.sv rtl/async_fifo.sv \
+  tb/flush_proofs.sv tb/flush_proofs.sby "$work"/
+
 # Run each proof; a task ending in _cut is a negative control and must find a counterexample
 failed=0
 cd "$work"
-for task in event_toggle event_toggle_cut; do
+for task in event_toggle event_toggle_cut aligner_quiet aligner_quiet_cut; do
   echo "proofs: $task"
-  sby -f mutant_proofs.sby "$task" > "$task.log" 2>&1
-  status=$(cat "mutant_proofs_$task/status" 2> /dev/null | cut -d ' ' -f 1)
+  proofs=mutant_proofs
+  case $task in aligner_*) proofs=flush_proofs ;; esac
+  sby -f "$proofs.sby" "$task" > "$task.log" 2>&1
+  status=$(cat "${proofs}_$task/status" 2> /dev/null | cut -d ' ' -f 1)
   expected=PASS
   [ "${task%_cut}" != "$task" ] && expected=FAIL
   if [ "$status" = "$expected" ]; then

@@ -1,0 +1,68 @@
+[tasks]
+aligner_quiet
+aligner_quiet_cut
+ingress_pending
+ingress_leave
+ingress_write_active
+
+[options]
+~aligner_quiet_cut: mode prove
+aligner_quiet_cut: mode bmc
+aligner_quiet_cut: depth 20
+ingress_pending: multiclock on
+ingress_leave: multiclock on
+ingress_write_active: multiclock on
+
+[engines]
+~aligner_quiet_cut: abc pdr
+aligner_quiet_cut: abc bmc3
+
+[script]
+read -formal -D CLOCK_RATIO flush_proofs.sv
+hierarchy -top clock_ratio
+plugin -i slang
+aligner_quiet: read_slang -D SYNTHESIS --top aligner_quiet_proof rxpcs_pkg.sv delimiter_correlator.sv block_aligner.sv flush_proofs.sv
+aligner_quiet_cut: read_slang -D SYNTHESIS -G QUIET_EDGES=12 --top aligner_quiet_proof rxpcs_pkg.sv delimiter_correlator.sv block_aligner.sv flush_proofs.sv
+aligner_quiet: prep -top aligner_quiet_proof
+aligner_quiet_cut: prep -top aligner_quiet_proof
+ingress_pending: read_slang -D SYNTHESIS -G MUTANT=28 --top ingress_path_proof -f ingress.f
+ingress_leave: read_slang -D SYNTHESIS -G MUTANT=107 --top ingress_path_proof -f ingress.f
+ingress_write_active: read_slang -D SYNTHESIS -G MUTANT=103 --top ingress_path_proof -f ingress.f
+ingress_pending: prep -top ingress_path_proof
+ingress_leave: prep -top ingress_path_proof
+ingress_write_active: prep -top ingress_path_proof
+setundef -zero -init
+
+[files]
+rxpcs_pkg.sv
+sync_cell.sv
+clock_gate.sv
+clock_or.sv
+clock_select.sv
+glitch_free_clock_mux.sv
+reset_synchronizer.sv
+event_synchronizer.sv
+slice_control.sv
+delimiter_correlator.sv
+block_aligner.sv
+async_fifo.sv
+async_fifo_pending.sv
+async_fifo_leave.sv
+async_fifo_write_active.sv
+flush_proofs.sv
+
+[file ingress.f]
+rxpcs_pkg.sv
+sync_cell.sv
+clock_gate.sv
+clock_or.sv
+clock_select.sv
+glitch_free_clock_mux.sv
+reset_synchronizer.sv
+event_synchronizer.sv
+slice_control.sv
+async_fifo.sv
+async_fifo_pending.sv
+async_fifo_leave.sv
+async_fifo_write_active.sv
+flush_proofs.sv
