@@ -4,8 +4,10 @@ Release 1.0
 Release 1.0 of Daloa-RXPCS is commit ``9296cf4``: the
 RTL, constraints, layout flow, sign-off configurations and own checks of both
 levels, ``rxpcs_slice`` and ``rxpcs_top``. The commits after it add run
-records and documents only; none changes a file that a build or a check
-reads.
+records, documents and mutant proofs (``make mutant-proofs``, which CI runs
+since ``47d13cf``). None changes the RTL, the constraints, the layout flow,
+the sign-off configurations or the bench, so the figures below stand for
+the later commits too.
 
 Sign-off
 --------
@@ -113,11 +115,20 @@ Listed weaknesses
 
 Each of these is recorded where it belongs, with its reason.
 
-* Mutants: at the top, one of the 30 mutants of all modules and four of the
-  20 of control logic survive with neither a test nor a proof. They are four
-  terms of the FIFO flush handshake and the counter sample condition on the
-  divided clock (``tb/README.rst``, Known weaknesses). A fifth survivor is
-  proved equivalent. Two of 31 framing mutants survive the ``malformed`` run.
+* Mutants: at the top, two of the 30 mutants of all modules and four of the
+  20 of control logic survive the bench. Two survivors are proved
+  equivalent under Mutant proofs in ``tb/README.rst``: the toggle
+  synchronizer's output inverted, and, since ``d6f31d5``, the counter
+  sample condition on the divided clock. The four terms of the FIFO flush
+  handshake (28, 98, 103 and 107) have neither a test nor a proof, so one of
+  the 30 and three of the 20 stay open. A formal
+  harness of the ingress FIFO with its line clock, resets and slice control
+  finds differences at the codeword buffer for 103 and 107, with line and
+  core resets at exact phases, in cases whose outcome the specification
+  does not state: the cycle in which a line reset cuts a codeword, and
+  whether a word that arrives in the cycles around two close resets is lost
+  or received (``tb/README.rst``, Known weaknesses). Two of 31 framing
+  mutants survive the ``malformed`` run.
 * The bench turns every assertion off while ``clk_core`` is slowed to 8 ns
   in ``latency_max``, and checks the exact OVERFLOWS count only there.
 * In test mode a read of a core register returns the previous read

@@ -54,7 +54,7 @@ release notes.
 | scan chains | every chain shifts | slice 3 of 3, top 28 of 28, routed netlists | `make scan-shift`, R16 |
 | rate switch | no mux phase under 620.6 ps (line) or 1,280 ps (MAC) | zero delay 620.606 ps and 1,280 ps; routed slice at SS and FF no shorter than steady running; 0 errors on the other channels | `make rate-switch`, `make rate-switch-sdf`, R16 |
 | coverage | lines and branches 90% | slice 99.2% / 97.8%, top 99.4% / 98.3% | R16 |
-| mutants | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 80.0% (28 of 30, 16 of 20) | R16 |
+| mutants | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 80.0% (28 of 30, 16 of 20); with the proofs of `make mutant-proofs`, top 29 of 30 and 17 of 20 caught or proved, the four flush-handshake terms open | R16; proofs at `d6f31d5` |
 | power | reported | slice 5.67 mW, top 282.7 mW (`sustained` run) | R16 |
 | cells | slice 25,000, top 18,000 (first estimates) | slice 15,448, top 32,576 after synthesis | R16 |
 | hand-off views | every view of both levels, SDC standing alone | 21 files; 36 of 36 SDC comparisons within 1 ps | `make handoff` on `9296cf4`, R14 databases |
