@@ -11,6 +11,15 @@ THREADS ?= 8
 
 # Sources
 DESIGN := designs/$(LEVEL).json
+
+# Release 1.1 is the top after its first functional ECO, built in a folder of its own from release
+# 1.0's routed top. VARIANT=eco1 selects it and leaves the slice as it is.
+VARIANT ?=
+ifeq ($(LEVEL)-$(VARIANT),rxpcs_top-eco1)
+  OUT := $(BUILD)/rxpcs_top_eco1
+  DESIGN := designs/rxpcs_top_eco1.json
+  ECO_INPUT := $(OUT)/functional_eco/functional_eco.odb
+endif
 ifndef RTL
   RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 endif
@@ -63,6 +72,7 @@ include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/ir.mk
+include eco/eco.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 

@@ -152,21 +152,22 @@ $(OUT)/route/route.def: $(OUT)/route/route.odb
 # the extracted routes and detailed routing of the nets that changed
 ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl flow/stages/eco.tcl
 ROUTED := $(if $(filter rxpcs_top,$(LEVEL)),$(OUT)/eco/eco.odb,$(OUT)/route/route.odb)
+ECO_INPUT ?= $(OUT)/route/route.odb
 
 .PHONY: eco
 
 eco: $(OUT)/eco/eco.odb
 
-$(OUT)/eco.sha256: $(OUT)/route/route.odb $(SDC_FILES) $(ECO_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
+$(OUT)/eco.sha256: $(ECO_INPUT) $(SDC_FILES) $(ECO_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
 	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
 
 $(OUT)/eco/route.spef: $(OUT)/eco.sha256
 	@echo "layout: extraction of the routed $(LEVEL)"
-	$(call run_layout,extract,$(@D),$(OUT)/route/route.odb,$(SDC))
+	$(call run_layout,extract,$(@D),$(ECO_INPUT),$(SDC))
 
 $(OUT)/eco/eco.odb: $(OUT)/eco/route.spef
 	@echo "layout: timing ECO of $(LEVEL)"
-	$(call run_layout,eco,$(@D),$(OUT)/route/route.odb,$(SDC),$(CORNERS_ENV))
+	$(call run_layout,eco,$(@D),$(ECO_INPUT),$(SDC),$(CORNERS_ENV))
 
 # Final: fillers, database, DEF, netlist and parasitics, and the GDS
 FINAL_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/final.tcl

@@ -1,0 +1,127 @@
+{
+  "top": "rxpcs_top",
+  "files": [
+    "build/rxpcs_top_eco1/src/rtl/rxpcs_pkg.sv",
+    "build/rxpcs_top_eco1/src/rtl/sync_cell.sv",
+    "build/rxpcs_top_eco1/src/rtl/reset_synchronizer.sv",
+    "build/rxpcs_top_eco1/src/rtl/clock_gate.sv",
+    "build/rxpcs_top_eco1/src/rtl/clock_or.sv",
+    "build/rxpcs_top_eco1/src/rtl/clock_select.sv",
+    "build/rxpcs_top_eco1/src/rtl/glitch_free_clock_mux.sv",
+    "build/rxpcs_top_eco1/src/rtl/event_synchronizer.sv",
+    "build/rxpcs_top_eco1/src/rtl/async_fifo.sv",
+    "build/rxpcs_top_eco1/src/rtl/delimiter_correlator.sv",
+    "build/rxpcs_top_eco1/src/rtl/block_aligner.sv",
+    "build/rxpcs_top_eco1/src/rtl/idle_reinserter.sv",
+    "build/rxpcs_top_eco1/src/rtl/slice_control.sv",
+    "build/rxpcs_top_eco1/src/rtl/sram_256x128.sv",
+    "build/rxpcs_top_eco1/src/rtl/sram_64x256.sv",
+    "build/rxpcs_top_eco1/src/rtl/codeword_buffer.sv",
+    "build/rxpcs_top_eco1/src/rtl/payload_buffer.sv",
+    "build/rxpcs_top_eco1/src/rtl/decoder_dispatcher.sv",
+    "build/rxpcs_top_eco1/src/rtl/return_path.sv",
+    "build/rxpcs_top_eco1/src/rtl/axil_registers.sv",
+    "build/rxpcs_top_eco1/src/rtl/clock_divider.sv",
+    "build/rxpcs_top_eco1/src/rtl/rxpcs_slice.sv",
+    "build/rxpcs_top_eco1/src/rtl/rxpcs_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_l25",
+      "period_ns": 1.241212,
+      "target_ns": 1.241212
+    },
+    {
+      "port": "clk_l10",
+      "period_ns": 3.10303,
+      "target_ns": 3.10303
+    },
+    {
+      "port": "clk_m25",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "clk_m10",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_line_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_mac_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxpcs_tb",
+    "files": [
+      "build/rxpcs_top_eco1/src/tb/rxpcs_tb_pkg.sv",
+      "build/rxpcs_top_eco1/src/tb/rxpcs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/golden"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=sustained",
+      "+test=mixed",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_line",
+      "+test=reset_mac",
+      "+test=delimiter",
+      "+test=backpressure",
+      "+test=latency_max",
+      "+test=rate_switch",
+      "+test=malformed",
+      "+test=golden"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxpcs_model",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "rxpcs_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxpcs_top/setup.tcl",
+    "sdc": [
+      "constraints/rxpcs_top_func25.sdc",
+      "constraints/rxpcs_top_scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decoder_load_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

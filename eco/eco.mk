@@ -1,0 +1,65 @@
+# Release 1.1: functional ECO of the routed top
+
+ECO1_OUT := $(BUILD)/rxpcs_top_eco1
+ECO1_SOURCES := $(ECO1_OUT)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_MAKE := $(MAKE) --no-print-directory LEVEL=rxpcs_top VARIANT=eco1
+
+.PHONY: eco-sources eco1 eco1-synth
+
+# Copy the sources of both levels and the testbench, and apply the patches to the copy
+$(ECO1_OUT)/sources.sha256: $(wildcard rtl/*.sv) tb/rxpcs_tb.sv tb/rxpcs_tb_pkg.sv $(ECO1_PATCHES) FORCE
+	$(call stamp,patch -p1)
+
+$(ECO1_SOURCES)/patched.txt: $(ECO1_OUT)/sources.sha256
+	@echo "eco: patching a copy of the sources with $(ECO1_PATCHES)"
+	@rm -rf $(ECO1_SOURCES) && mkdir -p $(ECO1_SOURCES)/tb
+	@cp -r rtl $(ECO1_SOURCES)/rtl
+	@cp tb/rxpcs_tb.sv tb/rxpcs_tb_pkg.sv $(ECO1_SOURCES)/tb/
+	@for patch in $(ECO1_PATCHES); do \
+	  patch -p1 -d $(ECO1_SOURCES) --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done > $@.tmp
+	@mv -f $@.tmp $@
+
+eco-sources: $(ECO1_SOURCES)/patched.txt
+
+# The patched top, from synthesis to GDS
+eco1-synth: eco-sources
+	@$(ECO1_MAKE) synth
+
+eco1: eco-sources
+	@$(ECO1_MAKE) final gds
+
+ifeq ($(OUT),$(ECO1_OUT))
+$(RTL): $(ECO1_SOURCES)/patched.txt ;
+
+# Start from release 1.0's routed top, as its own rules build it
+ECO1_START := $(BUILD)/rxpcs_top/final/final.odb
+
+$(ECO1_START): FORCE
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_top VARIANT= final
+
+# List the registers whose next state the patch changes, from the two synthesized netlists
+ECO1_BASE_NETLIST := $(BUILD)/rxpcs_top/synth/synth.v
+
+$(ECO1_BASE_NETLIST): FORCE
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_top VARIANT= synth
+
+$(OUT)/plan.sha256: $(ECO1_BASE_NETLIST) $(SYNTH_DIR)/synth.v scripts/eco_plan.py FORCE
+	$(call stamp,plan)
+
+$(OUT)/plan/plan.json: $(OUT)/plan.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco_plan.py --before $(ECO1_BASE_NETLIST) --after $(SYNTH_DIR)/synth.v --out $@
+
+# Functional ECO: the new gates placed among locked cells, and the changed nets routed again
+FUNCTIONAL_ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/functional_eco.tcl
+
+$(OUT)/functional_eco.sha256: $(ECO1_START) $(OUT)/plan/plan.json $(SDC_FILES) $(FUNCTIONAL_ECO_SCRIPTS) \
+  $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+
+$(OUT)/functional_eco/functional_eco.odb: $(OUT)/functional_eco.sha256
+	@echo "layout: functional ECO of $(LEVEL) on release 1.0"
+	$(call run_layout,functional_eco,$(@D),$(ECO1_START),$(SDC),$(CORNERS_ENV) ECO_PLAN=$(OUT)/plan/plan.json)
+endif
