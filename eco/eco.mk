@@ -5,7 +5,7 @@ ECO1_SOURCES := $(ECO1_OUT)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
 ECO1_MAKE := $(MAKE) --no-print-directory LEVEL=rxpcs_top VARIANT=eco1
 
-.PHONY: eco-sources eco1 eco1-synth
+.PHONY: eco-sources eco1 eco1-synth eco1-bench eco1-mutants
 
 # Copy the sources of both levels and the testbench, and apply the patches to the copy
 $(ECO1_OUT)/sources.sha256: $(wildcard rtl/*.sv) tb/rxpcs_tb.sv tb/rxpcs_tb_pkg.sv $(ECO1_PATCHES) FORCE
@@ -22,6 +22,14 @@ $(ECO1_SOURCES)/patched.txt: $(ECO1_OUT)/sources.sha256
 	@mv -f $@.tmp $@
 
 eco-sources: $(ECO1_SOURCES)/patched.txt
+
+# Sign-off checks of the patched sources that need no layout
+eco1-bench: eco-sources
+	signoff run signoff/rxpcs_top_eco1.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/rxpcs_top_eco1.bench
+
+eco1-mutants: eco-sources
+	signoff run signoff/rxpcs_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/rxpcs_top_eco1.mutants
 
 # The patched top, from synthesis to GDS
 eco1-synth: eco-sources
