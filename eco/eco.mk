@@ -54,11 +54,15 @@ $(ECO1_BASE_NETLIST): FORCE
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_top VARIANT= synth
 
 $(OUT)/plan.sha256: $(ECO1_BASE_NETLIST) $(SYNTH_DIR)/synth.v scripts/eco_plan.py FORCE
-	$(call stamp,plan)
+	$(call stamp,$(CELL_LIBS))
 
 $(OUT)/plan/plan.json: $(OUT)/plan.sha256
 	@mkdir -p $(@D)
-	python3 scripts/eco_plan.py --before $(ECO1_BASE_NETLIST) --after $(SYNTH_DIR)/synth.v --out $@
+	@python3 scripts/eco_plan.py --before $(ECO1_BASE_NETLIST) --after $(SYNTH_DIR)/synth.v --liberty $(CELL_LIBS) \
+	  --out $@ > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
+	@grep -v 'enabled by' $(@D)/plan.log
+
+$(OUT)/plan/plan.txt: $(OUT)/plan/plan.json
 
 # Functional ECO: the new gates placed among locked cells, and the changed nets routed again
 FUNCTIONAL_ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/functional_eco.tcl
@@ -69,5 +73,5 @@ $(OUT)/functional_eco.sha256: $(ECO1_START) $(OUT)/plan/plan.json $(SDC_FILES) $
 
 $(OUT)/functional_eco/functional_eco.odb: $(OUT)/functional_eco.sha256
 	@echo "layout: functional ECO of $(LEVEL) on release 1.0"
-	$(call run_layout,functional_eco,$(@D),$(ECO1_START),$(SDC),$(CORNERS_ENV) ECO_PLAN=$(OUT)/plan/plan.json)
+	$(call run_layout,functional_eco,$(@D),$(ECO1_START),$(SDC),$(CORNERS_ENV) ECO_PLAN=$(OUT)/plan/plan.txt)
 endif
