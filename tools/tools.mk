@@ -41,8 +41,12 @@ endef
 
 $(eval $(call eqcheck_stage,synth,$(SYNTH_DIR)/synth.v))
 $(eval $(call eqcheck_stage,place,$(OUT)/place/place.v))
+$(eval $(call eqcheck_stage,final,$(OUT)/final/final.v))
 
 $(OUT)/place/place.v: $(OUT)/place/place.odb ;
+
+.PHONY: eqcheck eqcheck-place equiv-final
+equiv-final: $(OUT)/equiv/final/verdict.txt
 
 .PHONY: eqcheck eqcheck-place
 eqcheck: equiv
