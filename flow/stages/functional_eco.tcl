@@ -68,6 +68,40 @@ proc repeater_source {net} {
   }
 }
 
+# Follow a net forward through a chain of the word's own buffers and inverters, so that the gate
+# goes in next to the logic it feeds and not at the far end of a long wire. Loads outside the word,
+# such as a scan input, stay on the nets they are on.
+proc chain_end {net cone} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [dict exists $cone [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![is_repeater $inst]} {
+      return $net
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Middle of the given instances
+proc middle {instances} {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $instances {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $instances]}] [expr {$sum_y / [llength $instances]}]]
+}
+
 # Record each net's pins and their places, to find the nets that the change touches
 proc net_signature {net} {
   set pins {}
@@ -194,8 +228,13 @@ while {[gets $plan line] >= 0} {
         continue
       }
       lassign [repeater_source $net] source inversions
+      if {$source ne "NULL" && [$source getInst] in $flops} {
+        continue
+      }
       if {$source eq $enable_pin} {
         # A flop gives the event inverted on QN; a block pin gives it as it is
+        set net [chain_end $net $cone]
+        lassign [repeater_source $net] source inversions
         set active_low [expr {([string match */QN $enable_name] + $inversions) % 2}]
         dict set enable_nets $net $active_low
       } elseif {$source ni $shared_pins} {
@@ -208,16 +247,8 @@ while {[gets $plan line] >= 0} {
     error "functional ECO: the enable $enable_name does not reach the logic of [lindex $registers 0]"
   }
 
-  # Place the new cells at the middle of the word's registers
-  set sum_x 0
-  set sum_y 0
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $flops]}]
-  set y [expr {$sum_y / [llength $flops]}]
+  # Place the compare at the middle of the word's registers
+  lassign [middle $flops] x y
 
   # Compare the state with all ones: any register at 0 drives its OR4 high
   regexp {^(.*)\[(\d+)\]} [lindex $registers 0] unused base first
@@ -235,15 +266,26 @@ while {[gets $plan line] >= 0} {
   }
 
   # Gate each enable net for the word's logic alone; other loads keep the event
+  set suffix {}
+  set gates 0
   dict for {enable_net active_low} $enable_nets {
+    set enable_loads {}
+    foreach load [$enable_net getITerms] {
+      if {[dict exists $cone [$load getInst]]} {
+        lappend enable_loads [$load getInst]
+      }
+    }
+    lassign [middle $flops] x y
     if {$active_low} {
-      set full_low [add_cell $gate_nor ${prefix}_full_low [list A [lindex $any_clear 0] B [lindex $any_clear 1]] $x $y]
-      set full_high [add_cell $gate_nor ${prefix}_full_high [list A [lindex $any_clear 2] B [lindex $any_clear 3]] $x $y]
-      set gated [add_cell $gate_hold_low ${prefix}_hold [list A1 $full_low A2 $full_high B $enable_net] $x $y]
+      set full_low [add_cell $gate_nor ${prefix}_full_low$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1]] $x $y]
+      set full_high [add_cell $gate_nor ${prefix}_full_high$suffix [list A [lindex $any_clear 2] B [lindex $any_clear 3]] $x $y]
+      lassign [middle $enable_loads] x y
+      set gated [add_cell $gate_hold_low ${prefix}_hold$suffix [list A1 $full_low A2 $full_high B $enable_net] $x $y]
     } else {
-      set any [add_cell $gate_or ${prefix}_not_full [list A [lindex $any_clear 0] B [lindex $any_clear 1] \
+      set any [add_cell $gate_or ${prefix}_not_full$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1] \
         C [lindex $any_clear 2] D [lindex $any_clear 3]] $x $y]
-      set gated [add_cell $gate_hold_high ${prefix}_hold [list A $enable_net B $any] $x $y]
+      lassign [middle $enable_loads] x y
+      set gated [add_cell $gate_hold_high ${prefix}_hold$suffix [list A $enable_net B $any] $x $y]
     }
     set moved 0
     foreach load [$enable_net getITerms] {
@@ -253,6 +295,7 @@ while {[gets $plan line] >= 0} {
         incr moved
       }
     }
+    set suffix _[incr gates]
     puts $report "[lindex $registers 0]: enable [$enable_net getName] ([expr {$active_low ? {active low} : {active high}}]),\
       $moved of its pins now on [$gated getName], [dict size $cone] cells of own logic"
   }
