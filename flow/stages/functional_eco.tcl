@@ -271,30 +271,27 @@ while {[gets $plan line] >= 0} {
   dict for {enable_net active_low} $enable_nets {
     set enable_loads {}
     foreach load [$enable_net getITerms] {
-      if {[dict exists $cone [$load getInst]]} {
-        lappend enable_loads [$load getInst]
+      if {[$load isInputSignal] && [dict exists $cone [$load getInst]]} {
+        lappend enable_loads $load
       }
     }
     lassign [middle $flops] x y
     if {$active_low} {
       set full_low [add_cell $gate_nor ${prefix}_full_low$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1]] $x $y]
       set full_high [add_cell $gate_nor ${prefix}_full_high$suffix [list A [lindex $any_clear 2] B [lindex $any_clear 3]] $x $y]
-      lassign [middle $enable_loads] x y
+      lassign [middle [lmap load $enable_loads {$load getInst}]] x y
       set gated [add_cell $gate_hold_low ${prefix}_hold$suffix [list A1 $full_low A2 $full_high B $enable_net] $x $y]
     } else {
       set any [add_cell $gate_or ${prefix}_not_full$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1] \
         C [lindex $any_clear 2] D [lindex $any_clear 3]] $x $y]
-      lassign [middle $enable_loads] x y
+      lassign [middle [lmap load $enable_loads {$load getInst}]] x y
       set gated [add_cell $gate_hold_high ${prefix}_hold$suffix [list A $enable_net B $any] $x $y]
     }
-    set moved 0
-    foreach load [$enable_net getITerms] {
-      if {[dict exists $cone [$load getInst]]} {
-        $load disconnect
-        $load connect $gated
-        incr moved
-      }
+    foreach load $enable_loads {
+      $load disconnect
+      $load connect $gated
     }
+    set moved [llength $enable_loads]
     set suffix _[incr gates]
     puts $report "[lindex $registers 0]: enable [$enable_net getName] ([expr {$active_low ? {active low} : {active high}}]),\
       $moved of its pins now on [$gated getName], [dict size $cone] cells of own logic"
