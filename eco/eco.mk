@@ -75,3 +75,36 @@ $(OUT)/functional_eco/functional_eco.odb: $(OUT)/functional_eco.sha256
 	@echo "layout: functional ECO of $(LEVEL) on release 1.0"
 	$(call run_layout,functional_eco,$(@D),$(ECO1_START),$(SDC),$(CORNERS_ENV) ECO_PLAN=$(OUT)/plan/plan.txt)
 endif
+
+# Own checks of the ECO'd top, with the routed slice as it is
+ECO1_CHECK_VARS := TOP_NETLIST=$(ECO1_OUT)/final/final.v TOP_SPEF=$(ECO1_OUT)/final/final.spef \
+  TOP_DEF=$(ECO1_OUT)/final/final.def TOP_SIGNOFF=$(BUILD)/signoff/rxpcs_top_eco1 CHECKS_DIR=$(BUILD)/checks/eco1
+ECO1_TEST_BUILD := $(abspath $(BUILD))/sim/eco1
+
+.PHONY: eco1-equiv flat-timing-eco1 view-agreement-eco1 physical-checks-eco1 four-state-eco1 rate-switch-eco1 \
+  scan-shift-eco1
+
+eco1-equiv: eco-sources
+	@$(ECO1_MAKE) THREADS=$(THREADS) equiv-final
+
+flat-timing-eco1:
+	@$(MAKE) --no-print-directory flat-timing $(ECO1_CHECK_VARS)
+
+view-agreement-eco1:
+	@$(MAKE) --no-print-directory view-agreement $(ECO1_CHECK_VARS)
+
+physical-checks-eco1:
+	@$(MAKE) --no-print-directory physical-checks $(ECO1_CHECK_VARS)
+
+four-state-eco1: eco-sources
+	@$(MAKE) --no-print-directory four-state TEST_BUILD=$(ECO1_TEST_BUILD) \
+	  FOUR_STATE_FILES=$(ECO1_SOURCES)/rtl/axil_registers.sv
+
+rate-switch-eco1: eco-sources
+	@RATE_SWITCH_SOURCES=$(ECO1_SOURCES) $(MAKE) --no-print-directory rate-switch \
+	  RATE_SWITCH_BUILD=$(ECO1_TEST_BUILD)/rate_switch
+
+# The ECO adds no register, so the chains are those that release 1.0's placement stitched
+scan-shift-eco1:
+	@$(MAKE) --no-print-directory LEVEL=rxpcs_top scan-shift TEST_BUILD=$(ECO1_TEST_BUILD) \
+	  SCAN_SHIFT_NETLIST=$(ECO1_OUT)/final/final.v SCAN_SHIFT_CHAINS=$(BUILD)/rxpcs_top/place/scan_chains.json

@@ -23,11 +23,13 @@ if [ ${#simulator[@]} -eq 0 ] || ! command -v "${simulator[0]}" > /dev/null; the
   exit 1
 fi
 
-# Sources as for the top testbench
+# Sources as for the top testbench, from the checkout or from a patched copy of rtl/ and tb/
 stdcell=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
-sources=(rtl/rxpcs_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/rxpcs_pkg.sv ] || sources+=("$file")
+source_root=${RATE_SWITCH_SOURCES:-.}
+echo "rate_switch: RTL and testbench from $source_root"
+sources=("$source_root/rtl/rxpcs_pkg.sv")
+for file in "$source_root"/rtl/*.sv; do
+  [ "$file" = "$source_root/rtl/rxpcs_pkg.sv" ] || sources+=("$file")
 done
 for macro in fakeram7_64x256 fakeram_256x128; do
   if [ ! -f "models/$macro.sv" ]; then
@@ -42,7 +44,7 @@ if ! "${simulator[@]}" --binary --timing -j "$jobs" --timescale 1ns/1ps \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
     -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$build/obj" --top-module rate_switch_tb \
     "${sources[@]}" "$stdcell"/asap7sc7p5t_*_RVT_TT_*.v \
-    tb/rxpcs_tb_pkg.sv tb/rxpcs_tb.sv tests/rate_switch/clock_pulse_probe.sv tests/rate_switch/rate_switch_tb.sv \
+    "$source_root/tb/rxpcs_tb_pkg.sv" "$source_root/tb/rxpcs_tb.sv" tests/rate_switch/clock_pulse_probe.sv tests/rate_switch/rate_switch_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log" >&2
   echo "rate_switch: build failed, see $build/build.log" >&2
