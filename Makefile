@@ -90,14 +90,18 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
 	  --out $(BUILD)/signoff/$(LEVEL).early
 
-# Sign-off of both levels from one run
-# The slice is laid out and its views and GDS written first. Its sign-off then runs beside the top's
-# layout, the top's sign-off beside the own checks, and each result is recorded. The run fails
-# when any of them fails, and lists them all first.
+# Sign-off of both levels and of release 1.1's top from one run
+# The slice is laid out and its views and GDS written first. Its sign-off then runs beside the layout
+# of the top and of its ECO, the sign-off of both tops beside the own checks, and each result is
+# recorded. The run fails when any of them fails, and lists them all first.
 SIGNOFF_THREADS ?= 4
-# Flags of both sign-off runs; add --release for a release run, in which an open item fails
+SIGNOFF_TOP_THREADS ?= 6
+SIGNOFF_LEVELS := $(LEVELS) rxpcs_top_eco1
+# Flags of every sign-off run; add --release for a release run, in which an open item fails
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
+SIGNOFF_CHECKS := flat-timing view-agreement four-state rate-switch rate-switch-sdf \
+  eco1-equiv flat-timing-eco1 view-agreement-eco1 four-state-eco1 rate-switch-eco1 scan-shift-eco1
 
 # The commit is taken once at the start, because the runs' --record changes runs/signoff.csv.
 signoff: export RUN_COMMIT := $(shell git describe --always --dirty 2> /dev/null)
@@ -108,11 +112,14 @@ signoff:
 	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
 	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) eco1; echo $$? > $(SIGNOFF_LOGS)/layout-eco1.rc; \
 	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out $(SIGNOFF_LOGS)/bumps.toml \
 	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
-	{ signoff run signoff/rxpcs_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
-	for check in flat-timing view-agreement four-state rate-switch rate-switch-sdf; do \
+	for level in rxpcs_top rxpcs_top_eco1; do \
+	  { signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/$$level.rc; } & \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
 	done; \
 	for level in $(LEVELS); do \
@@ -120,12 +127,14 @@ signoff:
 	  echo $$? > $(SIGNOFF_LOGS)/scan-shift-$$level.rc; \
 	done; \
 	wait
-	$(MAKE) --no-print-directory physical-checks > $(SIGNOFF_LOGS)/physical-checks.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/physical-checks.rc
+	for check in physical-checks physical-checks-eco1; do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
+	done
 	@failed=0; for rc in $(SIGNOFF_LOGS)/*.rc; do \
 	  name=$$(basename $$rc .rc); \
 	  if [ "$$(cat $$rc)" = 0 ]; then echo "signoff: pass $$name"; else echo "signoff: FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
 	done; \
-	for level in $(LEVELS); do grep -h "SIGNOFF" $(SIGNOFF_LOGS)/$$level.log | tail -n 1; done; \
+	for level in $(SIGNOFF_LEVELS); do grep -h "SIGNOFF" $(SIGNOFF_LOGS)/$$level.log | tail -n 1; done; \
 	exit $$failed
 
 # Bump feed points of the top for IR drop, from the straps of its floorplan
