@@ -91,7 +91,7 @@ def write(out, seed):
 
     with open(out / "expected.txt", "w") as handle:
         handle.write(header("channel 0 at 25G, THRESHOLD 4; counters after the run"))
-        for name, value in vars(result.counters).items():
+        for name, value in result.counters.registers().items():
             handle.write(f"{name} {value}\n")
         for number, (word, offset) in enumerate(result.hits):
             handle.write(f"HIT{number} {word} {offset}\n")

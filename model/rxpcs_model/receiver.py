@@ -35,6 +35,7 @@ from .constants import (
 )
 from .crc import crc40
 from .line import bits_from_serdes
+from .registers import COUNTER_NAMES, RELEASE, RELEASES, counter_after
 
 DELIMITER_MASK = (1 << DELIMITER_BITS) - 1
 
@@ -139,7 +140,7 @@ def align(serdes_words, threshold=THRESHOLD_RESET, enable=True):
 
 @dataclass
 class Counters:
-    """Per-channel event counters, 16 bits, wrapping."""
+    """Per-channel event counters, 16 bits, by the counter rule of a release."""
 
     DELIMITERS: int = 0
     BURST_ENDS: int = 0
@@ -150,9 +151,22 @@ class Counters:
     PAYLOADS: int = 0
     OVERFLOWS: int = 0
     RET_MALFORMED: int = 0
+    release: str = field(default=RELEASE, compare=False)
+
+    def __post_init__(self):
+        if self.release not in RELEASES:
+            raise ValueError(f"unknown release {self.release!r}, expected one of {RELEASES}")
 
     def count(self, name, amount=1):
-        setattr(self, name, (getattr(self, name) + amount) & 0xFFFF)
+        setattr(self, name, counter_after(name, getattr(self, name), amount, self.release))
+
+    def registers(self):
+        """Counter values by register name, in register order."""
+        return {name: getattr(self, name) for name in COUNTER_NAMES}
+
+    def core_reset(self):
+        for name in COUNTER_NAMES:
+            setattr(self, name, 0)
 
 
 class CodewordBuffer:
@@ -347,13 +361,13 @@ class ChannelResult:
     hits: list
 
 
-def run_channel(serdes_words, threshold=THRESHOLD_RESET, enable=True, corrupt=None):
+def run_channel(serdes_words, threshold=THRESHOLD_RESET, enable=True, corrupt=None, release=RELEASE):
     """Whole channel with the decoder taking every codeword at once.
 
     corrupt maps a codeword number to a function applied to its beats on
-    the way back from the decoder.
+    the way back from the decoder. release selects the counter rule.
     """
-    counters = Counters()
+    counters = Counters(release=release)
     aligned = align(serdes_words, threshold, enable)
     counters.count("DELIMITERS", len(aligned.hits))
     counters.count("BURST_ENDS", aligned.burst_ends)

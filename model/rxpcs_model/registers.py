@@ -24,6 +24,29 @@ CHANNEL = {
 WRITABLE = {"SCRATCH": 0xFFFF_FFFF, "CTRL": 0x0000_0F03}
 CTRL_RESET = THRESHOLD_RESET << 8
 
+# Counters, in register order
+COUNTER_NAMES = tuple(CHANNEL.values())[1:]
+COUNTER_TOP = 0xFFFF
+TRAFFIC_COUNTERS = ("DELIMITERS", "BURST_ENDS", "CODEWORDS", "PAYLOADS")
+ERROR_COUNTERS = ("CW_DROPPED", "CRC_ERRORS", "RET_DROPPED", "OVERFLOWS", "RET_MALFORMED")
+RELEASES = ("1.0", "1.1")
+RELEASE = "1.1"
+
+
+def counter_after(name, value, amount=1, release=RELEASE):
+    """A counter's value after amount more events.
+
+    Release 1.0 wraps every counter. From release 1.1 the error counters hold
+    at COUNTER_TOP until a core reset, and the traffic counters still wrap.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release!r}, expected one of {RELEASES}")
+    if name not in COUNTER_NAMES:
+        raise ValueError(f"unknown counter {name!r}")
+    if name in ERROR_COUNTERS and release != "1.0":
+        return min(value + amount, COUNTER_TOP)
+    return (value + amount) & COUNTER_TOP
+
 
 def decode(address):
     """(name, channel) for a mapped byte address, else None; bits 1:0 are ignored."""
@@ -58,10 +81,26 @@ def strobe_mask(strobe):
 class RegisterFile:
     """Register values as software sees them; counters come from the channel models."""
 
-    def __init__(self):
+    def __init__(self, release=RELEASE):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release!r}, expected one of {RELEASES}")
+        self.release = release
         self.scratch = 0
         self.ctrl = [CTRL_RESET] * CHANNELS
-        self.counters = [dict.fromkeys(list(CHANNEL.values())[1:], 0) for _ in range(CHANNELS)]
+        self.counters = [dict.fromkeys(COUNTER_NAMES, 0) for _ in range(CHANNELS)]
+        self.status = 0
+        self.in_flight = 0
+
+    def count(self, channel, name, amount=1):
+        """Events of one channel's counter, by the rule of this release."""
+        counters = self.counters[channel]
+        counters[name] = counter_after(name, counters[name], amount, self.release)
+
+    def core_reset(self):
+        """Clear every counter; the configuration domain keeps its registers."""
+        for counters in self.counters:
+            for name in counters:
+                counters[name] = 0
         self.status = 0
         self.in_flight = 0
 
