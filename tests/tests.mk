@@ -3,6 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
+.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -51,3 +52,15 @@ SCAN_SHIFT_SLICE = $(if $(filter rxpcs_top,$(LEVEL)),$(SCAN_SHIFT_SLICE_NETLIST)
 
 scan-shift:
 	SCAN_SHIFT_BUILD=$(TEST_BUILD)/scan_shift tests/scan_shift/run.sh $(LEVEL) $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_SLICE)
+
+# Release 1.1: the patched register block's counters, and both new tests on release 1.0's RTL, where
+# they must fail
+eco-unit: eco-sources
+	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit tests/eco/run.sh $(abspath $(ECO1_SOURCES))/rtl
+
+eco-unit-release-1-0: eco-sources
+	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit_release_1_0 tests/eco/unit_on_release_1_0.sh
+
+eco-bench-release-1-0: eco-sources
+	BENCH_BUILD=$(TEST_BUILD)/eco/bench_release_1_0 ECO_BENCH_SOURCES=$(abspath $(ECO1_SOURCES))/tb \
+	  tests/eco/bench_on_release_1_0.sh
