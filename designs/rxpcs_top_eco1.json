@@ -97,7 +97,7 @@
       "+test=backpressure",
       "+test=latency_max",
       "+test=rate_switch",
-      "+test=malformed",
+      "+test=malformed +saturate",
       "+test=golden"
     ]
   },
