@@ -60,7 +60,7 @@
 +    malformed[c] += count;
 +  endfunction
 +
-+  // Count the returns on dec_rx so far; the queue holds no other beat in this phase
++  // Count the returns driven so far, which are the only beats queued in this phase
 +  function automatic int returns_driven(int c);
 +    return malformed[c] - inserted_beats.size();
 +  endfunction

@@ -21,7 +21,7 @@ if [ ! -f "$rtl/axil_registers.sv" ]; then
   exit 1
 fi
 
-# Build against the given RTL; the kit's cell models go last, since they set a timescale
+# Build against the given RTL, with the kit's cell models last, since they set a timescale
 echo "registers bench: building $rtl/axil_registers.sv in $build"
 if ! "${simulator[@]}" --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_registers_eco1 -Mdir "$build" -o Vtb_registers_eco1 \
@@ -38,7 +38,7 @@ if ! "${simulator[@]}" --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno
   exit 1
 fi
 
-# Run; only a closing BENCH PASS passes
+# Run it, and pass only on a closing BENCH PASS
 echo "registers bench: running"
 start=$(date +%s%N)
 timeout 600 "$build/Vtb_registers_eco1" > "$build/run.log" 2>&1

@@ -208,9 +208,9 @@ module tb_registers_eco1;
   endtask
 
   // Read one register
-  // With event set, the read's counter gets one event in the clk_core cycle in which it is sampled.
-  // The address is taken at the cfg_clk edge after arready is seen, and the sample follows one clk_core
-  // cycle later, so the event goes out at the falling edge between the two.
+  // A kind of 0 or more gives counter (c, kind) one event in the clk_core cycle in which the read samples
+  // it. The address is taken at the cfg_clk edge after arready is seen, and the sample follows one
+  // clk_core cycle later, so the event goes out at the falling edge between the two.
   task automatic axi_read(bit [11:0] address, output bit [31:0] data, input int c = 0, input int kind = -1);
     int waited;
 
