@@ -147,17 +147,20 @@ model-test:
 	python3 -m pytest -q model/tests
 
 # Continuous integration
-# The two bench runs take most of the time, so they start first in the background and the other
-# steps run one after another beside them.
-CI_BACKGROUND := bench.rxpcs_top bench.rxpcs_slice
+# The bench runs of both levels and of release 1.1's top take most of the time, so they start first
+# in the background and the other steps run one after another beside them. Release 1.1's steps
+# patch a copy of the sources under the build folder first.
+CI_BACKGROUND := bench.rxpcs_top bench.rxpcs_slice eco1-bench.rxpcs_top
 CI_STEPS := tools-check model-test \
   unit-line unit-slice unit-top gray-check four-state rate-switch mutant-proofs \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
-  early.rxpcs_slice early.rxpcs_top
+  early.rxpcs_slice early.rxpcs_top \
+  eco-unit eco-unit-release-1-0 eco-bench-release-1-0
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.rc $(CI_LOGS)/*.log
+	@$(MAKE) --no-print-directory eco-sources
 	@for step in $(CI_BACKGROUND); do \
 	  target=$${step%%.*}; level=$${step#*.}; \
 	  echo "=== $$step started in the background"; \
