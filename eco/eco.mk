@@ -108,3 +108,13 @@ rate-switch-eco1: eco-sources
 scan-shift-eco1:
 	@$(MAKE) --no-print-directory LEVEL=rxpcs_top scan-shift TEST_BUILD=$(ECO1_TEST_BUILD) \
 	  SCAN_SHIFT_NETLIST=$(ECO1_OUT)/final/final.v SCAN_SHIFT_CHAINS=$(BUILD)/rxpcs_top/place/scan_chains.json
+
+# Layout picture of the ECO'd top with the ECO's cells marked
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_OUT)/pictures/eco1.png
+
+$(ECO1_OUT)/pictures/eco1.png: $(ECO1_OUT)/final/final.gds $(ECO1_OUT)/final/final.def $(BUILD)/rxpcs_top/final/final.def \
+  scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(BUILD)/rxpcs_top/final/final.def --after $(ECO1_OUT)/final/final.def \
+	  --gds $(ECO1_OUT)/final/final.gds --out $@
