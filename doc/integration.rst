@@ -19,21 +19,41 @@ What you receive
 You receive both levels as hard blocks, each with its layout, abstract, timing
 views, netlist, parasitics and constraints, and the slice with its pin order.
 The section below lists the files and how each one is made. ``make final
-LEVEL=rxpcs_top`` lays out both levels from a clean checkout, and ``make
-handoff`` then writes the views from the routed databases. The manifest names
-the commit behind every file. Check it against the layout that you sign off
-with, and run ``make handoff`` again when the two differ.
+LEVEL=rxpcs_top`` lays out both levels of release 1.0 from a clean checkout,
+``make eco1`` applies release 1.1's change to release 1.0's routed top
+(:doc:`release_1.1`), and ``make handoff`` then writes the views from the
+routed databases. The manifest names the release and the commit behind every
+file. Check it against the layout that you sign off with, and run ``make
+handoff`` again when the two differ.
 
-For simulation you also get the RTL (``rtl/*.sv``, with ``rxpcs_pkg.sv``
-first) and behavioural models of both SRAMs in ``models/``.
+=============================  ============================  ==================================  ======================
+release                        command                       top's views in                      manifest
+=============================  ============================  ==================================  ======================
+1.1 (error counters saturate)  ``make handoff``              ``build/handoff/rxpcs_top_eco1``    ``manifest_1.1.tsv``
+1.0                            ``make handoff                ``build/handoff/rxpcs_top``         ``manifest_1.0.tsv``
+                               HANDOFF_RELEASE=1.0``
+=============================  ============================  ==================================  ======================
+
+Both releases hand off the same slice, in ``build/handoff/rxpcs_slice``,
+since release 1.1 changes only the top's register block. Its top keeps
+release 1.0's ports, pins, outline, clock tree and placement, so the two
+tops' LEF views have the same pins and outline.
+
+For simulation you also get the RTL, with ``rxpcs_pkg.sv`` first, and
+behavioural models of both SRAMs in ``models/``. Release 1.0's RTL is
+``rtl/*.sv``. Release 1.1's is the copy in ``build/rxpcs_top_eco1/src/rtl``,
+which ``make eco-sources`` writes by applying the patches in ``eco/`` to
+``rtl/``.
 
 Hand-off views
 --------------
 
 You get each level as a hard block, in a folder of its own under
-``build/handoff/``. Every view is made from the level's routed database
-(``build/<level>/final/final.odb``) by ``make handoff``, which never reruns a
-layout stage. The target stops when a routed file is missing or when the
+``build/handoff/``, named after the level's build folder: ``rxpcs_slice``,
+and ``rxpcs_top_eco1`` for release 1.1's top or ``rxpcs_top`` for release
+1.0's. In the table below, ``<level>`` stands for that name. Every view is
+made from the level's routed database (``build/<level>/final/final.odb``) by
+``make handoff``, which never reruns a layout stage. The target stops when a routed file is missing or when the
 check of the written constraints fails.
 
 .. list-table::
@@ -71,14 +91,15 @@ check of the written constraints fails.
      - Every signal pin with its direction, edge, layer and centre in um,
        in order along each edge. The supplies are in the LEF.
 
-``build/handoff/manifest.tsv`` lists every file, one row each. Its first
-lines give the sha256 of each routed database and the note on the extraction
-rules.
+``build/handoff/manifest_<release>.tsv`` lists every file of the release,
+one row each. Its first line names the release and its levels, and the next
+give the note on the extraction rules and the sha256 of each routed
+database.
 
 =========  ==========================================================
 column     content
 =========  ==========================================================
-level      ``rxpcs_slice`` or ``rxpcs_top``
+level      ``rxpcs_slice``, ``rxpcs_top_eco1`` or ``rxpcs_top``
 kind       gds, lef, liberty, netlist, spef, sdc or pins
 corner     slow, typical or fast for a timing view, all for the SPEF
 mode       func25, func10 or shift for a constraints file
