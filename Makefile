@@ -155,7 +155,7 @@ CI_STEPS := tools-check model-test \
   unit-line unit-slice unit-top gray-check four-state rate-switch mutant-proofs \
   place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top \
-  eco-unit eco-unit-release-1-0 eco-bench-release-1-0
+  eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 CI_LOGS := $(BUILD)/ci
 
 ci:

@@ -3,7 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
-.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0
+.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -64,3 +64,7 @@ eco-unit-release-1-0: eco-sources
 eco-bench-release-1-0: eco-sources
 	BENCH_BUILD=$(TEST_BUILD)/eco/bench_release_1_0 ECO_BENCH_SOURCES=$(abspath $(ECO1_SOURCES))/tb \
 	  tests/eco/bench_on_release_1_0.sh
+
+# Mutants of the saturation compare, each of which the register block bench must fail
+eco-mutants: eco-sources
+	python3 tests/eco/mutants.py $(abspath $(ECO1_SOURCES))/rtl $(TEST_BUILD)/eco/mutants
