@@ -75,7 +75,8 @@ $(HANDOFF_LOGS)/abstract.sha256: $(HANDOFF_SCRIPTS) FORCE
 
 $(HANDOFF_SPEF): $(HANDOFF_LOGS)/abstract.sha256
 	@echo "hand-off: abstract and parasitics of $(LEVEL)"
-	$(call run_layout,handoff,$(HANDOFF_LOGS),$(HANDOFF_SOURCE),,HANDOFF_STEP=abstract OUTPUT='$@' PIN_TABLE='$(HANDOFF_PINS)')
+	$(call run_layout,handoff,$(HANDOFF_LOGS),$(HANDOFF_SOURCE),,HANDOFF_STEP=abstract OUTPUT='$@' PIN_TABLE='$(HANDOFF_PINS)' \
+	  LEF='$(HANDOFF_DIR)/$(HANDOFF_NAME).lef')
 
 $(HANDOFF_DIR)/$(HANDOFF_NAME).lef $(HANDOFF_PINS): $(HANDOFF_SPEF)
 

@@ -144,8 +144,10 @@ switch $step {
   abstract {
     # Write the abstract, the parasitics and the pin order
     flow_open_input
-    write_abstract_lef -bloat_occupied_layers [file join $output_dir $design.lef]
-    flow_note "wrote the abstract of $design"
+    # The file takes the name of the level's build folder, and the macro keeps the design's name
+    set lef [flow_env LEF [file join $output_dir $design.lef]]
+    write_abstract_lef -bloat_occupied_layers $lef
+    flow_note "wrote the abstract of $design to $lef"
 
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $output.tmp
