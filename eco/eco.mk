@@ -109,12 +109,20 @@ scan-shift-eco1:
 	@$(MAKE) --no-print-directory LEVEL=rxpcs_top scan-shift TEST_BUILD=$(ECO1_TEST_BUILD) \
 	  SCAN_SHIFT_NETLIST=$(ECO1_OUT)/final/final.v SCAN_SHIFT_CHAINS=$(BUILD)/rxpcs_top/place/scan_chains.json
 
-# Layout picture of the ECO'd top with the ECO's cells marked
+# Layout pictures of the ECO'd top with the ECO's cells marked: the whole die, and the register
+# block's area around the functional ECO's cells
 .PHONY: eco1-picture
-eco1-picture: $(ECO1_OUT)/pictures/eco1.png
+eco1-picture: $(ECO1_OUT)/pictures/eco1.png $(ECO1_OUT)/pictures/eco1_zoom.png
 
-$(ECO1_OUT)/pictures/eco1.png: $(ECO1_OUT)/final/final.gds $(ECO1_OUT)/final/final.def $(BUILD)/rxpcs_top/final/final.def \
+ECO1_PICTURE_INPUTS := $(ECO1_OUT)/final/final.gds $(ECO1_OUT)/final/final.def $(BUILD)/rxpcs_top/final/final.def \
   scripts/eco_picture.py
+ECO1_PICTURE := $(PYTHON_EXE) scripts/eco_picture.py --before $(BUILD)/rxpcs_top/final/final.def \
+  --after $(ECO1_OUT)/final/final.def --gds $(ECO1_OUT)/final/final.gds
+
+$(ECO1_OUT)/pictures/eco1.png: $(ECO1_PICTURE_INPUTS)
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/eco_picture.py --before $(BUILD)/rxpcs_top/final/final.def --after $(ECO1_OUT)/final/final.def \
-	  --gds $(ECO1_OUT)/final/final.gds --out $@
+	$(ECO1_PICTURE) --out $@
+
+$(ECO1_OUT)/pictures/eco1_zoom.png: $(ECO1_PICTURE_INPUTS)
+	@mkdir -p $(@D)
+	$(ECO1_PICTURE) --out $@ --zoom 10 --mark 1.0 --width 1600

@@ -7,7 +7,7 @@ which the timing ECO adds or resizes. Fillers, taps and decaps are left out, sin
 removes and puts back the fillers. Only metal 3 and 4 and the cells' boundary are drawn, so
 that the marks stay visible. Needs the klayout Python module.
 
-  eco_picture.py --before A.def --after B.def --gds B.gds --out picture.png [--prefix eco1_]
+  eco_picture.py --before A.def --after B.def --gds B.gds --out picture.png [--prefix eco1_] [--zoom MARGIN]
 """
 
 import argparse
@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--mark", type=float, default=2.5, help="side of a mark in um")
     parser.add_argument("--width", type=int, default=2400)
+    parser.add_argument("--zoom", type=float, metavar="MARGIN",
+                        help="show only the functional ECO's cells and this margin in um around them")
     args = parser.parse_args()
 
     import klayout.db as db
@@ -77,7 +79,13 @@ def main():
         view.set_layer_properties(layer, props)
         layer.next()
     die = view.cellview(0).layout().top_cell().dbbox()
-    view.zoom_box(die.enlarged(die.width() / 100, die.width() / 100))
+    if args.zoom is not None:
+        xs = [after[name][1] for name in functional]
+        ys = [after[name][2] for name in functional]
+        die = db.DBox(min(xs), min(ys), max(xs), max(ys)).enlarged(args.zoom, args.zoom)
+        view.zoom_box(die)
+    else:
+        view.zoom_box(die.enlarged(die.width() / 100, die.width() / 100))
 
     markers = []
     for names, color in ((timing, 0xffd000), (functional, 0xff2020)):
