@@ -299,6 +299,37 @@ without that figure, because no whole run has finished there, fails with
 "no IR result", so you must finish a whole sign-off run of both levels before
 this check can pass.
 
+Release 1.1's top
+-----------------
+
+Release 1.1's top, ``build/rxpcs_top_eco1`` (:doc:`release_1.1`), takes the
+same checks, with its routed netlist, SPEF and DEF and its own sign-off run
+(``build/signoff/rxpcs_top_eco1``) in place of release 1.0's top, and writes
+its reports to ``build/checks/eco1``. The slice is the same in both releases.
+
+==================================  ===================================================================
+command                             what it runs on release 1.1's top
+==================================  ===================================================================
+``make flat-timing-eco1``           flat timing with the eight routed slices
+``make view-agreement-eco1``        the slice's views against flat timing
+``make physical-checks-eco1``       SLVT share, utilization and IR drop, with the slice's
+``make scan-shift-eco1``            scan shift of every chain of the routed netlist; the ECO adds no
+                                    register, so the chains are those of release 1.0's placement
+``make four-state-eco1``            the four-state reset check with the patched register block
+``make rate-switch-eco1``           the rate switch at zero delay on the patched RTL
+``make eco1-equiv``                 equivalence of the routed netlist with the patched RTL
+==================================  ===================================================================
+
+``make signoff`` runs them all, beside the same checks of release 1.0's top.
+
+The equivalence proof has no failing control on the unpatched netlist. Release
+1.0's routed netlist against the patched RTL, with the same job at commit
+``7e10a54``, ended after about nine and a half minutes as INCONCLUSIVE
+(exit 2): the checker paired no registers and found no trace, since a counter
+of release 1.0 differs from the patched one at a port only after 65,535
+events. A checker's undecided answer is not a difference, so it does not
+stand as a control.
+
 Limitations
 -----------
 
