@@ -12,3 +12,4 @@ Daloa-RXPCS
    own_checks
    rtl_freeze
    release_1.0
+   release_1.1
