@@ -49,6 +49,9 @@ R17    7e10a54   all three    sign-off       slice +165.8, top +61.5,  0        
                               (record)       ECO'd top +60.6 (SS);               top +10.6,                             0 moved, 1,342 nets rerouted;
                                              flat +49.1 / +49.3                  ECO'd top                              IR 1.37% at both tops
                                                                                  +10.6 (FF)
+R18    19923cc   all three    sign-off       as R17                    0         as R17        0            0 (deck)    slice and top PASS with
+                              (release)                                                                                 --release; ECO'd top FAIL on
+                                                                                                                        its two open goals
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -57,4 +60,4 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R08_top_clock_route`, :doc:`R09_top_signoff`,
 :doc:`R10_slice_outline`, :doc:`R11_views_flat`, :doc:`R12_top_ir`,
 :doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
-:doc:`R16_release`, :doc:`R17_release_1_1`.
+:doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`.

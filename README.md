@@ -16,9 +16,55 @@ decoder, the return path and the AXI4-Lite registers.
 The picture is the routed top of run R13 (`runs/R13_signoff.rst`). Larger
 pictures of both levels are in `doc/images/`.
 
-## Status: release 1.0
+## Status: release 1.1
 
-**Release 1.0 is commit `9296cf4`** ([doc/release_1.0.rst](doc/release_1.0.rst)).
+**Release 1.1** ([doc/release_1.1.rst](doc/release_1.1.rst)) changes one rule:
+the five error counters of each channel (CW_DROPPED, CRC_ERRORS, RET_DROPPED,
+OVERFLOWS, RET_MALFORMED) stop at 65,535 until the next core reset, and the
+four traffic counters keep wrapping ([doc/interface.rst](doc/interface.rst)).
+It is a functional ECO of release 1.0's routed top: the patches in `eco/`
+are applied to a copy of the sources under `build/`, and `make eco1` gates
+the 40 changed counters' enables in release 1.0's routed database, with
+every other cell locked. The slice is release 1.0's.
+
+One `make signoff` on a clean clone of `7e10a54` (run R17,
+[runs/R17_release_1_1.rst](runs/R17_release_1_1.rst)) laid out the slice,
+release 1.0's top and the ECO'd top from an empty build folder and ran the
+sign-off command with `--record` on all three in func25, func10 and shift:
+**SIGNOFF PASS rxpcs_slice**, **SIGNOFF PASS rxpcs_top** and **SIGNOFF OPEN
+rxpcs_top_eco1**. The ECO'd top passed every check but `goals`: the ECO
+added 352 cells against its goal of 300 and rerouted 1,342 nets against
+1,000. Both misses stand in `signoff/pending` with their figures, so release
+1.1's top is not signed off by the sign-off command. Every own check of both
+tops passed in the same run, among them the equivalence of the ECO'd netlist
+with the patched RTL. The release bars
+(run R18, [runs/R18_release_1_1_bars.rst](runs/R18_release_1_1_bars.rst),
+`SIGNOFF_FLAGS=--release` on `19923cc`) gave SIGNOFF PASS at the slice and
+release 1.0's top and SIGNOFF FAIL at release 1.1's top on `goals` alone,
+since a release run fails on any open item.
+
+| target (release 1.1's top) | specification | measured | run, commit |
+|---|---|---|---|
+| every clock | setup and hold >= 0 in func25, func10, shift | setup +60.6 ps (SS) in func25 and func10, +330.7 ps in shift; hold +10.6 ps (FF) | R17 `7e10a54` |
+| flat timing with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +49.3 ps (SS, func25 and func10), +173.5 ps (shift); hold +11.8 ps (FF) | `make flat-timing-eco1`, R17 |
+| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536, worst 18.1 ps | `make view-agreement-eco1`, R17 |
+| static IR drop | top 2%, 3% with the slice | 1.366% (VDD), 1.276% (VSS), with the slice 1.542%; equal to release 1.0's | R17 |
+| frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement kept | 6 of 6 kept | R17 |
+| size of the change | goals: 300 cells added, 0 removed, 0 moved, 1,000 nets rerouted | 352 added (open), 0 removed, 0 moved, 1,342 nets rerouted (open), 18 resized | R17 |
+| equivalence | ECO'd netlist equal to the patched RTL | EQUIVALENT | `make eco1-equiv`, R17 |
+| scan chains | every chain shifts | 28 of 28 on the routed netlist | `make scan-shift-eco1`, R17 |
+| saturation tests | each fails on release 1.0's RTL | bench `saturate` and the register unit bench pass on 1.1 and fail on 1.0; 21 of 21 compare mutants caught | CI on a clean clone of `4ee6bd2`, 22 of 22 steps |
+| mutants (sign-off's draw) | 85% of all, 70% of control | 93.3% / 80.0%, the survivors of release 1.0 | R17 |
+| power | reported | 282.68 mW (`sustained` run; release 1.0: 282.67) | R17 |
+| hand-off views | every view of the ECO'd top beside the slice's | 21 files in `manifest_1.1.tsv`; 36 of 36 SDC comparisons within 1 ps | `make handoff`, `c99cfcd` |
+
+## Release 1.0
+
+**Release 1.0 is commit `9296cf4`** ([doc/release_1.0.rst](doc/release_1.0.rst)),
+and it stays buildable: `rtl/`, `constraints/` and the testbench's sources
+are byte-equal to `9296cf4`, `make` rebuilds its slice and top with the
+same DEF and netlists (R17), and `make handoff HANDOFF_RELEASE=1.0` writes
+its views.
 The RTL is frozen at commit `f48d132`, with one change after the freeze (the
 decoder return path, [doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
 
@@ -84,10 +130,15 @@ in [tools/README.rst](tools/README.rst).
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
-| `make signoff` | every level to GDS, the whole sign-off of each with `--record`, and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
+| `make signoff` | both levels and release 1.1's top to GDS, the whole sign-off of the three with `--record`, and every own check below of both tops, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
+| `make eco1` | release 1.1's top: the patched sources, their synthesis, the ECO plan, the functional ECO on release 1.0's routed top, the timing ECO, final database and GDS, in `build/rxpcs_top_eco1` ([doc/release_1.1.rst](doc/release_1.1.rst)) |
+| `make eco1-bench`, `make eco1-mutants` | the sign-off command's checks of release 1.1 that need no layout |
+| `make eco-unit eco-mutants eco-unit-release-1-0 eco-bench-release-1-0` | the patched register block's bench, the mutants of the saturation compare, and both tests on release 1.0's RTL, where they must fail |
+| `make eco1-equiv`, `make flat-timing-eco1 view-agreement-eco1 physical-checks-eco1 scan-shift-eco1 four-state-eco1 rate-switch-eco1` | the own checks of release 1.1's top |
+| `make eco1-picture` | the ECO'd top's layout with the ECO's cells marked |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
 | `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
-| `make handoff` | every hand-off view of both levels with a manifest, in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff` | every hand-off view of release 1.1 (the slice and the ECO'd top) with `manifest_1.1.tsv`, in `build/handoff`; `HANDOFF_RELEASE=1.0` writes release 1.0's ([doc/integration.rst](doc/integration.rst)) |
 | `make ir-layers` | the top's static drop on each layer, for the routed grid and the grid before R12 |
 | `make bump-sources` | the top's bump feed points for IR drop, from its floorplan |
 
@@ -102,12 +153,13 @@ redone when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file; `rxpcs_pkg.sv` holds the constants |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | release 1.1's patches of the RTL and the testbench, and the make rules of its ECO |
 | `tests/` | unit benches, the rate-switch simulation, the four-state reset check, test cases |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: per-level setup, floorplan and clock files, stage scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing, view agreement, physical checks, hand-off views, IR by layer |
+| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing, view agreement, physical checks, hand-off views, IR by layer, the ECO plan and picture |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, formats, review table |
