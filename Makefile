@@ -19,6 +19,14 @@ ifeq ($(LEVEL)-$(VARIANT),rxpcs_top-eco1)
   OUT := $(BUILD)/rxpcs_top_eco1
   DESIGN := designs/rxpcs_top_eco1.json
   ECO_INPUT := $(OUT)/functional_eco/functional_eco.odb
+  ECO_STAGE := eco_repair
+endif
+
+# Release 1.0's timing ECO stage run once more on release 1.0's routed top, in a folder of its own, to
+# show what the stage does to a design that nothing has changed
+ifeq ($(LEVEL)-$(VARIANT),rxpcs_top-eco_rerun)
+  OUT := $(BUILD)/rxpcs_top_eco_rerun
+  ECO_INPUT := $(BUILD)/rxpcs_top/final/final.odb
 endif
 ifndef RTL
   RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))

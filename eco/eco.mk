@@ -53,14 +53,20 @@ ECO1_BASE_NETLIST := $(BUILD)/rxpcs_top/synth/synth.v
 $(ECO1_BASE_NETLIST): FORCE
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory LEVEL=rxpcs_top VARIANT= synth
 
-$(OUT)/plan.sha256: $(ECO1_BASE_NETLIST) $(SYNTH_DIR)/synth.v scripts/eco_plan.py FORCE
-	$(call stamp,$(CELL_LIBS))
+# The plan also finds each word's terms in release 1.0's routed netlist, which the ECO changes
+ECO1_ROUTED := $(BUILD)/rxpcs_top/final/final.v
+
+$(ECO1_ROUTED): $(ECO1_START) ;
+
+$(OUT)/plan.sha256: $(ECO1_BASE_NETLIST) $(SYNTH_DIR)/synth.v $(ECO1_ROUTED) scripts/eco_plan.py FORCE
+	$(call stamp,$(CELL_LIBS) $(DONT_USE))
 
 $(OUT)/plan/plan.json: $(OUT)/plan.sha256
 	@mkdir -p $(@D)
-	@python3 scripts/eco_plan.py --before $(ECO1_BASE_NETLIST) --after $(SYNTH_DIR)/synth.v --liberty $(CELL_LIBS) \
+	@python3 scripts/eco_plan.py --before $(ECO1_BASE_NETLIST) --after $(SYNTH_DIR)/synth.v --routed $(ECO1_ROUTED) \
+	  --liberty $(CELL_LIBS) --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)') \
 	  --out $@ > $(@D)/plan.log 2>&1 || { cat $(@D)/plan.log; exit 1; }
-	@grep -v 'enabled by' $(@D)/plan.log
+	@grep -v 'enabled by\|: [0-9]* terms found' $(@D)/plan.log
 
 $(OUT)/plan/plan.txt: $(OUT)/plan/plan.json
 
@@ -126,3 +132,9 @@ $(ECO1_OUT)/pictures/eco1.png: $(ECO1_PICTURE_INPUTS)
 $(ECO1_OUT)/pictures/eco1_zoom.png: $(ECO1_PICTURE_INPUTS)
 	@mkdir -p $(@D)
 	$(ECO1_PICTURE) --out $@ --zoom 10 --mark 1.0 --width 1600
+
+# Release 1.0's timing ECO stage on release 1.0's routed top: a probe of what the stage adds where
+# nothing has changed
+.PHONY: eco-rerun-1-0
+eco-rerun-1-0:
+	@$(MAKE) --no-print-directory LEVEL=rxpcs_top VARIANT=eco_rerun eco

@@ -150,7 +150,9 @@ $(OUT)/route/route.def: $(OUT)/route/route.odb
 
 # Timing ECO on the routed top: extraction in a session of its own, then hold and setup repair on
 # the extracted routes and detailed routing of the nets that changed
-ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/eco.tcl flow/stages/extract.tcl flow/stages/eco.tcl
+ECO_STAGE ?= eco
+ECO_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/$(ECO_STAGE).tcl flow/stages/extract.tcl \
+  flow/stages/$(ECO_STAGE).tcl
 ROUTED := $(if $(filter rxpcs_top,$(LEVEL)),$(OUT)/eco/eco.odb,$(OUT)/route/route.odb)
 ECO_INPUT ?= $(OUT)/route/route.odb
 
@@ -167,7 +169,7 @@ $(OUT)/eco/route.spef: $(OUT)/eco.sha256
 
 $(OUT)/eco/eco.odb: $(OUT)/eco/route.spef
 	@echo "layout: timing ECO of $(LEVEL)"
-	$(call run_layout,eco,$(@D),$(ECO_INPUT),$(SDC),$(CORNERS_ENV))
+	$(call run_layout,$(ECO_STAGE),$(@D),$(ECO_INPUT),$(SDC),$(CORNERS_ENV))
 
 # Final: fillers, database, DEF, netlist and parasitics, and the GDS
 FINAL_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/stages/final.tcl

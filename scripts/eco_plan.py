@@ -2,7 +2,9 @@
 """Registers that a functional patch changes, from two synthesized netlists."""
 
 import argparse
+import fnmatch
 import gzip
+import itertools
 import random
 import json
 import re
@@ -23,8 +25,8 @@ def plain(name):
     return name[1:] if name.startswith("\\") else name
 
 
-# Read the logic function of each cell's outputs from Liberty
-def read_functions(paths):
+# Read the logic function of each cell's outputs from Liberty, and each cell's area
+def read_functions(paths, areas=None):
     functions = {}
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
@@ -34,6 +36,10 @@ def read_functions(paths):
                 match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
                 if match:
                     cell = match.group(1)
+                    continue
+                match = re.match(r"\s*area\s*:\s*([\d.]+)", line)
+                if match and cell and areas is not None:
+                    areas.setdefault(cell, float(match.group(1)))
                     continue
                 match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
                 if match:
@@ -143,11 +149,228 @@ class Netlist:
         return leaves
 
 
+# Leaves of a net's cone: registers, ports and macro pins
+def net_support(netlist, net, cache):
+    if net in cache:
+        return cache[net]
+    if net in netlist.assigns:
+        result = net_support(netlist, netlist.assigns[net], cache)
+    elif net not in netlist.driver:
+        result = frozenset([netlist.leaf(net)])
+    else:
+        name, pin = netlist.driver[net]
+        cell, pins, _ = netlist.cells[name]
+        if pin in {"H", "L"}:
+            result = frozenset(["1'b1" if pin == "H" else "1'b0"])
+        elif name in netlist.registers:
+            result = frozenset([f"{name}/{pin}"])
+        else:
+            result = frozenset().union(*(net_support(netlist, input_net, cache)
+                                         for input_pin, input_net in pins.items() if input_pin not in CELL_OUTPUTS))
+    cache[net] = result
+    return result
+
+
+# Nets of a word's own logic whose value is the AND of some of the word's state bits, true or inverted.
+# Each register gives its state inverted on QN. A term that also reads the enable would close a loop
+# through the gate on that enable, so such terms are counted and left out.
+def find_terms(netlist, word, enable, functions):
+    bits = {f"{register}/QN": index for index, register in enumerate(word)}
+    cone = set()
+    stack = [netlist.registers[register] for register in word]
+    while stack:
+        net = stack.pop()
+        if net in cone:
+            continue
+        cone.add(net)
+        if net in netlist.assigns:
+            stack.append(netlist.assigns[net])
+            continue
+        if net not in netlist.driver:
+            continue
+        name, pin = netlist.driver[net]
+        if name in netlist.registers or pin in {"H", "L"}:
+            continue
+        stack.extend(input_net for input_pin, input_net in netlist.cells[name][1].items()
+                     if input_pin not in CELL_OUTPUTS)
+
+    supports = {}
+    terms = {}
+    excluded = 0
+    for net in sorted(cone):
+        if net not in netlist.driver or netlist.driver[net][0] in netlist.registers:
+            continue
+        support = net_support(netlist, net, supports)
+        state = support & bits.keys()
+        if len(state) < 2 or not support - bits.keys() <= {enable}:
+            continue
+        variables = sorted(support)
+        count = max(8, 1 << len(variables))
+        mask = (1 << count) - 1
+        patterns = {leaf: truth_column(index, count) for index, leaf in enumerate(variables)}
+        value = netlist.value(net, patterns, functions, {}) & mask
+        all_ones = mask
+        for leaf in state:
+            all_ones &= ~patterns[leaf]
+        if enable in support:
+            event = patterns[enable]
+            if value in (all_ones & event, all_ones & ~event & mask, mask ^ (all_ones & event),
+                         mask ^ (all_ones & ~event & mask)):
+                excluded += 1
+            continue
+        if value in (all_ones, mask ^ all_ones):
+            driver = "/".join(netlist.driver[net])
+            terms[driver] = (frozenset(bits[leaf] for leaf in state), value == all_ones)
+    return terms, excluded
+
+
+# Cover the word's bits with the widest terms, and take the rest from the registers' QN outputs
+def choose_inputs(word, terms):
+    uncovered = set(range(len(word)))
+    chosen = []
+    while uncovered:
+        best = max(sorted(terms), key=lambda name: len(terms[name][0] & uncovered), default=None)
+        if best is None or len(terms[best][0] & uncovered) < 2:
+            break
+        chosen.append((best, terms[best][1], sorted(terms[best][0])))
+        uncovered -= terms[best][0]
+    for index in sorted(uncovered):
+        chosen.append((f"{word[index]}/QN", False, [index]))
+    return chosen
+
+
+# Library cells for the gate: one output, the regular threshold voltage, none of the flow's don't-use list
+def gate_cells(functions, areas, dont_use):
+    cells = {}
+    for (cell, pin), code in functions.items():
+        if not cell.endswith("_ASAP7_75t_R") or any(fnmatch.fnmatch(cell, pattern) for pattern in dont_use):
+            continue
+        if re.match(r"(DFF|SDF|DHL|DLL|ICG|TIE|HB)", cell) or "IQ" in code.co_names:
+            continue
+        cells.setdefault(cell, []).append((pin, code))
+    return {cell: (outputs[0][0], outputs[0][1], sorted(outputs[0][1].co_names), areas.get(cell, 1.0))
+            for cell, outputs in cells.items() if len(outputs) == 1}
+
+
+# Smallest build of a function of the gate's inputs from one cell, or from two with one feeding the other
+def build_gate(target, count, cells):
+    rows = max(8, 1 << count)
+    mask = (1 << rows) - 1
+    columns = [truth_column(index, rows) for index in range(count)]
+    best = None
+
+    def evaluate(code, pins, values):
+        return eval(code, {}, dict(zip(pins, values))) & mask
+
+    for cell, (output, code, pins, area) in sorted(cells.items()):
+        if len(pins) != count:
+            continue
+        for order in itertools.permutations(range(count)):
+            if evaluate(code, pins, [columns[index] for index in order]) == target:
+                candidate = (1, area, [(cell, dict(zip(pins, [f"input:{index}" for index in order])))])
+                if best is None or candidate[:2] < best[:2]:
+                    best = candidate
+                break
+    if best is not None:
+        return best[2]
+
+    for first, (_, code1, pins1, area1) in sorted(cells.items()):
+        if len(pins1) > count:
+            continue
+        for chosen in itertools.permutations(range(count), len(pins1)):
+            middle = evaluate(code1, pins1, [columns[index] for index in chosen])
+            rest = [index for index in range(count) if index not in chosen]
+            for second, (_, code2, pins2, area2) in sorted(cells.items()):
+                if len(pins2) != len(rest) + 1:
+                    continue
+                sources = [(f"input:{index}", columns[index]) for index in rest] + [("cell:0", middle)]
+                for order in itertools.permutations(range(len(sources))):
+                    if evaluate(code2, pins2, [sources[index][1] for index in order]) != target:
+                        continue
+                    candidate = (2, area1 + area2, [
+                        (first, dict(zip(pins1, [f"input:{index}" for index in chosen]))),
+                        (second, dict(zip(pins2, [sources[index][0] for index in order])))])
+                    if best is None or candidate[:2] < best[:2]:
+                        best = candidate
+                    break
+    return None if best is None else best[2]
+
+
+# Smallest cell that gives the OR of its inputs
+def or_cell(count, cells):
+    rows = max(8, 1 << count)
+    columns = [truth_column(index, rows) for index in range(count)]
+    target = 0
+    for column in columns:
+        target |= column
+    choices = [(area, cell, pins) for cell, (_, code, pins, area) in cells.items()
+               if len(pins) == count and eval(code, {}, dict(zip(pins, columns))) & ((1 << rows) - 1) == target]
+    return min(choices)[1:] if choices else None
+
+
+# The gate on a word's enable, for an enable that is active high and one that is active low. The
+# terms come late through the incrementer's logic, so they go straight to the last one or two cells,
+# and the registers' outputs go there through OR cells of up to four inputs.
+def gate_recipes(inputs, cells):
+    ranked = sorted(range(len(inputs)), key=lambda index: -len(inputs[index][2]))
+    terms = [(f"term:{index}", inputs[index][1]) for index in ranked if len(inputs[index][2]) > 1]
+    early = [(f"term:{index}", inputs[index][1]) for index in ranked if len(inputs[index][2]) == 1]
+    first_stage = []
+    while len(terms) + len(early) > 3:
+        # Take the narrowest term into the ORs where the registers alone can't make room
+        if len(early) <= 1:
+            early.insert(0, terms.pop())
+        merged = []
+        for start in range(0, len(early), 4):
+            group = early[start:start + 4]
+            if len(group) == 1 or len(terms) + len(merged) + len(early) - start <= 3:
+                merged.extend(early[start:])
+                break
+            if any(positive for _, positive in group):
+                return None
+            choice = or_cell(len(group), cells)
+            if choice is None:
+                return None
+            cell, pins = choice
+            first_stage.append((cell, dict(zip(pins, [source for source, _ in group]))))
+            merged.append((f"cell:{len(first_stage) - 1}", False))
+        if len(merged) == len(early):
+            return None
+        early = merged
+    literals = terms + early
+
+    count = len(literals) + 1
+    rows = max(8, 1 << count)
+    mask = (1 << rows) - 1
+    columns = [truth_column(index, rows) for index in range(count)]
+    full = mask
+    for index, (_, positive) in enumerate(literals, start=1):
+        full &= columns[index] if positive else ~columns[index] & mask
+    sources = ["enable"] + [source for source, _ in literals]
+    recipes = {}
+    for polarity, target in (("high", columns[0] & ~full & mask), ("low", columns[0] | full)):
+        recipe = build_gate(target, count, cells)
+        if recipe is None:
+            return None
+        offset = len(first_stage)
+        last_stage = []
+        for cell, pins in recipe:
+            mapped = {}
+            for pin, source in pins.items():
+                kind, index = source.split(":")
+                mapped[pin] = sources[int(index)] if kind == "input" else f"cell:{offset + int(index)}"
+            last_stage.append((cell, mapped))
+        recipes[polarity] = first_stage + last_stage
+    return recipes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--before", required=True, help="netlist of the released RTL")
     parser.add_argument("--after", required=True, help="netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="routed netlist of the released RTL, which the ECO changes")
     parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
+    parser.add_argument("--dont-use", nargs="*", default=[], help="cells kept out of the gates")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -163,7 +386,8 @@ def main():
 
     # Compare each register's next state where its support changed: over every pattern of its
     # leaves up to 20 of them, otherwise over random ones
-    functions = read_functions(args.liberty)
+    areas = {}
+    functions = read_functions(args.liberty, areas)
     changed = {}
     structural = 0
     sampled = 0
@@ -227,6 +451,40 @@ def main():
             print(f"eco plan: FAIL, word {word[0]} has {len(own)} inputs of its own ({own}), not one enable")
             return 1
         plan.append({"registers": list(word), "enable": own[0], "shared": sorted(inputs & shared)})
+    # Find each word's terms in the routed netlist, and the gate on its enable
+    print(f"eco plan: reading {args.routed}", flush=True)
+    routed = Netlist(args.routed)
+    cells = gate_cells(functions, areas, args.dont_use)
+    kinds = defaultdict(int)
+    for item in plan:
+        word = item["registers"]
+        missing = [register for register in word if register not in routed.registers]
+        if missing:
+            print(f"eco plan: FAIL, the routed netlist has no register {missing[0]}")
+            return 1
+        terms, excluded = find_terms(routed, word, item["enable"], functions)
+        inputs = choose_inputs(word, terms)
+        recipes = gate_recipes(inputs, cells)
+        if recipes is None:
+            print(f"eco plan: FAIL, no gate of one or two cells for word {word[0]} with {len(inputs)} terms")
+            return 1
+        item["terms_found"] = len(terms)
+        item["terms_excluded"] = excluded
+        item["inputs"] = [{"pin": pin, "all_ones_high": positive, "bits": covered}
+                          for pin, positive, covered in inputs]
+        item["gate"] = {polarity: [{"cell": cell, "pins": pins} for cell, pins in recipe]
+                        for polarity, recipe in recipes.items()}
+        kind = " + ".join(f"{'term' if not pin.endswith('/QN') or len(covered) > 1 else 'QN'} of "
+                          f"{'bit' if len(covered) == 1 else 'bits'} {covered[0]}"
+                          f"{'' if len(covered) == 1 else f'-{covered[-1]}'}"
+                          for pin, _, covered in inputs)
+        kinds[kind] += 1
+        gates = ", ".join(f"{polarity}: " + " + ".join(cell for cell, _ in recipe) for polarity, recipe in recipes.items())
+        print(f"eco plan: {word[0]}: {len(terms)} terms found, {excluded} left out as they read the enable; "
+              f"compare from {kind}; gate {gates}")
+    for kind, count in sorted(kinds.items(), key=lambda entry: -entry[1]):
+        print(f"eco plan: {count} words compare {kind}")
+
     sizes = sorted({len(item["registers"]) for item in plan})
     print(f"eco plan: {len(plan)} words of {sizes} registers, each with one enable; inputs shared by all: "
           f"{sorted(shared)}")
@@ -234,14 +492,22 @@ def main():
         print(f"eco plan: {item['registers'][0]} .. {item['registers'][-1]} enabled by {item['enable']}")
     with open(args.out, "w") as handle:
         json.dump({"generated_by": "scripts/eco_plan.py", "before": args.before, "after": args.after,
-                   "words": plan}, handle, indent=1)
+                   "routed": args.routed, "words": plan}, handle, indent=1)
         handle.write("\n")
-    # Write the same plan a word a line for the layout scripts: enable, shared inputs, registers
+    # Write the same plan for the layout scripts. Each word: a line with the enable, the shared inputs
+    # and the registers, a line per term (driving pin, high or low when the bits are all ones), and a
+    # line per cell of the gate for an enable that is active high or active low.
     text_path = re.sub(r"\.json$", "", args.out) + ".txt"
     with open(text_path, "w") as handle:
-        handle.write(f"# generated by scripts/eco_plan.py from {args.before} and {args.after}\n")
+        handle.write(f"# generated by scripts/eco_plan.py from {args.before}, {args.after} and {args.routed}\n")
         for item in plan:
-            handle.write(" ".join([item["enable"], ",".join(item["shared"])] + item["registers"]) + "\n")
+            handle.write(" ".join(["word", item["enable"], ",".join(item["shared"])] + item["registers"]) + "\n")
+            for term in item["inputs"]:
+                handle.write(f"term {term['pin']} {'high' if term['all_ones_high'] else 'low'}\n")
+            for polarity, recipe in item["gate"].items():
+                for cell in recipe:
+                    pins = " ".join(f"{pin}={source}" for pin, source in sorted(cell["pins"].items()))
+                    handle.write(f"{polarity} {cell['cell']} {pins}\n")
     print(f"eco plan: wrote {args.out} and {text_path}")
     return 0
 

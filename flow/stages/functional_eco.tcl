@@ -136,22 +136,38 @@ proc add_cell {master name inputs x y} {
   return $output
 }
 
-set gate_or OR4x1_ASAP7_75t_R
-set gate_nor NOR2x1_ASAP7_75t_R
-set gate_hold_low AO21x1_ASAP7_75t_R
-set gate_hold_high AND2x2_ASAP7_75t_R
 set shared_fanout 32
 
+# Read the plan: a word line, then its terms and the cells of its gate for each polarity of enable
 set plan_path [flow_require_file [flow_env ECO_PLAN]]
-set report [open [file join $report_dir functional_eco.txt] w]
-set added {}
-set words 0
+set plan_words {}
 set plan [open $plan_path]
 while {[gets $plan line] >= 0} {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue
   }
-  set registers [lassign $line enable_name shared_names]
+  set fields [lassign $line kind]
+  switch $kind {
+    word {
+      lappend plan_words [dict create line $fields term {} high {} low {}]
+    }
+    term - high - low {
+      set current [lindex $plan_words end]
+      dict lappend current $kind $fields
+      lset plan_words end $current
+    }
+    default {
+      error "functional ECO: unknown line in the plan: $line"
+    }
+  }
+}
+close $plan
+
+set report [open [file join $report_dir functional_eco.txt] w]
+set added {}
+set words 0
+foreach plan_word $plan_words {
+  set registers [lassign [dict get $plan_word line] enable_name shared_names]
   set shared_pins [lmap name [split $shared_names ,] {find_pin $name}]
   set enable_pin [find_pin $enable_name]
 
@@ -166,6 +182,16 @@ while {[gets $plan line] >= 0} {
     }
     lappend state_nets [$qn getNet]
     lappend next_pins [$flop findITerm D]
+  }
+
+  # Find the nets of the compare's terms
+  set term_nets {}
+  foreach term [dict get $plan_word term] {
+    set net [[find_pin [lindex $term 0]] getNet]
+    if {$net eq "NULL"} {
+      error "functional ECO: the term [lindex $term 0] drives no net"
+    }
+    lappend term_nets $net
   }
 
   # Collect the logic between the word's state and its next state, up to shared nets
@@ -247,25 +273,10 @@ while {[gets $plan line] >= 0} {
     error "functional ECO: the enable $enable_name does not reach the logic of [lindex $registers 0]"
   }
 
-  # Place the compare at the middle of the word's registers
-  lassign [middle $flops] x y
-
-  # Compare the state with all ones: any register at 0 drives its OR4 high
+  # Gate each enable net for the word's logic alone; other loads keep the event. The gate's cells
+  # stand at the middle of the loads, and its last cell drives the gated enable.
   regexp {^(.*)\[(\d+)\]} [lindex $registers 0] unused base first
   set prefix eco1_[string map {. _} $base]_$first
-  set any_clear {}
-  for {set group 0} {$group < [llength $state_nets] / 4} {incr group} {
-    set inputs {}
-    foreach pin {A B C D} net [lrange $state_nets [expr {4 * $group}] [expr {4 * $group + 3}]] {
-      lappend inputs $pin $net
-    }
-    lappend any_clear [add_cell $gate_or ${prefix}_clear_$group $inputs $x $y]
-  }
-  if {[llength $any_clear] != 4} {
-    error "functional ECO: [lindex $registers 0] is a word of [llength $state_nets] registers, not 16"
-  }
-
-  # Gate each enable net for the word's logic alone; other loads keep the event
   set suffix {}
   set gates 0
   dict for {enable_net active_low} $enable_nets {
@@ -275,18 +286,25 @@ while {[gets $plan line] >= 0} {
         lappend enable_loads $load
       }
     }
-    lassign [middle $flops] x y
-    if {$active_low} {
-      set full_low [add_cell $gate_nor ${prefix}_full_low$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1]] $x $y]
-      set full_high [add_cell $gate_nor ${prefix}_full_high$suffix [list A [lindex $any_clear 2] B [lindex $any_clear 3]] $x $y]
-      lassign [middle [lmap load $enable_loads {$load getInst}]] x y
-      set gated [add_cell $gate_hold_low ${prefix}_hold$suffix [list A1 $full_low A2 $full_high B $enable_net] $x $y]
-    } else {
-      set any [add_cell $gate_or ${prefix}_not_full$suffix [list A [lindex $any_clear 0] B [lindex $any_clear 1] \
-        C [lindex $any_clear 2] D [lindex $any_clear 3]] $x $y]
-      lassign [middle [lmap load $enable_loads {$load getInst}]] x y
-      set gated [add_cell $gate_hold_high ${prefix}_hold$suffix [list A $enable_net B $any] $x $y]
+    lassign [middle [lmap load $enable_loads {$load getInst}]] x y
+    set recipe [dict get $plan_word [expr {$active_low ? "low" : "high"}]]
+    set cell_nets {}
+    foreach step $recipe {
+      set inputs {}
+      foreach connection [lrange $step 1 end] {
+        lassign [split $connection =] pin source
+        lassign [split $source :] source_kind index
+        switch $source_kind {
+          enable { set net $enable_net }
+          term { set net [lindex $term_nets $index] }
+          cell { set net [lindex $cell_nets $index] }
+        }
+        lappend inputs $pin $net
+      }
+      set name [expr {[llength $cell_nets] == [llength $recipe] - 1 ? "${prefix}_hold$suffix" : "${prefix}_gate_[llength $cell_nets]$suffix"}]
+      lappend cell_nets [add_cell [lindex $step 0] $name $inputs $x $y]
     }
+    set gated [lindex $cell_nets end]
     foreach load $enable_loads {
       $load disconnect
       $load connect $gated
@@ -294,11 +312,11 @@ while {[gets $plan line] >= 0} {
     set moved [llength $enable_loads]
     set suffix _[incr gates]
     puts $report "[lindex $registers 0]: enable [$enable_net getName] ([expr {$active_low ? {active low} : {active high}}]),\
-      $moved of its pins now on [$gated getName], [dict size $cone] cells of own logic"
+      $moved of its pins now on [$gated getName], [llength $recipe] cells from [llength $term_nets] terms,\
+      [dict size $cone] cells of own logic"
   }
   incr words
 }
-close $plan
 flow_note "functional ECO: [llength $added] cells added for $words words"
 
 # Legalize the new cells with every other cell locked
