@@ -99,6 +99,37 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
+# List the points of a difference in mismatch.txt
+# The file is written only when the report agrees with exit 1 and names a point, so that a control
+# can tell a difference from a job that failed.
+list_differences() {
+  python3 - <<'EOF' || echo "no mismatch.txt written"
+import json
+import re
+import sys
+
+verdicts = [line for line in open("eqcheck.log") if "Verdict:" in line]
+if not verdicts:
+    sys.exit("the log has no verdict line")
+verdict = re.sub(r"^.*?Verdict:", "Verdict:", verdicts[-1].strip())
+report = json.load(open("report.json"))
+if report.get("verdict") != "NOT-EQUIVALENT" or report.get("exit_code") != 1:
+    sys.exit(f"the report says {report.get('verdict')} (exit {report.get('exit_code')}), not a difference")
+lines = [verdict, f"reason: {report.get('why', '')}"]
+for difference in report["comparison"]["differences"]:
+    golden, candidate = difference["golden"], difference["candidate"]
+    name = candidate if golden == candidate else f"{candidate} (golden {golden})"
+    trace = "complete" if difference.get("witness_complete") else "partial"
+    lines.append(f"point: {name}, frame {difference['frames']}, trace {trace}")
+if not any(line.startswith("point: ") for line in lines):
+    sys.exit("the report names no point that differs")
+for suspect in report.get("diagnosis", {}).get("suspects", []):
+    lines.append(f"suspect: {suspect['cell']} ({suspect['type']}) net {suspect['net']}")
+open("mismatch.txt", "w").write("\n".join(lines) + "\n")
+print("\n".join(line for line in lines if not line.startswith("suspect: ")))
+EOF
+}
+
 # Prove it
 echo "proving $NETLIST"
 set +e
@@ -108,7 +139,9 @@ set -e
 grep -h 'Verdict' eqcheck.log run.log | tail -n 1 || true
 case $status in
   0) grep -h 'Verdict' eqcheck.log | tail -n 1 > verdict.txt ;;
-  1) echo "not equivalent, see $work/eqcheck.log" ;;
+  1)
+    echo "not equivalent, see $work/eqcheck.log"
+    list_differences ;;
   2) echo "no answer within the budget, see $work/eqcheck.log" ;;
   *) tail -n 20 run.log; echo "the job could not run (exit $status)" ;;
 esac

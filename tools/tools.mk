@@ -42,11 +42,14 @@ endef
 $(eval $(call eqcheck_stage,synth,$(SYNTH_DIR)/synth.v))
 $(eval $(call eqcheck_stage,place,$(OUT)/place/place.v))
 $(eval $(call eqcheck_stage,final,$(OUT)/final/final.v))
+$(eval $(call eqcheck_stage,control,$(OUT)/control/final.v))
 
 $(OUT)/place/place.v: $(OUT)/place/place.odb ;
 
-.PHONY: eqcheck eqcheck-place equiv-final
+.PHONY: eqcheck eqcheck-place equiv-final equiv-control
 equiv-final: $(OUT)/equiv/final/verdict.txt
+
+equiv-control: $(OUT)/equiv/control/verdict.txt
 
 .PHONY: eqcheck eqcheck-place
 eqcheck: equiv
