@@ -81,6 +81,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/ir.mk
 include eco/eco.mk
+include eco/control.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 
@@ -109,7 +110,7 @@ SIGNOFF_LEVELS := $(LEVELS) rxpcs_top_eco1
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
 SIGNOFF_CHECKS := flat-timing view-agreement four-state rate-switch rate-switch-sdf \
-  eco1-equiv flat-timing-eco1 view-agreement-eco1 four-state-eco1 rate-switch-eco1 scan-shift-eco1
+  eco1-equiv eco1-equiv-control flat-timing-eco1 view-agreement-eco1 four-state-eco1 rate-switch-eco1 scan-shift-eco1
 
 # The commit is taken once at the start, because the runs' --record changes runs/signoff.csv.
 signoff: export RUN_COMMIT := $(shell git describe --always --dirty 2> /dev/null)
