@@ -34,16 +34,16 @@ rxpcs_top,wire_length_um,915850
 rxpcs_top_eco1,bench_decoder_load_pct,80.72
 rxpcs_top_eco1,bench_load_end_ns,5929
 rxpcs_top_eco1,bench_load_start_ns,1945
-rxpcs_top_eco1,cell_area_um2,9659.66
+rxpcs_top_eco1,cell_area_um2,9643.47
 rxpcs_top_eco1,core_area_um2,168029
 rxpcs_top_eco1,die_area_um2,169898
 rxpcs_top_eco1,excepted_endpoints,234
 rxpcs_top_eco1,exceptions,20
-rxpcs_top_eco1,hold_slack_ns,0.01058
+rxpcs_top_eco1,hold_slack_ns,0.010612
 rxpcs_top_eco1,max_delays_ns,1
 rxpcs_top_eco1,period_ns,1
-rxpcs_top_eco1,power_mw,282.678
-rxpcs_top_eco1,setup_slack_ns,0.060591
+rxpcs_top_eco1,power_mw,282.672
+rxpcs_top_eco1,setup_slack_ns,0.059607
 rxpcs_top_eco1,synth_cells,33959
 rxpcs_top_eco1,timed_endpoints,83526
-rxpcs_top_eco1,wire_length_um,919551
+rxpcs_top_eco1,wire_length_um,918465
