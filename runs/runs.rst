@@ -52,6 +52,13 @@ R17    7e10a54   all three    sign-off       slice +165.8, top +61.5,  0        
 R18    19923cc   all three    sign-off       as R17                    0         as R17        0            0 (deck)    slice and top PASS with
                               (release)                                                                                 --release; ECO'd top FAIL on
                                                                                                                         its two open goals
+R19    980d064   all three    sign-off       slice +165.8, top +61.5,  0         slice +8.0,   0            0 (deck)    ECO'd top: 153 cells added,
+                              (record)       ECO'd top +59.6 (SS);               top +10.6,                             0 moved, 0 resized, 592 nets
+                                             flat +49.1 / +48.3                  ECO'd top                              rerouted; SIGNOFF PASS at
+                                                                                 +10.6 (FF)                             all three
+R20    8804546   all three    sign-off       as R19                    0         as R19        0            0 (deck)    layouts byte-equal to R19's;
+                              (release)                                                                                 SIGNOFF PASS with --release
+                                                                                                                        at all three
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -60,4 +67,5 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R08_top_clock_route`, :doc:`R09_top_signoff`,
 :doc:`R10_slice_outline`, :doc:`R11_views_flat`, :doc:`R12_top_ir`,
 :doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
-:doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`.
+:doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
+:doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`.
