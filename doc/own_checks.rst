@@ -318,16 +318,30 @@ command                             what it runs on release 1.1's top
 ``make four-state-eco1``            the four-state reset check with the patched register block
 ``make rate-switch-eco1``           the rate switch at zero delay on the patched RTL
 ``make eco1-equiv``                 equivalence of the routed netlist with the patched RTL
+``make eco1-equiv-control``         the same proof on a copy of the routed netlist with one word's
+                                    gate broken, which must find a difference
 ==================================  ===================================================================
 
 ``make signoff`` runs them all, beside the same checks of release 1.0's top.
 
-The equivalence proof has no failing control on the unpatched netlist. Release
-1.0's routed netlist against the patched RTL, with the same job at commit
-``7e10a54``, ended after about nine and a half minutes as INCONCLUSIVE
-(exit 2): the checker paired no registers and found no trace, since a counter
-of release 1.0 differs from the patched one at a port only after 65,535
-events. A checker's undecided answer is not a difference, so it does not
+The equivalence proof has a failing control. ``scripts/eco_control.py``
+copies the ECO'd netlist and ties the gated enable of one counter word (the
+word of ``counter[1056]`` unless ``ECO1_CONTROL_WORD`` names another) to its
+inactive level, so that the word never counts and the copy differs from the
+patched RTL from the first event. ``make eco1-equiv-control`` proves the
+copy with the job of ``make eco1-equiv`` and passes only when the checker
+lists a difference. It fails when the checker finds the copy equivalent or
+gives no answer. In runs R19 and R20 the checker found the copy not
+equivalent at the read data port ``s_axil_rdata[0]``, 1,015 cycles deep,
+through a read of the broken word; it named no register of the word, since
+the job compares with the registers unpaired. On R20's build, with the copy
+left unbroken (``ECO1_CONTROL_BREAK=0``), the target failed, as it must,
+since the checker found the copy equivalent.
+
+An earlier control, release 1.0's routed netlist against the patched RTL,
+ended INCONCLUSIVE (exit 2) at commit ``7e10a54`` after about nine and a half
+minutes: a counter of release 1.0 differs from the patched one at a port only
+after 65,535 events. An undecided answer is not a difference, so it does not
 stand as a control.
 
 Limitations

@@ -15,36 +15,43 @@ levels and the testbench's sources (``tb/rxpcs_tb.sv``,
 still builds release 1.0's slice and top from them (:doc:`release_1.0`). The
 slice is the same in both releases.
 
-Release 1.1 is the commit that adds this page; its RTL patch, ECO flow and
-sign-off configuration are those of ``7e10a54``, on which run R17 was made.
-The later commits add tests, records, documents and a fix of the name of
-the top's hand-off abstract, and change none of the patches, constraints,
-layout stages or sign-off configurations, so R17's figures stand for them.
+Release 1.1 is the commit that last changes this page. Its RTL patch is
+that of ``7e10a54`` (run R17); its ECO flow, which builds each word's compare
+from the word's own all-ones terms and repairs timing only where an end
+misses its margin, and its empty ``signoff/pending`` are those of
+``980d064``, on which run R19 was made. The later commits add the tools
+guide's description, R19's recorded figures in ``runs/signoff.csv``, records,
+documents and pictures, and change none of the patches, constraints, layout
+stages or sign-off configurations, so R19's and R20's figures stand for
+them.
 
 Sign-off
 --------
 
-Run R17 (``runs/R17_release_1_1.rst``): ``make signoff`` with ``--record`` on
-a clean clone of ``7e10a54``, with an empty build folder and an empty
-``HOME``. From the empty build folder it laid out the slice and release
-1.0's top, made release 1.1's top by the ECO, ran the sign-off command on all
-three levels in func25, func10 and shift, and ran every own check of both
-tops::
+Run R19 (``runs/R19_release_1_1_eco.rst``): ``make signoff`` with
+``--record`` on a clean clone of ``980d064``, with an empty build folder and
+an empty ``HOME``. From the empty build folder it laid out the slice and
+release 1.0's top, made release 1.1's top by the ECO, ran the sign-off
+command on all three levels in func25, func10 and shift, and ran every own
+check of both tops. It gave SIGNOFF PASS at ``rxpcs_slice`` (27 checks
+passed), ``rxpcs_top`` (29) and ``rxpcs_top_eco1`` (30, ``goals`` among them;
+``antenna``, ``rebuilt``, ``faults`` and ``record`` not applicable), and every
+own check passed.
 
-   SIGNOFF PASS rxpcs_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-   SIGNOFF PASS rxpcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF OPEN rxpcs_top_eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+Run R20 (``runs/R20_release_1_1_bars.rst``): ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of ``8804546``, again from an
+empty build folder. Its layouts came out byte-equal to R19's (the hashes are
+in the record), and it ran the release bars, which compare every figure
+with ``runs/signoff.csv`` and fail on any open item::
 
-Release 1.1's top passed every check but ``goals``: the ECO added 352 cells
-against the goal of 300 and rerouted 1,342 nets against 1,000. Both misses
-stand in ``signoff/pending`` with their figures (Pending, below), and so the
-sign-off command does not sign release 1.1's top off. Every own check of both
-tops passed. The release bars then ran in run R18
-(``runs/R18_release_1_1_bars.rst``, ``make signoff SIGNOFF_FLAGS=--release``
-on ``19923cc`` with R17's layouts): SIGNOFF PASS at ``rxpcs_slice`` and
-``rxpcs_top``, and SIGNOFF FAIL at ``rxpcs_top_eco1`` on ``goals`` alone,
-since a release run fails on any open item; every other check of release
-1.1's top, ``record`` among them, passed, and so did every own check.
+   SIGNOFF PASS rxpcs_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxpcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxpcs_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of both tops passed again in R20, among them the
+equivalence of the ECO'd netlist with the patched RTL and its failing
+control. Release 1.1 is signed off by the sign-off command at all three
+levels.
 
 How it is made
 --------------
@@ -60,14 +67,20 @@ step                                   what it does
 plan (``scripts/eco_plan.py``)         compares the next-state function of every register in release
                                        1.0's and the patched synthesized netlists, and lists the
                                        registers that changed, grouped into counter words, each with
-                                       the net that enables it
+                                       the net that enables it; in release 1.0's routed netlist it
+                                       finds each word's all-ones terms and picks the gate's cells
 functional ECO                         opens release 1.0's ``build/rxpcs_top/final/final.odb``, gates
-(``flow/stages/functional_eco.tcl``)   each listed word's enable with an all-ones compare of its own
-                                       16 registers, places the new cells beside the word with every
-                                       other cell locked, and routes the changed nets incrementally
-timing ECO, final, GDS                 release 1.0's own stages, unchanged: hold and setup repair,
-                                       extraction, final database and GDS with the slices merged
+(``flow/stages/functional_eco.tcl``)   each listed word's enable with an all-ones compare built from
+                                       the word's terms and its other registers' outputs, places the
+                                       new cells beside the word with every other cell locked, and
+                                       routes the changed nets incrementally
+timing repair                          extraction, then hold or setup repair only where the worst end
+(``flow/stages/eco_repair.tcl``)       misses a 5 ps margin, and routing of what the repair changed
+final, GDS                             release 1.0's own stages, unchanged: final database and GDS
+                                       with the slices merged
 ``make eco1-equiv``                    proves the ECO'd netlist equivalent to the patched RTL
+``make eco1-equiv-control``            breaks one word's gate in a copy of the ECO'd netlist and
+                                       passes only when the proof of the copy finds a difference
 =====================================  =================================================================
 
 ``make eco1`` runs these steps in order. ``VARIANT=eco1`` selects the ECO'd
@@ -79,35 +92,56 @@ their registers' names, each word's enable by tracing the buffers from the
 registers' enable pins back to the event's register, and the gate's place at
 the end of the word's own buffer chain, so that loads outside the word keep
 the ungated net. Only the word's input pins move to the gated net. The new
-cells are named ``eco1_<word>_<index>``.
+cells are named ``eco1_<word>_gate_<index>``, and the last one, which drives
+the gated enable, ``eco1_<word>_hold``.
+
+A term is a net of the word's own logic whose value is the AND of some of
+the word's state bits, true or inverted, such as a carry of the word's
+incrementer. The plan evaluates every net whose support is only the word's
+state over all patterns of that state. A term that also reads the word's
+enable would feed the gate on that enable and close a loop, so the plan
+leaves such terms out. It covers the word with the widest terms and takes
+the remaining bits from the registers' QN outputs, which go through OR cells
+of up to four inputs; the terms, which come late through the incrementer,
+go straight to the gate's last one or two cells. The synthesized
+incrementer reads the enable in the carries of the upper bits, so no term
+covers bits 14 and 15, and each word takes 4 to 11 register outputs
+(run R19).
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
 
-Figures of R17; the sign-off command's ``frozen`` check measured the change
-against release 1.0's routed top and kept ports, pins, pin order, outline,
-clock tree and placement (6 of 6).
+The sign-off command's ``frozen`` and ``goals`` checks measure the change
+against release 1.0's routed top; R20's figures, on layouts byte-equal to
+R19's, beside R17's. ``frozen`` kept ports, pins, pin order, outline, clock
+tree and placement (6 of 6) in both.
 
-===================================  ======================================================
-figure                               R17
-===================================  ======================================================
-RTL patch                            4 lines added and 1 changed in ``axil_registers.sv``
-registers with a new next state      600 of 10,615, in 40 counter words of 16 bits
-cells added                          352: 268 of the functional ECO, 84 hold buffers of the
-                                     timing ECO (goal 300, open)
-cells removed, moved                 0, 0 (goals 0, met)
-cells resized                        18, by the timing ECO
-nets rerouted                        1,342: 948 of the functional ECO, 168 of the timing
-                                     ECO, the rest rewired by the incremental detailed
-                                     routing (goal 1,000, open)
-===================================  ======================================================
+===================================  ===============================  ===============================
+figure                               R17                              R20
+===================================  ===============================  ===============================
+RTL patch                            4 lines added and 1 changed in   the same
+                                     ``axil_registers.sv``
+registers with a new next state      600 of 10,615, in 40 counter     the same
+                                     words of 16 bits
+cells added (goal 300)               352: 268 of the functional ECO,  153, all of the functional ECO;
+                                     84 hold buffers of the timing    the timing repair added none
+                                     ECO (open)                       (met)
+cells removed, moved (goals 0)       0, 0                             0, 0
+cells resized                        18, by the timing ECO            0
+nets rerouted (goal 1,000)           1,342: 948 of the functional     592: 507 of the functional ECO,
+                                     ECO, 168 of the timing ECO, the  0 of the timing repair, 85
+                                     rest rewired beside them         rewired beside them (met)
+                                     (open)
+===================================  ===============================  ===============================
 
-.. figure:: images/rxpcs_top_eco1_cells.png
+.. figure:: images/rxpcs_top_eco1_cells_r20.png
    :width: 100%
 
-   Release 1.1's top in R17: the functional ECO's 268 cells (red) lie in the
-   register block; the timing ECO's added and resized cells (yellow) lie
-   mostly beside the SRAMs of the upper row. Made by ``make eco1-picture``.
+   Release 1.1's top, made by ``make eco1-picture`` on the build of run R20
+   (layouts byte-equal to R19's): the functional ECO's 153 cells (red) lie
+   in the register block between the ingress SRAMs; the timing repair added
+   or resized no cell, so no cell is yellow. ``images/rxpcs_top_eco1_cells_r20_zoom.png``
+   is the close-up of the register block from the same run.
 
 Tests
 -----
@@ -138,24 +172,26 @@ Each test of the change was seen to fail on release 1.0's RTL
 Figures
 -------
 
-Both tops were signed off in R17 on the same slice; the slice's figures are
-those of release 1.0. Slack is sign-off's, at SS for setup and FF for hold.
+Both tops were signed off in R20 on the same slice; the slice's figures are
+those of release 1.0. Slack is sign-off's, at SS for setup and FF for hold;
+the own checks' figures are those of the same run.
 
 ==========================================  ===========================  ===========================
 figure                                      release 1.0 top              release 1.1 top
 ==========================================  ===========================  ===========================
-setup, func25 and func10 (SS)               +61.5 ps                     +60.6 ps
+setup, func25 and func10 (SS / TT / FF)     +61.5 / +189.4 / +241.1      +59.6 / +189.8 / +241.2
 setup, shift (SS)                           +330.9 ps                    +330.7 ps
-hold, every mode (FF)                       +10.6 ps                     +10.6 ps
+hold, func25 and func10 (FF)                +12.4 ps                     +12.4 ps
+hold, shift (FF)                            +10.6 ps                     +10.6 ps
 clock latency, skew (SS)                    456.6 ps, 354.6 ps           456.6 ps, 354.4 ps
 port-register skew                          26.1 ps                      25.9 ps
 IR drop VDD, VSS                            1.366%, 1.276%               1.366%, 1.276%
 IR drop with the slice                      1.542%                       1.542%
-power (``sustained`` run)                   282.67 mW                    282.68 mW
+power (``sustained`` run)                   282.67 mW                    282.67 mW
 cells after synthesis (sign-off's count)    32,576                       33,959
-cell area, utilization                      9,627.1 um2, 58.28%          9,659.7 um2, 58.30%
-flat timing: setup SS, hold FF              +49.1 ps, +11.8 ps           +49.3 ps, +11.8 ps
-slice views against flat timing             worst 18.6 ps of 20          worst 18.1 ps of 20
+cell area, utilization                      9,627.1 um2, 58.28%          9,643.5 um2, 58.29%
+flat timing: setup SS, hold FF              +49.1 ps, +11.8 ps           +48.3 ps, +11.8 ps
+slice views against flat timing             worst 18.6 ps of 20          worst 18.7 ps of 20
 scan chains that shift                      28 of 28                     28 of 28
 ==========================================  ===========================  ===========================
 
@@ -166,48 +202,38 @@ control logic caught, with the same six survivors as release 1.0.
 Views built
 -----------
 
-``make handoff`` on commit ``c99cfcd``, with these notes not yet committed
-(the manifest marks the commit ``-dirty``), on the routed databases of a
-build whose DEF and netlists are byte-equal to R17's, wrote the views of release
+``make handoff`` on a clean clone of commit ``8804546`` (the manifest names
+that commit), on the routed databases of run R20, wrote the views of release
 1.1 to ``build/handoff`` with ``manifest_1.1.tsv``: the slice's views, and
 GDS with the slices merged, abstract LEF, Liberty at SS, TT and FF, netlist,
 SPEF and the SDC of func25, func10 and shift of the ECO'd top in
 ``build/handoff/rxpcs_top_eco1`` (:doc:`integration`). The manifest names
 release 1.1, its 21 files and the routed database of each. The check of the
-written constraints passed 36 of 36 comparisons within 1 ps.
+written constraints passed 36 of 36 comparisons within 1 ps; the ECO'd top's
+lines of func25, from ``build/handoff/logs/sdc_check.txt``::
 
-``make handoff HANDOFF_RELEASE=1.0`` on commit ``8b39dba``, likewise with
-uncommitted notes, wrote release 1.0's
-views again, with ``manifest_1.0.tsv`` (21 files, 36 of 36 comparisons within
-1 ps). The two tops' abstract LEFs are byte-equal. Their written SDC files
-differ in the reference pin of the port budgets: the constraints' helper
-takes a ``clk_core`` register clock pin whose arrival lies nearest the mean,
-and the ECO's rerouting moved the arrivals slightly (sign-off's ``clk_core``
-arrival at SS by 0.1 ps), so another register was picked.
+   sdc check: pass rxpcs_top_eco1 func25 slow setup: worst 47.427 / 47.427 ps, tns 0.000 / 0.000 ps
+   sdc check: pass rxpcs_top_eco1 func25 slow hold: worst 36.830 / 36.830 ps, tns 0.000 / 0.000 ps
+   sdc check: pass rxpcs_top_eco1 func25 fast setup: worst 243.117 / 243.117 ps, tns 0.000 / 0.000 ps
+   sdc check: pass rxpcs_top_eco1 func25 fast hold: worst 12.640 / 12.640 ps, tns 0.000 / 0.000 ps
+   sdc check: pass rxpcs_top_eco1 func25 ports: 3052 port slacks within 1.0 ps, 40 untimed in both
+   sdc check: 36 passed, 0 failed
+
+``make handoff HANDOFF_RELEASE=1.0`` on commit ``8b39dba``, with uncommitted
+notes (the manifest marks the commit ``-dirty``), wrote release 1.0's views
+with ``manifest_1.0.tsv`` (21 files, 36 of 36 comparisons within 1 ps); it
+was not run again, since release 1.0's layouts are unchanged. The two tops'
+abstract LEFs are byte-equal. Their written SDC files differ in the
+reference pin of the port budgets: the constraints' helper takes a
+``clk_core`` register clock pin whose arrival lies nearest the mean, and the
+ECO's rerouting moves the arrivals slightly, so another register is picked.
 
 Pending
 -------
 
-``signoff/pending`` holds two rows, both goals of the ECO's size on
-``rxpcs_top_eco1``, which were set from the patch's estimate before the
-first ECO run and are missed:
-
-========================================  ============================================================
-row                                       figure and reason
-========================================  ============================================================
-``rxpcs_top_eco1:goals:cells_added``      352 against 300: 268 gates of the functional ECO and 84
-                                          hold buffers that release 1.0's timing ECO stage adds when
-                                          it runs again on the ECO'd database
-``rxpcs_top_eco1:goals:nets_rerouted``    1,342 against 1,000: 948 nets of the functional ECO, 168
-                                          of the timing ECO, and neighbours that the incremental
-                                          detailed routing rewired
-========================================  ============================================================
-
-The goals were set at seven cells and 24 nets for each of the 40 counters,
-from the patch alone, before the first ECO run, and they stay as set: the
-estimate left out the timing ECO and the router's rewiring. Release 1.1's
-top is therefore not signed off by the sign-off command; every check it
-makes of the top's function, timing, layout and power passes.
+``signoff/pending`` is empty. The two goal rows that R17 left open, 352
+cells added against 300 and 1,342 nets rerouted against 1,000, were taken
+out once the smaller ECO met both goals; the goals stay at 300 and 1,000.
 
 Listed weaknesses
 -----------------
@@ -226,11 +252,20 @@ weaknesses). The change adds these:
   above that. For this patch every changed register was compared
   exhaustively. The equivalence proof of the ECO'd netlist, not the plan,
   is the evidence that the ECO is complete.
-* The equivalence proof of the ECO'd netlist has no failing control: release
-  1.0's routed netlist against the patched RTL ended INCONCLUSIVE after
-  about nine and a half minutes, with no trace, since the counters differ at
-  a port only after 65,535 events (:doc:`own_checks`, Release 1.1's top).
-* The timing ECO stage runs on the ECO'd database as it does in release
-  1.0's flow, and its hold repair adds buffers where release 1.0's final
-  hold margins lie just under the stage's repair margin, mostly at SRAM
-  inputs far from the change. They are counted in the goals' figures.
+* The failing control of the equivalence proof breaks one word, and the
+  checker names the read data port where the difference shows, not the
+  word's registers, since the job compares with the registers unpaired
+  (:doc:`own_checks`, Release 1.1's top).
+* The compare still takes 4 to 11 register outputs a word, not the one
+  carry term that the estimate assumed: the synthesized incrementer reads
+  the enable in the carries of the upper bits, and a term that reads the
+  enable can't feed the gate on that enable, so no term covers bits 14 and
+  15 (run R19). The ECO is 3.8 cells and 12.7 changed nets a word.
+* The ECO'd top's timing repair pads the ends of a side once it repairs
+  that side at all, as the router's hold repair does; it did not repair in
+  R19 or R20, since both sides met its 5 ps margin, so that case has run
+  only in release 1.0's stage.
+* Run R19's per-level reports of the sign-off command were lost with the
+  machine's build folder before they were copied out; R19's recorded
+  figures are the rows of ``runs/signoff.csv``, and R20's reports, on
+  byte-equal layouts, give the figures of this page.
