@@ -27,43 +27,43 @@ are applied to a copy of the sources under `build/`, and `make eco1` gates
 the 40 changed counters' enables in release 1.0's routed database, with
 every other cell locked. The slice is release 1.0's.
 
-One `make signoff` on a clean clone of `7e10a54` (run R17,
-[runs/R17_release_1_1.rst](runs/R17_release_1_1.rst)) laid out the slice,
-release 1.0's top and the ECO'd top from an empty build folder and ran the
-sign-off command with `--record` on all three in func25, func10 and shift:
-**SIGNOFF PASS rxpcs_slice**, **SIGNOFF PASS rxpcs_top** and **SIGNOFF OPEN
-rxpcs_top_eco1**. The ECO'd top passed every check but `goals`: the ECO
-added 352 cells against its goal of 300 and rerouted 1,342 nets against
-1,000. Both misses stand in `signoff/pending` with their figures, so release
-1.1's top is not signed off by the sign-off command. Every own check of both
-tops passed in the same run, among them the equivalence of the ECO'd netlist
-with the patched RTL. The release bars
-(run R18, [runs/R18_release_1_1_bars.rst](runs/R18_release_1_1_bars.rst),
-`SIGNOFF_FLAGS=--release` on `19923cc`) gave SIGNOFF PASS at the slice and
-release 1.0's top and SIGNOFF FAIL at release 1.1's top on `goals` alone,
-since a release run fails on any open item.
+Release 1.1 is signed off. One `make signoff` on a clean clone of `980d064`
+(run R19, [runs/R19_release_1_1_eco.rst](runs/R19_release_1_1_eco.rst)) laid
+out the slice, release 1.0's top and the ECO'd top from an empty build folder
+and ran the sign-off command with `--record` on all three in func25, func10
+and shift: **SIGNOFF PASS rxpcs_slice**, **SIGNOFF PASS rxpcs_top** and
+**SIGNOFF PASS rxpcs_top_eco1**, with every own check of both tops passing.
+The ECO now builds each word's compare from the word's own incrementer terms
+and the fewest register outputs, and repairs timing only where an end misses its margin: 153 cells added
+(goal 300) and 592 nets rerouted (goal 1,000), against R17's 352 and
+1,342. The release bars (run R20,
+[runs/R20_release_1_1_bars.rst](runs/R20_release_1_1_bars.rst),
+`SIGNOFF_FLAGS=--release` on a clean clone of `8804546`, layouts byte-equal
+to R19's) gave **SIGNOFF PASS** at all three levels, `record` and `goals`
+among the checks, and every own check passed again. `signoff/pending` is
+empty.
 
 | target (release 1.1's top) | specification | measured | run, commit |
 |---|---|---|---|
-| every clock | setup and hold >= 0 in func25, func10, shift | setup +60.6 ps (SS) in func25 and func10, +330.7 ps in shift; hold +10.6 ps (FF) | R17 `7e10a54` |
-| flat timing with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +49.3 ps (SS, func25 and func10), +173.5 ps (shift); hold +11.8 ps (FF) | `make flat-timing-eco1`, R17 |
-| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536, worst 18.1 ps | `make view-agreement-eco1`, R17 |
-| static IR drop | top 2%, 3% with the slice | 1.366% (VDD), 1.276% (VSS), with the slice 1.542%; equal to release 1.0's | R17 |
-| frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement kept | 6 of 6 kept | R17 |
-| size of the change | goals: 300 cells added, 0 removed, 0 moved, 1,000 nets rerouted | 352 added (open), 0 removed, 0 moved, 1,342 nets rerouted (open), 18 resized | R17 |
-| equivalence | ECO'd netlist equal to the patched RTL | EQUIVALENT | `make eco1-equiv`, R17 |
-| scan chains | every chain shifts | 28 of 28 on the routed netlist | `make scan-shift-eco1`, R17 |
+| every clock | setup and hold >= 0 in func25, func10, shift | setup +59.6 ps (SS) in func25 and func10, +330.7 ps in shift; hold +10.6 ps (FF) | R20 `8804546` (layouts byte-equal to R19 `980d064`) |
+| flat timing with 8 slices | setup and hold >= 0, every mode, SS and FF | setup +48.3 ps (SS, func25 and func10), +173.7 ps (shift); hold +11.8 ps (FF) | `make flat-timing-eco1`, R20 |
+| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536, worst 18.7 ps | `make view-agreement-eco1`, R20 |
+| static IR drop | top 2%, 3% with the slice | 1.366% (VDD), 1.276% (VSS), with the slice 1.542%; equal to release 1.0's | R20 |
+| frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement kept | 6 of 6 kept | R19, R20 |
+| size of the change | goals: 300 cells added, 0 removed, 0 moved, 1,000 nets rerouted | 153 added, 0 removed, 0 moved, 0 resized, 592 nets rerouted (R17: 352 and 1,342) | R20 (R19 passed the same goals) |
+| equivalence | ECO'd netlist equal to the patched RTL; a broken copy must differ | EQUIVALENT; the copy with one word's gate broken NOT-EQUIVALENT at `s_axil_rdata[0]` | `make eco1-equiv eco1-equiv-control`, R19, R20 |
+| scan chains | every chain shifts | 28 of 28 on the routed netlist | `make scan-shift-eco1`, R20 |
 | saturation tests | each fails on release 1.0's RTL | bench `saturate` and the register unit bench pass on 1.1 and fail on 1.0; 21 of 21 compare mutants caught | CI on a clean clone of `4ee6bd2`, 22 of 22 steps |
-| mutants (sign-off's draw) | 85% of all, 70% of control | 93.3% / 80.0%, the survivors of release 1.0 | R17 |
-| power | reported | 282.68 mW (`sustained` run; release 1.0: 282.67) | R17 |
-| hand-off views | every view of the ECO'd top beside the slice's | 21 files in `manifest_1.1.tsv`; 36 of 36 SDC comparisons within 1 ps | `make handoff`, `c99cfcd` |
+| mutants (sign-off's draw) | 85% of all, 70% of control | 93.3% / 80.0%, the survivors of release 1.0 | R20 |
+| power | reported | 282.67 mW (`sustained` run; release 1.0: 282.67) | R20 |
+| hand-off views | every view of the ECO'd top beside the slice's | 21 files in `manifest_1.1.tsv`; 36 of 36 SDC comparisons within 1 ps | `make handoff` on R20's build, `8804546` |
 
 ## Release 1.0
 
 **Release 1.0 is commit `9296cf4`** ([doc/release_1.0.rst](doc/release_1.0.rst)),
 and it stays buildable: `rtl/`, `constraints/` and the testbench's sources
 are byte-equal to `9296cf4`, `make` rebuilds its slice and top with the
-same DEF and netlists (R17), and `make handoff HANDOFF_RELEASE=1.0` writes
+same DEF and netlists (R17, R19, R20), and `make handoff HANDOFF_RELEASE=1.0` writes
 its views.
 The RTL is frozen at commit `f48d132`, with one change after the freeze (the
 decoder return path, [doc/rtl_freeze.rst](doc/rtl_freeze.rst)).
@@ -131,11 +131,12 @@ in [tools/README.rst](tools/README.rst).
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
 | `make signoff` | both levels and release 1.1's top to GDS, the whole sign-off of the three with `--record`, and every own check below of both tops, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
-| `make eco1` | release 1.1's top: the patched sources, their synthesis, the ECO plan, the functional ECO on release 1.0's routed top, the timing ECO, final database and GDS, in `build/rxpcs_top_eco1` ([doc/release_1.1.rst](doc/release_1.1.rst)) |
+| `make eco1` | release 1.1's top: the patched sources, their synthesis, the ECO plan, the functional ECO on release 1.0's routed top, its own timing repair (only where an end misses its margin), final database and GDS, in `build/rxpcs_top_eco1` ([doc/release_1.1.rst](doc/release_1.1.rst)) |
 | `make eco1-bench`, `make eco1-mutants` | the sign-off command's checks of release 1.1 that need no layout |
 | `make eco-unit eco-mutants eco-unit-release-1-0 eco-bench-release-1-0` | the patched register block's bench, the mutants of the saturation compare, and both tests on release 1.0's RTL, where they must fail |
-| `make eco1-equiv`, `make flat-timing-eco1 view-agreement-eco1 physical-checks-eco1 scan-shift-eco1 four-state-eco1 rate-switch-eco1` | the own checks of release 1.1's top |
+| `make eco1-equiv`, `make eco1-equiv-control`, `make flat-timing-eco1 view-agreement-eco1 physical-checks-eco1 scan-shift-eco1 four-state-eco1 rate-switch-eco1` | the own checks of release 1.1's top |
 | `make eco1-picture` | the ECO'd top's layout with the ECO's cells marked |
+| `make eco-rerun-1-0` | a probe: release 1.0's timing ECO stage once more on release 1.0's routed top, in `build/rxpcs_top_eco_rerun`, to show what it adds to an unchanged design (it ends in legalization, run R19) |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
 | `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
 | `make handoff` | every hand-off view of release 1.1 (the slice and the ECO'd top) with `manifest_1.1.tsv`, in `build/handoff`; `HANDOFF_RELEASE=1.0` writes release 1.0's ([doc/integration.rst](doc/integration.rst)) |
