@@ -269,3 +269,8 @@ weaknesses). The change adds these:
   machine's build folder before they were copied out; R19's recorded
   figures are the rows of ``runs/signoff.csv``, and R20's reports, on
   byte-equal layouts, give the figures of this page.
+* The comment beside the timing repair's margins in
+  ``flow/rxpcs_top/eco_repair.tcl`` gives the flow's and sign-off's slack as
+  release 1.0's routed top's; they are the figures of R17's ECO'd top. The
+  file is an input of the signed-off stage, so it stays as it is until the
+  next change of the ECO (:doc:`../runs/R19_release_1_1_eco`).

@@ -89,10 +89,15 @@ Release 1.1 now has a timing stage of its own, ``flow/stages/eco_repair.tcl``
 with the margins in ``flow/rxpcs_top/eco_repair.tcl``, which only the ECO'd
 top runs. It reads the ECO's fresh extraction, and calls the repair for a
 side only when that side's worst end, over both corners, misses its margin.
-The margins are 5 ps for hold and for setup. At release 1.0's routed top the
-flow read the worst hold 2.1 ps better than sign-off (+12.7 against +10.6
-ps) and the worst setup 12 ps worse (+48.4 against +60.6 ps), so 5 ps covers
-the hold difference twice, and no end that sign-off passes is repaired. When
+The margins are 5 ps for hold and for setup. At R17's ECO'd top the flow
+read the worst hold 2.1 ps better than sign-off (+12.7 against +10.6 ps)
+and the worst setup 12 ps worse (+48.4 against +60.6 ps), so 5 ps covers
+the hold difference twice, and no end that sign-off passes is repaired. (The
+comment beside the margins in the settings file names these figures as
+release 1.0's routed top's; they are R17's ECO'd top's. The file is an input
+of the signed-off stage and stays as it is. In R19 and R20 the flow read
++12.64 ps of hold against sign-off's +10.6 ps, and +47.43 ps of setup
+against +59.6 ps.) When
 a side misses, the repair pads as before, since that is the router's own
 behaviour; the stage then legalizes only the new and resized cells and
 routes only the changed nets. In this run::
