@@ -53,7 +53,7 @@ empty.
 | size of the change | goals: 300 cells added, 0 removed, 0 moved, 1,000 nets rerouted | 153 added, 0 removed, 0 moved, 0 resized, 592 nets rerouted (R17: 352 and 1,342) | R20 (R19 passed the same goals) |
 | equivalence | ECO'd netlist equal to the patched RTL; a broken copy must differ | EQUIVALENT; the copy with one word's gate broken NOT-EQUIVALENT at `s_axil_rdata[0]` | `make eco1-equiv eco1-equiv-control`, R19, R20 |
 | scan chains | every chain shifts | 28 of 28 on the routed netlist | `make scan-shift-eco1`, R20 |
-| saturation tests | each fails on release 1.0's RTL | bench `saturate` and the register unit bench pass on 1.1 and fail on 1.0; 21 of 21 compare mutants caught | CI on a clean clone of `4ee6bd2`, 22 of 22 steps |
+| saturation tests | each fails on release 1.0's RTL | bench `saturate` and the register unit bench pass on 1.1 and fail on 1.0; 21 of 21 compare mutants caught | CI on a clean clone of `f7a7721` with an empty HOME, 22 of 22 steps (28 minutes at 8 threads) |
 | mutants (sign-off's draw) | 85% of all, 70% of control | 93.3% / 80.0%, the survivors of release 1.0 | R20 |
 | power | reported | 282.67 mW (`sustained` run; release 1.0: 282.67) | R20 |
 | hand-off views | every view of the ECO'd top beside the slice's | 21 files in `manifest_1.1.tsv`; 36 of 36 SDC comparisons within 1 ps | `make handoff` on R20's build, `8804546` |
