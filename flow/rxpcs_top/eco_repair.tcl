@@ -1,7 +1,7 @@
 # Timing repair settings after a functional ECO
 
-# Margins in ps over the constraints, on the flow's extraction. At release 1.0's routed top the
-# flow read the worst hold 2.1 ps better than sign-off (+12.7 against +10.6 ps at the fast corner),
+# Margins in ps over the constraints, on the flow's extraction. At run R17's ECO'd top the flow
+# read the worst hold 2.1 ps better than sign-off (+12.7 against +10.6 ps at the fast corner),
 # and the worst setup 12 ps worse (+48.4 against +60.6 ps at the slow corner). A margin of 5 ps
 # covers the hold difference twice, and no end that sign-off would pass gets repaired.
 set eco_repair_hold_margin 5
