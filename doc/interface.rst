@@ -294,9 +294,10 @@ the new rate, so a burst in progress is lost and the channel flushes. Other
 channels are not affected.
 
 PAYLOADS counts a payload when the payload buffer hands its last word to the
-slice. A payload that a MAC reset cuts before then does not count, and one cut
-later counts although its end never reaches the MAC. Resets in
-:doc:`specification` gives the MAC words between which this happens.
+slice. A payload that a MAC reset cuts before then counts in RET_DROPPED
+instead, and one cut later counts in PAYLOADS although its end never reaches
+the MAC. Resets in :doc:`specification` gives the MAC words between which this
+happens, and Resets in mid-traffic below gives the cycles.
 
 Requests that meet
 ------------------
@@ -369,6 +370,196 @@ No port accepts a transfer while the logic behind it is in reset.
 An access that starts in the first cycle after a reset ends completes
 normally. A ready signal can stay low for up to three cycles of its clock
 while the reset synchronizer releases, and the access then proceeds.
+
+Resets in mid-traffic
+---------------------
+
+A reset cuts the transfers in flight at fixed cycles, which the table below
+gives for each reset alone and for the corners where two resets meet. A
+cycle is named by the edge that ends it. C1 is the first rising edge of
+``clk_core`` after the reset's assertion or release at its pin, C2 the next,
+and so on. L and M count the edges of the channel's line clock
+(``clk_l25`` or ``clk_l10``) and MAC clock (``clk_m25`` or ``clk_m10``) in
+the same way, as they run inside the slice. The figures are those of the
+RTL, where every two-flop synchronizer takes exactly two edges. In the cells a
+synchronizer can take one edge more, so you must allow one more edge for
+each crossing that a figure passes.
+
+Every transfer that a reset cuts ends in one of these ways:
+
+* A codeword that the codeword buffer holds in part when ``line_ready`` falls
+  is dropped and counts once in CW_DROPPED. A codeword whose word 2 the buffer
+  has not taken by then is lost with the line domain and counts nowhere, like
+  the rest of a burst that the line cuts.
+* A returned codeword of a channel that flushes counts once, in PAYLOADS if
+  the payload buffer has handed its last word to the slice and otherwise in
+  RET_DROPPED. This holds whether the return path drops the codeword or the
+  flush clears it from the payload buffer.
+* A core reset clears every counter, so nothing that it cuts is counted. The
+  decoder, which you reset with ``rst_core_n``, discards the beats that it
+  took of a codeword that the reset cut on ``dec_tx_*``.
+
+No codeword reaches the decoder in part otherwise, because the codeword
+buffer reads only whole codewords. Words that the line side offers while a
+FIFO flushes are never written, and a FIFO's read side takes nothing from the
+cycle in which it sees the flush until the flush has ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 36 14
+
+   * - reset
+     - ingress path (aligner, ingress FIFO, codeword buffer, ``dec_tx_*``)
+     - return path (payload buffer, egress FIFO, reinserter, MAC port)
+     - counted in
+   * - ``rst_line_n[c]`` alone
+     - The line clock of c stops at the assertion, after the high phase in
+       progress. The word that the aligner took at the last line edge before
+       the assertion is never written into the ingress FIFO. The core side
+       goes on reading the FIFO, and the codeword buffer takes words from
+       ``ing_*`` up to C3, where ``line_ready`` falls. At C4 it drops the
+       partial codeword, and it ignores every word read after C3. Codewords
+       stored before are sent whole. After the release the line clock
+       restarts at the second or third edge of its pin clock, the FIFO
+       flushes, and ``line_ready`` rises at C9 at 25G. A start delimiter that
+       begins four line cycles after the release or later is found.
+     - Not affected.
+     - CW_DROPPED at C5, for the partial codeword only.
+   * - ``rst_mac_n[c]`` alone
+     - Not affected. Codewords wait in the codeword buffer while the channel
+       flushes. When all three slots are full, the next codeword is dropped
+       whole at its word 2.
+     - ``mac_rxd`` and ``mac_rxc`` carry the idle word from the assertion.
+       The MAC clock stops, and the words in the egress FIFO and the
+       reinserter are lost. ``mac_ready`` falls at C3, the channel flushes
+       from C4 and the payload buffer is cleared at C5. The slice takes the
+       words that the payload buffer hands it up to C5, and loses them. A
+       codeword whose ``dec_rx_sof`` is taken at C4 or later is not written,
+       and a payload checked after C4 is not released. After the release the
+       egress FIFO flushes with ``egr_ready`` low, and the channel's flush
+       ends when ``mac_ready`` is high and no codeword of it is in flight.
+     - PAYLOADS if the payload buffer handed the last word to the slice at
+       C4 or before. Otherwise RET_DROPPED, once for every returned
+       codeword.
+   * - ``rst_core_n`` alone
+     - ``dec_tx_valid`` is low from the assertion, so a codeword can be cut
+       on ``dec_tx_*``. The codeword buffers and the dispatcher are cleared
+       at C1. The ingress FIFO's read side stops at the assertion and its
+       write side flushes from the third line edge after C1, so the words in
+       the FIFO and every word that the aligner offers until the flush ends
+       are lost. After the release ``line_ready`` rises at C3, and the write
+       side leaves the flush at the fourth line edge after C3 (L6 at 25G). A
+       codeword whose word 2 comes before that is lost, and every codeword
+       whose first bit reaches ``serdes_rxd`` after the release is received.
+     - ``dec_rx_ready`` is low from the assertion, and returns in flight are
+       lost with the decoder. The payload buffers are cleared at C1, and the
+       word that one offers in the cycle before C1 is not taken. The egress
+       FIFO flushes from C1, and its read side sees the flush at M2 after C1.
+       The reinserter then drops the rest of the payload and ends only the
+       block it has started, so the MAC port carries the idle word from M7
+       after C1 at the latest, until the first payload after the reset.
+     - Nothing. Every counter reads 0 from C1.
+   * - ``s_axil_aresetn`` alone
+     - AXI4-Lite ready and valid signals fall at the assertion, and a
+       response that was not taken is lost. The ``clk_core`` copy of CTRL
+       takes its reset values at C1 and the slice at C2. A channel at 25G
+       stops finding start delimiters from the second line edge after C2, a
+       burst in progress ends normally, and nothing is cut. A channel at 10G
+       switches to 25G. Its ``line_ready`` falls at C3 and its line domain is
+       reset while ``clk_l10`` still runs, which cuts the ingress path as a
+       line reset does, with the codeword buffer taking words up to C3.
+     - A channel at 25G is not affected. A channel at 10G is cut as by a MAC
+       reset: the MAC port carries the idle word from C3, ``mac_ready`` falls
+       at C3, the flush starts at C4 and the payload buffer is cleared at C5.
+     - Counters keep their values. A channel at 10G counts as for a line
+       and a MAC reset.
+   * - A CTRL write that sets RATE_10G of a channel at 25G, followed within
+       a few cycles by ``s_axil_aresetn``
+     - The ``clk_core`` copy of RATE_10G is high for as many cycles as pass
+       before C1 of the configuration reset, one at least. From the first
+       edge where the slice sees it, X, ``line_ready`` falls at X+1 and the
+       line domain is reset at X+1 while the line clock still runs, so the
+       line domain takes its reset at its own edges. The ingress path is cut
+       as by a line reset, with the codeword buffer taking words up to X+1.
+       The word that the aligner offered at the last line edge before the
+       reset is never written. If the reset ends while the ingress FIFO's
+       write side waits for the read side to drop its acknowledge, the write
+       side remembers it and flushes again once the acknowledge has fallen,
+       and it writes nothing in between. Words written before the reset are
+       either read while ``line_ready`` is low and ignored, or cleared by
+       that flush, so no word from before the reset reaches the codeword
+       buffer after ``line_ready`` rises. The first burst whose start
+       delimiter begins after ``line_ready`` has risen is received.
+     - Cut as by a MAC reset: ``mac_ready`` falls at X+1, the flush starts at
+       X+2 and the payload buffer is cleared at X+3.
+     - CW_DROPPED once for the partial codeword, and the counts of a MAC
+       reset.
+   * - Two ``rst_line_n[c]`` pulses less than 12 line cycles apart
+     - The first pulse cuts as a line reset alone, and the second cuts
+       nothing more. The aligner offers no word in the first 11 line edges
+       after a release, so the second pulse finds none in the aligner or in
+       flight. The word that the aligner took at the last line edge before
+       the first pulse is never written, also when the pulse comes at the
+       line edge where the FIFO's write side leaves a flush. The read side
+       can resume between the pulses, but finds no word, so the codeword
+       buffer takes nothing while ``line_ready`` is briefly high.
+     - Not affected.
+     - CW_DROPPED once, at C5 after the first pulse. No word 2 adds a second
+       count.
+   * - Two ``rst_mac_n[c]`` pulses a few MAC cycles apart
+     - Not affected.
+     - As one MAC reset from the first assertion to the last release. If
+       ``mac_ready`` rises between the pulses, it falls again at C3 after the
+       second, and the channel flushes again. Nothing is released in between,
+       and the MAC port carries the idle word throughout.
+     - As for one MAC reset. A return in either flush counts once in
+       RET_DROPPED.
+   * - Two ``rst_core_n`` pulses a few ``clk_core`` cycles apart
+     - As one core reset from the first assertion to the last release. The
+       ingress FIFO's write side leaves its last flush at the fourth line edge
+       after C3 of the last release.
+     - As one core reset from the first assertion. A second pulse that
+       starts and ends while the egress FIFO's write side waits for the MAC
+       side to drop its acknowledge gives the egress FIFO a second flush, in
+       which ``egr_ready`` is low. The payload buffer has nothing to send then,
+       since every payload needs a grant after the reset, and the reinserter
+       is already idle. The MAC port carries the idle word from M7 after C1
+       of the first pulse until the first payload after the second, whether
+       the FIFO flushes once or twice.
+     - Nothing. Every counter reads 0 from C1 of the second pulse.
+   * - ``rst_line_n[c]`` released before ``rst_core_n``
+     - The line reset cuts as alone, and the core reset clears the codeword
+       buffer and the counters. A burst that starts between the two
+       releases loses every codeword whose word 2 the aligner offers before
+       the write side leaves the core reset's flush, at the fourth line edge
+       after C3 of the core release. Those codewords count nowhere. The first
+       codeword whose first bit reaches ``serdes_rxd`` after both releases is
+       received.
+     - As for the core reset alone.
+     - Nothing counted before C1 of the core reset remains.
+   * - ``rst_core_n`` released before ``rst_line_n[c]``
+     - The core reset cuts as alone. The line reset cuts nothing more, since
+       ``line_ready`` is already low and the codeword buffer is cleared. The
+       aligner offers no word before the write side has left its flush, so
+       the first burst that starts four line cycles after the line release
+       or later is received whole.
+     - As for the core reset alone.
+     - Nothing from the cut. Counting restarts at the core release.
+
+The orders that the table leaves free are these:
+
+* In the cells ``line_ready`` can fall one ``clk_core`` cycle later than the
+  table gives, so the codeword buffer can take one more word of the cut
+  codeword. Which word that is depends on the phase of the line clock.
+* When the line and core resets are released within a few cycles of each
+  other, the later release decides as the last two rows give, and the bound
+  is taken from the core release.
+
+Release 1.0 and release 1.1 do not yet count a payload that the flush clears
+from the payload buffer (RET_DROPPED above), and they count a last word that
+the payload buffer hands to the slice at C5 in neither counter. The fix is
+an event of the payload buffer, raised when the clear finds a payload
+released and not wholly handed, and added to RET_DROPPED.
 
 Slice ports
 -----------

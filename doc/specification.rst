@@ -330,7 +330,8 @@ reset                effect
 
 A payload that a MAC reset cuts counts in ``PAYLOADS`` only if the payload
 buffer had already handed its last word to the slice, and the rest of it never
-reaches the MAC. The slice holds at most ``FIFO_DEPTH`` + 1 words that the
+reaches the MAC. Otherwise it counts in ``RET_DROPPED``, so every payload
+counts once. The slice holds at most ``FIFO_DEPTH`` + 1 words that the
 reinserter has not taken, and while the MAC shows block b the reinserter has
 taken at most 2b + 5 of the 113 words. With ``FIFO_DEPTH`` at 12 the payload
 therefore does not count when the reset comes before the MAC has shown word
@@ -343,6 +344,9 @@ stopped, ``dec_tx_valid`` and ``dec_rx_ready`` are low while the core domain is
 in reset, and SerDes words are ignored while the channel's line domain is in
 reset. The decoder belongs to the core reset domain: you must reset it with
 ``rst_core_n`` so that no codeword issued before a core reset returns after it.
+
+Resets in mid-traffic in :doc:`interface` gives the cycle at which each reset
+cuts a transfer in flight, and the corners where two resets meet.
 
 The ``clk_core`` copy of each channel's ``CTRL`` follows the registers in
 every cycle and is reset only by the configuration reset, so a core reset
