@@ -420,7 +420,7 @@ cycle in which it sees the flush until the flush has ended.
        ``ing_*`` up to C3, where ``line_ready`` falls. At C4 it drops the
        partial codeword, and it ignores every word read after C3. Codewords
        stored before are sent whole. After the release the line clock
-       restarts at the second or third edge of its pin clock, the FIFO
+       restarts within three edges of its pin clock, the FIFO
        flushes, and ``line_ready`` rises at C9 at 25G. A start delimiter that
        begins four line cycles after the release or later is found.
      - Not affected.
@@ -475,25 +475,28 @@ cycle in which it sees the flush until the flush has ended.
        and a MAC reset.
    * - A CTRL write that sets RATE_10G of a channel at 25G, followed within
        a few cycles by ``s_axil_aresetn``
-     - The ``clk_core`` copy of RATE_10G is high for as many cycles as pass
-       before C1 of the configuration reset, one at least. From the first
-       edge where the slice sees it, X, ``line_ready`` falls at X+1 and the
-       line domain is reset at X+1 while the line clock still runs, so the
-       line domain takes its reset at its own edges. The ingress path is cut
-       as by a line reset, with the codeword buffer taking words up to X+1.
-       The word that the aligner offered at the last line edge before the
-       reset is never written. If the reset ends while the ingress FIFO's
-       write side waits for the read side to drop its acknowledge, the write
-       side remembers it and flushes again once the acknowledge has fallen,
-       and it writes nothing in between. Words written before the reset are
-       either read while ``line_ready`` is low and ignored, or cleared by
-       that flush, so no word from before the reset reaches the codeword
-       buffer after ``line_ready`` rises. The first burst whose start
-       delimiter begins after ``line_ready`` has risen is received.
+     - The ``clk_core`` copy of RATE_10G is high until C1 of the
+       configuration reset, for one cycle at least. Let X be the edge where
+       the slice takes it. ``line_ready`` falls at X+1, and the line domain
+       is reset from X+1 while the line clock still runs, so it takes the
+       reset at its own edges. The ingress path is cut as by a line reset,
+       with the codeword buffer taking words up to X+1, and the word that
+       the aligner offered at the last line edge before the reset is never
+       written. After a pulse of one cycle ``line_ready`` is high once more
+       from X+3 to X+4, while the line domain is still in reset, and the
+       codeword buffer can take a word written before the reset in that
+       cycle. If the reset ends while the ingress FIFO's write side waits for
+       the read side to drop its acknowledge, the write side keeps it in
+       mind and flushes again once the acknowledge has fallen, and writes
+       nothing until then. After ``line_ready`` has risen for good, no word
+       written before the reset reaches the codeword buffer, and the first
+       burst that starts after that is received.
      - Cut as by a MAC reset: ``mac_ready`` falls at X+1, the flush starts at
-       X+2 and the payload buffer is cleared at X+3.
-     - CW_DROPPED once for the partial codeword, and the counts of a MAC
-       reset.
+       X+2 and the payload buffer is cleared at X+3. After a pulse of one
+       cycle ``mac_ready`` rises at X+3 and falls at X+4 as well, and the
+       channel flushes a second time.
+     - CW_DROPPED once for the partial codeword, and once more if the word
+       taken at X+3 was a word 2. The counts of a MAC reset.
    * - Two ``rst_line_n[c]`` pulses less than 12 line cycles apart
      - The first pulse cuts as a line reset alone, and the second cuts
        nothing more. The aligner offers no word in the first 11 line edges
@@ -504,14 +507,15 @@ cycle in which it sees the flush until the flush has ended.
        can resume between the pulses, but finds no word, so the codeword
        buffer takes nothing while ``line_ready`` is briefly high.
      - Not affected.
-     - CW_DROPPED once, at C5 after the first pulse. No word 2 adds a second
-       count.
+     - CW_DROPPED at C5 after the first pulse if the buffer held a partial
+       codeword, and nothing more. No word 2 adds a second count.
    * - Two ``rst_mac_n[c]`` pulses a few MAC cycles apart
      - Not affected.
      - As one MAC reset from the first assertion to the last release. If
-       ``mac_ready`` rises between the pulses, it falls again at C3 after the
-       second, and the channel flushes again. Nothing is released in between,
-       and the MAC port carries the idle word throughout.
+       ``mac_ready`` rises between the pulses (C15 after the first release
+       at 25G), it falls again at C3 after the second, and the channel
+       flushes again. Nothing is released in between, and the MAC port
+       carries the idle word throughout.
      - As for one MAC reset. A return in either flush counts once in
        RET_DROPPED.
    * - Two ``rst_core_n`` pulses a few ``clk_core`` cycles apart
@@ -523,9 +527,10 @@ cycle in which it sees the flush until the flush has ended.
        side to drop its acknowledge gives the egress FIFO a second flush, in
        which ``egr_ready`` is low. The payload buffer has nothing to send then,
        since every payload needs a grant after the reset, and the reinserter
-       is already idle. The MAC port carries the idle word from M7 after C1
-       of the first pulse until the first payload after the second, whether
-       the FIFO flushes once or twice.
+       is already idle. ``egr_ready`` is low from C1 of the second pulse
+       until C15 to C19 after its release in the runs at 25G. The MAC port carries the
+       idle word from M7 after C1 of the first pulse until the first payload
+       after the second, whether the FIFO flushes once or twice.
      - Nothing. Every counter reads 0 from C1 of the second pulse.
    * - ``rst_line_n[c]`` released before ``rst_core_n``
      - The line reset cuts as alone, and the core reset clears the codeword
@@ -534,7 +539,10 @@ cycle in which it sees the flush until the flush has ended.
        the write side leaves the core reset's flush, at the fourth line edge
        after C3 of the core release. Those codewords count nowhere. The first
        codeword whose first bit reaches ``serdes_rxd`` after both releases is
-       received.
+       received. At 25G, with the burst's start delimiter four line cycles
+       after the line release, its first codeword is received when
+       ``rst_core_n`` rises up to 12 ns after ``rst_line_n`` and lost when it
+       rises 15 ns or more after it.
      - As for the core reset alone.
      - Nothing counted before C1 of the core reset remains.
    * - ``rst_core_n`` released before ``rst_line_n[c]``
@@ -554,6 +562,14 @@ The orders that the table leaves free are these:
 * When the line and core resets are released within a few cycles of each
   other, the later release decides as the last two rows give, and the bound
   is taken from the core release.
+* After a RATE_10G pulse of one cycle, the codeword buffer may take a word
+  written before the reset at X+3, or find none there.
+
+The figures were read from the RTL. Those of the four resets alone were seen
+in the ``reset_line``, ``reset_mac``, ``reset_core`` and ``reset_cfg`` runs of
+the top testbench, and those of the corners in short runs of the same
+testbench with the resets placed by hand on channel 0 at 25G, at commit
+``42ebb38`` with ``rtl/`` as frozen.
 
 Release 1.0 and release 1.1 do not yet count a payload that the flush clears
 from the payload buffer (RET_DROPPED above), and they count a last word that
