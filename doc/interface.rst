@@ -486,9 +486,9 @@ cycle in which it sees the flush until the flush has ended.
        from X+3 to X+4, while the line domain is still in reset, and the
        codeword buffer can take a word written before the reset in that
        cycle. If the reset ends while the ingress FIFO's write side waits for
-       the read side to drop its acknowledge, the write side keeps it in
-       mind and flushes again once the acknowledge has fallen, and writes
-       nothing until then. After ``line_ready`` has risen for good, no word
+       the read side to drop its acknowledge, the write side remembers it and
+       flushes again once the acknowledge has fallen, and writes nothing
+       until then. After ``line_ready`` has risen for good, no word
        written before the reset reaches the codeword buffer, and the first
        burst that starts after that is received.
      - Cut as by a MAC reset: ``mac_ready`` falls at X+1, the flush starts at
@@ -525,12 +525,12 @@ cycle in which it sees the flush until the flush has ended.
      - As one core reset from the first assertion. A second pulse that
        starts and ends while the egress FIFO's write side waits for the MAC
        side to drop its acknowledge gives the egress FIFO a second flush, in
-       which ``egr_ready`` is low. The payload buffer has nothing to send then,
-       since every payload needs a grant after the reset, and the reinserter
-       is already idle. ``egr_ready`` is low from C1 of the second pulse
-       until C15 to C19 after its release in the runs at 25G. The MAC port carries the
-       idle word from M7 after C1 of the first pulse until the first payload
-       after the second, whether the FIFO flushes once or twice.
+       which ``egr_ready`` is low, from C1 of the second pulse to C15 to C19
+       after its release in the runs at 25G. The payload buffer has nothing
+       to send then, since every payload needs a grant after the reset, and
+       the reinserter is already idle. The MAC port carries the idle word
+       from M7 after C1 of the first pulse until the first payload after the
+       second, whether the FIFO flushes once or twice.
      - Nothing. Every counter reads 0 from C1 of the second pulse.
    * - ``rst_line_n[c]`` released before ``rst_core_n``
      - The line reset cuts as alone, and the core reset clears the codeword
@@ -571,11 +571,13 @@ the top testbench, and those of the corners in short runs of the same
 testbench with the resets placed by hand on channel 0 at 25G, at commit
 ``42ebb38`` with ``rtl/`` as frozen.
 
-Release 1.0 and release 1.1 do not yet count a payload that the flush clears
-from the payload buffer (RET_DROPPED above), and they count a last word that
-the payload buffer hands to the slice at C5 in neither counter. The fix is
-an event of the payload buffer, raised when the clear finds a payload
-released and not wholly handed, and added to RET_DROPPED.
+The RTL of releases 1.0 and 1.1 counts a payload that the flush clears from
+the payload buffer in no counter, and a payload whose last word it hands to
+the slice at C5 in neither PAYLOADS nor RET_DROPPED, so a test of the
+RET_DROPPED counts above fails on it. These counts need an event of the
+payload buffer, raised when the clear finds a payload released and not
+wholly handed over and added to RET_DROPPED, and PAYLOADS's event kept
+through the clear.
 
 Slice ports
 -----------
