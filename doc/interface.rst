@@ -475,9 +475,10 @@ cycle in which it sees the flush until the flush has ended.
        and a MAC reset.
    * - A CTRL write that sets RATE_10G of a channel at 25G, followed within
        a few cycles by ``s_axil_aresetn``
-     - The ``clk_core`` copy of RATE_10G is high until C1 of the
-       configuration reset, for one cycle at least. Let X be the edge where
-       the slice takes it. ``line_ready`` falls at X+1, and the line domain
+     - The slice's copy of RATE_10G rises at X, the second ``clk_core`` edge
+       after the ``clk_cfg`` edge that takes the write, and falls at C2 of
+       the configuration reset, so it is high for one cycle at least.
+       ``line_ready`` falls at X+1, and the line domain
        is reset from X+1 while the line clock still runs, so it takes the
        reset at its own edges. The ingress path is cut as by a line reset,
        with the codeword buffer taking words up to X+1, and the word that
