@@ -1926,16 +1926,26 @@ module rxpcs_tb;
   // that come every four or five line cycles, so the FIFO fills and later writes are lost. Any three
   // writes in a row span at least eight line cycles, more than one read, so a read frees a place
   // between the first and the third. No two lost words are then adjacent, and each overflow counts on
-  // its own. The design asserts that the FIFO is never written while full, so the bench turns
-  // assertions off until the FIFO has drained.
+  // its own.
+  // The ingress FIFO asserts that it is never written while full, which holds only while clk_core
+  // keeps up with the line. Sign-off forbids naming a scope inside the design, and Verilator ignores
+  // the scope of $assertoff anyway, so every assertion goes off, from the slow clock until the FIFO
+  // has had SETTLE_NS at the nominal period to drain. +slow_core_asserts keeps them all on, for
+  // tests/bench_asserts.sh, which allows that one assertion alone to fail in the window.
   localparam real SLOW_CORE_NS = 8.0;
   localparam real SLOW_CORE_SPAN_NS = 450.0;
+  localparam real SETTLE_NS = 50.0;
 
   task automatic overflow_ingress();
     codeword cw;
 
     latency = 150;
-    $assertoff;
+    if ($test$plusargs("slow_core_asserts")) begin
+      note("assertions stay on from here");
+    end else begin
+      $assertoff;
+      note("assertions off from here");
+    end
     core_period_ns = SLOW_CORE_NS;
     #(20);
     send_burst(0, 1, -1, 0, 0, 2);
@@ -1948,8 +1958,10 @@ module rxpcs_tb;
     #(SLOW_CORE_SPAN_NS);
     core_period_ns = core_nominal_ns;
     note($sformatf("clk_core back at %0.1f ns", core_period_ns));
-    wait_drained();
+    #(SETTLE_NS);
     $asserton;
+    note("assertions on from here");
+    wait_drained();
     note($sformatf("%0d words of %s lost in the ingress FIFO", cw.words_lost, cw.name()));
     if (cw.words_lost == 0) begin
       fail($sformatf("the slow clk_core lost no word of %s", cw.name()));

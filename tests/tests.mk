@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts rate-switch rate-switch-sdf scan-shift mutant-proofs
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
@@ -22,6 +22,9 @@ four-state:
 
 bench-local:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench.sh
+
+bench-asserts:
+	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench_asserts.sh
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
