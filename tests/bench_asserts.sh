@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 cd "$root"
 
-# Every assertion that may fail while clk_core is slow, as instance path and reason
+# Allow these assertions to fail while clk_core is slow, by instance path with the reason
 declare -A allowed=(
   [rxpcs_tb.dut.u_slice_0.u_ingress_fifo]="write into a full FIFO, lost words that OVERFLOWS counts"
 )
