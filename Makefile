@@ -156,50 +156,79 @@ model-test:
 	python3 -m pytest -q model/tests
 
 # Continuous integration
-# The bench runs of both levels and of release 1.1's top take most of the time, so they start first
-# in the background and the other steps run one after another beside them. Release 1.1's steps
-# patch a copy of the sources under the build folder first.
-CI_BACKGROUND := bench.rxpcs_top bench.rxpcs_slice eco1-bench.rxpcs_top
-CI_STEPS := tools-check model-test \
-  unit-line unit-slice unit-top gray-check four-state rate-switch mutant-proofs \
-  place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
-  early.rxpcs_slice early.rxpcs_top \
-  eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
+# The steps run in lanes: the steps of a lane one after another, and the lanes side by side. A step is
+# a target, or TARGET.LEVEL. Steps that build on each other's outputs stay in one lane, in order, and
+# release 1.1's steps find the patched copy of the sources that is made before the lanes start.
+CI_LANES := top slice eco1 layout checks
+CI_LANE_top := bench.rxpcs_top
+CI_LANE_slice := bench.rxpcs_slice
+CI_LANE_eco1 := eco1-bench.rxpcs_top
+CI_LANE_layout := place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
+  early.rxpcs_slice early.rxpcs_top
+CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-check four-state rate-switch \
+  mutant-proofs eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Threads of each lane, for 15 cores
+# A bench run builds its bench, its coverage bench and its mutant bench with 4 cores each, and starts a
+# build only while one of its cores is free. With 8 the mutant build waited until one of the others
+# had finished, so both bench lanes get 9. Each build then runs one compiler for about five minutes, beside
+# the layout and check lanes, and the mutant runs share the machine once those lanes are done. The
+# layout lane keeps THREADS, because the layout stamps hold it.
+CI_THREADS_top := 9
+CI_THREADS_slice := 9
+CI_THREADS_eco1 := 2
+CI_THREADS_layout := $(THREADS)
+CI_THREADS_checks := 4
+
 CI_LOGS := $(BUILD)/ci
+CI_MEMORY_S := 5
+
+# Keep the steps from remaking the patched sources' stamp, which several lanes read at once
+CI_MAKE := $(MAKE) --no-print-directory -o $(ECO1_OUT)/sources.sha256
+
+# Run one step into its log, then print the log and the verdict together, and keep the status,
+# seconds, start and end in its .rc file
+CI_RUN_STEP = ci_step() { \
+  step=$$1; threads=$$2; lane=$$3; target=$${step%%.*}; level=$${step\#*.}; \
+  [ "$$level" = "$$step" ] && level=$(LEVEL); \
+  start=$$(date +%s); \
+  echo "=== $$step started at $$(date -d @$$start +%T), lane $$lane, THREADS=$$threads"; \
+  $(CI_MAKE) LEVEL=$$level THREADS=$$threads $$target > $(CI_LOGS)/$$step.log 2>&1; \
+  status=$$?; end=$$(date +%s); \
+  echo "$$status $$((end - start)) $$start $$end $$lane" > $(CI_LOGS)/$$step.rc; \
+  if [ $$status -eq 0 ]; then verdict=passed; else verdict=FAILED; fi; \
+  { flock 9; echo "=== $$step"; cat $(CI_LOGS)/$$step.log; \
+    echo "=== $$step $$verdict in $$((end - start)) s, $$(date -d @$$start +%T) to $$(date -d @$$end +%T)"; \
+  } 9> $(CI_LOGS)/print.lock; \
+}
 
 ci:
-	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.rc $(CI_LOGS)/*.log
-	@$(MAKE) --no-print-directory eco-sources
-	@for step in $(CI_BACKGROUND); do \
-	  target=$${step%%.*}; level=$${step#*.}; \
-	  echo "=== $$step started in the background"; \
-	  { start=$$(date +%s); $(MAKE) --no-print-directory LEVEL=$$level $$target > $(CI_LOGS)/$$step.log 2>&1; \
-	    echo "$$? $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$step.rc; } & \
-	done; \
+	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.rc $(CI_LOGS)/*.log $(CI_LOGS)/*.txt
+	@date +%s > $(CI_LOGS)/start.txt
+	@start=$$(date +%s); $(MAKE) --no-print-directory eco-sources && echo "=== eco-sources done in $$(( $$(date +%s) - start )) s"
+	@echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_LANES)) lanes on $$(nproc) cores"
+	@$(foreach lane,$(CI_LANES),echo "ci: lane $(lane) (THREADS=$(CI_THREADS_$(lane))): $(CI_LANE_$(lane))";)
+	@$(CI_RUN_STEP); \
+	{ while :; do free -m | awk '/^Mem:/ { print $$3 }'; sleep $(CI_MEMORY_S); done > $(CI_LOGS)/memory.txt; } & \
+	sampler=$$!; lanes=; \
+	$(foreach lane,$(CI_LANES),{ for step in $(CI_LANE_$(lane)); do ci_step $$step $(CI_THREADS_$(lane)) $(lane); done; } & lanes="$$lanes $$!";) \
+	wait $$lanes; kill $$sampler; rm -f $(CI_LOGS)/print.lock
+	@ci_start=$$(cat $(CI_LOGS)/start.txt); \
+	echo "ci: step times in seconds from the start"; \
+	for step in $(CI_STEPS); do \
+	  if read -r status seconds start end lane < $(CI_LOGS)/$$step.rc 2> /dev/null; then \
+	    printf '%-28s %-7s %6d %6d %6d\n' $$step $$lane $$((start - ci_start)) $$((end - ci_start)) $$seconds; \
+	  else \
+	    printf '%-28s %-7s %6s %6s %6s\n' $$step - - - -; \
+	  fi; \
+	done | sort -k3n -k1 | sed '1i step                         lane     start    end   time' | tee $(CI_LOGS)/times.txt; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  target=$${step%%.*}; level=$${step#*.}; \
-	  [ "$$level" = "$$step" ] && level=$(LEVEL); \
-	  echo "=== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory LEVEL=$$level $$target; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	  fi; \
-	  echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.rc 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	wait; \
-	for step in $(CI_BACKGROUND); do \
-	  echo "=== $$step"; \
-	  cat $(CI_LOGS)/$$step.log; \
-	  if [ -f $(CI_LOGS)/$$step.rc ] && [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.rc)" = 0 ]; then \
-	    passed=$$((passed + 1)); verdict=passed; \
-	  else \
-	    failed=$$((failed + 1)); verdict=FAILED; \
-	  fi; \
-	  echo "=== $$step $$verdict in $$(cut -s -d' ' -f2 $(CI_LOGS)/$$step.rc 2>/dev/null) s"; \
-	done; \
+	echo "ci: whole run $$(( $$(date +%s) - ci_start )) s"; \
+	echo "ci: peak memory in use $$(sort -n $(CI_LOGS)/memory.txt | tail -n 1) MB of $$(free -m | awk '/^Mem:/ { print $$2 }') MB, machine-wide every $(CI_MEMORY_S) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
