@@ -170,13 +170,14 @@ CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-chec
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Threads of each lane, for 15 cores
-# A bench run builds its bench, its coverage bench and its mutant bench with 4 cores each, and starts a
-# build only while one of its cores is free. With 8 the mutant build waited until one of the others
-# had finished, so both bench lanes get 9. Each build then runs one compiler for about five minutes, beside
-# the layout and check lanes, and the mutant runs share the machine once those lanes are done. The
-# layout lane keeps THREADS, because the layout stamps hold it.
-CI_THREADS_top := 9
-CI_THREADS_slice := 9
+# A bench run claims 4 cores for each of its three bench builds and one for each of its two mutant
+# provers, and starts a run only while one of its cores is free, so with fewer than 11 the mutant
+# bench is built after the others and not beside them, and 12 leaves one to spare. Most of a build
+# is one compiler, so the claims overlap in earnest only in the mutant runs at the end, where the
+# proofs are limited in CPU time and not in wall time. The layout lane keeps THREADS, because the
+# layout stamps hold it.
+CI_THREADS_top := 12
+CI_THREADS_slice := 12
 CI_THREADS_eco1 := 2
 CI_THREADS_layout := $(THREADS)
 CI_THREADS_checks := 4
