@@ -182,6 +182,9 @@ CI_THREADS_eco1 := 2
 CI_THREADS_layout := $(THREADS)
 CI_THREADS_checks := 4
 
+# A lane without a count of its own takes 4
+ci_threads = $(or $(CI_THREADS_$(1)),4)
+
 CI_LOGS := $(BUILD)/ci
 CI_MEMORY_S := 5
 
@@ -209,11 +212,11 @@ ci:
 	@date +%s > $(CI_LOGS)/start.txt
 	@start=$$(date +%s); $(MAKE) --no-print-directory eco-sources && echo "=== eco-sources done in $$(( $$(date +%s) - start )) s"
 	@echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_LANES)) lanes on $$(nproc) cores"
-	@$(foreach lane,$(CI_LANES),echo "ci: lane $(lane) (THREADS=$(CI_THREADS_$(lane))): $(CI_LANE_$(lane))";)
+	@$(foreach lane,$(CI_LANES),echo "ci: lane $(lane) (THREADS=$(call ci_threads,$(lane))): $(CI_LANE_$(lane))";)
 	@$(CI_RUN_STEP); \
 	{ while :; do free -m | awk '/^Mem:/ { print $$3 }'; sleep $(CI_MEMORY_S); done > $(CI_LOGS)/memory.txt; } & \
 	sampler=$$!; lanes=; \
-	$(foreach lane,$(CI_LANES),{ for step in $(CI_LANE_$(lane)); do ci_step $$step $(CI_THREADS_$(lane)) $(lane); done; } & lanes="$$lanes $$!";) \
+	$(foreach lane,$(CI_LANES),{ for step in $(CI_LANE_$(lane)); do ci_step $$step $(call ci_threads,$(lane)) $(lane); done; } & lanes="$$lanes $$!";) \
 	wait $$lanes; kill $$sampler; rm -f $(CI_LOGS)/print.lock
 	@ci_start=$$(cat $(CI_LOGS)/start.txt); \
 	echo "ci: step times in seconds from the start"; \
@@ -223,7 +226,7 @@ ci:
 	  else \
 	    printf '%-28s %-7s %6s %6s %6s\n' $$step - - - -; \
 	  fi; \
-	done | sort -k3n -k1 | sed '1i step                         lane     start    end   time' | tee $(CI_LOGS)/times.txt; \
+	done | sort -k3,3n -k4,4n | sed '1i step                         lane     start    end   time' | tee $(CI_LOGS)/times.txt; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cut -d' ' -f1 $(CI_LOGS)/$$step.rc 2> /dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
