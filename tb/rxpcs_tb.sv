@@ -2254,6 +2254,7 @@ module rxpcs_tb;
     pulse_core_reset(2, 2.0);
     finish_checks();
     note($sformatf("%0d cfg_clk high phases checked", cfg_high_checked));
+    return_phases_core();
   endtask
 
   // Count from a core reset release
@@ -2386,6 +2387,7 @@ module rxpcs_tb;
     send_burst(6, 1);
     note("channels enabled again");
     finish_checks();
+    return_phases_rate();
   endtask
 
   // Reset one line in mid-codeword and release it with a burst on the next line cycle
@@ -2735,6 +2737,160 @@ module rxpcs_tb;
     end
     check_counters(0, expected);
     note($sformatf("%0d golden MAC words matched", mac_stream_seen));
+  endtask
+
+  // Flush handshake corners
+  // Each phase resets one side of a FIFO again while the FIFO waits for the other side to drop the
+  // acknowledge of the flush before. The times come from the case folder.
+  localparam string RETURN_PHASES = "tests/cases/reset_phases_return/phases.txt";
+
+  function automatic int read_return_phases(string kind, ref real first[$], ref real second[$]);
+    int file;
+    string text;
+    string name;
+    real value_first;
+    real value_second;
+
+    first.delete();
+    second.delete();
+    file = $fopen(RETURN_PHASES, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", RETURN_PHASES));
+      return 0;
+    end
+    while ($fgets(text, file) > 0) begin
+      if ($sscanf(text, "%s %f %f", name, value_first, value_second) == 3 && name == kind) begin
+        first.push_back(value_first);
+        second.push_back(value_second);
+      end
+    end
+    $fclose(file);
+    if (first.size() == 0) begin
+      fail($sformatf("no %s phases in %s", kind, RETURN_PHASES));
+    end
+    return first.size();
+  endfunction
+
+  // Pulse rst_core_n twice while channel 0 sends a payload to its MAC
+  // The first pulse lasts length_ns and flushes the egress FIFO of slice 0. The second, 1 ns long,
+  // starts delay_ns after the first release, while that FIFO waits for its MAC side to drop the
+  // acknowledge of the first flush.
+  task automatic core_reset_twice(real length_ns, real delay_ns);
+    realtime start;
+
+    send_burst(0, 1);
+    start = $realtime;
+    while (mac_state[0] != MAC_PAYLOAD && $realtime - start < 5000.0) begin
+      @(negedge clk_core);
+    end
+    if (mac_state[0] != MAC_PAYLOAD) begin
+      fail("no payload of channel 0 at the MAC before the double core reset");
+    end
+    #(20);
+    for (int k = 0; k < CHANNELS; k++) begin
+      mac_expected[k].delete();
+    end
+    rst_core_n = 1'b0;
+    #(length_ns);
+    rst_core_n = 1'b1;
+    restart_counts($realtime);
+    #(delay_ns);
+    rst_core_n = 1'b0;
+    #(1.0);
+    rst_core_n = 1'b1;
+    restart_counts($realtime);
+    note($sformatf("rst_core_n low for %0.1f ns and again %0.1f ns after the release, with a payload at the MAC",
+                   length_ns, delay_ns));
+    wait_drained();
+    send_burst(0, 1);
+    wait_drained();
+  endtask
+
+  // Reset the line domain of channel 6 with a short RATE_10G pulse after a core reset
+  // The core reset is released offset_ns after a clk_l25 edge. A CTRL write that sets RATE_10G of
+  // channel 6 then lands in the first cfg_clk cycles, while the ingress FIFO of slice 6 finishes the
+  // flush that the core reset started, and s_axil_aresetn falls delay_ns after the write is taken.
+  // The switch resets the line domain while the line clock still runs.
+  task automatic rate_pulse_after_core_reset(real offset_ns, real delay_ns);
+    codeword marker;
+
+    send_burst(6, 2);
+    marker = ingress_expected[6][ingress_expected[6].size() - 2];
+    while (!(marker.line_start >= 0.0)) begin
+      @(negedge clk_core);
+    end
+    #(100);
+    for (int k = 0; k < CHANNELS; k++) begin
+      mac_expected[k].delete();
+    end
+    rst_core_n = 1'b0;
+    #(20);
+    @(posedge clk_l25);
+    #(offset_ns);
+    rst_core_n = 1'b1;
+    restart_counts($realtime);
+
+    // write CTRL of channel 6 with RATE_10G set, from the first cfg_clk cycle on
+    @(negedge cfg_clk);
+    s_axil_awaddr = channel_register(6, REG_CH_CTRL);
+    s_axil_wdata = {20'd0, 4'(threshold[6]), 6'd0, 1'b1, 1'b1};
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    do begin
+      @(negedge cfg_clk);
+      #(AXI_SETTLE);
+    end while (s_axil_awready !== 1'b1);
+    @(posedge cfg_clk);
+    cut_line(6);
+    #(delay_ns);
+
+    // end the pulse with the configuration reset
+    s_axil_aresetn = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      enabled[c] = 1'b0;
+      threshold[c] = THRESHOLD_RESET;
+      line_threshold[c] = THRESHOLD_RESET;
+    end
+    note($sformatf("RATE_10G of channel 6 set after a core reset released %0.2f ns after a clk_l25 edge, s_axil_aresetn %0.1f ns after the write",
+                   offset_ns, delay_ns));
+    #(40);
+    @(negedge cfg_clk);
+    s_axil_aresetn = 1'b1;
+    wait_status_ready();
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      enabled[c] = 1'b1;
+    end
+    wait_drained();
+    send_burst(6, 1);
+    wait_drained();
+  endtask
+
+  task automatic return_phases_core();
+    real lengths[$];
+    real delays[$];
+
+    void'(read_return_phases("core", lengths, delays));
+    foreach (lengths[k]) begin
+      core_reset_twice(lengths[k], delays[k]);
+    end
+    finish_checks();
+  endtask
+
+  task automatic return_phases_rate();
+    real offsets[$];
+    real delays[$];
+
+    void'(read_return_phases("rate", offsets, delays));
+    foreach (offsets[k]) begin
+      rate_pulse_after_core_reset(offsets[k], delays[k]);
+    end
+    finish_checks();
   endtask
 
   // Select and run the test
