@@ -3,6 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
+.PHONY: flush-mutants-return
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
@@ -26,6 +27,12 @@ bench-local:
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
 	PROOF_BUILD=$(abspath $(BUILD))/proofs tb/mutant_proofs.sh
+
+# Flush mutants 28 and 98 of the top, each on its own copy of the RTL, against the bench run that
+# must catch it
+flush-mutants-return:
+	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants FLUSH_MUTANTS_JOBS=$(THREADS) \
+	  tests/flush_mutants/run.sh $(FLUSH_MUTANTS)
 
 # Switch a channel's rate in the top, then the routed slice with the delays of both corners
 RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
