@@ -55,26 +55,41 @@ derive rtl/async_fifo.sv async_fifo_leave.sv \
 derive rtl/async_fifo.sv async_fifo_write_active.sv \
   'module async_fifo #(|module async_fifo_write_active #(' \
   'assign write_enable = wr_valid & write_active & ~write_full;|assign write_enable = wr_valid \& 1'"'"'b1 \& ~write_full;'
+derive rtl/async_fifo.sv async_fifo_flush_set.sv \
+  'module async_fifo #(|module async_fifo_flush_set #(' \
+  '(write_pending & ~write_flush);|(write_pending \& ~1'"'"'b1);'
+
+# Copy the FIFO with the assertion of ingress_forget in place of its last line
+sed -e 's/^module async_fifo #(/module async_fifo_watch #(/' -e '/^endmodule/{r tb/async_fifo_watch.svh' -e 'd}' \
+  rtl/async_fifo.sv > "$work/async_fifo_watch.sv"
+if ! grep -q '^module async_fifo_watch #(' "$work/async_fifo_watch.sv" || ! grep -q 'assert (!wr_valid);' "$work/async_fifo_watch.sv"; then
+  echo "proofs: could not derive async_fifo_watch.sv from rtl/async_fifo.sv" >&2
+  exit 1
+fi
 cp rtl/rxpcs_pkg.sv rtl/clock_gate.sv rtl/clock_or.sv rtl/clock_select.sv rtl/glitch_free_clock_mux.sv \
-  rtl/slice_control.sv rtl/delimiter_correlator.sv rtl/block_aligner.sv rtl/async_fifo.sv \
+  rtl/slice_control.sv rtl/delimiter_correlator.sv rtl/block_aligner.sv rtl/async_fifo.sv rtl/idle_reinserter.sv \
   tb/flush_proofs.sv tb/flush_proofs.sby "$work"/
 
-# Run each proof; a task ending in _cut is a negative control and must find a counterexample
+# Run each proof, or the tasks named; a task ending in _cut is a negative control and must find a
+# counterexample. The egress and ingress_forget tasks stop after 30 minutes, which counts as a failure.
+tasks=(event_toggle event_toggle_cut counter_sample counter_sample_cut counter_sample_status_cut counter_sample_test_cut
+  aligner_quiet aligner_quiet_cut)
+[ $# -gt 0 ] && tasks=("$@")
 failed=0
 cd "$work"
-for task in event_toggle event_toggle_cut counter_sample counter_sample_cut counter_sample_status_cut counter_sample_test_cut \
-    aligner_quiet aligner_quiet_cut; do
+for task in "${tasks[@]}"; do
   echo "proofs: $task"
   proofs=mutant_proofs
-  case $task in aligner_*) proofs=flush_proofs ;; esac
+  case $task in aligner_* | egress_* | ingress_*) proofs=flush_proofs ;; esac
+  begin=$(date +%s)
   sby -f "$proofs.sby" "$task" > "$task.log" 2>&1
   status=$(cat "${proofs}_$task/status" 2> /dev/null | cut -d ' ' -f 1)
   expected=PASS
   [ "${task%_cut}" != "$task" ] && expected=FAIL
   if [ "$status" = "$expected" ]; then
-    echo "proofs: $task $status as expected"
+    echo "proofs: $task $status as expected in $(( $(date +%s) - begin )) s"
   else
-    echo "proofs: $task gave '${status:-no status}', expected $expected (see $work/$task.log)"
+    echo "proofs: $task gave '${status:-no status}', expected $expected, after $(( $(date +%s) - begin )) s (see $work/$task.log)"
     failed=$(( failed + 1 ))
   fi
 done

@@ -26,7 +26,7 @@ bench-local:
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
-	PROOF_BUILD=$(abspath $(BUILD))/proofs tb/mutant_proofs.sh
+	PROOF_BUILD=$(abspath $(BUILD))/proofs tb/mutant_proofs.sh $(MUTANT_PROOFS)
 
 # Flush mutants 28 and 98 of the top, each on its own copy of the RTL, against the bench run that
 # must catch it
