@@ -83,7 +83,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/golden"
+      "tests/cases/golden",
+      "tests/cases/reset_phases"
     ],
     "seconds": 40,
     "plusargs": [

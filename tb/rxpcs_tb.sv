@@ -2425,6 +2425,131 @@ module rxpcs_tb;
       #(10);
     end
     finish_checks();
+    run_reset_phases();
+  endtask
+
+  // Replay reset phases at clock phases given in tests/cases/reset_phases
+  // Each line gives a channel, the clk_core phase of a clk_l25 edge, and from that edge the start and
+  // width of two rst_line_n pulses and one rst_core_n pulse. A width of 0 leaves a pulse out. A burst of
+  // two codewords starts on the first line cycle after the last line release. The clock periods are
+  // fixed, so the replay waits for an edge within 2 ps of the phase, and every pulse edge lies at least
+  // 20 ps from a clock edge.
+  localparam string RESET_PHASES = "tests/cases/reset_phases/phases.txt";
+
+  typedef struct {
+    string name;
+    int channel;
+    real phase;
+    real line_at;
+    real line_width;
+    real second_at;
+    real second_width;
+    real core_at;
+    real core_width;
+    int preamble_words;
+    int offset;
+  } reset_phase_t;
+
+  task automatic run_reset_phases();
+    reset_phase_t phases[$];
+    reset_phase_t phase;
+    int file;
+    string text;
+
+    file = $fopen(RESET_PHASES, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", RESET_PHASES));
+      return;
+    end
+    while ($fgets(text, file) > 0) begin
+      if (text.len() > 1 && text.substr(0, 0) != "#"
+          && $sscanf(text, "%s %d %f %f %f %f %f %f %f %d %d", phase.name, phase.channel, phase.phase,
+                     phase.line_at, phase.line_width, phase.second_at, phase.second_width, phase.core_at,
+                     phase.core_width, phase.preamble_words, phase.offset) == 11) begin
+        phases.push_back(phase);
+      end
+    end
+    $fclose(file);
+    if (phases.size() == 0) begin
+      fail($sformatf("no reset phases in %s", RESET_PHASES));
+    end
+    foreach (phases[k]) begin
+      replay_reset_phase(phases[k]);
+    end
+    finish_checks();
+  endtask
+
+  // Pulse one reset from the reference edge
+  task automatic pulse_reset_at(int c, bit core, real at, real width);
+    if (width <= 0.0) begin
+      return;
+    end
+    #(at);
+    if (core) begin
+      for (int k = 0; k < CHANNELS; k++) begin
+        mac_expected[k].delete();
+      end
+      rst_core_n = 1'b0;
+      #(width);
+      rst_core_n = 1'b1;
+      restart_counts($realtime);
+    end else begin
+      rst_line_n[c] = 1'b0;
+      cut_line(c);
+      #(width);
+      rst_line_n[c] = 1'b1;
+    end
+  endtask
+
+  task automatic replay_reset_phase(reset_phase_t phase);
+    codeword first;
+    counters_t counters;
+    counters_t expected;
+    realtime edge_time;
+    real edge_phase;
+    real release_at;
+    int c;
+
+    c = phase.channel;
+    release_at = phase.line_at + phase.line_width;
+    if (phase.second_width > 0.0 && phase.second_at + phase.second_width > release_at) begin
+      release_at = phase.second_at + phase.second_width;
+    end
+
+    // find a clk_l25 edge at the phase
+    forever begin
+      @(posedge clk_l25);
+      edge_phase = $realtime - core_period_ns / 2.0;
+      edge_phase -= core_period_ns * $floor(edge_phase / core_period_ns);
+      if (edge_phase > phase.phase - 0.002 && edge_phase < phase.phase + 0.002) begin
+        break;
+      end
+    end
+    edge_time = $realtime;
+
+    fork
+      pulse_reset_at(c, 1'b0, phase.line_at, phase.line_width);
+      pulse_reset_at(c, 1'b0, phase.second_at, phase.second_width);
+      pulse_reset_at(c, 1'b1, phase.core_at, phase.core_width);
+      begin
+        #(release_at);
+        send_burst(c, 2, phase.offset, 0, 0, phase.preamble_words);
+      end
+    join
+    note($sformatf("%s: reset phase on channel %0d from the clk_l25 edge at %0.3f ns (clk_core phase %0.4f)",
+                   phase.name, c, edge_time, edge_phase));
+    first = burst_first[c][burst_first[c].size() - 1];
+    wait_drained();
+
+    // The start delimiter of the burst can reach DELIMITERS after the core release although its codeword
+    // started on the line before it, so either count is taken.
+    read_counters(c, counters);
+    expected = expected_counters(c);
+    if (phase.core_width > 0.0 && first.line_start <= count_from[c]
+        && counters.delimiters == expected.delimiters + 1) begin
+      count_from[c] = first.line_start - 0.001;
+      note($sformatf("%s: the start delimiter before the core release counts in DELIMITERS", phase.name));
+    end
   endtask
 
   // Reset one MAC domain until its codeword returns

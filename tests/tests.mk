@@ -3,7 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local rate-switch rate-switch-sdf scan-shift mutant-proofs
-.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
+.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants flush-mutants
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -26,6 +26,10 @@ bench-local:
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
 	PROOF_BUILD=$(abspath $(BUILD))/proofs tb/mutant_proofs.sh
+
+# Flush mutants 103 and 107 of the top, each of which the reset_line run must fail
+flush-mutants:
+	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants tests/flush_mutants/run.sh
 
 # Switch a channel's rate in the top, then the routed slice with the delays of both corners
 RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
