@@ -91,7 +91,7 @@ endmodule
 
 // The line side offers the ingress FIFO no word at the second and later edges of a line reset, nor in
 // the first QUIET_EDGES edges after it. Only the first edge of a reset can still see the word taken
-// before it. The correlator holds hit low until its pipeline is primed, and the aligner then needs
+// before it, and only when the line ran QUIET_EDGES edges since the reset before. The correlator holds hit low until its pipeline is primed, and the aligner then needs
 // 128 bits past the start delimiter before it takes the first word.
 module aligner_quiet_proof #(
   parameter int QUIET_EDGES = 11
@@ -161,6 +161,9 @@ module aligner_quiet_proof #(
       assert (!word_valid);
     end
     if (!rst_n && reset_edge_before) begin
+      assert (!word_valid);
+    end
+    if (reset_seen && !rst_n && !reset_edge_before && edges_out_of_reset < 4'(QUIET_EDGES)) begin
       assert (!word_valid);
     end
   end
@@ -320,6 +323,10 @@ module ingress_path_proof #(
       assume (!wr_valid);
     end
     if (QUIET_EDGES > 0 && !line_rst_n && reset_edge_before) begin
+      assume (!wr_valid);
+    end
+    if (QUIET_EDGES > 0 && !line_rst_n && !reset_edge_before && write_reset_seen
+        && edges_out_of_reset < 4'(QUIET_EDGES)) begin
       assume (!wr_valid);
     end
   end
