@@ -18,6 +18,7 @@ module search_tb;
   logic clk_m25 = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_line_n = 1'b0;
+  logic rate_10g = 1'b0;
   logic [31:0] serdes_word = 32'h5555_5555;
 
   always #0.5 clk_core = ~clk_core;
@@ -50,7 +51,7 @@ module search_tb;
   rxpcs_slice u_design (
     .clk_core(clk_core), .clk_l25(clk_l25), .clk_l10(clk_l10), .clk_m25(clk_m25), .clk_m10(1'b0),
     .test_mode(1'b0), .scan_en(1'b0), .rst_core_n(rst_core_n),
-    .cfg_enable(1'b1), .cfg_rate_10g(1'b0), .cfg_threshold(4'd4),
+    .cfg_enable(1'b1), .cfg_rate_10g(rate_10g), .cfg_threshold(4'd4),
     .ing_valid(design_valid), .ing_data(design_data), .ing_index(design_index), .line_ready(design_ready),
     .egr_valid(1'b0), .egr_data('0), .egr_first(1'b0), .egr_ready(), .mac_ready(),
     .evt_delimiter(), .evt_burst_end(), .evt_overflow(),
@@ -61,7 +62,7 @@ module search_tb;
   `MUTANT_SLICE u_mutant (
     .clk_core(clk_core), .clk_l25(clk_l25), .clk_l10(clk_l10), .clk_m25(clk_m25), .clk_m10(1'b0),
     .test_mode(1'b0), .scan_en(1'b0), .rst_core_n(rst_core_n),
-    .cfg_enable(1'b1), .cfg_rate_10g(1'b0), .cfg_threshold(4'd4),
+    .cfg_enable(1'b1), .cfg_rate_10g(rate_10g), .cfg_threshold(4'd4),
     .ing_valid(mutant_valid), .ing_data(mutant_data), .ing_index(mutant_index), .line_ready(mutant_ready),
     .egr_valid(1'b0), .egr_data('0), .egr_first(1'b0), .egr_ready(), .mac_ready(),
     .evt_delimiter(), .evt_burst_end(), .evt_overflow(),
@@ -116,6 +117,13 @@ module search_tb;
     mutant_words += int'(mutant_valid && mutant_ready);
   end
 
+  // Count the line resets that the core side saw
+  int ready_falls = 0;
+
+  always @(negedge design_ready) begin
+    ready_falls++;
+  end
+
   // Time the delimiter event of the design, which a core reset must not meet
   logic design_delimiter;
   realtime delimiter_time = 0.0;
@@ -150,6 +158,8 @@ module search_tb;
     real core_width;
     int preamble_words;
     int offset;
+    real rate_at;
+    int rate_cycles;
   } trial_t;
 
   // Run one trial from an l25 edge, whose clk_core phase it records
@@ -194,6 +204,13 @@ module search_tb;
       pulse(rst_line_n, trial.line_at, trial.line_width);
       pulse(rst_line_n, trial.second_at, trial.second_width);
       pulse(rst_core_n, trial.core_at, trial.core_width);
+      if (trial.rate_cycles > 0) begin
+        #(trial.rate_at);
+        @(negedge clk_core);
+        rate_10g = 1'b1;
+        repeat (trial.rate_cycles) @(negedge clk_core);
+        rate_10g = 1'b0;
+      end
       begin
         #(trial.line_at);
         line_bits.delete();
@@ -255,6 +272,14 @@ module search_tb;
         trial.line_at = trial.core_at + trial.core_width + draw(0.0, 26.0);
         trial.second_at = trial.line_at + trial.line_width + draw(0.2, 12.0);
       end
+      trial.rate_cycles = 0;
+      if (mode == 2) begin
+        // a short RATE_10G pulse, as a CTRL write cut by the configuration reset gives
+        trial.busy = 1'b1;
+        trial.rate_at = draw(0.0, 30.0);
+        trial.rate_cycles = 1 + $urandom % 3;
+        trial.line_width = $urandom % 2 == 0 ? 0.0 : trial.line_width;
+      end
       if (trial.core_at < 0.0) begin
         trial.core_at = 0.0;
       end
@@ -263,13 +288,14 @@ module search_tb;
       run_trial(trial, count, text);
       if (count != 0) begin
         found++;
-        $display("DIFFERENCE trial %0d close %0d phase %0.6f busy %0d line_at %0.3f line_width %0.3f second_at %0.3f second_width %0.3f core_at %0.3f core_width %0.3f preamble %0d offset %0d: %0d cycles, first at %s",
+        $display("DIFFERENCE trial %0d close %0d phase %0.6f busy %0d line_at %0.3f line_width %0.3f second_at %0.3f second_width %0.3f core_at %0.3f core_width %0.3f preamble %0d offset %0d rate_at %0.3f rate_cycles %0d: %0d cycles, first at %s",
                  t, close_edges, trial.phase, trial.busy, trial.line_at, trial.line_width, trial.second_at, trial.second_width,
-                 trial.core_at, trial.core_width, trial.preamble_words, trial.offset, count, text);
+                 trial.core_at, trial.core_width, trial.preamble_words, trial.offset, trial.rate_at, trial.rate_cycles,
+                 count, text);
       end
     end
-    $display("SEARCH DONE %0d trials, %0d with a difference, %0d and %0d words taken", trials, found, design_words,
-             mutant_words);
+    $display("SEARCH DONE %0d trials, %0d with a difference, %0d and %0d words taken, line_ready fell %0d times",
+             trials, found, design_words, mutant_words, ready_falls);
     $finish;
   end
 
