@@ -55,7 +55,8 @@ survived=0
 for mutant in "${mutants[@]}"; do
   "$root/tests/flush_mutants/derive.sh" "$mutant" "$build/$mutant" || exit 1
   run_copy "$mutant"
-  grep -e '^ERROR' -e '^BENCH' "$build/$mutant/$run.log" | head -n 6
+  grep '^ERROR' "$build/$mutant/$run.log" | head -n 5
+  grep '^BENCH' "$build/$mutant/$run.log" | tail -n 1
   if [ "$(verdict "$mutant")" = "BENCH PASS" ] || ! grep -q '^ERROR' "$build/$mutant/$run.log"; then
     echo "flush mutants: mutant $mutant survives $run"
     survived=$(( survived + 1 ))
