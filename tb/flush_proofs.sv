@@ -2,8 +2,8 @@
 
 `ifdef CLOCK_RATIO
 
-// Clock ratio of the functional modes. clk_core (1.0 ns) has a rising edge strictly inside every
-// clk_l25 period (1.2412 ns) and at least three inside every clk_l10 period (3.1030 ns), and the
+// Clock ratio of the functional modes. clk_core (1.0 ns) has one or two rising edges strictly inside
+// every clk_l25 period (1.2412 ns) and three or four inside every clk_l10 period (3.1030 ns), and the
 // asynchronous clocks never rise together. Read with the native reader, which has the global clock.
 module clock_ratio (
   input logic clk_core,
@@ -17,7 +17,7 @@ module clock_ratio (
   logic       l25_started;
   logic       l10_started;
   logic [1:0] core_in_l25;
-  logic [1:0] core_in_l10;
+  logic [2:0] core_in_l10;
   logic       core_rise;
   logic       l25_rise;
   logic       l10_rise;
@@ -29,14 +29,14 @@ module clock_ratio (
     l25_started = 1'b0;
     l10_started = 1'b0;
     core_in_l25 = 2'd0;
-    core_in_l10 = 2'd0;
+    core_in_l10 = 3'd0;
   end
 
   assign core_rise = clk_core & ~core_last;
   assign l25_rise = clk_l25 & ~l25_last;
   assign l10_rise = clk_l10 & ~l10_last;
 
-  // count core edges since the last edge of each line clock, up to 3
+  // count core edges since the last edge of each line clock, up to 3 and 7
   always @($global_clock) begin
     core_last <= clk_core;
     l25_last <= clk_l25;
@@ -49,9 +49,9 @@ module clock_ratio (
     end
     if (l10_rise) begin
       l10_started <= 1'b1;
-      core_in_l10 <= 2'd0;
-    end else if (core_rise && core_in_l10 != 2'd3) begin
-      core_in_l10 <= core_in_l10 + 2'd1;
+      core_in_l10 <= 3'd0;
+    end else if (core_rise && core_in_l10 != 3'd7) begin
+      core_in_l10 <= core_in_l10 + 3'd1;
     end
   end
 
@@ -61,7 +61,13 @@ module clock_ratio (
       assume (core_in_l25 >= 2'd1);
     end
     if (l10_rise && l10_started) begin
-      assume (core_in_l10 >= 2'd3);
+      assume (core_in_l10 >= 3'd3);
+    end
+    if (core_rise && l25_started) begin
+      assume (core_in_l25 <= 2'd1);
+    end
+    if (core_rise && l10_started) begin
+      assume (core_in_l10 <= 3'd3);
     end
   end
 
