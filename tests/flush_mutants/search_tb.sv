@@ -160,6 +160,8 @@ module search_tb;
     int offset;
     real rate_at;
     int rate_cycles;
+    real second_rate_at;
+    int second_rate_cycles;
   } trial_t;
 
   // Run one trial from an l25 edge, whose clk_core phase it records
@@ -210,6 +212,13 @@ module search_tb;
         rate_10g = 1'b1;
         repeat (trial.rate_cycles) @(negedge clk_core);
         rate_10g = 1'b0;
+        if (trial.second_rate_cycles > 0) begin
+          #(trial.second_rate_at);
+          @(negedge clk_core);
+          rate_10g = 1'b1;
+          repeat (trial.second_rate_cycles) @(negedge clk_core);
+          rate_10g = 1'b0;
+        end
       end
       begin
         #(trial.line_at);
@@ -273,6 +282,20 @@ module search_tb;
         trial.second_at = trial.line_at + trial.line_width + draw(0.2, 12.0);
       end
       trial.rate_cycles = 0;
+      trial.second_rate_cycles = 0;
+      if (mode == 3) begin
+        // two short RATE_10G pulses a few cycles apart, shortly after a core pulse, during a burst
+        trial.busy = 1'b1;
+        trial.core_at = draw(0.0, L25_PERIOD_NS);
+        trial.core_width = draw(0.2, 6.0);
+        trial.rate_at = trial.core_at + trial.core_width + draw(0.0, 10.0);
+        trial.rate_cycles = 1 + $urandom % 2;
+        trial.second_rate_at = draw(2.0, 14.0);
+        trial.second_rate_cycles = 1 + $urandom % 2;
+        trial.line_width = 0.0;
+        trial.second_width = 0.0;
+        trial.line_at = trial.core_at + trial.core_width + 60.0;
+      end
       if (mode == 2) begin
         // a short RATE_10G pulse, as a CTRL write cut by the configuration reset gives
         trial.busy = 1'b1;
@@ -288,10 +311,10 @@ module search_tb;
       run_trial(trial, count, text);
       if (count != 0) begin
         found++;
-        $display("DIFFERENCE trial %0d close %0d phase %0.6f busy %0d line_at %0.3f line_width %0.3f second_at %0.3f second_width %0.3f core_at %0.3f core_width %0.3f preamble %0d offset %0d rate_at %0.3f rate_cycles %0d: %0d cycles, first at %s",
+        $display("DIFFERENCE trial %0d close %0d phase %0.6f busy %0d line_at %0.3f line_width %0.3f second_at %0.3f second_width %0.3f core_at %0.3f core_width %0.3f preamble %0d offset %0d rate_at %0.3f rate_cycles %0d second_rate_at %0.3f second_rate_cycles %0d: %0d cycles, first at %s",
                  t, close_edges, trial.phase, trial.busy, trial.line_at, trial.line_width, trial.second_at, trial.second_width,
                  trial.core_at, trial.core_width, trial.preamble_words, trial.offset, trial.rate_at, trial.rate_cycles,
-                 count, text);
+                 trial.second_rate_at, trial.second_rate_cycles, count, text);
       end
     end
     $display("SEARCH DONE %0d trials, %0d with a difference, %0d and %0d words taken, line_ready fell %0d times",
