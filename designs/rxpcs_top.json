@@ -84,6 +84,7 @@
     "inc": [],
     "data": [
       "tests/cases/golden",
+      "tests/cases/reset_phases",
       "tests/cases/reset_phases_return"
     ],
     "seconds": 40,

@@ -3,7 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts rate-switch rate-switch-sdf scan-shift mutant-proofs
-.PHONY: flush-mutants-return
+.PHONY: flush-mutants flush-mutants-return
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
@@ -34,8 +34,13 @@ mutant-proofs:
 # Flush mutants 28 and 98 of the top, each on its own copy of the RTL, against the bench run that
 # must catch it
 flush-mutants-return:
-	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants FLUSH_MUTANTS_JOBS=$(THREADS) \
-	  tests/flush_mutants/run.sh $(FLUSH_MUTANTS)
+	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants_return FLUSH_MUTANTS_JOBS=$(THREADS) \
+	  tests/flush_mutants/return.sh $(FLUSH_MUTANTS)
+
+# Flush mutants 103 and 107 of the top, each of which the reset_line run must fail
+flush-mutants:
+	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants_ingress FLUSH_MUTANTS_JOBS=$(THREADS) \
+	  tests/flush_mutants/ingress.sh
 
 # Switch a channel's rate in the top, then the routed slice with the delays of both corners
 RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
