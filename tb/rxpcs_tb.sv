@@ -2638,6 +2638,173 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Count payloads that a MAC reset cuts
+  // A cut payload counts once, in PAYLOADS when the payload buffer handed its last word to the slice
+  // at C4 or before and in RET_DROPPED otherwise. The ports do not show that hand, so a cut between
+  // MAC words 192 and 220 is judged by the sum of both, and its side is read from PAYLOADS.
+  int cut_before_hand[CHANNELS] = '{default: 0};
+  int cut_near_hand[CHANNELS] = '{default: 0};
+  int cut_after_hand[CHANNELS] = '{default: 0};
+
+  task automatic cut_counted(int c, int word, int delay_cycles, int length_ns);
+    realtime start;
+    longint due;
+    bit waiting;
+    int index;
+    string side;
+
+    // Wait for the payload to stream alone, as reset_mac_cut does
+    start = $realtime;
+    forever begin
+      @(negedge clk_core);
+      due = -1;
+      foreach (decoder_beats[k]) begin
+        if (due < 0 && decoder_beats[k].channel == c && decoder_beats[k].sof) begin
+          due = decoder_beats[k].due;
+        end
+      end
+      waiting = ingress_expected[c].size() > 0 && ingress_expected[c][0].line_start >= 0.0
+                && $realtime - ingress_expected[c][0].line_start > 500.0;
+      if (mac_state[c] == MAC_PAYLOAD && mac_index[c] >= word && mac_expected[c].size() == 0
+          && ready_since_grant[c] >= 20 && (ready_since_grant[c] < 560 || !waiting)
+          && (due < 0 || due - core_cycle > 100)) begin
+        break;
+      end
+      if ($realtime - start > 10000.0) begin
+        fail($sformatf("ch%0d: no payload to cut at MAC word %0d", c, word));
+        return;
+      end
+    end
+    repeat (delay_cycles) begin
+      @(negedge clk_core);
+    end
+    if (mac_state[c] != MAC_PAYLOAD) begin
+      fail($sformatf("ch%0d: payload ended before the cut at MAC word %0d and %0d cycles", c, word, delay_cycles));
+      return;
+    end
+
+    // Cut, and sort the payload by where the MAC port was
+    #(cut_shift_ns);
+    rst_mac_n[c] = 1'b0;
+    index = mac_index[c];
+    foreach (decoder_codewords[k]) begin
+      if (decoder_codewords[k].channel == c) begin
+        drop_channel.push_back(c);
+        drop_number.push_back(decoder_codewords[k].number);
+      end
+    end
+    mac_state[c] = MAC_RESET;
+    mac_reset_cuts[c]++;
+    if (index < CUT_UNCOUNTED_BEFORE) begin
+      cut_before_hand[c]++;
+      payloads_uncounted[c]++;
+      side = "before the last hand";
+    end else if (index < CUT_COUNTED_FROM) begin
+      cut_near_hand[c]++;
+      side = "near the last hand";
+    end else begin
+      cut_after_hand[c]++;
+      side = "after the last hand";
+    end
+    note($sformatf("rst_mac_n[%0d] low for %0d ns at word %0d of %s (%0d cycles after word %0d), %s, %0d codewords inside the decoder",
+                   c, length_ns, index, mac_current[c].name(), delay_cycles, word, side, dispatched[c] - returned[c]));
+    #(length_ns);
+    rst_mac_n[c] = 1'b1;
+  endtask
+
+  // Compare one counter
+  function automatic void expect_count(int c, string name, int expected, int got);
+    if (got != expected) begin
+      fail($sformatf("ch%0d %s: expected %0d got %0d", c, name, expected, got));
+    end
+  endfunction
+
+  // Check a channel's counters with each cut payload counted once
+  task automatic check_cut_counters(int c);
+    counters_t expected;
+    counters_t got;
+    int near_counted;
+    int cleared;
+
+    expected = expected_counters(c);
+    read_counters(c, got);
+
+    // Take the cuts near the hand that PAYLOADS counted, within what is possible
+    near_counted = got.payloads - (expected.payloads - cut_near_hand[c]);
+    if (near_counted < 0 || near_counted > cut_near_hand[c]) begin
+      fail($sformatf("ch%0d PAYLOADS: expected %0d to %0d got %0d", c, expected.payloads - cut_near_hand[c],
+                     expected.payloads, got.payloads));
+      near_counted = near_counted < 0 ? 0 : cut_near_hand[c];
+    end
+    cleared = cut_before_hand[c] + cut_near_hand[c] - near_counted;
+    expected.payloads = expected.payloads - cut_near_hand[c] + near_counted;
+    expected.ret_dropped += cleared;
+    note($sformatf("ch%0d: %0d cuts before the last hand, %0d near it (%0d in PAYLOADS), %0d after it, %0d returns dropped, %0d payloads cleared from the payload buffer",
+                   c, cut_before_hand[c], cut_near_hand[c], near_counted, cut_after_hand[c], return_dropped[c], cleared));
+
+    expect_count(c, "DELIMITERS", expected.delimiters, got.delimiters);
+    expect_count(c, "BURST_ENDS", expected.burst_ends, got.burst_ends);
+    expect_count(c, "CODEWORDS", expected.codewords, got.codewords);
+    expect_count(c, "CW_DROPPED", expected.cw_dropped, got.cw_dropped);
+    expect_count(c, "CRC_ERRORS", expected.crc_errors, got.crc_errors);
+    expect_count(c, "RET_DROPPED", expected.ret_dropped, got.ret_dropped);
+    expect_count(c, "PAYLOADS", expected.payloads, got.payloads);
+    expect_count(c, "OVERFLOWS", expected.overflows, got.overflows);
+    expect_count(c, "RET_MALFORMED", expected.ret_malformed, got.ret_malformed);
+  endtask
+
+  // Cut payloads before, near and after the last hand of the payload buffer
+  // Every channel sends lone codewords and cuts four of their payloads, the third one clk_core cycle
+  // later on each channel, so that the eight channels sweep across the hand. The reset falls 0.4 ns
+  // before a rising edge, which with word 193 puts the hand of channel 6 at C5 and of channel 7 at C4.
+  int cut_near_word = 193;
+  real cut_shift_ns = 0.4;
+
+  task automatic test_reset_mac_counts();
+    int finished;
+    int early_words[CHANNELS] = '{4, 30, 60, 90, 120, 150, 170, 186};
+    int late_words[CHANNELS] = '{221, 222, 223, 221, 222, 223, 221, 222};
+    int lengths[CHANNELS] = '{12, 20, 35, 50, 70, 100, 150, 250};
+
+    void'($value$plusargs("cut_near_word=%d", cut_near_word));
+    void'($value$plusargs("cut_shift_ns=%f", cut_shift_ns));
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      repeat (6) begin
+        send_burst(c, 1, -1, 0, 0, 600);
+      end
+    end
+    finished = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+
+      fork
+        begin
+          cut_counted(channel, early_words[channel], 0, lengths[channel]);
+          cut_counted(channel, 4 + 20 * channel, 0, lengths[CHANNELS - 1 - channel]);
+          cut_counted(channel, cut_near_word, channel, 20);
+          cut_counted(channel, late_words[channel], 0, lengths[channel]);
+          finished++;
+        end
+      join_none
+    end
+    while (finished < CHANNELS) begin
+      @(negedge clk_core);
+    end
+
+    // Check as finish_checks does, with the counters one by one
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_channel(c);
+      check_cut_counters(c);
+    end
+    expect_register(REG_STATUS, 32'h00_FFFF, "STATUS", 32'h00FF_FFFF);
+    expect_register(REG_IN_FLIGHT, 0, "IN_FLIGHT", 32'hFF);
+    if (in_flight != 0) begin
+      fail($sformatf("%0d codewords still inside the decoder model", in_flight));
+    end
+  endtask
+
   // Play the golden vectors
   localparam string GOLDEN = "tests/cases/golden/";
 
@@ -2784,6 +2951,7 @@ module rxpcs_tb;
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
       "reset_line": test_reset_line();
+      "reset_mac_counts": test_reset_mac_counts();
       "reset_mac": test_reset_mac();
       "golden": test_golden();
       "malformed": test_malformed();

@@ -2,7 +2,8 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts rate-switch rate-switch-sdf scan-shift mutant-proofs
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses rate-switch rate-switch-sdf
+.PHONY: scan-shift mutant-proofs
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
@@ -25,6 +26,10 @@ bench-local:
 
 bench-asserts:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench_asserts.sh
+
+# Cut payloads with MAC resets, which must fail on the frozen RTL for the listed RET_DROPPED miss alone
+reset-corner-misses:
+	BENCH_BUILD=$(TEST_BUILD)/reset_corner_misses tests/reset_corner_misses.sh
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
