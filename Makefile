@@ -166,7 +166,8 @@ CI_LANE_eco1 := eco1-bench.rxpcs_top
 CI_LANE_layout := place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-check four-state rate-switch \
-  mutant-proofs eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
+  mutant-proofs eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants \
+  flush-mutants flush-mutants-return reset-corner-misses bench-asserts
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Threads of each lane, for 15 cores

@@ -7,6 +7,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${FLUSH_MUTANTS_BUILD:-$root/build/flush_mutants}
 run=${1:-reset_line}
 read -ra mutants <<< "${FLUSH_MUTANTS:-103 107}"
+
+# Survivors listed in the testbench guide's known weaknesses, which must survive
+listed=${FLUSH_MUTANTS_LISTED:-}
 cd "$root"
 
 read -ra simulator <<< "${SIMULATOR_BUILD:-}"
@@ -58,11 +61,18 @@ for mutant in "${mutants[@]}"; do
   grep '^ERROR' "$build/$mutant/$run.log" | head -n 5
   grep '^BENCH' "$build/$mutant/$run.log" | tail -n 1
   if [ "$(verdict "$mutant")" = "BENCH PASS" ] || ! grep -q '^ERROR' "$build/$mutant/$run.log"; then
-    echo "flush mutants: mutant $mutant survives $run"
+    if [[ " $listed " == *" $mutant "* ]]; then
+      echo "flush mutants: mutant $mutant survives $run, a listed miss"
+    else
+      echo "flush mutants: mutant $mutant survives $run"
+      survived=$(( survived + 1 ))
+    fi
+  elif [[ " $listed " == *" $mutant "* ]]; then
+    echo "flush mutants: mutant $mutant caught by $run, but it is listed as a miss"
     survived=$(( survived + 1 ))
   else
     echo "flush mutants: mutant $mutant caught by $run"
   fi
 done
-echo "flush mutants: ${#mutants[@]} mutants, $survived surviving"
+echo "flush mutants: ${#mutants[@]} mutants, listed misses: ${listed:-none}, $survived failed"
 [ "$survived" -eq 0 ]

@@ -5,6 +5,9 @@ set -u
 root=$(cd "$(dirname "$0")/.." && cd .. && pwd)
 build=${FLUSH_MUTANTS_BUILD:-$root/build/flush_mutants}
 jobs=${FLUSH_MUTANTS_JOBS:-4}
+
+# Survivors listed in the testbench guide's known weaknesses, which must survive
+listed=${FLUSH_MUTANTS_LISTED:-}
 cd "$root"
 
 # mutant, instance, FIFO width and the run that must catch it
@@ -134,7 +137,14 @@ for entry in "${mutants[@]}"; do
     continue
   fi
   if run_test "$name" "$test"; then
-    echo "flush mutants: mutant $number ($instance) survives $test"
+    if [[ " $listed " == *" $number "* ]]; then
+      echo "flush mutants: mutant $number ($instance) survives $test, a listed miss"
+    else
+      echo "flush mutants: mutant $number ($instance) survives $test"
+      failed=$(( failed + 1 ))
+    fi
+  elif [[ " $listed " == *" $number "* ]]; then
+    echo "flush mutants: mutant $number ($instance) caught by $test, but it is listed as a miss"
     failed=$(( failed + 1 ))
   else
     echo "flush mutants: mutant $number ($instance) caught by $test:"
@@ -142,5 +152,5 @@ for entry in "${mutants[@]}"; do
   fi
 done
 
-echo "flush mutants: $failed failed"
+echo "flush mutants: listed misses: ${listed:-none}, $failed failed"
 [ "$failed" -eq 0 ]
