@@ -569,7 +569,7 @@ The orders that the table leaves free are these:
 The figures were read from the RTL. Those of the four resets alone were seen
 in the ``reset_line``, ``reset_mac``, ``reset_core`` and ``reset_cfg`` runs of
 the top testbench, and those of the corners in short runs of the same
-testbench with the resets placed by hand on channel 0 at 25G, at commit
+testbench with the resets placed at chosen phases on channel 0 at 25G, at commit
 ``42ebb38`` with ``rtl/`` as frozen.
 
 The RTL of releases 1.0 and 1.1 counts a payload that the flush clears from
