@@ -568,9 +568,14 @@ The orders that the table leaves free are these:
 
 The figures were read from the RTL. Those of the four resets alone were seen
 in the ``reset_line``, ``reset_mac``, ``reset_core`` and ``reset_cfg`` runs of
-the top testbench, and those of the corners in short runs of the same
-testbench with the resets placed at chosen phases on channel 0 at 25G, at commit
-``42ebb38`` with ``rtl/`` as frozen.
+the top testbench, and those of the corners in short runs of a copy of that
+testbench with the resets placed at chosen phases on channel 0 at 25G, at
+commit ``42ebb38`` with ``rtl/`` as frozen. That copy and its probes are not
+kept in the repository, so those runs cannot be repeated from it. Of the
+corners, the runs ``reset_line`` (two line resets and a core reset),
+``reset_core`` and ``reset_cfg`` (the flush handshake phases) and
+``reset_mac_counts`` (payloads cut by a MAC reset) check some at the ports,
+as the testbench guide describes.
 
 The RTL of releases 1.0 and 1.1 counts a payload that the flush clears from
 the payload buffer in no counter, and a payload whose last word it hands to
