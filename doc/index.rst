@@ -13,3 +13,4 @@ Daloa-RXPCS
    rtl_freeze
    release_1.0
    release_1.1
+   release_1.2

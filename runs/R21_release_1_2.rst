@@ -1,0 +1,177 @@
+R21 Release 1.2: reset corners, flush mutants and CI time
+=========================================================
+
+Release 1.2 changes no RTL, constraint or layout input. It adds the
+specification of the reset corners (:doc:`../doc/interface`, Resets in
+mid-traffic), testbench phases that replay reset corners at chosen phases,
+a run that checks the count of payloads cut by a MAC reset, a narrower
+assertion window in ``latency_max``, and a CI that runs its steps in lanes
+side by side. This record gives the mutants before and after, what the new
+runs show, CI's step times, and the release run.
+
+Mutants
+-------
+
+The sign-off command's mutants check at the top, with its draw, seed and
+settings unchanged. Before: ``signoff run signoff/rxpcs_top.toml -j 4 --only
+lock,design,bench,coverage,mutants`` on ``0b910d1``, the bench of release
+1.1. After: the same check in CI's ``bench.rxpcs_top`` step at ``9152e3c``
+(``-j 12``), whose bench is the one of this release::
+
+   PASS  bench        19 of 19 items passed, 573 s
+   PASS  coverage     3 of 3 items passed, 609 s
+   PASS  mutants      2 of 2 items passed, 888 s
+           note: survivor 13 (all): rtl/sync_cell.sv:11: u_slice_5.u_overflow_event.u_toggle_sync.sync_stage2 inverted
+           note: survivor 28 (all): rtl/async_fifo.sv:148: '~write_flush' stuck at 0, in the logic of u_slice_6.u_ingress_fifo.write_pending_next
+           note: survivor 97 (control): rtl/axil_registers.sv:204: u_clock_divider.divided stuck at 1 as the condition of 'core_sample <= core_value;', in the logic of u_axil_registers.core_sample
+           note: survivor 98 (control): rtl/async_fifo.sv:148: u_slice_0.u_egress_fifo.write_flush stuck at 1 in '~write_flush', in the logic of u_slice_0.u_egress_fifo.write_pending_next
+           note: survivor 103 (control): rtl/async_fifo.sv:138: u_slice_0.u_ingress_fifo.write_active stuck at 1 in 'wr_valid & write_active', in the logic of u_slice_0.u_ingress_fifo.write_enable
+   figures: bench_decoder_load_pct=80.72 bench_load_start_ns=1945 bench_load_end_ns=5929
+
+The before run listed the same survivors and 107 as well. In the after
+run's ``mutants.csv``, 107 reads ``control,caught,test=reset_line``.
+
+=====================================  ==================  ==================
+top, sign-off's draw                   before (release     after (release
+                                       1.1's bench)        1.2's bench)
+=====================================  ==================  ==================
+all modules, caught by sign-off        28 of 30            28 of 30
+all modules, caught or proved          29 of 30 (13        29 of 30 (13
+                                       proved)             proved)
+control logic, caught by sign-off      16 of 20            17 of 20
+control logic, caught or proved        17 of 20 (97        18 of 20 (97
+                                       proved)             proved)
+survivors without test or proof        28, 98, 103, 107    28, 98, 103
+=====================================  ==================  ==================
+
+The target of 30 of 30 and 20 of 20 caught or proved is not met. The slice
+stays at 30 of 30 and 20 of 20 (CI's ``bench.rxpcs_slice`` at ``9152e3c``).
+Coverage at the top is unchanged, 938 of 944 lines and 394 of 401 branches,
+and the ``sustained`` figures are those of ``runs/signoff.csv``, so no
+``--record`` run was needed before the release run.
+
+What the new runs show
+----------------------
+
+* Mutant 107 (``wr_rst_n`` stuck at 1 in ``write_leave_flush``, ingress FIFO
+  of slice 3). The formal harness's counterexamples could not be replayed:
+  the harness allowed an aligner word inside the aligner's quiet edges after
+  a reset, and allowed four ``clk_core`` edges in one ``clk_l25`` period.
+  Both holes were closed (``d7a41d4``, ``3f16847``). A search by simulation
+  of a design slice beside a mutated one, on the bench's own clocks, found
+  16 differences in 20,000 trials (``tests/flush_mutants/search.sh``, 28 s).
+  ``reset_line`` replays one on channel 3: two ``rst_line_n[3]`` pulses, then
+  a 0.5 ns ``rst_core_n`` pulse while the next burst's first codeword
+  arrives. The design is still in the core reset's flush at word 2 and loses
+  the codeword, as Resets in mid-traffic requires; the mutant sends it whole.
+  ``make flush-mutants`` on the mutated copy::
+
+     ERROR [    6564.0 ns] reset_line: dec_tx: channel 3 codeword that was never sent
+     BENCH FAIL reset_line: 20 errors, stopping
+     flush mutants: mutant 107 caught by reset_line
+
+* Mutant 103 (``write_active`` stuck at 1 in the write enable, ingress FIFO
+  of slice 0). Two close ``rst_line_n`` pulses cannot show it, since the
+  aligner has no word at the second pulse, and Resets in mid-traffic gives
+  the design and the mutant the same outcome there. The search found no
+  difference in 280,000 trials in four modes. The tightened harness still
+  finds a 103-step trace (25 minutes): a core reset, then two one-cycle
+  ``RATE_10G`` pulses about 8 cycles apart, each a CTRL write cut by
+  ``s_axil_aresetn``. No run drives that; 103 stays listed.
+* Mutant 28 (``~write_flush`` stuck at 0 in ``write_pending_next``, ingress
+  FIFO of slice 6). ``reset_cfg`` now ends with short ``RATE_10G`` pulses
+  cut by ``s_axil_aresetn`` right after a core reset
+  (``tests/cases/reset_phases_return``). The probe of ``make
+  flush-mutants-return`` saw slice 6's FIFO in the mutant's state in none of
+  52 phases: the line reset through the rate switch outlasts the read side's
+  acknowledge. ``ingress_forget`` (46 steps, 177 s) shows the state is
+  reachable, with no port difference in its trace. 28 stays listed.
+* Mutant 98 (``write_flush`` stuck at 1 there, egress FIFO of slice 0).
+  ``reset_core`` now ends with a second core pulse 8, 10 and 12 ns after the
+  first release; the probe sees the second flush that the mutant skips (21
+  hits), and the mutant passes every port check. Resets in mid-traffic
+  leaves the MAC port idle whether the FIFO flushes once or twice, so only a
+  proof could stand in. ``egress_pending`` was stopped undecided after 30
+  minutes, and ``egress_fifo`` after 30 minutes, and 25 with the rate held;
+  their controls fail as they must. 98 stays listed.
+* ``reset_mac_counts`` cuts four payloads of every channel with
+  ``rst_mac_n`` and expects Resets in mid-traffic's counts. It fails on the
+  frozen RTL, which counts a payload that the payload buffer's clear finds
+  not wholly handed over in neither PAYLOADS nor RET_DROPPED::
+
+     ERROR [   10419.5 ns] reset_mac_counts: ch0 RET_DROPPED: expected 3 got 0
+     ERROR [   11049.5 ns] reset_mac_counts: ch7 RET_DROPPED: expected 2 got 0
+     BENCH FAIL reset_mac_counts: 8 errors
+     reset corner misses: PASS, listed miss on 8 channels: RET_DROPPED leaves out every payload cleared from the payload buffer
+
+  23 cut payloads are counted nowhere. No other outcome keeps every loss
+  counted once, so the run stays in as a listed miss (``make
+  reset-corner-misses``) and as the row ``own:reset_mac_counts`` of
+  ``signoff/pending``.
+* ``latency_max`` with every assertion on (``make bench-asserts``): 26
+  assertion failures, all in ``rxpcs_tb.dut.u_slice_0.u_ingress_fifo``
+  (write into a full FIFO), all in the slow ``clk_core`` window, one for
+  each word that the run counts lost and checks against OVERFLOWS. No other
+  assertion fired. Sign-off's design check rejects a bench that names a
+  place inside the design, so the bench that sign-off runs still turns every
+  assertion off, now for 0.5 us instead of until the FIFO has drained.
+
+CI time
+-------
+
+``.ci/run`` with an empty ``HOME`` on clean clones. Before: ``0b910d1``, the
+steps one after another beside three bench steps in the background
+(``THREADS=8``), 16:09 to 16:27, beside the sign-off mutants run above at
+``-j 4``. After: ``9152e3c``, five lanes side by side, 17:25 to 17:40, with
+nothing else running. The after run has four more steps.
+
+=============================  ==========  ==========
+step                           before (s)  after (s)
+=============================  ==========  ==========
+bench.rxpcs_top                1,079       891
+bench.rxpcs_slice              769         699
+eco1-bench.rxpcs_top           437         763
+mutant-proofs                  188         255
+early.rxpcs_slice              83          114
+early.rxpcs_top                94          115
+equiv-place.rxpcs_slice        12          26
+place.rxpcs_slice              12          16
+eco-bench-release-1-0          18          15
+eco-mutants                    17          14
+flush-mutants                  -           7
+flush-mutants-return           -           17
+reset-corner-misses            -           3
+bench-asserts                  -           7
+twelve short steps             16          19
+whole run                      1,083       891
+=============================  ==========  ==========
+
+The whole run is set by ``bench.rxpcs_top``. Sign-off builds three benches
+there and starts a build only while its ``-j`` budget has a core free, so at
+``-j 8`` the mutant bench waited about 5 minutes for the other two. The top
+and slice lanes now run at ``-j 12``, so the three builds start together;
+most of a build is one compiler process. The lanes claim 38 threads on
+paper, and the running threads averaged 12.7 over a trial run on 15 cores.
+Peak memory in use was 23.1 GB of 48.3 GB. Each lane's threads are fixed in
+the Makefile. The before run took 18 minutes on this machine, against the
+28 minutes of the clean clone of ``f7a7721`` on the machine of the session
+before, so 28 and 18 are not like for like.
+
+Release run
+-----------
+
+RELEASE_RUN_PLACEHOLDER
+
+Not run
+-------
+
+* The spec's corner figures were read from the RTL and seen in short runs of
+  a copy of the testbench with probes, which is not kept; only the corners
+  named above are checked by kept runs.
+* No run checks the ``s_axil_aresetn`` row at 10G or the ``RATE_10G`` pulse
+  row for the cut payload count; the same miss is expected there.
+* ``make bench-asserts`` runs with seed 1 only.
+* The flush proof tasks of mutants 28 and 98 are not in ``make
+  mutant-proofs``'s default list, since none is decided.
+* The release 1.0 and 1.1 hand-off views were not written again, since no
+  layout input changed.
