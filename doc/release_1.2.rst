@@ -47,7 +47,18 @@ Run R21 (``runs/R21_release_1_2.rst``): ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of ``4422f33``, with an empty
 build folder and an empty ``HOME``.
 
-RELEASE_LINES_PLACEHOLDER
+It ran from an empty build folder, laid out the three levels again, and gave::
+
+   SIGNOFF PASS rxpcs_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxpcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxpcs_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of both tops passed, the six routed DEF and netlist files
+have the hashes of R19 and R20, and ``record`` found no figure moved (18 of
+18 items at each level), so the figures of :doc:`release_1.1` stand for
+release 1.2. The sign-off command signs off all three levels. The one row of
+``signoff/pending`` is of the project's own (Pending, below), and the
+release stays open on it.
 
 Mutants
 -------

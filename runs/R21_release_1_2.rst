@@ -160,7 +160,57 @@ before, so 28 and 18 are not like for like.
 Release run
 -----------
 
-RELEASE_RUN_PLACEHOLDER
+``make signoff`` with ``SIGNOFF_FLAGS=--release`` on a clean clone of commit
+``4422f33``, with an empty build folder and an empty ``HOME`` (``THREADS=8``,
+``SIGNOFF_THREADS=4``, ``SIGNOFF_TOP_THREADS=6``). From the empty build folder
+it laid out the slice and release 1.0's top, made the ECO'd top, ran the
+sign-off command with the release bars on all three levels in func25, func10
+and shift, and ran every own check of both tops. It started at 17:42 and
+ended at 20:00 with exit 0::
+
+   SIGNOFF PASS rxpcs_slice: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxpcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rxpcs_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+   signoff: pass bumps, eco1-equiv-control, eco1-equiv, flat-timing-eco1, flat-timing,
+            four-state-eco1, four-state, layout-eco1, layout, physical-checks-eco1,
+            physical-checks, rate-switch-eco1, rate-switch-sdf, rate-switch, rxpcs_slice,
+            rxpcs_top, rxpcs_top_eco1, scan-shift-eco1, scan-shift-rxpcs_slice,
+            scan-shift-rxpcs_top, view-agreement-eco1, view-agreement
+
+The routed files have the hashes of R19 and R20:
+
+====================================  ====================================
+file                                  sha256 in R19, R20 and R21 (first 16)
+====================================  ====================================
+``rxpcs_slice/final/final.def``       ``8514be62b2f7d553``
+``rxpcs_slice/final/final.v``         ``f9b5b833aa9b664d``
+``rxpcs_top/final/final.def``         ``02e2d000abedfe44``
+``rxpcs_top/final/final.v``           ``95f3820fce6e02a6``
+``rxpcs_top_eco1/final/final.def``    ``06adebb489b35055``
+``rxpcs_top_eco1/final/final.v``      ``d776c5753387e033``
+====================================  ====================================
+
+``record`` passed 18 of 18 items at each level, none unlisted and none
+unmeasured, so no figure moved. The figures are R20's: setup +61.5 ps
+(``rxpcs_top``) and +59.6 ps (ECO'd top) at SS, hold +10.6 ps at FF, IR drop
+1.366%, power 282.67 mW; the slice +165.8 ps and +8.0 ps. The ECO'd top's
+goals read 153 cells added, 0 removed, 0 moved and 592 nets rerouted, and
+``frozen`` 0 changes in each of its six items.
+
+The release run's own mutants check, on the bench of this release, agrees
+with the CI run above at both tops (28 of 30 and 17 of 20, survivors 13, 28,
+97, 98 and 103) and at the slice (30 of 30 and 20 of 20). The top's lines::
+
+   PASS  bench        19 of 19 items passed, 1071 s
+   PASS  coverage     3 of 3 items passed, 1078 s
+   PASS  gatesim      24 of 24 items passed, 1649 s
+   PASS  mutants      2 of 2 items passed, 2179 s
+   PASS  record       18 of 18 items passed, 0 s
+
+``signoff/pending`` holds the one row ``own:reset_mac_counts``, a key of the
+project's own, which the sign-off command does not judge. Every check of the
+sign-off command passed at all three levels.
 
 Not run
 -------

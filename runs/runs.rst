@@ -59,6 +59,9 @@ R19    980d064   all three    sign-off       slice +165.8, top +61.5,  0        
 R20    8804546   all three    sign-off       as R19                    0         as R19        0            0 (deck)    layouts byte-equal to R19's;
                               (release)                                                                                 SIGNOFF PASS with --release
                                                                                                                         at all three
+R21    4422f33   all three    sign-off       as R19                    0         as R19        0            0 (deck)    layouts byte-equal to R19's;
+                              (release)                                                                                 release 1.2's bench: top
+                                                                                                                        mutants 28/30, 17/20
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -68,4 +71,5 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R10_slice_outline`, :doc:`R11_views_flat`, :doc:`R12_top_ir`,
 :doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
 :doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
-:doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`.
+:doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
+:doc:`R21_release_1_2`.
