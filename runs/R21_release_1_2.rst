@@ -119,43 +119,50 @@ What the new runs show
 CI time
 -------
 
-``.ci/run`` with an empty ``HOME`` on clean clones. Before: ``0b910d1``, the
-steps one after another beside three bench steps in the background
-(``THREADS=8``), 16:09 to 16:27, beside the sign-off mutants run above at
-``-j 4``. After: ``9152e3c``, five lanes side by side, 17:25 to 17:40, with
-nothing else running. The after run has four more steps.
+``.ci/run`` with an empty ``HOME`` on clean clones, with ``THREADS=8``.
+Before: ``0b910d1``, the steps one after another beside three bench steps in
+the background, run twice: at 16:09, beside the sign-off mutants run above
+at ``-j 4`` and other jobs, and at 20:06, after R21, with nothing else
+running. After: ``9152e3c``, five lanes side by side, at 17:25 with nothing
+else running. The after run has four more steps.
 
-=============================  ==========  ==========
-step                           before (s)  after (s)
-=============================  ==========  ==========
-bench.rxpcs_top                1,079       891
-bench.rxpcs_slice              769         699
-eco1-bench.rxpcs_top           437         763
-mutant-proofs                  188         255
-early.rxpcs_slice              83          114
-early.rxpcs_top                94          115
-equiv-place.rxpcs_slice        12          26
-place.rxpcs_slice              12          16
-eco-bench-release-1-0          18          15
-eco-mutants                    17          14
-flush-mutants                  -           7
-flush-mutants-return           -           17
-reset-corner-misses            -           3
-bench-asserts                  -           7
-twelve short steps             16          19
-whole run                      1,083       891
-=============================  ==========  ==========
+=============================  ============  ============  ==========
+step                           before, 16:09 before, 20:06  after (s)
+                               (s)           (s)
+=============================  ============  ============  ==========
+bench.rxpcs_top                1,079         966           891
+bench.rxpcs_slice              769           682           699
+eco1-bench.rxpcs_top           437           393           763
+mutant-proofs                  188           153           255
+early.rxpcs_slice              83            65            114
+early.rxpcs_top                94            78            115
+equiv-place.rxpcs_slice        12            9             26
+place.rxpcs_slice              12            10            16
+eco-bench-release-1-0          18            12            15
+eco-mutants                    17            11            14
+flush-mutants                  -             -             7
+flush-mutants-return           -             -             17
+reset-corner-misses            -             -             3
+bench-asserts                  -             -             7
+twelve short steps             16            13            19
+whole run                      1,083         967           891
+=============================  ============  ============  ==========
 
 The whole run is set by ``bench.rxpcs_top``. Sign-off builds three benches
 there and starts a build only while its ``-j`` budget has a core free, so at
 ``-j 8`` the mutant bench waited about 5 minutes for the other two. The top
 and slice lanes now run at ``-j 12``, so the three builds start together;
-most of a build is one compiler process. The lanes claim 38 threads on
+most of a build is one compiler process. The steps of the other lanes run
+beside them and take longer than alone, and the release 1.1 bench, at
+``-j 2`` in its lane, ends before the top's. The lanes claim 38 threads on
 paper, and the running threads averaged 12.7 over a trial run on 15 cores.
 Peak memory in use was 23.1 GB of 48.3 GB. Each lane's threads are fixed in
-the Makefile. The before run took 18 minutes on this machine, against the
-28 minutes of the clean clone of ``f7a7721`` on the machine of the session
-before, so 28 and 18 are not like for like.
+the Makefile.
+
+The whole run went from 967 s to 891 s on an idle machine (16.1 to 14.9
+minutes), with four steps more. The 28 minutes of the clean clone of
+``f7a7721`` were measured on the machine of the session before; on this
+machine the same steps took 16 to 18 minutes before any change.
 
 Release run
 -----------

@@ -16,7 +16,47 @@ decoder, the return path and the AXI4-Lite registers.
 The picture is the routed top of run R13 (`runs/R13_signoff.rst`). Larger
 pictures of both levels are in `doc/images/`.
 
-## Status: release 1.1
+## Status: release 1.2
+
+**Release 1.2** ([doc/release_1.2.rst](doc/release_1.2.rst)) is release
+1.1's design with the reset corners specified and more of them tested. The
+interface description now gives the cycle at which each reset cuts the
+ingress and return paths, alone and where two resets meet, and the counter
+of every cut codeword or payload ([doc/interface.rst](doc/interface.rst),
+Resets in mid-traffic). The testbench replays reset corners at chosen
+phases, and CI runs its steps in lanes side by side. `rtl/`, the
+constraints, the patches in `eco/` and every layout input are release 1.1's.
+
+Release 1.2 is signed off by the sign-off command with one open item of the
+project's own. One `make signoff SIGNOFF_FLAGS=--release` on a clean clone
+of `4422f33` with an empty build folder and an empty `HOME` (run R21,
+[runs/R21_release_1_2.rst](runs/R21_release_1_2.rst)) gave **SIGNOFF PASS rxpcs_slice**, **SIGNOFF PASS rxpcs_top** and **SIGNOFF PASS rxpcs_top_eco1**,
+with every own check passing and the routed DEF and netlist of all three
+levels byte-equal to R19's and R20's. The open item is the row
+`own:reset_mac_counts` of `signoff/pending`: the frozen RTL counts a payload
+that a MAC reset cuts before its last word reaches the slice in neither
+PAYLOADS nor RET_DROPPED, so the `reset_mac_counts` run fails (23 payloads
+uncounted); the RTL change that fixes it is in the release notes and was
+not made. In the bench that sign-off runs, every assertion is still off for
+0.5 us of `latency_max`, since sign-off's design check rejects a bench that
+names a place inside the design; `make bench-asserts` stands in and keeps
+every assertion on there, allowing only slice 0's ingress FIFO.
+
+| target (release 1.2) | specification | measured | run, commit |
+|---|---|---|---|
+| sign-off, three levels | SIGNOFF PASS with the release bars | SIGNOFF PASS at `rxpcs_slice` (28 checks), `rxpcs_top` (30) and `rxpcs_top_eco1` (31); `record` 18 of 18 at each | R21 `4422f33` |
+| layouts unchanged | routed DEF and netlist of the three levels as in release 1.1 | 6 of 6 hashes equal to R19's and R20's | R21 |
+| mutants of the top (sign-off's draw) | 30 of 30 and 20 of 20 caught or proved | 28 of 30 and 17 of 20 caught by sign-off; 29 of 30 and 18 of 20 with the proofs of 13 and 97; 28, 98 and 103 open | CI's `bench.rxpcs_top` at `9152e3c` (before: 28 of 30, 16 of 20 at `0b910d1`) |
+| flush mutants in a copy of the RTL | each caught by a named run | 107 caught by `reset_line`; 28, 98, 103 survive (listed) | `make flush-mutants flush-mutants-return`, CI at `9152e3c` |
+| cut payloads counted once | Resets in mid-traffic | 23 of 23 cut payloads counted nowhere (listed miss, pending) | `make reset-corner-misses`, CI at `9152e3c` |
+| assertions in `latency_max` | only those resting on the `clk_core` rate off | sign-off's bench: all off for 0.5 us; with all on, 26 failures, all of slice 0's ingress FIFO in the slow window | `make bench-asserts`, CI at `9152e3c` |
+| CI time | about 20 minutes | 14.9 minutes, 26 of 26 steps (before: 16.1 minutes, 22 steps, on the same machine) | `.ci/run` on clean clones of `9152e3c` and `0b910d1`, empty HOME |
+
+The figures of the layouts (timing, IR drop, power, views) are release 1.1's
+and are given below with their runs; R21 measured the same slack, IR drop and
+power on the same layouts.
+
+## Release 1.1
 
 **Release 1.1** ([doc/release_1.1.rst](doc/release_1.1.rst)) changes one rule:
 the five error counters of each channel (CW_DROPPED, CRC_ERRORS, RET_DROPPED,
