@@ -15,27 +15,36 @@ was made; the later commits add records and documents.
 What changed
 ------------
 
-==========================================  =====================================================
-change                                      where
-==========================================  =====================================================
-the cycle at which each reset cuts the      :doc:`interface`, Resets in mid-traffic, with the
-ingress and return paths, alone and where   orders that are left free and their bounds
-two resets meet, and the counter of every
-cut codeword or payload
-a replayed line and core reset phase on     end of the ``reset_line`` run,
-channel 3, which catches flush mutant 107   ``tests/cases/reset_phases``
-flush handshake phases: a second core       ends of ``reset_core`` and ``reset_cfg``,
-pulse and short ``RATE_10G`` pulses cut     ``tests/cases/reset_phases_return``
-by ``s_axil_aresetn``
-payloads cut by a MAC reset, counted as     ``reset_mac_counts`` run, ``make
-the specification requires                  reset-corner-misses`` (a listed miss)
-the assertion window of ``latency_max``     the bench turns assertions off for 0.5 us;
-                                            ``make bench-asserts`` runs with all on
-mutants applied to a copy of the RTL and    ``make flush-mutants``, ``make flush-mutants-return``
-run against the phases
-formal tasks for the flush mutants          ``tb/flush_proofs.sby``, none of the new ones decided
-CI in lanes side by side                    ``make ci``, 14.9 minutes
-==========================================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - change
+     - where
+   * - the cycle at which each reset cuts the ingress and return paths, alone
+       and where two resets meet, and the counter of every cut codeword or
+       payload
+     - :doc:`interface`, Resets in mid-traffic, with the orders that are left
+       free and their bounds
+   * - a replayed line and core reset phase on channel 3, which catches flush
+       mutant 107
+     - end of the ``reset_line`` run, ``tests/cases/reset_phases``
+   * - flush handshake phases: a second core pulse, and short ``RATE_10G``
+       pulses cut by ``s_axil_aresetn``
+     - ends of ``reset_core`` and ``reset_cfg``,
+       ``tests/cases/reset_phases_return``
+   * - payloads cut by a MAC reset, counted as the specification requires
+     - the ``reset_mac_counts`` run, ``make reset-corner-misses`` (a listed
+       miss)
+   * - the assertion window of ``latency_max``
+     - the bench turns assertions off for 0.5 us, and ``make bench-asserts``
+       runs it with all on
+   * - flush mutants applied to a copy of the RTL and run against the phases
+     - ``make flush-mutants``, ``make flush-mutants-return``
+   * - formal tasks for the flush mutants
+     - ``tb/flush_proofs.sby``, none of the new ones decided
+   * - CI in lanes side by side
+     - ``make ci``, 14.9 minutes
 
 The testbench (``tb/rxpcs_tb.sv``) therefore differs from release 1.0's and
 1.1's. Release 1.0's testbench is that of commit ``9296cf4``.

@@ -126,27 +126,27 @@ at ``-j 4`` and other jobs, and at 20:06, after R21, with nothing else
 running. After: ``9152e3c``, five lanes side by side, at 17:25 with nothing
 else running. The after run has four more steps.
 
-=============================  ============  ============  ==========
-step                           before, 16:09 before, 20:06  after (s)
-                               (s)           (s)
-=============================  ============  ============  ==========
-bench.rxpcs_top                1,079         966           891
-bench.rxpcs_slice              769           682           699
-eco1-bench.rxpcs_top           437           393           763
-mutant-proofs                  188           153           255
-early.rxpcs_slice              83            65            114
-early.rxpcs_top                94            78            115
-equiv-place.rxpcs_slice        12            9             26
-place.rxpcs_slice              12            10            16
-eco-bench-release-1-0          18            12            15
-eco-mutants                    17            11            14
-flush-mutants                  -             -             7
-flush-mutants-return           -             -             17
-reset-corner-misses            -             -             3
-bench-asserts                  -             -             7
-twelve short steps             16            13            19
-whole run                      1,083         967           891
-=============================  ============  ============  ==========
+=============================  ==============  ==============  ==========
+step                           before, 16:09   before, 20:06   after (s)
+                               (s)             (s)
+=============================  ==============  ==============  ==========
+bench.rxpcs_top                1,079           966             891
+bench.rxpcs_slice              769             682             699
+eco1-bench.rxpcs_top           437             393             763
+mutant-proofs                  188             153             255
+early.rxpcs_slice              83              65              114
+early.rxpcs_top                94              78              115
+equiv-place.rxpcs_slice        12              9               26
+place.rxpcs_slice              12              10              16
+eco-bench-release-1-0          18              12              15
+eco-mutants                    17              11              14
+flush-mutants                  -               -               7
+flush-mutants-return           -               -               17
+reset-corner-misses            -               -               3
+bench-asserts                  -               -               7
+twelve short steps             16              13              19
+whole run                      1,083           967             891
+=============================  ==============  ==============  ==========
 
 The whole run is set by ``bench.rxpcs_top``. Sign-off builds three benches
 there and starts a build only while its ``-j`` budget has a core free, so at
