@@ -60,8 +60,10 @@ R20    8804546   all three    sign-off       as R19                    0        
                               (release)                                                                                 SIGNOFF PASS with --release
                                                                                                                         at all three
 R21    4422f33   all three    sign-off       as R19                    0         as R19        0            0 (deck)    layouts byte-equal to R19's;
-                              (release)                                                                                 release 1.2's bench: top
-                                                                                                                        mutants 28/30, 17/20
+                              (release)                                                                                 SIGNOFF PASS with --release
+                                                                                                                        at all three; release 1.2's
+                                                                                                                        bench: top mutants 28 of
+                                                                                                                        30, 17 of 20
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
