@@ -45,6 +45,10 @@ What changed
      - ``tb/flush_proofs.sby``, none of the new ones decided
    * - CI in lanes side by side
      - ``make ci``, 14.9 minutes
+   * - the comment beside the ECO'd top's timing repair margins names the
+       figures behind them as run R17's ECO'd top's; no setting changed
+     - ``flow/rxpcs_top/eco_repair.tcl``, an input of the repair stage, which
+       R21 ran again with the same result
 
 The testbench (``tb/rxpcs_tb.sv``) therefore differs from release 1.0's and
 1.1's. Release 1.0's testbench is that of commit ``9296cf4``.
@@ -106,7 +110,8 @@ change was neither made nor simulated in this release.
 Listed weaknesses
 -----------------
 
-Release 1.1's weaknesses stand (:doc:`release_1.1`, Listed weaknesses). This
+Release 1.1's weaknesses stand (:doc:`release_1.1`, Listed weaknesses), but
+for the comment beside the timing repair's margins, which is corrected. This
 release adds these:
 
 * Mutants 28, 98 and 103 survive (``tb/README.rst``, Known weaknesses, with
