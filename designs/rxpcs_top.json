@@ -99,7 +99,7 @@
       "+test=backpressure",
       "+test=latency_max",
       "+test=rate_switch",
-      "+test=malformed",
+      "+test=malformed +saturate",
       "+test=golden"
     ]
   },
