@@ -12,22 +12,6 @@ THREADS ?= 8
 # Sources
 DESIGN := designs/$(LEVEL).json
 
-# Release 1.1 is the top after its first functional ECO, built in a folder of its own from release
-# 1.0's routed top. VARIANT=eco1 selects it and leaves the slice as it is.
-VARIANT ?=
-ifeq ($(LEVEL)-$(VARIANT),rxpcs_top-eco1)
-  OUT := $(BUILD)/rxpcs_top_eco1
-  DESIGN := designs/rxpcs_top_eco1.json
-  ECO_INPUT := $(OUT)/functional_eco/functional_eco.odb
-  ECO_STAGE := eco_repair
-endif
-
-# Release 1.0's timing ECO stage run once more on release 1.0's routed top, in a folder of its own, to
-# show what the stage does to a design that nothing has changed
-ifeq ($(LEVEL)-$(VARIANT),rxpcs_top-eco_rerun)
-  OUT := $(BUILD)/rxpcs_top_eco_rerun
-  ECO_INPUT := $(BUILD)/rxpcs_top/final/final.odb
-endif
 ifndef RTL
   RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 endif
@@ -80,8 +64,6 @@ include tests/tests.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/ir.mk
-include eco/eco.mk
-include eco/control.mk
 
 .PHONY: tools-check sim synth equiv equiv-place bench early signoff bump-sources model-test ci clean
 
@@ -99,18 +81,17 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(if $(filter rxpcs_slice,$(LEVEL)),$(OUT)/place/place.def,$(OUT)/synth/synth.v) \
 	  --out $(BUILD)/signoff/$(LEVEL).early
 
-# Sign-off of both levels and of release 1.1's top from one run
+# Sign-off of both levels from one run
 # The slice is laid out and its views and GDS written first. Its sign-off then runs beside the layout
-# of the top and of its ECO, the sign-off of both tops beside the own checks, and each result is
-# recorded. The run fails when any of them fails, and lists them all first.
+# of the top, the sign-off of the top beside the own checks, and each result is recorded. The run
+# fails when any of them fails, and lists them all first.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_TOP_THREADS ?= 6
-SIGNOFF_LEVELS := $(LEVELS) rxpcs_top_eco1
+SIGNOFF_LEVELS := $(LEVELS)
 # Flags of every sign-off run; add --release for a release run, in which an open item fails
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_LOGS := $(BUILD)/logs/signoff
-SIGNOFF_CHECKS := flat-timing view-agreement four-state rate-switch rate-switch-sdf \
-  eco1-equiv eco1-equiv-control flat-timing-eco1 view-agreement-eco1 four-state-eco1 rate-switch-eco1 scan-shift-eco1
+SIGNOFF_CHECKS := flat-timing view-agreement four-state rate-switch rate-switch-sdf
 
 # The commit is taken once at the start, because the runs' --record changes runs/signoff.csv.
 signoff: export RUN_COMMIT := $(shell git describe --always --dirty 2> /dev/null)
@@ -121,13 +102,10 @@ signoff:
 	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
 	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
-	$(MAKE) --no-print-directory THREADS=$(THREADS) eco1; echo $$? > $(SIGNOFF_LOGS)/layout-eco1.rc; \
 	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out $(SIGNOFF_LOGS)/bumps.toml \
 	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
-	for level in rxpcs_top rxpcs_top_eco1; do \
-	  { signoff run signoff/$$level.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$$level.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOGS)/$$level.rc; } & \
-	done; \
+	{ signoff run signoff/rxpcs_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
 	done; \
@@ -136,9 +114,8 @@ signoff:
 	  echo $$? > $(SIGNOFF_LOGS)/scan-shift-$$level.rc; \
 	done; \
 	wait
-	for check in physical-checks physical-checks-eco1; do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
-	done
+	$(MAKE) --no-print-directory physical-checks > $(SIGNOFF_LOGS)/physical-checks.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/physical-checks.rc
 	@failed=0; for rc in $(SIGNOFF_LOGS)/*.rc; do \
 	  name=$$(basename $$rc .rc); \
 	  if [ "$$(cat $$rc)" = 0 ]; then echo "signoff: pass $$name"; else echo "signoff: FAIL $$name, see $(SIGNOFF_LOGS)/$$name.log"; failed=1; fi; \
@@ -157,16 +134,14 @@ model-test:
 
 # Continuous integration
 # The steps run in lanes: the steps of a lane one after another, and the lanes side by side. A step is
-# a target, or TARGET.LEVEL. Steps that build on each other's outputs stay in one lane, in order, and
-# release 1.1's steps find the patched copy of the sources that is made before the lanes start.
-CI_LANES := top slice eco1 layout checks
+# a target, or TARGET.LEVEL. Steps that build on each other's outputs stay in one lane, in order.
+CI_LANES := top slice layout checks
 CI_LANE_top := bench.rxpcs_top
 CI_LANE_slice := bench.rxpcs_slice
-CI_LANE_eco1 := eco1-bench.rxpcs_top
 CI_LANE_layout := place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
 CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-check four-state rate-switch \
-  mutant-proofs eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants \
+  mutant-proofs eco-unit eco-mutants \
   flush-mutants flush-mutants-return reset-corner-misses bench-asserts
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
@@ -179,7 +154,6 @@ CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # layout stamps hold it.
 CI_THREADS_top := 12
 CI_THREADS_slice := 12
-CI_THREADS_eco1 := 2
 CI_THREADS_layout := $(THREADS)
 CI_THREADS_checks := 4
 
@@ -189,8 +163,7 @@ ci_threads = $(or $(CI_THREADS_$(1)),4)
 CI_LOGS := $(BUILD)/ci
 CI_MEMORY_S := 5
 
-# Keep the steps from remaking the patched sources' stamp, which several lanes read at once
-CI_MAKE := $(MAKE) --no-print-directory -o $(ECO1_OUT)/sources.sha256
+CI_MAKE := $(MAKE) --no-print-directory
 
 # Run one step into its log, then print the log and the verdict together, and keep the status,
 # seconds, start and end in its .rc file
@@ -211,7 +184,6 @@ CI_RUN_STEP = ci_step() { \
 ci:
 	@mkdir -p $(CI_LOGS) && rm -f $(CI_LOGS)/*.rc $(CI_LOGS)/*.log $(CI_LOGS)/*.txt
 	@date +%s > $(CI_LOGS)/start.txt
-	@start=$$(date +%s); $(MAKE) --no-print-directory eco-sources && echo "=== eco-sources done in $$(( $$(date +%s) - start )) s"
 	@echo "ci: $(words $(CI_STEPS)) steps in $(words $(CI_LANES)) lanes on $$(nproc) cores"
 	@$(foreach lane,$(CI_LANES),echo "ci: lane $(lane) (THREADS=$(call ci_threads,$(lane))): $(CI_LANE_$(lane))";)
 	@$(CI_RUN_STEP); \

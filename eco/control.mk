@@ -1,4 +1,6 @@
 # Release 1.1: failing control of the equivalence proof
+# The Makefile no longer includes this file: release 1.3's top is laid out from its own RTL, which
+# holds these patches. The rules run at commit 55af12e, where the Makefile includes them.
 
 ECO1_CONTROL := $(ECO1_OUT)/control
 ECO1_CONTROL_JOB := $(ECO1_OUT)/equiv/control

@@ -1,4 +1,6 @@
 # Release 1.1: functional ECO of the routed top
+# The Makefile no longer includes this file: release 1.3's top is laid out from its own RTL, which
+# holds these patches. The rules run at commit 55af12e, where the Makefile includes them.
 
 ECO1_OUT := $(BUILD)/rxpcs_top_eco1
 ECO1_SOURCES := $(ECO1_OUT)/src

@@ -4,10 +4,8 @@ ifndef HANDOFF_RULES
 HANDOFF_RULES := scripts/handoff.mk
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
-# Release 1.1 hands off the ECO'd top; HANDOFF_RELEASE=1.0 builds release 1.0's top instead
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_VARIANT := $(if $(filter 1.1,$(HANDOFF_RELEASE)),eco1,$(if $(filter 1.0,$(HANDOFF_RELEASE)),,$(error HANDOFF_RELEASE must be 1.0 or 1.1)))
-HANDOFF_TOP := rxpcs_top$(if $(HANDOFF_VARIANT),_$(HANDOFF_VARIANT))
+HANDOFF_RELEASE ?= 1.3
+HANDOFF_TOP := rxpcs_top
 HANDOFF_LEVELS := rxpcs_slice $(HANDOFF_TOP)
 HANDOFF_MODES := func25 func10 shift
 HANDOFF_CORNERS := slow typical fast
@@ -18,7 +16,7 @@ HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_RULES) --no
 # Both levels, the check of the written constraints, and the manifest
 handoff:
 	@$(HANDOFF_MAKE) LEVEL=rxpcs_slice handoff-level
-	@$(HANDOFF_MAKE) LEVEL=rxpcs_top VARIANT=$(HANDOFF_VARIANT) handoff-level
+	@$(HANDOFF_MAKE) LEVEL=rxpcs_top handoff-level
 	python3 scripts/handoff_sdc_check.py --handoff $(HANDOFF) --levels '$(HANDOFF_LEVELS)' --modes '$(HANDOFF_MODES)' \
 	  --report $(HANDOFF)/logs/sdc_check.txt
 	@$(HANDOFF_MAKE) handoff-manifest
@@ -31,7 +29,7 @@ endif
 # Inputs of one level
 # The routed files are read as they stand and never remade here: a rule on them would pull in the
 # layout stages. Their sums go into the stamps instead.
-# A level's views are named after its build folder, so the ECO'd top's stand beside release 1.0's.
+# A level's views are named after its build folder.
 HANDOFF_NAME := $(notdir $(OUT))
 HANDOFF_DIR := $(HANDOFF)/$(HANDOFF_NAME)
 HANDOFF_LOGS := $(HANDOFF)/logs/$(HANDOFF_NAME)
