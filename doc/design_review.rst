@@ -24,7 +24,7 @@ by their ``+test=`` argument.
      - high
      - An even word waits for its odd word and the pair is written to both
        macros in one cycle. A write goes before a read, which pauses for that
-       cycle. A read takes at most 74 cycles, eight of them 592 of the 664
+       cycle. A read takes at most 75 cycles, eight of them 600 of the 664
        cycles of a codeword period.
      - ``sustained``: no ingress FIFO overflow, every codeword of long bursts
        reaches the MAC, ``FIGURE decoder_load_pct``

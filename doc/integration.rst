@@ -218,7 +218,8 @@ port           dir  period                               setup uncertainty    so
 Hold uncertainty is 10 ps on every clock. ``clk_core`` must run through every
 reset. The line and MAC clocks are asynchronous to ``clk_core`` and to each
 other, and all four must run in every functional mode, because each channel
-picks its own rate. ``clk_cfg`` is ``clk_core`` divided by two inside the
+picks its own rate. The line clocks may be 100 ppm off nominal and the MAC
+clocks up to 1% slow. ``clk_cfg`` is ``clk_core`` divided by two inside the
 block. Clock the AXI4-Lite master with ``cfg_clk``.
 
 Insertion delay and skew

@@ -144,7 +144,7 @@ Decoder port
 
 Both directions use valid and ready. A beat is transferred at a rising edge of
 ``clk_core`` where valid and ready are both high. While valid is high and
-ready is low, the sender holds data, channel, ``sof`` and ``eof``.
+ready is low, the sender holds valid, data, channel, ``sof`` and ``eof``.
 
 A codeword is 67 beats, sent as beat 0 to beat 66 in order, with the layout of
 :doc:`units`. ``sof`` is high on beat 0 only and ``eof`` on beat 66 only.
@@ -159,7 +159,8 @@ interleave.
 
 ``dec_rx_*``
   The decoder returns every codeword with the same rules, corrected in place,
-  in the order it received them, after a fixed latency. Only the headers, the
+  in the order it received them. Each beat returns a fixed number of cycles
+  after it was sent. Only the headers, the
   CRC and the payload (beats 0 to 56) are used, and beats 57 to 66 are
   dropped. ``dec_rx_ready`` is low only while the core domain is in reset,
   so the decoder is never stalled otherwise. The decoder must be reset with
@@ -219,8 +220,10 @@ The slave handles one write and one read at a time, and the two are
 independent. It raises ``s_axil_awready`` and ``s_axil_wready`` together, for
 one cycle, when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no
 write response is waiting. It raises ``s_axil_arready`` for one cycle when
-``s_axil_arvalid`` is high and no read response is waiting. A response
-follows its address by at least one cycle and stays valid until it is taken.
+``s_axil_arvalid`` is high and no read response is waiting. A ready never
+rises in the cycle in which the previous response of its channel is taken. A
+response follows its address by at least one cycle and stays valid until it
+is taken.
 
 Addresses are 12-bit byte addresses and bits 1:0 are ignored. An unmapped
 address answers SLVERR, writes nothing and reads zero. Every other access
@@ -261,7 +264,7 @@ address    register     bits    access  reset       content
 0x00C      SCRATCH      31:0    RW      0           free for software
 =========  ===========  ======  ======  ==========  ==================================
 
-Channel c's registers start at 0x100 + 0x40 c (0x100 to 0x2E0 in all):
+Channel c's registers start at 0x100 + 0x40 c (0x100 to 0x2E4 in all):
 
 =======  ==============  ======  ======  =====  ===============================================
 offset   register        bits    access  reset  content
@@ -288,10 +291,10 @@ THRESHOLD into the line domain only while ENABLE is 0. A write of THRESHOLD
 while ENABLE is 1 is stored and reads back at once, but the channel keeps
 judging start and end delimiters by the previous value until ENABLE is next
 cleared. The new value then also judges the end delimiter of a burst in
-progress. A change of RATE_10G switches both clock muxes of the channel. The
-line and MAC domains of the channel are held in reset until both muxes run at
-the new rate, so a burst in progress is lost and the channel flushes. Other
-channels are not affected.
+progress. A write that sets ENABLE takes its own THRESHOLD. A change of
+RATE_10G switches both clock muxes of the channel. The line and MAC domains of
+the channel are held in reset until both muxes run at the new rate, so a burst
+in progress is lost and the channel flushes. Other channels are not affected.
 
 PAYLOADS counts a payload when the payload buffer hands its last word to the
 slice. A payload that a MAC reset cuts before then counts in RET_DROPPED
@@ -434,8 +437,10 @@ cycle in which it sees the flush until the flush has ended.
        reinserter are lost. ``mac_ready`` falls at C3, the channel flushes
        from C4 and the payload buffer is cleared at C5. The slice takes the
        words that the payload buffer hands it up to C5, and loses them. A
-       codeword whose ``dec_rx_sof`` is taken at C4 or later is not written,
-       and a payload checked after C4 is not released. After the release the
+       codeword whose ``dec_rx_sof`` is taken at C4 or later is not written.
+       A payload checked while the channel flushes is not released and
+       counts in RET_DROPPED, also with a CRC mismatch. One checked after the
+       flush has ended is released. After the release the
        egress FIFO flushes with ``egr_ready`` low, and the channel's flush
        ends when ``mac_ready`` is high and no codeword of it is in flight.
      - PAYLOADS if the payload buffer handed the last word to the slice at
@@ -473,8 +478,10 @@ cycle in which it sees the flush until the flush has ended.
        at C3, the flush starts at C4 and the payload buffer is cleared at C5.
      - Counters keep their values. A channel at 10G counts as for a line
        and a MAC reset.
-   * - A CTRL write that sets RATE_10G of a channel at 25G, followed within
-       a few cycles by ``s_axil_aresetn``
+   * - A CTRL write that sets RATE_10G of a channel at 25G, followed by
+       ``s_axil_aresetn`` one ``clk_core`` cycle or more after the
+       ``clk_cfg`` edge that takes the write; an earlier reset leaves the
+       channel at 25G
      - The slice's copy of RATE_10G rises at X, the second ``clk_core`` edge
        after the ``clk_cfg`` edge that takes the write, and falls at C2 of
        the configuration reset, so it is high for one cycle at least.
@@ -515,8 +522,8 @@ cycle in which it sees the flush until the flush has ended.
      - As one MAC reset from the first assertion to the last release. If
        ``mac_ready`` rises between the pulses (C15 after the first release
        at 25G), it falls again at C3 after the second, and the channel
-       flushes again. Nothing is released in between, and the MAC port
-       carries the idle word throughout.
+       flushes again. A payload checked between the two flushes is released,
+       and the second pulse cuts it.
      - As for one MAC reset. A return in either flush counts once in
        RET_DROPPED.
    * - Two ``rst_core_n`` pulses a few ``clk_core`` cycles apart

@@ -147,8 +147,8 @@ Ingress
 
 A pair of words is written to both ingress macros in one cycle, and a write
 has priority over a read. At 25G a channel writes one pair every 9.93 ns, so
-a read of 67 beats pauses at most 7 times and takes at most 74 cycles. Eight
-such reads take 592 of the 664 cycles of a codeword period.
+a read of 67 beats pauses at most 8 times and takes at most 75 cycles. Eight
+such reads take 600 of the 664 cycles of a codeword period.
 
 The codeword buffer has three slots: one being written, one waiting for its
 turn, and one being read. A codeword takes a slot when its first word (word 2)

@@ -28,7 +28,7 @@ The correlator declares a start delimiter where at most ``threshold``
 pattern. Of several offsets that match in the same word, the lowest wins.
 After each codeword the aligner compares the next 64 bits with
 ``END_DELIMITER`` under the same threshold. A match ends the burst and the
-aligner hunts again. Otherwise those bits are the start of the next codeword.
+aligner hunts again from the next bit. Otherwise those bits are the start of the next codeword.
 A missed end delimiter keeps the aligner taking codewords until an end
 delimiter matches or the line domain is reset.
 
