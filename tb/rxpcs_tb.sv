@@ -3347,6 +3347,148 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Wait for a rate switch of channel c to start, seen as its line_ready low in STATUS
+  task automatic wait_switch_start(int c);
+    bit [31:0] status;
+    realtime start;
+
+    start = $realtime;
+    do begin
+      read_register(REG_STATUS, status);
+      if ($realtime - start > 200) begin
+        fail($sformatf("ch%0d: line_ready stays high after a write of RATE_10G", c));
+        break;
+      end
+    end while (status[8 + c]);
+  endtask
+
+  // Keep ENABLE and THRESHOLD through line resets and rate switches
+  // Cases 1 to 5 run on channels 0 to 4 side by side, or one alone with +threshold_case=N. In case 5 a
+  // CTRL write cut by s_axil_aresetn changes the clk_core copy of CTRL twice in about two cycles.
+  task automatic test_threshold_reset();
+    int only_case;
+    bit active[1:5];
+    int offset;
+
+    if (!$value$plusargs("threshold_case=%d", only_case)) begin
+      only_case = 0;
+    end
+    for (int k = 1; k <= 5; k++) begin
+      active[k] = only_case == 0 || only_case == k;
+    end
+    threshold[0] = 10;
+    threshold[1] = 10;
+    threshold[3] = 10;
+    bring_up();
+    write_register(channel_register(2, REG_CH_CTRL), control_value(2, 1'b0));
+    enabled[2] = 1'b0;
+    if (active[1]) begin
+      send_burst(0, 1, 5, 8, 8);
+    end
+    if (active[2]) begin
+      send_burst(1, 1, 17, 8, 8);
+    end
+    note("THRESHOLD 10 on channels 0, 1 and 3, start delimiters with 8 errors found before the resets");
+    wait_drained();
+
+    // Reset the lines of channels 0 and 3
+    rst_line_n[0] = !active[1];
+    rst_line_n[3] = !active[4];
+    #(30);
+    rst_line_n = '1;
+
+    // Switch channel 1 to 10G and back
+    if (active[2]) begin
+      line_rate_10g[1] = 1'b1;
+      mac_rate_10g[1] = 1'b1;
+      write_register(channel_register(1, REG_CH_CTRL), control_value(1, 1'b1));
+      wait_switch_start(1);
+      wait_status_ready();
+      line_rate_10g[1] = 1'b0;
+      mac_rate_10g[1] = 1'b0;
+      write_register(channel_register(1, REG_CH_CTRL), control_value(1, 1'b1));
+      wait_switch_start(1);
+    end
+
+    // Enable channel 2 at 10G with THRESHOLD 0 in one write
+    if (active[3]) begin
+      threshold[2] = 0;
+      line_threshold[2] = 0;
+      line_rate_10g[2] = 1'b1;
+      mac_rate_10g[2] = 1'b1;
+      write_register(channel_register(2, REG_CH_CTRL), 32'h0000_0003);
+      enabled[2] = 1'b1;
+      wait_switch_start(2);
+    end
+    wait_status_ready();
+    note("line resets of 30 ns on channels 0 and 3, channel 1 at 10G and back, 0x0003 written to channel 2");
+
+    // Expect the written thresholds to judge after the resets
+    for (int c = 0; c < 4; c++) begin
+      expect_register(channel_register(c, REG_CH_CTRL), control_value(c, enabled[c]),
+                      $sformatf("CTRL of channel %0d after the resets", c));
+    end
+    if (active[1]) begin
+      send_burst(0, 1, 5, 8, 8);
+    end
+    if (active[2]) begin
+      send_burst(1, 1, 17, 8, 8);
+    end
+    if (active[3]) begin
+      offset = 13;
+      put_near_miss(2, offset, spread_flips(2, 3, offset));
+      send_burst(2, 1, 21, 0, 0);
+    end
+    if (active[4]) begin
+      send_burst(3, 1, 9, 2, 7);
+    end
+    note("start delimiters with 8 errors, one with 3 at THRESHOLD 0 and an end delimiter with 7");
+    finish_checks();
+    if (!active[5]) begin
+      return;
+    end
+
+    // Cut a CTRL write of channel 4 with the configuration reset
+    threshold[4] = 10;
+    @(negedge cfg_clk);
+    s_axil_awaddr = channel_register(4, REG_CH_CTRL);
+    s_axil_wdata = control_value(4, 1'b0);
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    do begin
+      @(negedge cfg_clk);
+      #(AXI_SETTLE);
+    end while (s_axil_awready !== 1'b1);
+    @(posedge cfg_clk);
+    #(1.3);
+    s_axil_aresetn = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      enabled[c] = 1'b0;
+      threshold[c] = THRESHOLD_RESET;
+      line_threshold[c] = THRESHOLD_RESET;
+      line_rate_10g[c] = 1'b0;
+      mac_rate_10g[c] = 1'b0;
+    end
+    note("CTRL of channel 4 written with THRESHOLD 10 and ENABLE 0, s_axil_aresetn 1.3 ns after the write");
+    #(40);
+    @(negedge cfg_clk);
+    s_axil_aresetn = 1'b1;
+    wait_status_ready();
+    expect_register(channel_register(4, REG_CH_CTRL), 32'h0000_0400, "CTRL of channel 4 after the cut write");
+    write_register(channel_register(4, REG_CH_CTRL), control_value(4, 1'b1));
+    enabled[4] = 1'b1;
+    offset = 7;
+    put_near_miss(4, offset, spread_flips(4, 6, offset));
+    send_burst(4, 1, 25, 4, 4);
+    note("channel 4 enabled again at THRESHOLD 4, a start delimiter with 6 errors not found and one with 4 found");
+    finish_checks();
+  endtask
+
   // Select and run the test
 
   realtime watchdog_ns = 0.0;
@@ -3387,6 +3529,7 @@ module rxpcs_tb;
       "golden": test_golden();
       "malformed": test_malformed();
       "saturate": test_saturate();
+      "threshold_reset": test_threshold_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
