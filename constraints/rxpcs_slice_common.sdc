@@ -28,8 +28,10 @@ set_false_path -hold -from $switch_flags -to $switch_resets
 
 # Crossings
 # Each sync_cell first stage samples another domain: Gray pointer bits, the FIFO flush handshake,
-# event toggles, mux enables, domain resets and the channel enable. The bound is the shortest period
-# of any pair.
+# event toggles, mux enables, domain resets and the five bits of the line configuration. The bound is
+# the shortest period of any pair. The configuration word changes at most once in 9 clk_core cycles,
+# more than two line periods at 10G, so a capture in mid-change shows in the synchronized word for one
+# line edge at most, and the line side takes only a word that two line edges in a row show alike.
 set sync_inputs [get_pins *.sync_stage1*/D]
 set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
@@ -42,13 +44,6 @@ foreach {side other} {25 10 10 25} {
   set_max_delay 1000 -ignore_clock_latency -from $mux_sources -to $mux_inputs
   set_false_path -hold -from $mux_sources -to $mux_inputs
 }
-
-# The line domain takes the registered THRESHOLD only while its synchronized enable is low, and the
-# register block changes THRESHOLD only while ENABLE is 0.
-set threshold_words [get_cells threshold_reg*]
-set line_thresholds [get_cells line_threshold*]
-set_max_delay 1000 -ignore_clock_latency -from $threshold_words -to $line_thresholds
-set_false_path -hold -from $threshold_words -to $line_thresholds
 
 # A FIFO word is read on the other clock only after the Gray pointer that covers it has passed its
 # synchronizer, so the storage is still when the reader samples it. The reinserter decides its pop

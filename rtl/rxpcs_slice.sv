@@ -68,6 +68,12 @@ module rxpcs_slice #(
   logic         enable_reg;
   logic         rate_10g_reg;
   logic [3:0]   threshold_reg;
+  logic [7:0]   config_settle;
+  logic         config_load;
+  logic [4:0]   config_word;
+  logic [4:0]   line_config;
+  logic [4:0]   line_config_last;
+  logic         line_config_stable;
   logic         line_enable;
   logic [3:0]   line_threshold;
   logic [31:0]  serdes_word;
@@ -176,19 +182,47 @@ module rxpcs_slice #(
     .line_hold     (line_hold)
   );
 
-  // Line configuration. THRESHOLD is taken only while the synchronized enable is low, when it is
-  // held still by the register block.
-  sync_cell u_enable_sync (
-    .clk(line_clock),
-    .d  (enable_reg),
-    .q  (line_enable)
-  );
+  // Line configuration, core side. The word takes a new value no sooner than 9 cycles after its last
+  // change, so that the line side can tell a capture in mid-change from a word that was held. Neither
+  // register has a reset, so that a core reset changes no configuration, and an unknown start is gone
+  // once the hold-off has filled with ones.
+  assign config_load = &config_settle;
+
+  always_ff @(posedge core_clock) begin
+    if (config_load) begin
+      config_word <= {enable_reg, threshold_reg};
+    end
+    if (config_load && config_word != {enable_reg, threshold_reg}) begin
+      config_settle <= '0;
+    end else begin
+      config_settle <= {config_settle[6:0], 1'b1};
+    end
+  end
+
+  // Line configuration, line side. Only a word that two line edges in a row show alike is taken. A
+  // new THRESHOLD waits while the channel stays enabled, and a word that enables the channel brings
+  // its own. These registers have no reset, so that a line reset or a rate switch keeps the
+  // configuration.
+  for (genvar b = 0; b < 5; b++) begin : g_config_sync
+    sync_cell u_config_sync (
+      .clk(line_clock),
+      .d  (config_word[b]),
+      .q  (line_config[b])
+    );
+  end
 
   always_ff @(posedge line_clock) begin
-    if (!line_rst_n) begin
-      line_threshold <= THRESHOLD_RESET;
-    end else if (!line_enable) begin
-      line_threshold <= threshold_reg;
+    line_config_last <= line_config;
+  end
+
+  assign line_config_stable = line_config == line_config_last;
+
+  always_ff @(posedge line_clock) begin
+    if (line_config_stable) begin
+      line_enable <= line_config[4];
+      if (!(line_enable && line_config[4])) begin
+        line_threshold <= line_config[3:0];
+      end
     end
   end
 
@@ -339,5 +373,24 @@ module rxpcs_slice #(
 
   // The flow stitches the scan chains, so the RTL leaves them open.
   assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  // check the spacing of changes to the line configuration, from its first known value
+  /* verilator lint_off PROCASSINIT */
+  int config_age = 8;
+  /* verilator lint_on PROCASSINIT */
+  logic [4:0] config_before;
+
+  always_ff @(posedge core_clock) begin
+    config_before <= config_word;
+    if (!$isunknown(config_before) && config_word != config_before) begin
+      assert (config_age >= 8)
+        else $error("%m: line configuration changed again after %0d cycles", config_age);
+      config_age <= 1;
+    end else if (config_age < 8) begin
+      config_age <= config_age + 1;
+    end
+  end
+`endif
 
 endmodule

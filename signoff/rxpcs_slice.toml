@@ -121,13 +121,8 @@ reason = "mux enables, reported to clk_core as levels"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["enable_reg"]
-reason = "channel enable from the register block, a level"
-
-[[crossing]]
-scheme = "qualified"
-from = ["threshold_reg*"]
-reason = "THRESHOLD is taken into the line domain only while the synchronized enable is low, and the register block holds it still then"
+from = ["config_word*"]
+reason = "ENABLE and THRESHOLD, each bit through its own synchronizer. The word changes at most once in 9 clk_core cycles, more than two line periods at 10G, so a capture in mid-change shows in the synchronized word for one line edge at most, and the line side takes only a word that two line edges in a row show alike"
 
 [[crossing]]
 scheme = "qualified"
