@@ -283,15 +283,15 @@ offset   register        bits    access  reset  content
 =======  ==============  ======  ======  =====  ===============================================
 
 ``CTRL`` reaches the slice through a register in ``clk_core``. Clearing ENABLE
-lets a burst in progress end normally and starts no new one. The slice takes
-THRESHOLD into the line domain only while ENABLE is 0. A write of THRESHOLD
-while ENABLE is 1 is stored and reads back at once, but the channel keeps
-judging start and end delimiters by the previous value until ENABLE is next
-cleared. The new value then also judges the end delimiter of a burst in
-progress. A change of RATE_10G switches both clock muxes of the channel. The
-line and MAC domains of the channel are held in reset until both muxes run at
-the new rate, so a burst in progress is lost and the channel flushes. Other
-channels are not affected.
+lets a burst in progress end normally and starts no new one. A write of
+THRESHOLD while ENABLE is 1 is stored and reads back at once, but the channel
+keeps judging start and end delimiters by the previous value until ENABLE is
+next cleared. A write that sets ENABLE takes its own THRESHOLD. A THRESHOLD
+that takes effect while ENABLE is 0 also judges the end delimiter of a burst
+in progress. A change of RATE_10G switches both clock muxes of the channel.
+The line and MAC domains of the channel are held in reset until both muxes
+run at the new rate, so a burst in progress is lost and the channel flushes,
+while ENABLE and THRESHOLD stay in force. Other channels are not affected.
 
 PAYLOADS counts a payload when the payload buffer hands its last word to the
 slice. A payload that a MAC reset cuts before then counts in RET_DROPPED
@@ -462,8 +462,9 @@ cycle in which it sees the flush until the flush has ended.
    * - ``s_axil_aresetn`` alone
      - AXI4-Lite ready and valid signals fall at the assertion, and a
        response that was not taken is lost. The ``clk_core`` copy of CTRL
-       takes its reset values at C1 and the slice at C2. A channel at 25G
-       stops finding start delimiters from the second line edge after C2, a
+       takes its reset values at C1, the slice's copy at C2 and the word
+       that the slice takes into the line domain at C3. A channel at 25G
+       stops finding start delimiters from the fourth line edge after C3, a
        burst in progress ends normally, and nothing is cut. A channel at 10G
        switches to 25G. Its ``line_ready`` falls at C3 and its line domain is
        reset while ``clk_l10`` still runs, which cuts the ingress path as a

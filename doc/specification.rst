@@ -78,11 +78,8 @@ sends 113 words to the slice's egress FIFO, and the idle reinserter
 descrambles, transcodes and decodes them into MAC words. Whenever no whole
 257-bit block is ready, it sends the idle word.
 
-The slice takes the channel's ``THRESHOLD`` into the line domain only while
-the channel is disabled. A ``THRESHOLD`` written while ``ENABLE`` is 1 reads
-back at once, but start and end delimiters are judged by the previous value
-until ``ENABLE`` is next cleared. From then on the new value applies, also to
-the end delimiter of a burst that is still in progress.
+Register map in :doc:`interface` gives when a newly written ``THRESHOLD``
+starts to judge the delimiters.
 
 Units
 -----
@@ -287,6 +284,18 @@ slice, the mux enables, the event toggles and the reset synchronizers'
 asynchronous inputs. The ``clk_cfg`` to ``clk_core`` paths are timed as normal
 synchronous paths.
 
+The slice takes ``ENABLE`` and ``THRESHOLD`` into the line domain as one
+5-bit word. On the core side this word follows the slice's copy of ``CTRL``
+one cycle later, but never sooner than 9 cycles after its own last change.
+Each bit passes its own two-flop synchronizer, and the line side takes a word
+only when two line edges in a row show it alike. Because changes are at least
+9 ns apart, more than two line periods at 10G (6.21 ns), a capture in
+mid-change (bits of both values, or a bit that was metastable) shows in the
+synchronized word for one line edge at most and never twice in a row. A word
+that two line edges show alike is therefore one that the core side held. The
+registers of this crossing have no reset, and an assertion in the slice
+checks that the word's changes are at least 8 cycles apart.
+
 Each slice has two glitch-free muxes, one for the line clock and one for the
 MAC clock. Each mux selects its clock from the channel's ``RATE_10G`` bit
 through its own synchronizers, and its output never carries a pulse shorter
@@ -320,7 +329,9 @@ reset                effect
 ``rst_line_n[c]``    Resets channel c's line domain. The burst in progress is
                      lost and ``line_ready`` falls, so the top drops the
                      partial codeword and counts it in ``CW_DROPPED``.
-                     Codewords already complete are sent normally.
+                     Codewords already complete are sent normally. The
+                     channel's configuration is kept, and its ``ENABLE`` and
+                     ``THRESHOLD`` apply from the release.
 ``rst_mac_n[c]``     Resets channel c's MAC domain and its egress FIFO.
                      ``mac_ready`` falls, so the channel flushes: its payload
                      buffer is cleared and returns are dropped until the
@@ -396,8 +407,8 @@ They are of four kinds:
   and ``set_false_path -hold``), in every mode: into the first stage of every
   synchronizer, from the registered rate to the mux enables, from the FIFO
   storage to its readers (the egress FIFO's read pointer and empty flag among
-  them), from ``threshold_reg`` to the line domain's copy, and from the
-  switching flags to the line and MAC reset synchronizers.
+  them), and from the switching flags to the line and MAC reset
+  synchronizers.
 * Bounds on asynchronous inputs, in every mode: from ``rst_core_n``,
   ``s_axil_aresetn``, ``rst_line_n`` and ``rst_mac_n``, and at the top to the
   slices' reset pins.
