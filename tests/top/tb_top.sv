@@ -725,9 +725,10 @@ module tb_top;
       fail($sformatf("slices see enable %h rate %h threshold3 %0d", seen_enable, seen_rate_10g, seen_threshold[3]));
     end
 
-    // Slice events, with one counter taken past its wrap
+    // Slice events, with a traffic counter taken past its wrap and an error counter past its top
     requested_events[3][0] = 5;
     requested_events[3][1] = 4;
+    requested_events[7][0] = 65538;
     requested_events[7][2] = 65538;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int k = 0; k < 3; k++) begin
@@ -897,7 +898,7 @@ module tb_top;
       end
       check_counter(c, COUNTER_DELIMITERS, requested_events[c][0], "DELIMITERS");
       check_counter(c, COUNTER_BURST_ENDS, requested_events[c][1], "BURST_ENDS");
-      check_counter(c, COUNTER_OVERFLOWS, requested_events[c][2], "OVERFLOWS");
+      check_counter(c, COUNTER_OVERFLOWS, requested_events[c][2] < 65535 ? requested_events[c][2] : 65535, "OVERFLOWS");
       check_counter(c, COUNTER_CODEWORDS, sent_codewords[c], "CODEWORDS");
       check_counter(c, COUNTER_CW_DROPPED, dropped_tx + partial_drops[c], "CW_DROPPED");
       check_counter(c, COUNTER_CRC_ERRORS, corrupted[c], "CRC_ERRORS");

@@ -35,7 +35,7 @@ sees. The SRAM models in `models/` write plainly.
 | CRC error | a flipped bit in one returned codeword: no payload, `CRC_ERRORS` counts |
 | flush | `mac_ready` low while two codewords are in the decoder: both dropped, `RET_DROPPED`, `STATUS` and `IN_FLIGHT` |
 | codeword buffer | four codewords with no service (the fourth dropped), a partial codeword cut by `line_ready` and one cut by a new word 2 |
-| registers | every counter against the traffic, `ID`, `SCRATCH` with strobes, `CTRL` at the slices, SLVERR, a write and a read taken in one cycle, a counter past its wrap |
+| registers | every counter against the traffic, `ID`, `SCRATCH` with strobes, `CTRL` at the slices, SLVERR, a write and a read taken in one cycle, a traffic counter past its wrap and an error counter past its top |
 | resets | a core reset in mid-traffic, then an access in the first cycle after it, and a configuration reset |
 | `cfg_clk` | low during the core reset, and every high phase at least 1 ns, also when the reset falls inside one |
 | throughput | at least 79% of cycles carry a beat with eight channels at 25G |
