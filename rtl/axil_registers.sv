@@ -39,6 +39,7 @@ module axil_registers (
   input  logic [7:0]      evt_crc_error,
   input  logic [7:0]      evt_ret_dropped,
   input  logic [7:0]      evt_payload,
+  input  logic [7:0]      evt_payload_cut,
   input  logic [7:0]      evt_overflow,
   input  logic [7:0]      evt_ret_malformed,
 
@@ -60,20 +61,30 @@ module axil_registers (
   localparam logic [KINDS-1:0] SATURATES = 9'b1_1011_1000;
 
   // Counters in the core domain, in register order
+  // RET_DROPPED takes the return path's drops and the payload buffer's cuts, which can come in one cycle.
+  localparam int RET_DROPPED_KIND = int'(REG_CH_RET_DROPPED) / 4 - 1;
+
   logic [7:0][KINDS-1:0]       event_pulse;
+  logic [7:0][KINDS-1:0]       event_double;
   logic [7:0][KINDS-1:0][15:0] counter;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_counter
-    assign event_pulse[c] = {evt_ret_malformed[c], evt_overflow[c], evt_payload[c], evt_ret_dropped[c],
-                             evt_crc_error[c], evt_cw_dropped[c], evt_codeword[c], evt_burst_end[c],
-                             evt_delimiter[c]};
+    assign event_pulse[c] = {evt_ret_malformed[c], evt_overflow[c], evt_payload[c],
+                             evt_ret_dropped[c] || evt_payload_cut[c], evt_crc_error[c], evt_cw_dropped[c],
+                             evt_codeword[c], evt_burst_end[c], evt_delimiter[c]};
+    assign event_double[c] = KINDS'(evt_ret_dropped[c] && evt_payload_cut[c]) << RET_DROPPED_KIND;
 
     for (genvar k = 0; k < KINDS; k++) begin : g_kind
+      logic [15:0] step;
+
+      // Add two events at 65,534 as one, so that the counter stops at its top
+      assign step = event_double[c][k] && !(SATURATES[k] && counter[c][k] == 16'hFFFE) ? 16'd2 : 16'd1;
+
       always_ff @(posedge clk_core) begin
         if (!core_rst_n) begin
           counter[c][k] <= 16'd0;
         end else if (event_pulse[c][k] && !(SATURATES[k] && counter[c][k] == 16'hFFFF)) begin
-          counter[c][k] <= counter[c][k] + 16'd1;
+          counter[c][k] <= counter[c][k] + step;
         end
       end
     end

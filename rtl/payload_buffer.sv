@@ -16,7 +16,8 @@ module payload_buffer (
   output logic         egr_first,
   input  logic         egr_ready,
 
-  output logic         evt_sent
+  output logic         evt_sent,
+  output logic         evt_cut
 );
 
   localparam logic [5:0] LAST_ROW = 6'(rxpcs_pkg::PAYLOAD_ROWS - 1);
@@ -64,6 +65,19 @@ module payload_buffer (
       end
 
       evt_sent <= egr_valid && out_last;
+    end
+  end
+
+  // Count a payload that the clear cuts
+  // A payload released in the cycle of the clear, with words still to load or with its last word held
+  // counts here and never in evt_sent. A last word handed in that cycle is lost in the slice, so it
+  // counts here too. The shadow keeps the next release until the last word has left, so the clear
+  // finds one payload at most.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_cut <= 1'b0;
+    end else begin
+      evt_cut <= clear && (payload_release || active || word_held);
     end
   end
 

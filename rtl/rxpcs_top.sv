@@ -144,6 +144,7 @@ module rxpcs_top (
   logic [7:0]        evt_ret_dropped;
   logic [7:0]        evt_ret_malformed;
   logic [7:0]        evt_payload;
+  logic [7:0]        evt_payload_cut;
 
   // Channel 0
   rxpcs_slice u_slice_0 (
@@ -211,7 +212,8 @@ module rxpcs_top (
     .egr_data        (egr_data[0]),
     .egr_first       (egr_first[0]),
     .egr_ready       (egr_ready[0]),
-    .evt_sent        (evt_payload[0])
+    .evt_sent        (evt_payload[0]),
+    .evt_cut         (evt_payload_cut[0])
   );
 
   // Channel 1
@@ -280,7 +282,8 @@ module rxpcs_top (
     .egr_data        (egr_data[1]),
     .egr_first       (egr_first[1]),
     .egr_ready       (egr_ready[1]),
-    .evt_sent        (evt_payload[1])
+    .evt_sent        (evt_payload[1]),
+    .evt_cut         (evt_payload_cut[1])
   );
 
   // Channel 2
@@ -349,7 +352,8 @@ module rxpcs_top (
     .egr_data        (egr_data[2]),
     .egr_first       (egr_first[2]),
     .egr_ready       (egr_ready[2]),
-    .evt_sent        (evt_payload[2])
+    .evt_sent        (evt_payload[2]),
+    .evt_cut         (evt_payload_cut[2])
   );
 
   // Channel 3
@@ -418,7 +422,8 @@ module rxpcs_top (
     .egr_data        (egr_data[3]),
     .egr_first       (egr_first[3]),
     .egr_ready       (egr_ready[3]),
-    .evt_sent        (evt_payload[3])
+    .evt_sent        (evt_payload[3]),
+    .evt_cut         (evt_payload_cut[3])
   );
 
   // Channel 4
@@ -487,7 +492,8 @@ module rxpcs_top (
     .egr_data        (egr_data[4]),
     .egr_first       (egr_first[4]),
     .egr_ready       (egr_ready[4]),
-    .evt_sent        (evt_payload[4])
+    .evt_sent        (evt_payload[4]),
+    .evt_cut         (evt_payload_cut[4])
   );
 
   // Channel 5
@@ -556,7 +562,8 @@ module rxpcs_top (
     .egr_data        (egr_data[5]),
     .egr_first       (egr_first[5]),
     .egr_ready       (egr_ready[5]),
-    .evt_sent        (evt_payload[5])
+    .evt_sent        (evt_payload[5]),
+    .evt_cut         (evt_payload_cut[5])
   );
 
   // Channel 6
@@ -625,7 +632,8 @@ module rxpcs_top (
     .egr_data        (egr_data[6]),
     .egr_first       (egr_first[6]),
     .egr_ready       (egr_ready[6]),
-    .evt_sent        (evt_payload[6])
+    .evt_sent        (evt_payload[6]),
+    .evt_cut         (evt_payload_cut[6])
   );
 
   // Channel 7
@@ -694,7 +702,8 @@ module rxpcs_top (
     .egr_data        (egr_data[7]),
     .egr_first       (egr_first[7]),
     .egr_ready       (egr_ready[7]),
-    .evt_sent        (evt_payload[7])
+    .evt_sent        (evt_payload[7]),
+    .evt_cut         (evt_payload_cut[7])
   );
 
   // Shared units
@@ -782,6 +791,7 @@ module rxpcs_top (
     .evt_crc_error   (evt_crc_error),
     .evt_ret_dropped (evt_ret_dropped),
     .evt_payload     (evt_payload),
+    .evt_payload_cut (evt_payload_cut),
     .evt_overflow    (evt_overflow),
     .evt_ret_malformed (evt_ret_malformed),
     .cfg_enable      (cfg_enable),

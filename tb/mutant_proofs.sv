@@ -73,6 +73,7 @@ module counter_sample_proof (
   input  logic [7:0]  evt_crc_error,
   input  logic [7:0]  evt_ret_dropped,
   input  logic [7:0]  evt_payload,
+  input  logic [7:0]  evt_payload_cut,
   input  logic [7:0]  evt_overflow,
   input  logic [7:0]  evt_ret_malformed
 );
@@ -191,6 +192,7 @@ module counter_sample_proof (
     .evt_crc_error     (evt_crc_error),
     .evt_ret_dropped   (evt_ret_dropped),
     .evt_payload       (evt_payload),
+    .evt_payload_cut   (evt_payload_cut),
     .evt_overflow      (evt_overflow),
     .evt_ret_malformed (evt_ret_malformed),
     .cfg_enable        (design_out.enable),
@@ -232,6 +234,7 @@ module counter_sample_proof (
     .evt_crc_error     (evt_crc_error),
     .evt_ret_dropped   (evt_ret_dropped),
     .evt_payload       (evt_payload),
+    .evt_payload_cut   (evt_payload_cut),
     .evt_overflow      (evt_overflow),
     .evt_ret_malformed (evt_ret_malformed),
     .cfg_enable        (mutant_out.enable),

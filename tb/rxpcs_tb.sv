@@ -951,7 +951,7 @@ module rxpcs_tb;
   int mac_payloads[CHANNELS] = '{default: 0};
   int mac_cut[CHANNELS] = '{default: 0};
   int mac_reset_cuts[CHANNELS] = '{default: 0};
-  int payloads_uncounted[CHANNELS] = '{default: 0};
+  int payloads_cut_early[CHANNELS] = '{default: 0};
   int mac_fill[CHANNELS] = '{default: 0};
   mac_word_t mac_stream[$];
   int mac_stream_seen = 0;
@@ -1328,9 +1328,9 @@ module rxpcs_tb;
       end
     end
     counters.crc_errors = corrupted[c];
-    counters.ret_dropped = return_dropped[c] + copies_dropped[c];
+    counters.ret_dropped = return_dropped[c] + copies_dropped[c] + payloads_cut_early[c];
     counters.ret_malformed = malformed[c];
-    counters.payloads = payloads_delivered(c) - payloads_uncounted[c];
+    counters.payloads = payloads_delivered(c) - payloads_cut_early[c];
     return counters;
   endfunction
 
@@ -2127,7 +2127,7 @@ module rxpcs_tb;
     copies_dropped = '{default: 0};
     malformed = '{default: 0};
     framing_lost = '{default: 0};
-    payloads_uncounted = '{default: 0};
+    payloads_cut_early = '{default: 0};
     mac_reset_cuts = '{default: 0};
   endfunction
 
@@ -2830,7 +2830,7 @@ module rxpcs_tb;
     mac_state[c] = MAC_RESET;
     mac_reset_cuts[c]++;
     if (index < CUT_UNCOUNTED_BEFORE) begin
-      payloads_uncounted[c]++;
+      payloads_cut_early[c]++;
     end else if (index < CUT_COUNTED_FROM) begin
       fail($sformatf("ch%0d: cut at MAC word %0d, where PAYLOADS may count the payload or not", c, index));
     end
@@ -2974,7 +2974,7 @@ module rxpcs_tb;
     mac_reset_cuts[c]++;
     if (index < CUT_UNCOUNTED_BEFORE) begin
       cut_before_hand[c]++;
-      payloads_uncounted[c]++;
+      payloads_cut_early[c]++;
       side = "before the last hand";
     end else if (index < CUT_COUNTED_FROM) begin
       cut_near_hand[c]++;
@@ -3001,7 +3001,7 @@ module rxpcs_tb;
     counters_t expected;
     counters_t got;
     int near_counted;
-    int cleared;
+    int cut_dropped;
 
     expected = expected_counters(c);
     read_counters(c, got);
@@ -3013,11 +3013,11 @@ module rxpcs_tb;
                      expected.payloads, got.payloads));
       near_counted = near_counted < 0 ? 0 : cut_near_hand[c];
     end
-    cleared = cut_before_hand[c] + cut_near_hand[c] - near_counted;
+    cut_dropped = cut_before_hand[c] + cut_near_hand[c] - near_counted;
     expected.payloads = expected.payloads - cut_near_hand[c] + near_counted;
-    expected.ret_dropped += cleared;
-    note($sformatf("ch%0d: %0d cuts before the last hand, %0d near it (%0d in PAYLOADS), %0d after it, %0d returns dropped, %0d payloads cleared from the payload buffer",
-                   c, cut_before_hand[c], cut_near_hand[c], near_counted, cut_after_hand[c], return_dropped[c], cleared));
+    expected.ret_dropped += cut_near_hand[c] - near_counted;
+    note($sformatf("ch%0d: %0d cuts before the last hand, %0d near it (%0d in PAYLOADS), %0d after it, %0d returns dropped, %0d cut payloads in RET_DROPPED",
+                   c, cut_before_hand[c], cut_near_hand[c], near_counted, cut_after_hand[c], return_dropped[c], cut_dropped));
 
     expect_count(c, "DELIMITERS", expected.delimiters, got.delimiters);
     expect_count(c, "BURST_ENDS", expected.burst_ends, got.burst_ends);
@@ -3030,21 +3030,143 @@ module rxpcs_tb;
     expect_count(c, "RET_MALFORMED", expected.ret_malformed, got.ret_malformed);
   endtask
 
+  // Cut a payload through the configuration registers
+  // s_axil_aresetn cuts a channel at 10G as a MAC reset does, and so does a CTRL write that sets RATE_10G
+  // when s_axil_aresetn follows it at once. The checker skips the port until the channel is ready again,
+  // since the cut reaches it a few cycles after the reset.
+  task automatic cut_by_configuration(int c, int word, bit rate_pulse);
+    realtime start;
+    int index;
+    string side;
+
+    start = $realtime;
+    while (!(mac_state[c] == MAC_PAYLOAD && mac_index[c] >= word)) begin
+      @(negedge clk_core);
+      if ($realtime - start > 10000.0) begin
+        fail($sformatf("ch%0d: no payload to cut at MAC word %0d", c, word));
+        return;
+      end
+    end
+    index = mac_index[c];
+    mac_state[c] = MAC_OFF;
+    mac_reset_cuts[c]++;
+    if (index < CUT_UNCOUNTED_BEFORE) begin
+      cut_before_hand[c]++;
+      payloads_cut_early[c]++;
+      side = "before the last hand";
+    end else if (index < CUT_COUNTED_FROM) begin
+      cut_near_hand[c]++;
+      side = "near the last hand";
+    end else begin
+      cut_after_hand[c]++;
+      side = "after the last hand";
+    end
+
+    // Set RATE_10G and end the pulse with the configuration reset
+    if (rate_pulse) begin
+      @(negedge cfg_clk);
+      s_axil_awaddr = channel_register(c, REG_CH_CTRL);
+      s_axil_wdata = {20'd0, 4'(threshold[c]), 6'd0, 1'b1, 1'b1};
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+      s_axil_bready = 1'b1;
+      do begin
+        @(negedge cfg_clk);
+        #(AXI_SETTLE);
+      end while (s_axil_awready !== 1'b1);
+      @(posedge cfg_clk);
+      #(1.3);
+    end
+    s_axil_aresetn = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    for (int k = 0; k < CHANNELS; k++) begin
+      enabled[k] = 1'b0;
+      threshold[k] = THRESHOLD_RESET;
+      line_threshold[k] = THRESHOLD_RESET;
+    end
+    note($sformatf("%s at word %0d of %s at %s, %s", rate_pulse ? "RATE_10G pulse" : "s_axil_aresetn", index,
+                   mac_current[c].name(), mac_rate_10g[c] ? "10G" : "25G", side));
+    line_rate_10g[c] = 1'b0;
+    mac_rate_10g[c] = 1'b0;
+    #(60);
+
+    // Enable the channels again
+    @(negedge cfg_clk);
+    s_axil_aresetn = 1'b1;
+    wait_status_ready();
+    mac_state[c] = MAC_RESET;
+    for (int k = 0; k < CHANNELS; k++) begin
+      write_register(channel_register(k, REG_CH_CTRL), control_value(k, 1'b1));
+      enabled[k] = 1'b1;
+    end
+  endtask
+
+  // Cut a payload at its release
+  // The MAC reset falls a given number of clk_core cycles after the edge that takes the payload's
+  // dec_rx_sof, so that the flush meets the payload at its check or its release, or shortly after. The
+  // reset lasts until well after the check, and the payload counts in RET_DROPPED whichever way the
+  // flush takes it.
+  task automatic cut_at_release(int c, int delay_cycles);
+    int index;
+
+    // Find the sof between a falling edge and the rising edge that takes it
+    // An iff on the task's argument here gave every forked call the last channel in Verilator 5.046.
+    forever begin
+      @(negedge clk_core);
+      #(core_period_ns / 4.0);
+      if (dec_rx_valid === 1'b1 && dec_rx_ready === 1'b1 && dec_rx_sof === 1'b1 && dec_rx_chan === 3'(c)) begin
+        break;
+      end
+    end
+    @(posedge clk_core);
+    repeat (delay_cycles) begin
+      @(negedge clk_core);
+    end
+    #(cut_shift_ns);
+    rst_mac_n[c] = 1'b0;
+    index = -1;
+    if (mac_state[c] == MAC_PAYLOAD) begin
+      index = mac_index[c];
+      mac_state[c] = MAC_RESET;
+    end else if (mac_expected[c].size() == 1) begin
+      void'(mac_expected[c].pop_back());
+    end else begin
+      fail($sformatf("ch%0d: %0d payloads wait for the MAC at the cut, expected 1", c, mac_expected[c].size()));
+    end
+    mac_reset_cuts[c]++;
+    cut_before_hand[c]++;
+    payloads_cut_early[c]++;
+    note($sformatf("rst_mac_n[%0d] low %0d cycles after the sof of its payload, %s", c, delay_cycles,
+                   index < 0 ? "before the MAC has shown it" : $sformatf("at its MAC word %0d", index)));
+    #(200);
+    rst_mac_n[c] = 1'b1;
+  endtask
+
   // Cut payloads before, near and after the last hand of the payload buffer
   // Every channel sends lone codewords and cuts four of their payloads, the third one clk_core cycle
   // later on each channel, so that the eight channels sweep across the hand. The reset falls 0.4 ns
   // before a rising edge, which with word 193 puts the hand of channel 6 at C5 and of channel 7 at C4.
+  // Every channel then cuts three payloads near their release, and channel 6 three more through the
+  // configuration registers, two of them at 10G.
   int cut_near_word = 193;
   real cut_shift_ns = 0.4;
+  localparam int CONFIGURATION_CUT_CHANNEL = 6;
+  localparam int RELEASE_CUTS = 3;
+  int release_cut_cycles = 50;
 
   task automatic test_reset_mac_counts();
     int finished;
+    int rate_channel;
     int early_words[CHANNELS] = '{4, 30, 60, 90, 120, 150, 170, 186};
     int late_words[CHANNELS] = '{221, 222, 223, 221, 222, 223, 221, 222};
     int lengths[CHANNELS] = '{12, 20, 35, 50, 70, 100, 150, 250};
 
     void'($value$plusargs("cut_near_word=%d", cut_near_word));
     void'($value$plusargs("cut_shift_ns=%f", cut_shift_ns));
+    void'($value$plusargs("release_cut_cycles=%d", release_cut_cycles));
     bring_up();
     for (int c = 0; c < CHANNELS; c++) begin
       repeat (6) begin
@@ -3068,6 +3190,45 @@ module rxpcs_tb;
     while (finished < CHANNELS) begin
       @(negedge clk_core);
     end
+
+    // Cut at the release, sweeping the MAC reset across it
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      repeat (RELEASE_CUTS) begin
+        send_burst(c, 1, -1, 0, 0, 600);
+      end
+    end
+    finished = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      automatic int channel = c;
+
+      fork
+        begin
+          for (int k = 0; k < RELEASE_CUTS; k++) begin
+            cut_at_release(channel, release_cut_cycles + channel + CHANNELS * k);
+          end
+          finished++;
+        end
+      join_none
+    end
+    while (finished < CHANNELS) begin
+      @(negedge clk_core);
+    end
+
+    // Cut at 10G before and after the last hand, then with a RATE_10G pulse at 25G
+    wait_drained();
+    rate_channel = CONFIGURATION_CUT_CHANNEL;
+    for (int k = 0; k < 2; k++) begin
+      line_rate_10g[rate_channel] = 1'b1;
+      mac_rate_10g[rate_channel] = 1'b1;
+      write_register(channel_register(rate_channel, REG_CH_CTRL), control_value(rate_channel, 1'b1));
+      wait_status_ready();
+      send_burst(rate_channel, 1, -1, 0, 0, 600);
+      cut_by_configuration(rate_channel, k == 0 ? 100 : 222, 1'b0);
+    end
+    send_burst(rate_channel, 1, -1, 0, 0, 600);
+    cut_by_configuration(rate_channel, 100, 1'b1);
+    send_burst(rate_channel, 1, -1, 0, 0, 600);
 
     // Check as finish_checks does, with the counters one by one
     wait_drained();

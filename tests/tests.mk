@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses rate-switch rate-switch-sdf
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
@@ -27,9 +27,9 @@ bench-local:
 bench-asserts:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench_asserts.sh
 
-# Cut payloads with MAC resets, which must fail on the frozen RTL for the listed RET_DROPPED miss alone
-reset-corner-misses:
-	BENCH_BUILD=$(TEST_BUILD)/reset_corner_misses tests/reset_corner_misses.sh
+# Payloads cut by MAC resets and the configuration, each counted once
+reset-mac-counts:
+	BENCH_BUILD=$(TEST_BUILD)/reset_mac_counts tests/reset_mac_counts.sh
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
@@ -80,8 +80,8 @@ scan-shift:
 
 # Release 1.1: the patched register block's counters, and both new tests on release 1.0's RTL, where
 # they must fail
-eco-unit: eco-sources
-	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit tests/eco/run.sh $(abspath $(ECO1_SOURCES))/rtl
+eco-unit:
+	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit tests/eco/run.sh $(abspath rtl)
 
 eco-unit-release-1-0: eco-sources
 	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit_release_1_0 tests/eco/unit_on_release_1_0.sh
@@ -91,5 +91,5 @@ eco-bench-release-1-0: eco-sources
 	  tests/eco/bench_on_release_1_0.sh
 
 # Mutants of the saturation compare, each of which the register block bench must fail
-eco-mutants: eco-sources
-	python3 tests/eco/mutants.py $(abspath $(ECO1_SOURCES))/rtl $(TEST_BUILD)/eco/mutants
+eco-mutants:
+	python3 tests/eco/mutants.py $(abspath rtl) $(TEST_BUILD)/eco/mutants

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Mutants of release 1.1's saturation compare, each run on the register block bench.
+"""Mutants of the error counters' saturation compare and RET_DROPPED's double step, each run on the
+register block bench.
 
 The sign-off command draws its mutants from the whole design, and its draw for release 1.1's top
 holds none in the saturation compare of the register block. This script makes each mutant of that
-compare in a copy of the patched RTL, runs tests/eco/run.sh on it, and counts it caught when the
-bench ends with BENCH FAIL after a good build. The unmutated copy runs first and must pass, and an
+compare, and of the step by which RET_DROPPED takes a drop and a cut in one cycle, in a copy of the
+RTL, runs tests/eco/run.sh on it, and counts it caught when the bench ends with BENCH FAIL after a
+good build. The unmutated copy runs first and must pass, and an
 equivalent rewrite of the compare runs last and must survive, which shows that the script sees a
 survivor.
 A mutant whose text is not found exactly once, a failed build, a missing simulator or a
 time-out fails the script, as does any mutant that survives.
 
-  mutants.py PATCHED_RTL_DIR BUILD_DIR
+  mutants.py RTL_DIR BUILD_DIR
 """
 
 import os
@@ -23,6 +25,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 TARGET = "axil_registers.sv"
 SATURATES = "localparam logic [KINDS-1:0] SATURATES = 9'b1_1011_1000;"
 CONDITION = "end else if (event_pulse[c][k] && !(SATURATES[k] && counter[c][k] == 16'hFFFF)) begin"
+STEP = "assign step = event_double[c][k] && !(SATURATES[k] && counter[c][k] == 16'hFFFE) ? 16'd2 : 16'd1;"
+CUT_INPUT = "evt_ret_dropped[c] || evt_payload_cut[c],"
 KIND_NAMES = ["DELIMITERS", "BURST_ENDS", "CODEWORDS", "CW_DROPPED", "CRC_ERRORS", "RET_DROPPED",
               "PAYLOADS", "OVERFLOWS", "RET_MALFORMED"]
 
@@ -52,6 +56,10 @@ def mutants():
         ("kind index stuck at 0", CONDITION, CONDITION.replace("SATURATES[k]", "SATURATES[0]")),
         ("kind index reversed", CONDITION, CONDITION.replace("SATURATES[k]", "SATURATES[8-k]")),
         ("event term dropped", CONDITION, CONDITION.replace("event_pulse[c][k] && ", "")),
+        ("cut input left out of RET_DROPPED", CUT_INPUT, "evt_ret_dropped[c],"),
+        ("drop and cut in one cycle counted once", STEP, STEP.replace("16'd2", "16'd1")),
+        ("drop and cut at 65,534 not held at the top", STEP,
+         STEP.replace(" && !(SATURATES[k] && counter[c][k] == 16'hFFFE)", "")),
     ]
     return rows
 
@@ -73,9 +81,9 @@ def main():
         sys.exit(__doc__)
     source, build = os.path.abspath(sys.argv[1]), os.path.abspath(sys.argv[2])
     original = open(os.path.join(source, TARGET)).read()
-    for line in (SATURATES, CONDITION):
+    for line in (SATURATES, CONDITION, STEP, CUT_INPUT):
         if original.count(line) != 1:
-            print(f"eco mutants: FAIL, the patched {TARGET} holds '{line}' {original.count(line)} times, not once")
+            print(f"eco mutants: FAIL, {TARGET} holds '{line}' {original.count(line)} times, not once")
             return 1
 
     # The unmutated copy must pass, or a failure would say nothing of the mutant

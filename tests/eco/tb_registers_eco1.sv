@@ -7,6 +7,7 @@ module tb_registers_eco1;
   import rxpcs_pkg::*;
 
   localparam int KINDS = 9;
+  localparam int RET_DROPPED = 5;
   localparam int TOP = 65535;
   localparam int ERROR_LIMIT = 20;
   localparam realtime AXI_SETTLE = 0.05;
@@ -88,6 +89,7 @@ module tb_registers_eco1;
   logic [7:0] evt_crc_error;
   logic [7:0] evt_ret_dropped;
   logic [7:0] evt_payload;
+  logic [7:0] evt_payload_cut = '0;
   logic [7:0] evt_overflow;
   logic [7:0] evt_ret_malformed;
   logic [7:0] cfg_enable;
@@ -140,6 +142,7 @@ module tb_registers_eco1;
     .evt_crc_error     (evt_crc_error),
     .evt_ret_dropped   (evt_ret_dropped),
     .evt_payload       (evt_payload),
+    .evt_payload_cut   (evt_payload_cut),
     .evt_overflow      (evt_overflow),
     .evt_ret_malformed (evt_ret_malformed),
     .cfg_enable        (cfg_enable),
@@ -172,9 +175,12 @@ module tb_registers_eco1;
 
   // Drive the events
   // A counter pulses on every clk_core cycle until it has had its goal. The pulses change on the falling
-  // edge, and none are sent while the core reset is in force.
+  // edge, and none are sent while the core reset is in force. RET_DROPPED's second input, the payload
+  // buffer's cut, has a goal of its own, and its events count with those of the first.
   longint goal[CHANNELS][KINDS];
   longint sent[CHANNELS][KINDS];
+  longint cut_goal[CHANNELS];
+  longint cut_sent[CHANNELS];
 
   always @(negedge clk_core) begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -182,11 +188,21 @@ module tb_registers_eco1;
         pulse[c][k] = core_rst_n === 1'b1 && sent[c][k] < goal[c][k];
         sent[c][k] += longint'(pulse[c][k]);
       end
+      evt_payload_cut[c] = core_rst_n === 1'b1 && cut_sent[c] < cut_goal[c];
+      cut_sent[c] += longint'(evt_payload_cut[c]);
     end
   end
 
   function automatic void add_events(int c, int kind, longint count);
     goal[c][kind] = sent[c][kind] + count;
+  endfunction
+
+  function automatic void add_cuts(int c, longint count);
+    cut_goal[c] = cut_sent[c] + count;
+  endfunction
+
+  function automatic longint events(int c, int kind);
+    return sent[c][kind] + (kind == RET_DROPPED ? cut_sent[c] : 0);
   endfunction
 
   function automatic bit busy();
@@ -195,6 +211,9 @@ module tb_registers_eco1;
         if (sent[c][k] < goal[c][k]) begin
           return 1'b1;
         end
+      end
+      if (cut_sent[c] < cut_goal[c]) begin
+        return 1'b1;
       end
     end
     return 1'b0;
@@ -278,7 +297,7 @@ module tb_registers_eco1;
   task automatic expect_all(string when);
     for (int c = 0; c < CHANNELS; c++) begin
       for (int k = 0; k < KINDS; k++) begin
-        expect_counter(c, k, shown(k, sent[c][k]), when);
+        expect_counter(c, k, shown(k, events(c, k)), when);
       end
     end
   endtask
@@ -290,15 +309,15 @@ module tb_registers_eco1;
     int value;
     bit found;
 
-    least = sent[c][kind] - 1;
+    least = events(c, kind) - 1;
     read_counter(c, kind, value);
     found = 1'b0;
-    for (longint count = least; count <= sent[c][kind]; count++) begin
+    for (longint count = least; count <= events(c, kind); count++) begin
       found |= value == shown(kind, count);
     end
     if (!found) begin
       fail($sformatf("%s read %0d while it counted, between %0d and %0d events", counter_name(c, kind), value,
-                     least, sent[c][kind]));
+                     least, events(c, kind)));
     end
     reads++;
   endtask
@@ -310,6 +329,8 @@ module tb_registers_eco1;
     repeat (20) @(negedge clk_core);
     sent = '{default: 0};
     goal = '{default: 0};
+    cut_sent = '{default: 0};
+    cut_goal = '{default: 0};
     rst_core_n = 1'b1;
     repeat (8) @(negedge clk_core);
   endtask
@@ -321,6 +342,8 @@ module tb_registers_eco1;
 
     goal = '{default: 0};
     sent = '{default: 0};
+    cut_goal = '{default: 0};
+    cut_sent = '{default: 0};
     #(20);
     rst_core_n = 1'b1;
     s_axil_aresetn = 1'b1;
@@ -382,6 +405,32 @@ module tb_registers_eco1;
     wait_events();
     expect_all("after the core reset and 1 to 5 events");
 
+    // Give RET_DROPPED both inputs in one cycle, at low counts and at its top
+    note("RET_DROPPED: a drop and a cut in one cycle, from low counts up to 65,535");
+    for (int c = 0; c < CHANNELS; c++) begin
+      add_events(c, RET_DROPPED, 1 + c);
+      add_cuts(c, 1 + c + c % 2);
+    end
+    wait_events();
+    expect_all("after drops and cuts in the same cycles");
+    for (int c = 0; c < CHANNELS; c++) begin
+      add_events(c, RET_DROPPED, TOP - 3 - events(c, RET_DROPPED) + c % 2);
+    end
+    wait_events();
+    expect_all("with RET_DROPPED at 65,532 and 65,533");
+    for (int c = 0; c < CHANNELS; c++) begin
+      add_events(c, RET_DROPPED, 1);
+      add_cuts(c, 1);
+    end
+    wait_events();
+    expect_all("with RET_DROPPED at 65,534 and 65,535");
+    for (int c = 0; c < CHANNELS; c++) begin
+      add_events(c, RET_DROPPED, 1);
+      add_cuts(c, 1);
+    end
+    wait_events();
+    expect_all("after a drop and a cut at 65,534 and at 65,535");
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -392,8 +441,8 @@ module tb_registers_eco1;
 
   // Stop a run that hangs
   initial begin
-    #(200_000);
-    $display("BENCH FAIL: watchdog after 200 us");
+    #(300_000);
+    $display("BENCH FAIL: watchdog after 300 us");
     $finish;
   end
 
