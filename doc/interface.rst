@@ -330,6 +330,8 @@ Requests that meet
      - The codeword counts in flight and is dropped when it returns.
    * - Codeword returns for a flushing channel
      - Not written and counted in RET_DROPPED, also with nothing in flight. The in-flight count is decremented at its ``dec_rx_sof`` if it is above zero.
+   * - Return path drop and payload cut by a flush, of one channel in one ``clk_core`` cycle
+     - RET_DROPPED counts both. From 65,534 it goes to 65,535 and holds there.
    * - Codeword returns for a channel that is not flushing and has nothing in flight
      - Not written and counted in RET_MALFORMED. The in-flight count stays at zero.
    * - ``dec_rx_sof`` of a channel in the cycle after another ``dec_rx_sof`` of that channel
@@ -435,12 +437,15 @@ cycle in which it sees the flush until the flush has ended.
        from C4 and the payload buffer is cleared at C5. The slice takes the
        words that the payload buffer hands it up to C5, and loses them. A
        codeword whose ``dec_rx_sof`` is taken at C4 or later is not written,
-       and a payload checked after C4 is not released. After the release the
+       a payload checked at C4 is released into the clear and never sent,
+       and one checked later while the channel flushes is not released. After the release the
        egress FIFO flushes with ``egr_ready`` low, and the channel's flush
        ends when ``mac_ready`` is high and no codeword of it is in flight.
      - PAYLOADS if the payload buffer handed the last word to the slice at
-       C4 or before. Otherwise RET_DROPPED, once for every returned
-       codeword.
+       C4 or before. Otherwise RET_DROPPED once, at C6 for a payload that
+       the clear finds released and not wholly handed (its last word handed
+       at C5 included), and for every other returned codeword when the
+       return path drops it.
    * - ``rst_core_n`` alone
      - ``dec_tx_valid`` is low from the assertion, so a codeword can be cut
        on ``dec_tx_*``. The codeword buffers and the dispatcher are cleared
@@ -574,16 +579,9 @@ commit ``42ebb38`` with ``rtl/`` as frozen. That copy and its probes are not
 kept in the repository, so those runs cannot be repeated from it. Of the
 corners, the runs ``reset_line`` (two line resets and a core reset),
 ``reset_core`` and ``reset_cfg`` (the flush handshake phases) and
-``reset_mac_counts`` (payloads cut by a MAC reset) check some at the ports,
-as the testbench guide describes.
-
-The RTL of releases 1.0 and 1.1 counts a payload that the flush clears from
-the payload buffer in no counter, and a payload whose last word it hands to
-the slice at C5 in neither PAYLOADS nor RET_DROPPED, so a test of the
-RET_DROPPED counts above fails on it. These counts need an event of the
-payload buffer, raised when the clear finds a payload released and not
-wholly handed over and added to RET_DROPPED, and PAYLOADS's event kept
-through the clear.
+``reset_mac_counts`` (payloads cut by a MAC reset, by ``s_axil_aresetn`` at
+10G and by a RATE_10G pulse) check some at the ports, as the testbench guide
+describes.
 
 Slice ports
 -----------

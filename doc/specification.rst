@@ -328,15 +328,18 @@ reset                effect
                      carry the idle word.
 ===================  =========================================================
 
-A payload that a MAC reset cuts counts in ``PAYLOADS`` only if the payload
-buffer had already handed its last word to the slice, and the rest of it never
+A payload that a flush cuts, after a MAC reset, a change of ``RATE_10G`` or
+``s_axil_aresetn`` at 10G, counts in ``PAYLOADS`` only if the payload buffer
+had already handed its last word to the slice, and the rest of it never
 reaches the MAC. Otherwise it counts in ``RET_DROPPED``, so every payload
-counts once. The slice holds at most ``FIFO_DEPTH`` + 1 words that the
-reinserter has not taken, and while the MAC shows block b the reinserter has
-taken at most 2b + 5 of the 113 words. With ``FIFO_DEPTH`` at 12 the payload
-therefore does not count when the reset comes before the MAC has shown word
-192 of its 224 words (block 48), and it always counts once its last block
-(words 220 to 223) has started.
+counts once. The return path counts a codeword that it drops while the
+channel flushes, and the payload buffer counts a payload that its clear finds
+released and not wholly handed over. The slice holds at most
+``FIFO_DEPTH`` + 1 words that the reinserter has not taken, and while the MAC
+shows block b the reinserter has taken at most 2b + 5 of the 113 words. With
+``FIFO_DEPTH`` at 12 the payload therefore counts in ``RET_DROPPED`` when the
+reset comes before the MAC has shown word 192 of its 224 words (block 48),
+and in ``PAYLOADS`` once its last block (words 220 to 223) has started.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 channels accept nothing while ``s_axil_aresetn`` is low or ``clk_cfg`` is

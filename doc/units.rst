@@ -276,14 +276,17 @@ Top units
 ``payload_buffer`` (one per channel)
   One ``sram_64x256`` wrapper holding one payload at rows 0 to 56. After the
   release it reads the rows and sends the 113 words to the slice while
-  ``egr_ready`` allows; each payload sent counts in ``PAYLOADS``. A write of a
-  new payload while rows of the previous one are unread is a design fault and
-  trips an assertion.
+  ``egr_ready`` allows; each payload sent counts in ``PAYLOADS``. A clear by
+  the channel's flush that finds a payload released and not wholly sent counts
+  it in ``RET_DROPPED`` instead. A write of a new payload while rows of the
+  previous one are unread is a design fault and trips an assertion.
 
 ``axil_registers``
   The AXI4-Lite slave on ``clk_cfg`` with the register map in
   :doc:`interface`. Counters live in the core domain and are read through the
-  synchronous ``clk_cfg`` to ``clk_core`` relation.
+  synchronous ``clk_cfg`` to ``clk_core`` relation. ``RET_DROPPED`` takes the
+  return path's drops and the payload buffer's cuts and can add two in one
+  cycle.
 
 ``clock_divider``
   Divides ``clk_core`` by two into ``clk_cfg`` with a flop whose reset is

@@ -166,7 +166,7 @@ in [tools/README.rst](tools/README.rst).
 | `make unit-line unit-slice unit-top gray-check four-state rate-switch` | the own simulations |
 | `make mutant-proofs` | the equivalence proofs of mutants that no test can catch, each with a control that must fail (`tb/README.rst`) |
 | `make flush-mutants`, `make flush-mutants-return` | the FIFO flush mutants of the top, each in a copy of the RTL, against the reset phases of `reset_line`, `reset_core` and `reset_cfg`; 107 must be caught and the listed survivors 28, 98 and 103 must survive |
-| `make reset-corner-misses` | the `reset_mac_counts` run, which passes only when it fails for the listed miss of the payloads cut by a MAC reset ([doc/release_1.2.rst](doc/release_1.2.rst)) |
+| `make reset-mac-counts` | the `reset_mac_counts` run: payloads cut by MAC resets, by `s_axil_aresetn` at 10G and by a `RATE_10G` pulse, each of which must count once in PAYLOADS or RET_DROPPED |
 | `make bench-asserts` | `latency_max` with every assertion on, where only the ingress FIFO of slice 0 may fire, and only in the slow `clk_core` |
 | `make rate-switch-sdf` | the rate switch on the routed slice with its slow and fast delays |
 | `make early LEVEL=...` | the sign-off command's early constraint checks |
