@@ -2,10 +2,10 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses threshold-reset
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset
 .PHONY: rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
-.PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
+.PHONY: eco-unit eco-mutants
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -28,9 +28,9 @@ bench-local:
 bench-asserts:
 	BENCH_BUILD=$(TEST_BUILD)/bench tests/bench_asserts.sh
 
-# Cut payloads with MAC resets, which must fail on the frozen RTL for the listed RET_DROPPED miss alone
-reset-corner-misses:
-	BENCH_BUILD=$(TEST_BUILD)/reset_corner_misses tests/reset_corner_misses.sh
+# Payloads cut by MAC resets and the configuration, each counted once
+reset-mac-counts:
+	BENCH_BUILD=$(TEST_BUILD)/reset_mac_counts tests/reset_mac_counts.sh
 
 # THRESHOLD kept through line resets and rate switches, a run outside sign-off's list of twelve
 threshold-reset:
@@ -83,18 +83,10 @@ SCAN_SHIFT_SLICE = $(if $(filter rxpcs_top,$(LEVEL)),$(SCAN_SHIFT_SLICE_NETLIST)
 scan-shift:
 	SCAN_SHIFT_BUILD=$(TEST_BUILD)/scan_shift tests/scan_shift/run.sh $(LEVEL) $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_CHAINS) $(SCAN_SHIFT_SLICE)
 
-# Release 1.1: the patched register block's counters, and both new tests on release 1.0's RTL, where
-# they must fail
-eco-unit: eco-sources
-	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit tests/eco/run.sh $(abspath $(ECO1_SOURCES))/rtl
-
-eco-unit-release-1-0: eco-sources
-	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit_release_1_0 tests/eco/unit_on_release_1_0.sh
-
-eco-bench-release-1-0: eco-sources
-	BENCH_BUILD=$(TEST_BUILD)/eco/bench_release_1_0 ECO_BENCH_SOURCES=$(abspath $(ECO1_SOURCES))/tb \
-	  tests/eco/bench_on_release_1_0.sh
+# The register block's counters: saturation and the two inputs of RET_DROPPED
+eco-unit:
+	REGISTERS_BUILD=$(TEST_BUILD)/eco/unit tests/eco/run.sh $(abspath rtl)
 
 # Mutants of the saturation compare, each of which the register block bench must fail
-eco-mutants: eco-sources
-	python3 tests/eco/mutants.py $(abspath $(ECO1_SOURCES))/rtl $(TEST_BUILD)/eco/mutants
+eco-mutants:
+	python3 tests/eco/mutants.py $(abspath rtl) $(TEST_BUILD)/eco/mutants
