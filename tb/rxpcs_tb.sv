@@ -3347,6 +3347,119 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Count the codewords left at the end as dropped at the buffer
+  // They found no free slot, and with no later codeword of the channel no grant shows them skipped.
+  function automatic void drop_waiting(int c);
+    while (ingress_expected[c].size() > 0) begin
+      ingress_expected[c][0].fate = BUFFER_DROP;
+      note($sformatf("%s dropped at the codeword buffer", ingress_expected[c][0].name()));
+      void'(ingress_expected[c].pop_front());
+    end
+  endfunction
+
+  // Record the cycle of every grant, seen as a dec_tx_sof that moves
+  longint grant_cycle[CHANNELS][$];
+
+  always @(posedge clk_core) begin
+    if (decoder_on && dec_tx_valid === 1'b1 && dec_tx_ready === 1'b1 && dec_tx_sof === 1'b1) begin
+      grant_cycle[int'(dec_tx_chan)].push_back(core_cycle);
+    end
+  end
+
+  // Print the grants of one channel from the given one on, with their spacing
+  function automatic void note_grants(int c, int first);
+    string text;
+
+    text = "";
+    for (int k = first; k < grant_cycle[c].size(); k++) begin
+      text = {text, $sformatf(" %0d", grant_cycle[c][k])};
+      if (k > first) begin
+        text = {text, $sformatf(" (+%0d)", grant_cycle[c][k] - grant_cycle[c][k - 1])};
+      end
+    end
+    note($sformatf("ch%0d grants at cycles%s", c, text));
+  endfunction
+
+  // Release a 10G MAC reset with the codeword buffer full
+  // Channel 3 is held in MAC reset while a burst of five codewords arrives. Three fill the slots and
+  // the last two find none. After the release the three are granted one shadow load apart, so their
+  // payloads reach the MAC close behind each other.
+  localparam int DRAIN_CHANNEL = 3;
+  localparam int DRAIN_KEPT = 3;
+  localparam int DRAIN_DROPPED = 2;
+
+  task automatic test_drain_flush();
+    int c;
+
+    c = DRAIN_CHANNEL;
+    latency = 121;
+    line_rate_10g[c] = 1'b1;
+    bring_up();
+    while ($realtime < 3400.0) begin
+      @(negedge clk_core);
+    end
+    rst_mac_n[c] = 1'b0;
+    send_burst(c, DRAIN_KEPT + DRAIN_DROPPED);
+    note($sformatf("rst_mac_n[%0d] low at 10G while a burst of %0d codewords arrives", c,
+                   DRAIN_KEPT + DRAIN_DROPPED));
+    while (!line_idle(c)) begin
+      #(100);
+    end
+    #(150);
+    rst_mac_n[c] = 1'b1;
+    note($sformatf("rst_mac_n[%0d] released", c));
+
+    while (dispatched[c] < DRAIN_KEPT) begin
+      @(negedge clk_core);
+    end
+    if (ingress_expected[c].size() != DRAIN_DROPPED) begin
+      fail($sformatf("ch%0d: %0d codewords left after %0d grants, expected %0d", c, ingress_expected[c].size(),
+                     DRAIN_KEPT, DRAIN_DROPPED));
+    end
+    drop_waiting(c);
+    finish_checks();
+    note_grants(c, 0);
+  endtask
+
+  // Stall the decoder port under full load with four channels at 10G
+  // dec_tx_ready goes low once, long enough for every channel to fill its codeword buffer, so that
+  // codewords may be dropped there from then on. Afterwards each 10G channel catches up with grants one
+  // shadow load apart for several codewords in a row.
+  task automatic test_drain_stall();
+    int stall_ns;
+    int first[CHANNELS];
+
+    latency = random.between(50, 350);
+    stall_ns = random.between(2000, 5000);
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_rate_10g[c] = c % 2 == 1;
+    end
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      send_burst(c, line_rate_10g[c] ? 9 : 22);
+    end
+    note($sformatf("channels 1, 3, 5 and 7 at 10G, the others at 25G, decoder latency %0d cycles", latency));
+
+    // Stall once the traffic runs steadily
+    while ($realtime < 3000.0) begin
+      @(negedge clk_core);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      ingress_skip_ok[c] = 1'b1;
+      first[c] = grant_cycle[c].size();
+    end
+    ready_hold_until = core_cycle + longint'(real'(stall_ns) / core_period_ns);
+    note($sformatf("dec_tx_ready low for %0d ns", stall_ns));
+    wait_drained();
+    for (int c = 0; c < CHANNELS; c++) begin
+      drop_waiting(c);
+    end
+    finish_checks();
+    for (int c = 1; c < CHANNELS; c += 2) begin
+      note_grants(c, first[c]);
+    end
+  endtask
+
   // Select and run the test
 
   realtime watchdog_ns = 0.0;
@@ -3387,6 +3500,8 @@ module rxpcs_tb;
       "golden": test_golden();
       "malformed": test_malformed();
       "saturate": test_saturate();
+      "drain_flush": test_drain_flush();
+      "drain_stall": test_drain_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -2,7 +2,8 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses rate-switch rate-switch-sdf
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses drain-10g
+.PHONY: rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
@@ -30,6 +31,10 @@ bench-asserts:
 # Cut payloads with MAC resets, which must fail on the frozen RTL for the listed RET_DROPPED miss alone
 reset-corner-misses:
 	BENCH_BUILD=$(TEST_BUILD)/reset_corner_misses tests/reset_corner_misses.sh
+
+# Catch-up grants of a channel at 10G, after a MAC reset and after a decoder stall
+drain-10g:
+	BENCH_BUILD=$(TEST_BUILD)/drain_10g tests/bench.sh drain_flush drain_stall
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
