@@ -32,11 +32,23 @@ package rxpcs_pkg;
   // crossing FIFO depth, 4 to 12
   localparam int FIFO_DEPTH = 12;
 
-  // shadow load in core cycles: 72 cycles to write, check and release a
-  // payload, then the time for its last row to leave the SRAM while the MAC
-  // drains the egress FIFO (113 - FIFO_DEPTH words at 5.12 or 12.8 ns, 1% slow)
-  localparam int DRAIN_CYCLES_25G = 72 + ((113 - FIFO_DEPTH) * 5172 + 999) / 1000;
-  localparam int DRAIN_CYCLES_10G = 72 + ((113 - FIFO_DEPTH) * 12928 + 999) / 1000;
+  // clock periods in ps, the MAC clock 1% slow for its tolerance
+  localparam int CORE_PERIOD_PS = 1000;
+  localparam int MAC_SLOW_PS_25G = (2560 * 101 + 99) / 100;
+  localparam int MAC_SLOW_PS_10G = (6400 * 101 + 99) / 100;
+
+  // Shadow load in core cycles, the longer of two spans. Grants one payload's MAC time apart (four MAC
+  // words a block) keep the MAC from falling behind. A payload's last row then leaves the SRAM within
+  // 72 cycles to write, check and release it and the MAC time of the 113 - FIFO_DEPTH words, two MAC
+  // words each, that the egress FIFO cannot take.
+  localparam int PAYLOAD_PS_25G = 4 * BLOCKS * MAC_SLOW_PS_25G;
+  localparam int PAYLOAD_PS_10G = 4 * BLOCKS * MAC_SLOW_PS_10G;
+  localparam int LAST_ROW_PS_25G = 72 * CORE_PERIOD_PS + (PAYLOAD_WORDS - FIFO_DEPTH) * 2 * MAC_SLOW_PS_25G;
+  localparam int LAST_ROW_PS_10G = 72 * CORE_PERIOD_PS + (PAYLOAD_WORDS - FIFO_DEPTH) * 2 * MAC_SLOW_PS_10G;
+  localparam int DRAIN_PS_25G = PAYLOAD_PS_25G > LAST_ROW_PS_25G ? PAYLOAD_PS_25G : LAST_ROW_PS_25G;
+  localparam int DRAIN_PS_10G = PAYLOAD_PS_10G > LAST_ROW_PS_10G ? PAYLOAD_PS_10G : LAST_ROW_PS_10G;
+  localparam int DRAIN_CYCLES_25G = (DRAIN_PS_25G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS;
+  localparam int DRAIN_CYCLES_10G = (DRAIN_PS_10G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS;
   localparam int MAX_IN_FLIGHT = 15;
 
   // XGMII characters

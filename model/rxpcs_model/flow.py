@@ -7,6 +7,7 @@ from .constants import (
     DRAIN_CYCLES_25G,
     LINE_PERIOD_NS,
     MAC_PERIOD_NS,
+    MAC_WORDS_PER_PAYLOAD,
     MAX_IN_FLIGHT,
     PAYLOAD_ROWS,
     SERDES_WIDTH,
@@ -18,14 +19,24 @@ MAC_WORDS_PER_WORD = 2
 PAYLOAD_WORDS = 113
 
 
-def word_time_ps(rate):
-    return round(MAC_WORDS_PER_WORD * MAC_PERIOD_NS[rate] * 1000)
+def slow_mac_period_ps(rate):
+    return -(-round(MAC_PERIOD_NS[rate] * 1000) * DRAIN_MARGIN_PER_MILLE // 1000)
+
+
+def payload_cycles(rate):
+    """A whole payload at the MAC, 1% slow."""
+    return -(-MAC_WORDS_PER_PAYLOAD * slow_mac_period_ps(rate) // 1000)
+
+
+def last_row_cycles(rate, fifo_depth=FIFO_DEPTH):
+    """Write, check and release, then the SRAM's last row read, 1% slow."""
+    words_ps = (PAYLOAD_WORDS - fifo_depth) * MAC_WORDS_PER_WORD * slow_mac_period_ps(rate)
+    return RELEASE_CYCLES + -(-words_ps // 1000)
 
 
 def drain_cycles(rate, fifo_depth=FIFO_DEPTH):
-    """Shadow load: write, check and release, then the SRAM's last row read."""
-    slow_word_ps = -(-word_time_ps(rate) * DRAIN_MARGIN_PER_MILLE // 1000)
-    return RELEASE_CYCLES + -(-(PAYLOAD_WORDS - fifo_depth) * slow_word_ps // 1000)
+    """Shadow load: the longer of a payload at the MAC and its last row read."""
+    return max(payload_cycles(rate), last_row_cycles(rate, fifo_depth))
 
 
 def codeword_period_ns(rate):

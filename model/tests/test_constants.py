@@ -23,7 +23,12 @@ def package_values():
             values[name] = int(text.split("'d")[1])
         else:
             expression = re.sub(r"\b[A-Z_][A-Z0-9_]*\b", lambda match: str(values[match.group(0)]), text)
-            values[name] = eval(expression.replace("/", "//"), {"__builtins__": {}})
+            expression = expression.replace("/", "//")
+            if "?" in expression:
+                condition, choices = expression.split("?", 1)
+                chosen, other = choices.split(":", 1)
+                expression = f"({chosen}) if ({condition}) else ({other})"
+            values[name] = eval(expression, {"__builtins__": {}})
     return values
 
 

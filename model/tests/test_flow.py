@@ -2,15 +2,26 @@
 
 import pytest
 
-from rxpcs_model.constants import DRAIN_CYCLES_10G, DRAIN_CYCLES_25G
-from rxpcs_model.flow import ChannelFlow, codeword_period_ns, drain_cycles
+from rxpcs_model.constants import DRAIN_CYCLES_10G, DRAIN_CYCLES_25G, MAC_PERIOD_NS, MAC_WORDS_PER_PAYLOAD
+from rxpcs_model.flow import ChannelFlow, codeword_period_ns, drain_cycles, last_row_cycles, payload_cycles
 from rxpcs_model.gray import gray_sequence, single_bit_steps
 from rxpcs_model.receiver import DecoderModel
 
 
 def test_drain_cycles_derivation():
     assert drain_cycles("25g") == DRAIN_CYCLES_25G == 595
-    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1378
+    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1448
+
+
+def test_last_row_bounds_25g_and_payload_bounds_10g():
+    assert payload_cycles("25g") == 580 < last_row_cycles("25g") == 595
+    assert last_row_cycles("10g") == 1378 < payload_cycles("10g") == 1448
+
+
+@pytest.mark.parametrize("rate", ["25g", "10g"])
+def test_grants_a_load_apart_keep_up_with_a_slow_mac(rate):
+    load = {"25g": DRAIN_CYCLES_25G, "10g": DRAIN_CYCLES_10G}[rate]
+    assert load >= MAC_WORDS_PER_PAYLOAD * MAC_PERIOD_NS[rate] * 1.01
 
 
 def test_issue_spacing_is_below_codeword_period():
