@@ -43,7 +43,7 @@ by their ``+test=`` argument.
        payload are still unread, and idles land inside a payload.
      - medium
      - Follows from R2: grants of a channel are at least 595 cycles apart at
-       25G (1,378 at 10G), inside the codeword periods of 664 and 1,660 ns.
+       25G (1,448 at 10G), inside the codeword periods of 664 and 1,660 ns.
      - ``sustained`` and ``mixed``: payload buffer assertion, MAC streams
        against the model
    * - R4
@@ -132,11 +132,13 @@ by their ``+test=`` argument.
        before the last rows of the previous one were read, and its writes
        held those reads off, so idles fell inside the payload.
      - high
-     - The load is 72 cycles for writing, checking and releasing a payload,
-       plus the MAC time of all but ``FIFO_DEPTH`` of its 113 words, 1% slow:
-       595 cycles at 25G and 1,378 at 10G.
-     - ``sustained``, ``backpressure`` and ``latency_max``: payload buffer
-       assertion and idle-fill assertion
+     - The load covers 72 cycles for writing, checking and releasing a
+       payload, plus the MAC time of all but ``FIFO_DEPTH`` of its 113 words,
+       and at least the MAC time of a whole payload, both 1% slow: 595 cycles
+       at 25G and 1,448 at 10G.
+     - ``sustained``, ``backpressure`` and ``latency_max``, and at 10G
+       ``drain_flush`` and ``drain_stall``: payload buffer assertion and
+       idle-fill assertion
    * - S8
      - The return path counted beats from ``dec_rx_sof`` and never read
        ``dec_rx_eof``. A decoder that returned 66 or 68 beats, a

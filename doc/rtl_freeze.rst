@@ -45,6 +45,14 @@ commit            change and reason
                   way that the specification did not state (review row S8,
                   bench run ``malformed``). The top has 32,576 cells after
                   synthesis with this change.
+``2452684``       The shadow load is the longer of a payload's MAC time and
+                  the span from its landing until its last row is read, so
+                  ``DRAIN_CYCLES_10G`` is 1,448 and ``DRAIN_CYCLES_25G`` stays
+                  595 (Shadow fill in the specification). With 1,378 at 10G,
+                  grants one load apart after a flush, a decoder stall or a
+                  late grant let a payload land on unread rows of the one
+                  before (bench runs ``drain_flush`` and ``drain_stall``,
+                  which fail without the change).
 ================  ============================================================
 
 The slice's outline changed after the freeze as well, from the core sizing

@@ -178,10 +178,21 @@ A payload occupies the SRAM from its landing until its last row has been read.
 The 57 row writes take at least 57 cycles, and up to 64 when the codeword's
 read paused for pair writes, and the CRC is known a few cycles later. Only then
 is the payload released to the reader. The reader keeps the egress FIFO full,
-so its last row leaves the SRAM once the MAC has taken all but ``FIFO_DEPTH``
-of the 113 words. The egress FIFO is empty at the release, because the
-previous payload's last words left the SRAM before this landing and drain
-during the 57 writes.
+so the last row leaves the SRAM once the MAC has taken all but ``FIFO_DEPTH``
+of the 113 words, provided that the MAC starts on the payload when it is
+released.
+
+The MAC is free then if the payload before it was released at least one
+payload's MAC time earlier. A payload takes 224 MAC cycles, four MAC words for
+each of its 56 blocks. The reinserter takes the header and the first word of
+the next payload during the last block of the one before, so payloads that
+wait in the egress FIFO follow each other without an idle word. Grants at
+least one payload's MAC time apart therefore never let the MAC fall behind,
+however many codewords wait after a late grant, a decoder stall or a flush.
+Grants closer than that let the MAC fall a little further behind with every
+payload, until a payload lands on rows that have not been read.
+
+The shadow load is the longer of these two spans:
 
 =====================================================  ===============  ===============
 figure                                                 25G              10G
@@ -189,13 +200,17 @@ figure                                                 25G              10G
 write, CRC and release, with crossing latency          72 cycles        72 cycles
 MAC time of one 128-bit word (two MAC words)           5.12 ns          12.80 ns
 (113 - 12) words, 1% slow                              523 ns           1,306 ns
-shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           595 cycles       1,378 cycles
+last row read, from the landing                        595 cycles       1,378 cycles
+payload time at the MAC (224 words), 1% slow           580 ns           1,448 ns
+shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           595 cycles       1,448 cycles
 codeword period                                        664.05 ns        1,660.12 ns
-catch-up per codeword                                  69 ns            282 ns
+catch-up per codeword                                  69 ns            212 ns
 =====================================================  ===============  ===============
 
-The loads follow from ``FIFO_DEPTH`` in ``rtl/rxpcs_pkg.sv`` and are given
-for the depth of 12 that the first synthesis set. The 1% covers the MAC clock's tolerance, so the shadow runs a
+The loads follow from ``FIFO_DEPTH`` and the clock periods in
+``rtl/rxpcs_pkg.sv`` and are given for the depth of 12 that the first
+synthesis set. At 25G the last row sets the load, and at 10G the payload's MAC
+time does. The 1% covers the MAC clock's tolerance, so the shadow runs a
 little slower than the real drain and never under-counts. Because the minimum
 issue spacing is shorter than the codeword period, a channel that was granted
 late catches up within a few codewords, and the third slot of the codeword
@@ -210,8 +225,9 @@ on rows that have not been read.
 With these loads a payload lands only after the previous one has left the
 SRAM, so the reads of one payload are never held off by the writes of the
 next, and idle words fall only between payloads. The payload buffer asserts
-that no row is written while rows of the previous payload are unread, and the
-sustained, backpressure and latency runs exercise it.
+that no row is written while rows of the previous payload are unread. The
+sustained, backpressure and latency runs exercise it, and at 10G the two drain
+runs, whose payloads follow each other one load apart.
 
 In-flight count and flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -637,6 +653,10 @@ run                 what it checks
                     channel
 ``latency_max``     decoder latency of 8,000 cycles, bursts on one channel
                     while the others go idle
+``drain_flush``     a 10G channel's MAC reset released with three codewords
+                    waiting in its codeword buffer
+``drain_stall``     ``dec_tx_ready`` low once for 2 to 5 us under full load,
+                    with four channels at 10G
 ``rate_switch``     one channel from 25G to 10G and back under traffic, with a
                     codeword inside the decoder, while the other seven pass
                     traffic without error

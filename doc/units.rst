@@ -246,7 +246,7 @@ Top units
   ``MAX_IN_FLIGHT`` codewords in the decoder. Per channel it keeps:
 
   * the shadow, loaded at a grant with ``DRAIN_CYCLES_25G`` (595) or
-    ``DRAIN_CYCLES_10G`` (1,378) for the channel's rate, and counted down by
+    ``DRAIN_CYCLES_10G`` (1,448) for the channel's rate, and counted down by
     one in every cycle in which the registered ``dec_tx_ready`` is high;
   * the in-flight count, plus one at a grant and minus one at each returned
     ``dec_rx_sof`` of that channel;

@@ -167,6 +167,7 @@ in [tools/README.rst](tools/README.rst).
 | `make mutant-proofs` | the equivalence proofs of mutants that no test can catch, each with a control that must fail (`tb/README.rst`) |
 | `make flush-mutants`, `make flush-mutants-return` | the FIFO flush mutants of the top, each in a copy of the RTL, against the reset phases of `reset_line`, `reset_core` and `reset_cfg`; 107 must be caught and the listed survivors 28, 98 and 103 must survive |
 | `make reset-corner-misses` | the `reset_mac_counts` run, which passes only when it fails for the listed miss of the payloads cut by a MAC reset ([doc/release_1.2.rst](doc/release_1.2.rst)) |
+| `make drain-10g` | the `drain_flush` and `drain_stall` runs, in which a 10G channel's payloads follow each other one shadow load apart after a MAC reset and after a decoder stall (Top testbench, Catch-up grants at 10G) |
 | `make bench-asserts` | `latency_max` with every assertion on, where only the ingress FIFO of slice 0 may fire, and only in the slow `clk_core` |
 | `make rate-switch-sdf` | the rate switch on the routed slice with its slow and fast delays |
 | `make early LEVEL=...` | the sign-off command's early constraint checks |
