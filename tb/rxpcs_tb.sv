@@ -3423,8 +3423,8 @@ module rxpcs_tb;
 
   // Stall the decoder port under full load with four channels at 10G
   // dec_tx_ready goes low once, long enough for every channel to fill its codeword buffer, so that
-  // codewords may be dropped there from then on. Afterwards each 10G channel catches up with grants one
-  // shadow load apart for several codewords in a row.
+  // codewords may be dropped there from then on. Afterwards each 10G channel catches up with grants as
+  // close as one shadow load apart for several codewords in a row.
   task automatic test_drain_stall();
     int stall_ns;
     int first[CHANNELS];
