@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g
 .PHONY: rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
 .PHONY: eco-unit eco-mutants
@@ -35,6 +35,10 @@ reset-mac-counts:
 # THRESHOLD kept through line resets and rate switches, a run outside sign-off's list of twelve
 threshold-reset:
 	BENCH_BUILD=$(TEST_BUILD)/threshold_reset tests/bench.sh threshold_reset
+
+# Catch-up grants of a channel at 10G, after a MAC reset and after a decoder stall
+drain-10g:
+	BENCH_BUILD=$(TEST_BUILD)/drain_10g tests/bench.sh drain_flush drain_stall
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
