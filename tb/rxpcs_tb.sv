@@ -3347,6 +3347,325 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Line release probes
+  // A probe run resets every line at one clk_core phase of the pin clock and prints a PROBE line for
+  // each channel. Pin edge 1 is the first rising edge of the channel's pin clock (clk_l25 or clk_l10)
+  // after rst_line_n rises, and a delimiter begins at the pin edge that samples the word holding its
+  // first bit. Both probes leave the MAC streams unchecked, since only the ingress side is measured.
+  localparam real PROBE_PHASE_TOLERANCE_NS = 0.005;
+  localparam int PROBE_LEAD_NS = 80;
+  localparam int PROBE_LINE_RESET_NS = 50;
+
+  bit probe_10g = 1'b0;
+  real probe_period_ns = L25_PERIOD_NS;
+
+  // Read a list of one value for each channel, or one value for all of them
+  function automatic void probe_list(string name, int fallback, output int values[CHANNELS]);
+    string text;
+    string item;
+    int count;
+    int start;
+
+    values = '{default: fallback};
+    if (!$value$plusargs({name, "=%s"}, text)) begin
+      return;
+    end
+    count = 0;
+    start = 0;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text[k] == ",") begin
+        if (count < CHANNELS) begin
+          item = text.substr(start, k - 1);
+          if (item.len() > 1 && item[0] == "-") begin
+            item = item.substr(1, item.len() - 1);
+            values[count] = -item.atoi();
+          end else begin
+            values[count] = item.atoi();
+          end
+        end
+        count++;
+        start = k + 1;
+      end
+    end
+    if (count == 1) begin
+      values = '{default: values[0]};
+    end else if (count != CHANNELS) begin
+      fail($sformatf("+%s takes 1 or %0d values, got %0d", name, CHANNELS, count));
+    end
+  endfunction
+
+  function automatic real core_phase(realtime at);
+    real value;
+
+    value = at - core_period_ns / 2.0;
+    return value - core_period_ns * $floor(value / core_period_ns);
+  endfunction
+
+  // Bring every channel up at the probe's rate with the codeword checks relaxed
+  task automatic probe_bring_up();
+    int rate;
+
+    if (!$value$plusargs("rate=%d", rate)) begin
+      rate = 25;
+    end
+    if (rate != 25 && rate != 10) begin
+      fail($sformatf("+rate=%0d: the rate is 25 or 10", rate));
+    end
+    probe_10g = rate == 10;
+    probe_period_ns = probe_10g ? L10_PERIOD_NS : L25_PERIOD_NS;
+    for (int c = 0; c < CHANNELS; c++) begin
+      line_rate_10g[c] = probe_10g;
+    end
+    bring_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      ingress_skip_ok[c] = 1'b1;
+      mac_state[c] = MAC_OFF;
+    end
+    #(100);
+  endtask
+
+  // Wait for the pin edge whose edge lead periods later has the given clk_core phase
+  task automatic probe_edge(real phase, int lead, output realtime edge_time);
+    real difference;
+
+    forever begin
+      if (probe_10g) begin
+        @(posedge clk_l10);
+      end else begin
+        @(posedge clk_l25);
+      end
+      difference = core_phase($realtime + lead * probe_period_ns) - phase;
+      difference -= core_period_ns * $floor(difference / core_period_ns + 0.5);
+      if (difference > -PROBE_PHASE_TOLERANCE_NS && difference < PROBE_PHASE_TOLERANCE_NS) begin
+        break;
+      end
+    end
+    edge_time = $realtime;
+  endtask
+
+  // Number of the first pin edge after a time, counted from pin edge 1 at first_edge
+  function automatic int pin_edge_after(realtime first_edge, realtime at);
+    return $rtoi($floor((at - first_edge) / probe_period_ns)) + 2;
+  endfunction
+
+  // Number of the pin edge that samples the word taken at a falling edge
+  function automatic int pin_edge_of(realtime first_edge, realtime taken);
+    return $rtoi($floor((taken + probe_period_ns / 2.0 - first_edge) / probe_period_ns + 0.5)) + 1;
+  endfunction
+
+  // Queue each channel's burst at its own time, earliest first
+  task automatic probe_send(realtime push_at[CHANNELS], int offset[CHANNELS], int count);
+    bit sent_already[CHANNELS];
+    int next;
+
+    sent_already = '{default: 0};
+    repeat (CHANNELS) begin
+      next = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!sent_already[c] && (next < 0 || push_at[c] < push_at[next])) begin
+          next = c;
+        end
+      end
+      if (push_at[next] > $realtime) begin
+        #(push_at[next] - $realtime);
+      end
+      send_burst(next, count, offset[next], 0, 0, 1);
+      sent_already[next] = 1'b1;
+    end
+  endtask
+
+  function automatic bit probe_received(int c, codeword cw);
+    foreach (ingress_expected[c][k]) begin
+      if (ingress_expected[c][k] == cw) begin
+        return 1'b0;
+      end
+    end
+    return cw.fate == RECEIVED;
+  endfunction
+
+  // Release rst_line_n, and rst_core_n core_ns after it, with a start delimiter at pin edge N
+  // Plusargs: +rate=25|10, +phase=P (clk_core phase of pin edge 1 in ns), +release=F (the line release
+  // F line periods before pin edge 1), +core_ns=T (with it a core reset too), +n=N and +offset=O (a
+  // value for all channels or a list of eight), +n_from_later (N counted from the first pin edge
+  // after the later release instead), +codewords=K (codewords a burst).
+  task automatic test_probe_line_release();
+    int n[CHANNELS];
+    int n_given[CHANNELS];
+    int offset[CHANNELS];
+    realtime push_at[CHANNELS];
+    codeword bursts[CHANNELS][$];
+    counters_t counters;
+    real phase;
+    real release_fraction;
+    real core_ns;
+    bit core;
+    int count;
+    int lead;
+    int core_edge;
+    int later_edge;
+    realtime edge_time;
+    realtime first_edge;
+    realtime line_at;
+    realtime core_at;
+    string edges;
+    string fates;
+    string core_text;
+    string n_from;
+
+    probe_list("n", 8, n_given);
+    probe_list("offset", 0, offset);
+    if (!$value$plusargs("phase=%f", phase)) begin
+      phase = 0.0;
+    end
+    if (!$value$plusargs("release=%f", release_fraction)) begin
+      release_fraction = 0.5;
+    end
+    core = $value$plusargs("core_ns=%f", core_ns);
+    count = codewords_per_burst > 0 ? codewords_per_burst : 1;
+    probe_bring_up();
+
+    // Place both resets and every burst from one pin edge at the phase
+    lead = $rtoi($ceil((PROBE_LEAD_NS + (core && core_ns < 0.0 ? -core_ns : 0.0)) / probe_period_ns));
+    probe_edge(phase, lead, edge_time);
+    first_edge = edge_time + lead * probe_period_ns;
+    line_at = first_edge - release_fraction * probe_period_ns;
+    core_at = line_at + (core ? core_ns : 0.0);
+    core_edge = core ? pin_edge_after(first_edge, core_at) : 0;
+    later_edge = core_edge > 1 ? core_edge : 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      n[c] = $test$plusargs("n_from_later") ? n_given[c] + later_edge - 1 : n_given[c];
+      push_at[c] = first_edge + (n[c] - 2.75) * probe_period_ns;
+      if (push_at[c] < edge_time) begin
+        fail($sformatf("ch%0d: +n=%0d comes before the resets", c, n[c]));
+      end
+    end
+    fork
+      begin
+        #(0.25 * probe_period_ns);
+        for (int c = 0; c < CHANNELS; c++) begin
+          rst_line_n[c] = 1'b0;
+          cut_line(c);
+        end
+        #(line_at - $realtime);
+        rst_line_n = '1;
+      end
+      if (core) begin
+        #(0.25 * probe_period_ns);
+        rst_core_n = 1'b0;
+        #(core_at - $realtime);
+        rst_core_n = 1'b1;
+      end
+      probe_send(push_at, offset, count);
+    join
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = sent[c].size() - count; k < sent[c].size(); k++) begin
+        bursts[c].push_back(sent[c][k]);
+      end
+    end
+    wait_drained();
+
+    // Report each channel's burst, with the pin edges of its codewords counted from pin edge 1
+    core_text = core ? $sformatf("%0.3f", core_ns) : "none";
+    n_from = $test$plusargs("n_from_later") ? "later" : "line";
+    for (int c = 0; c < CHANNELS; c++) begin
+      read_counters(c, counters);
+      edges = "";
+      fates = "";
+      foreach (bursts[c][k]) begin
+        if (k > 0) begin
+          edges = {edges, ","};
+        end
+        edges = {edges, $sformatf("%0d", pin_edge_of(first_edge, bursts[c][k].line_start))};
+        fates = {fates, probe_received(c, bursts[c][k]) ? "R" : "L"};
+      end
+      if (pin_edge_of(first_edge, bursts[c][0].line_start) != n[c] + 2) begin
+        fail($sformatf("ch%0d: first codeword at pin edge %s, expected %0d", c, edges, n[c] + 2));
+      end
+      $display("PROBE line_release rate=%0d phase=%0.3f edge_phase=%0.4f release=%0.3f core_ns=%s n_from=%s ch=%0d n=%0d offset=%0d fates=%s edges=%s core_edge=%0d later_edge=%0d delimiters=%0d burst_ends=%0d codewords=%0d cw_dropped=%0d",
+               probe_10g ? 10 : 25, phase, core_phase(first_edge), release_fraction, core_text, n_from, c, n[c],
+               offset[c], fates, edges, core_edge, later_edge, counters.delimiters, counters.burst_ends,
+               counters.codewords, counters.cw_dropped);
+    end
+  endtask
+
+  // Assert rst_line_n a gap after a start or end delimiter
+  // Plusargs: +rate=25|10, +phase=P (clk_core phase of pin edge D, which samples the delimiter's last
+  // bit), +gap=G and +at=F (the assertion G + F line periods after pin edge D, F between 0 and 1),
+  // +kind=0|1 (start or end delimiter) and +offset=O, each a value for all channels or a list of eight.
+  localparam int PROBE_EVENT_LEAD = 545;
+
+  task automatic test_probe_line_events();
+    int kind[CHANNELS];
+    int offset[CHANNELS];
+    realtime push_at[CHANNELS];
+    counters_t counters;
+    real phase;
+    real at_fraction;
+    int gap;
+    int words_before;
+    int counted;
+    int placed;
+    string kind_name;
+    codeword cw;
+    realtime edge_time;
+    realtime last_edge;
+    realtime assert_at;
+
+    probe_list("kind", 0, kind);
+    probe_list("offset", 0, offset);
+    if (!$value$plusargs("phase=%f", phase)) begin
+      phase = 0.0;
+    end
+    if (!$value$plusargs("gap=%d", gap)) begin
+      gap = 8;
+    end
+    if (!$value$plusargs("at=%f", at_fraction)) begin
+      at_fraction = 0.5;
+    end
+    probe_bring_up();
+
+    // Put each delimiter's last bit on pin edge D, after one word of preamble
+    probe_edge(phase, PROBE_EVENT_LEAD, edge_time);
+    last_edge = edge_time + PROBE_EVENT_LEAD * probe_period_ns;
+    assert_at = last_edge + (gap + at_fraction) * probe_period_ns;
+    for (int c = 0; c < CHANNELS; c++) begin
+      words_before = (offset[c] + 63) / SERDES_WIDTH + (kind[c] != 0 ? (64 + CODEWORD_BITS + offset[c]) / SERDES_WIDTH : 0);
+      push_at[c] = last_edge - (words_before + 1.75) * probe_period_ns;
+    end
+    fork
+      probe_send(push_at, offset, 1);
+      begin
+        #(assert_at - $realtime);
+        for (int c = 0; c < CHANNELS; c++) begin
+          rst_line_n[c] = 1'b0;
+          cut_line(c);
+        end
+        #(PROBE_LINE_RESET_NS);
+        rst_line_n = '1;
+      end
+    join
+    wait_drained();
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      // A cut before the codeword's first word leaves its start untimed.
+      cw = sent[c][sent[c].size() - 1];
+      placed = kind[c] != 0 ? pin_edge_of(last_edge, cw.line_end) + (offset[c] + 63) / SERDES_WIDTH
+                            : pin_edge_of(last_edge, cw.line_start) - 2 + (offset[c] + 63) / SERDES_WIDTH;
+      if (placed != 1 && (kind[c] != 0 || cw.line_start >= 0.0)) begin
+        fail($sformatf("ch%0d: delimiter's last bit at pin edge %0d of D", c, placed));
+      end
+      read_counters(c, counters);
+      counted = kind[c] != 0 ? counters.burst_ends : counters.delimiters;
+      kind_name = kind[c] != 0 ? "end" : "start";
+      if (kind[c] != 0 && counters.delimiters != 1) begin
+        fail($sformatf("ch%0d: DELIMITERS %0d for the burst before the end delimiter", c, counters.delimiters));
+      end
+      $display("PROBE line_events rate=%0d phase=%0.3f edge_phase=%0.4f at=%0.3f gap=%0d ch=%0d kind=%s offset=%0d counted=%0d delimiters=%0d burst_ends=%0d codewords=%0d cw_dropped=%0d",
+               probe_10g ? 10 : 25, phase, core_phase(last_edge), at_fraction, gap, c, kind_name,
+               offset[c], counted, counters.delimiters, counters.burst_ends, counters.codewords, counters.cw_dropped);
+    end
+  endtask
+
   // Select and run the test
 
   realtime watchdog_ns = 0.0;
@@ -3387,6 +3706,8 @@ module rxpcs_tb;
       "golden": test_golden();
       "malformed": test_malformed();
       "saturate": test_saturate();
+      "probe_line_release": test_probe_line_release();
+      "probe_line_events": test_probe_line_events();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
