@@ -3,7 +3,7 @@
 TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-corner-misses rate-switch rate-switch-sdf
-.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
+.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures
 .PHONY: eco-unit eco-unit-release-1-0 eco-bench-release-1-0 eco-mutants
 
 unit-line:
@@ -30,6 +30,11 @@ bench-asserts:
 # Cut payloads with MAC resets, which must fail on the frozen RTL for the listed RET_DROPPED miss alone
 reset-corner-misses:
 	BENCH_BUILD=$(TEST_BUILD)/reset_corner_misses tests/reset_corner_misses.sh
+
+# Sweep the clk_core phase for the start delimiters found after a line release and the events lost at a
+# line reset
+line-release-figures:
+	PROBE_BUILD=$(TEST_BUILD)/line_release PROBE_JOBS=$(THREADS) tests/probes/line_release.sh $(LINE_RELEASE_SWEEPS)
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
