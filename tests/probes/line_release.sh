@@ -153,11 +153,12 @@ while IFS= read -r plusargs; do
   status=$(cat "$logs/$index.rc" 2> /dev/null || echo none)
   lines=$(grep -c '^PROBE ' "$log")
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$status" != 0 ] || [ "$lines" -ne 8 ] || [ "$last" != "BENCH PASS" ]; then
+  if [ "$status" != 0 ] || [ "$lines" -ne 8 ] || [ "$last" != "BENCH PASS" ] \
+      || grep -q -e 'BENCH FAIL' -e '%Error' "$log"; then
     failed=$(( failed + 1 ))
     if [ "$failed" -le 10 ]; then
       echo "line release: run $index ($plusargs): exit $status, $lines result lines, last line: ${last:-none}"
-      grep -m 3 '^ERROR' "$log" | sed 's/^/    /'
+      grep -m 3 -e '^ERROR' -e '%Error' "$log" | sed 's/^/    /'
     fi
     continue
   fi
