@@ -4,7 +4,7 @@ TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g
 .PHONY: rate-switch rate-switch-sdf
-.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return
+.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures
 .PHONY: eco-unit eco-mutants
 
 unit-line:
@@ -39,6 +39,11 @@ threshold-reset:
 # Catch-up grants of a channel at 10G, after a MAC reset and after a decoder stall
 drain-10g:
 	BENCH_BUILD=$(TEST_BUILD)/drain_10g tests/bench.sh drain_flush drain_stall
+
+# Sweep the clk_core phase for the start delimiters found after a line release and the events lost at a
+# line reset
+line-release-figures:
+	PROBE_BUILD=$(TEST_BUILD)/line_release PROBE_JOBS=$(THREADS) tests/probes/line_release.sh $(LINE_RELEASE_SWEEPS)
 
 # Prove the surviving mutants equivalent, each beside its negative control
 mutant-proofs:
