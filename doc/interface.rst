@@ -385,8 +385,13 @@ cycle is named by the edge that ends it. C1 is the first rising edge of
 ``clk_core`` after the reset's assertion or release at its pin, C2 the next,
 and so on. L and M count the edges of the channel's line clock
 (``clk_l25`` or ``clk_l10``) and MAC clock (``clk_m25`` or ``clk_m10``) in
-the same way, as they run inside the slice. The figures are those of the
-RTL, where every two-flop synchronizer takes exactly two edges. In the cells a
+the same way, as they run inside the slice. P counts the rising edges of the
+channel's pin clock at the block's port, from P1, the first after the
+release. A delimiter or codeword begins at the P edge that samples the
+``serdes_rxd`` word holding its first bit, and ends at the one that samples
+its last bit. The P figures come from ``make line-release-figures``, which
+sweeps the phase of ``clk_core`` against the pin clock. The figures are those
+of the RTL, where every two-flop synchronizer takes exactly two edges. In the cells a
 synchronizer can take one edge more, so you must allow one more edge for
 each crossing that a figure passes.
 
@@ -427,9 +432,14 @@ cycle in which it sees the flush until the flush has ended.
        stored before are sent whole. After the release the line clock
        restarts within three edges of its pin clock, the FIFO
        flushes, and ``line_ready`` rises at C9 at 25G. A start delimiter that
-       begins four line cycles after the release or later is found.
+       begins at P6 or later is found (P4 at 10G). At 25G one that begins at
+       P5 is found at some phases of ``clk_core`` only, and one that begins
+       earlier is never found, as at 10G one that begins before P4.
      - Not affected.
-     - CW_DROPPED at C5, for the partial codeword only.
+     - CW_DROPPED at C5, for the partial codeword only. A delimiter that ends
+       less than 8 pin clock cycles before the assertion (7 at 10G) can be
+       left out of DELIMITERS, and an end delimiter that ends less than 10
+       cycles before it (9 at 10G) out of BURST_ENDS.
    * - ``rst_mac_n[c]`` alone
      - Not affected. Codewords wait in the codeword buffer while the channel
        flushes. When all three slots are full, the next codeword is dropped
@@ -551,20 +561,22 @@ cycle in which it sees the flush until the flush has ended.
        buffer and the counters. A burst that starts between the two
        releases loses every codeword whose word 2 the aligner offers before
        the write side leaves the core reset's flush, at the fourth line edge
-       after C3 of the core release. Those codewords count nowhere. The first
-       codeword whose first bit reaches ``serdes_rxd`` after both releases is
-       received. At 25G, with the burst's start delimiter four line cycles
-       after the line release, its first codeword is received when
-       ``rst_core_n`` rises up to 12 ns after ``rst_line_n`` and lost when it
-       rises 15 ns or more after it.
+       after C3 of the core release. Those codewords count nowhere. Counted
+       from the core release, the first codeword that begins at P7 or later
+       is received (P5 at 10G), and with ``rst_core_n`` rising 6 ns or more
+       after ``rst_line_n`` (14 ns at 10G), every codeword that begins after
+       the core release is. A burst whose start delimiter begins at P6 of the
+       line release (P4 at 10G) keeps its first codeword when ``rst_core_n``
+       rises up to 13.5 ns after ``rst_line_n`` (32 ns at 10G) and loses it
+       when it rises 15 ns or more after it (34 ns at 10G).
      - As for the core reset alone.
      - Nothing counted before C1 of the core reset remains.
    * - ``rst_core_n`` released before ``rst_line_n[c]``
      - The core reset cuts as alone. The line reset cuts nothing more, since
        ``line_ready`` is already low and the codeword buffer is cleared. The
        aligner offers no word before the write side has left its flush, so
-       the first burst that starts four line cycles after the line release
-       or later is received whole.
+       a burst whose start delimiter begins at P6 of the line release or
+       later (P4 at 10G) is received whole, as after a line reset alone.
      - As for the core reset alone.
      - Nothing from the cut. Counting restarts at the core release.
 
