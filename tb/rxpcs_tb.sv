@@ -3648,6 +3648,8 @@ module rxpcs_tb;
     send_burst(4, 1, 25, 4, 4);
     note("channel 4 enabled again at THRESHOLD 4, a start delimiter with 6 errors not found and one with 4 found");
     finish_checks();
+  endtask
+
   // Count the codewords left at the end as dropped at the buffer
   // They found no free slot, and with no later codeword of the channel no grant shows them skipped.
   function automatic void drop_waiting(int c);
