@@ -37,18 +37,37 @@ package rxpcs_pkg;
   localparam int MAC_SLOW_PS_25G = (2560 * 101 + 99) / 100;
   localparam int MAC_SLOW_PS_10G = (6400 * 101 + 99) / 100;
 
-  // Shadow load in core cycles, the longer of two spans. Grants one payload's MAC time apart (four MAC
-  // words a block) keep the MAC from falling behind. A payload's last row then leaves the SRAM within
-  // 72 cycles to write, check and release it and the MAC time of the 113 - FIFO_DEPTH words, two MAC
-  // words each, that the egress FIFO cannot take.
+  // Shadow load in core cycles, the longer of two spans less the two cycles from a grant to its
+  // shadow load. Grants one payload's MAC time apart (four MAC words a block) keep the MAC from
+  // falling behind. The last row span runs from a payload's landing to the end of the SRAM's last
+  // read of it, on the reader's side with the egress FIFO full.
+  localparam int GRANT_CYCLES = 2;
   localparam int PAYLOAD_PS_25G = 4 * BLOCKS * MAC_SLOW_PS_25G;
   localparam int PAYLOAD_PS_10G = 4 * BLOCKS * MAC_SLOW_PS_10G;
-  localparam int LAST_ROW_PS_25G = 72 * CORE_PERIOD_PS + (PAYLOAD_WORDS - FIFO_DEPTH) * 2 * MAC_SLOW_PS_25G;
-  localparam int LAST_ROW_PS_10G = 72 * CORE_PERIOD_PS + (PAYLOAD_WORDS - FIFO_DEPTH) * 2 * MAC_SLOW_PS_10G;
+
+  // landing to release: rows after the first, reads paused for pair writes, CRC and release
+  localparam int READ_PAUSES = 7;
+  localparam int RELEASE_CYCLES = PAYLOAD_ROWS - 1 + READ_PAUSES + 2;
+
+  // release to the FIFO write pointer: row register, SRAM, output, north-edge and pointer registers
+  localparam int EGRESS_WRITE_CYCLES = 5;
+
+  // Pointer into the MAC domain: first capture, second flop and empty flag. Then two MAC cycles for
+  // each word after the header, up to the one that frees room for the last word.
+  localparam int EGRESS_SYNC_MAC_CYCLES = 3;
+  localparam int FREED_WORD_MAC_CYCLES = 2 * (PAYLOAD_WORDS - 1 - FIFO_DEPTH);
+
+  // pointer back into the core: first capture, second flop, ready register and the last row's read
+  localparam int LAST_READ_CYCLES = 4;
+
+  localparam int LAST_ROW_CORE_CYCLES = RELEASE_CYCLES + EGRESS_WRITE_CYCLES + LAST_READ_CYCLES;
+  localparam int LAST_ROW_MAC_CYCLES = EGRESS_SYNC_MAC_CYCLES + FREED_WORD_MAC_CYCLES;
+  localparam int LAST_ROW_PS_25G = LAST_ROW_CORE_CYCLES * CORE_PERIOD_PS + LAST_ROW_MAC_CYCLES * MAC_SLOW_PS_25G;
+  localparam int LAST_ROW_PS_10G = LAST_ROW_CORE_CYCLES * CORE_PERIOD_PS + LAST_ROW_MAC_CYCLES * MAC_SLOW_PS_10G;
   localparam int DRAIN_PS_25G = PAYLOAD_PS_25G > LAST_ROW_PS_25G ? PAYLOAD_PS_25G : LAST_ROW_PS_25G;
   localparam int DRAIN_PS_10G = PAYLOAD_PS_10G > LAST_ROW_PS_10G ? PAYLOAD_PS_10G : LAST_ROW_PS_10G;
-  localparam int DRAIN_CYCLES_25G = (DRAIN_PS_25G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS;
-  localparam int DRAIN_CYCLES_10G = (DRAIN_PS_10G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS;
+  localparam int DRAIN_CYCLES_25G = (DRAIN_PS_25G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS - GRANT_CYCLES;
+  localparam int DRAIN_CYCLES_10G = (DRAIN_PS_10G + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS - GRANT_CYCLES;
   localparam int MAX_IN_FLIGHT = 15;
 
   // XGMII characters

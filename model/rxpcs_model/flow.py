@@ -14,9 +14,16 @@ from .constants import (
 )
 
 DRAIN_MARGIN_PER_MILLE = 1010
-RELEASE_CYCLES = 72
 MAC_WORDS_PER_WORD = 2
 PAYLOAD_WORDS = 113
+
+# Last row span, as counted in the RTL package
+GRANT_CYCLES = 2
+READ_PAUSES = 7
+RELEASE_CYCLES = PAYLOAD_ROWS - 1 + READ_PAUSES + 2
+EGRESS_WRITE_CYCLES = 5
+EGRESS_SYNC_MAC_CYCLES = 3
+LAST_READ_CYCLES = 4
 
 
 def slow_mac_period_ps(rate):
@@ -28,15 +35,20 @@ def payload_cycles(rate):
     return -(-MAC_WORDS_PER_PAYLOAD * slow_mac_period_ps(rate) // 1000)
 
 
+def last_row_ps(rate, fifo_depth=FIFO_DEPTH):
+    """From the landing to the end of the last row's read, with the MAC 1% slow."""
+    core_cycles = RELEASE_CYCLES + EGRESS_WRITE_CYCLES + LAST_READ_CYCLES
+    mac_cycles = EGRESS_SYNC_MAC_CYCLES + MAC_WORDS_PER_WORD * (PAYLOAD_WORDS - 1 - fifo_depth)
+    return core_cycles * 1000 + mac_cycles * slow_mac_period_ps(rate)
+
+
 def last_row_cycles(rate, fifo_depth=FIFO_DEPTH):
-    """Write, check and release, then the SRAM's last row read, 1% slow."""
-    words_ps = (PAYLOAD_WORDS - fifo_depth) * MAC_WORDS_PER_WORD * slow_mac_period_ps(rate)
-    return RELEASE_CYCLES + -(-words_ps // 1000)
+    return -(-last_row_ps(rate, fifo_depth) // 1000)
 
 
 def drain_cycles(rate, fifo_depth=FIFO_DEPTH):
-    """Shadow load: the longer of a payload at the MAC and its last row read."""
-    return max(payload_cycles(rate), last_row_cycles(rate, fifo_depth))
+    """Shadow load: the longer span, less the cycles from a grant to its shadow load."""
+    return max(payload_cycles(rate), last_row_cycles(rate, fifo_depth)) - GRANT_CYCLES
 
 
 def codeword_period_ns(rate):

@@ -5,7 +5,7 @@ from pathlib import Path
 
 import pytest
 
-from rxpcs_model import constants, registers
+from rxpcs_model import constants, flow, registers
 
 PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "rxpcs_pkg.sv"
 
@@ -48,10 +48,20 @@ NAMES = (
     "XGMII_TERMINATE", "XGMII_ERROR", "XGMII_SEQUENCE", "THRESHOLD_RESET",
 )
 
+FLOW_TERMS = (
+    "GRANT_CYCLES", "READ_PAUSES", "RELEASE_CYCLES", "EGRESS_WRITE_CYCLES", "EGRESS_SYNC_MAC_CYCLES",
+    "LAST_READ_CYCLES",
+)
+
 
 @pytest.mark.parametrize("name", NAMES)
 def test_model_matches_package(package, name):
     assert getattr(constants, name) == package[name]
+
+
+@pytest.mark.parametrize("name", FLOW_TERMS)
+def test_last_row_terms_match_package(package, name):
+    assert getattr(flow, name) == package[name]
 
 
 def test_register_map_matches_package(package):

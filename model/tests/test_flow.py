@@ -3,30 +3,43 @@
 import pytest
 
 from rxpcs_model.constants import DRAIN_CYCLES_10G, DRAIN_CYCLES_25G, MAC_PERIOD_NS, MAC_WORDS_PER_PAYLOAD
-from rxpcs_model.flow import ChannelFlow, codeword_period_ns, drain_cycles, last_row_cycles, payload_cycles
+from rxpcs_model.flow import (
+    GRANT_CYCLES,
+    ChannelFlow,
+    codeword_period_ns,
+    drain_cycles,
+    last_row_cycles,
+    last_row_ps,
+    payload_cycles,
+)
 from rxpcs_model.gray import gray_sequence, single_bit_steps
 from rxpcs_model.receiver import DecoderModel
 
 
 def test_drain_cycles_derivation():
-    assert drain_cycles("25g") == DRAIN_CYCLES_25G == 595
-    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1448
+    assert drain_cycles("25g") == DRAIN_CYCLES_25G == 597
+    assert drain_cycles("10g") == DRAIN_CYCLES_10G == 1446
 
 
 def test_last_row_bounds_25g_and_payload_bounds_10g():
-    assert payload_cycles("25g") == 580 < last_row_cycles("25g") == 595
-    assert last_row_cycles("10g") == 1378 < payload_cycles("10g") == 1448
+    assert payload_cycles("25g") == 580 < last_row_cycles("25g") == 599
+    assert last_row_cycles("10g") == 1387 < payload_cycles("10g") == 1448
+
+
+def test_last_row_span_is_74_core_and_203_mac_cycles():
+    assert last_row_ps("25g") == 74 * 1000 + 203 * 2586
+    assert last_row_ps("10g") == 74 * 1000 + 203 * 6464
 
 
 @pytest.mark.parametrize("rate", ["25g", "10g"])
 def test_grants_a_load_apart_keep_up_with_a_slow_mac(rate):
     load = {"25g": DRAIN_CYCLES_25G, "10g": DRAIN_CYCLES_10G}[rate]
-    assert load >= MAC_WORDS_PER_PAYLOAD * MAC_PERIOD_NS[rate] * 1.01
+    assert load + GRANT_CYCLES >= MAC_WORDS_PER_PAYLOAD * MAC_PERIOD_NS[rate] * 1.01
 
 
 def test_issue_spacing_is_below_codeword_period():
-    assert DRAIN_CYCLES_25G < codeword_period_ns("25g") == pytest.approx(664.05, abs=0.01)
-    assert DRAIN_CYCLES_10G < codeword_period_ns("10g") == pytest.approx(1660.12, abs=0.01)
+    assert DRAIN_CYCLES_25G + GRANT_CYCLES < codeword_period_ns("25g") == pytest.approx(664.05, abs=0.01)
+    assert DRAIN_CYCLES_10G + GRANT_CYCLES < codeword_period_ns("10g") == pytest.approx(1660.12, abs=0.01)
 
 
 def test_shadow_pauses_while_decoder_stalls():
@@ -35,8 +48,8 @@ def test_shadow_pauses_while_decoder_stalls():
     flow.grant("25g")
     for _ in range(100):
         flow.tick(False, True)
-    assert flow.shadow == 595
-    for _ in range(594):
+    assert flow.shadow == DRAIN_CYCLES_25G
+    for _ in range(DRAIN_CYCLES_25G - 1):
         flow.tick(True, True)
     assert not flow.eligible(True)
     flow.tick(True, True)
