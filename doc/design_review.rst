@@ -42,7 +42,7 @@ by their ``+test=`` argument.
        rows, the egress FIFO (41 ns at 25G) runs dry if rows of the previous
        payload are still unread, and idles land inside a payload.
      - medium
-     - Follows from R2: grants of a channel are at least 595 cycles apart at
+     - Follows from R2: grants of a channel are at least 599 cycles apart at
        25G (1,448 at 10G), inside the codeword periods of 664 and 1,660 ns.
      - ``sustained`` and ``mixed``: payload buffer assertion, MAC streams
        against the model
@@ -132,10 +132,10 @@ by their ``+test=`` argument.
        before the last rows of the previous one were read, and its writes
        held those reads off, so idles fell inside the payload.
      - high
-     - The load covers 72 cycles for writing, checking and releasing a
-       payload, plus the MAC time of all but ``FIFO_DEPTH`` of its 113 words,
-       and at least the MAC time of a whole payload, both 1% slow: 595 cycles
-       at 25G and 1,448 at 10G.
+     - The load covers the span from a payload's landing until its last row is
+       read, 74 core cycles and 203 MAC cycles at worst, and at least the MAC
+       time of a whole payload, both 1% slow, less the 2 cycles from a grant
+       to its shadow load: 597 cycles at 25G and 1,446 at 10G.
      - ``sustained``, ``backpressure`` and ``latency_max``, and at 10G
        ``drain_flush`` and ``drain_stall``: payload buffer assertion and
        idle-fill assertion

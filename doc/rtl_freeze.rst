@@ -46,13 +46,20 @@ commit            change and reason
                   bench run ``malformed``). The top has 32,576 cells after
                   synthesis with this change.
 ``2452684``       The shadow load is the longer of a payload's MAC time and
-                  the span from its landing until its last row is read, so
-                  ``DRAIN_CYCLES_10G`` is 1,448 and ``DRAIN_CYCLES_25G`` stays
-                  595 (Shadow fill in the specification). With 1,378 at 10G,
-                  grants one load apart after a flush, a decoder stall or a
-                  late grant let a payload land on unread rows of the one
-                  before (bench runs ``drain_flush`` and ``drain_stall``,
-                  which fail without the change).
+                  the span from its landing until its last row is read, which
+                  set ``DRAIN_CYCLES_10G`` to 1,448 and kept
+                  ``DRAIN_CYCLES_25G`` at 595. With 1,378 at 10G, grants one
+                  load apart after a flush, a decoder stall or a late grant
+                  let a payload land on unread rows of the one before (bench
+                  runs ``drain_flush`` and ``drain_stall``, which fail
+                  without the change).
+``ffcf869``       The last row span is the sum of terms counted from the RTL,
+                  74 core cycles and 203 MAC cycles, and the load is the
+                  longer span less the 2 cycles from a grant to its shadow
+                  load: ``DRAIN_CYCLES_25G`` is 597 and ``DRAIN_CYCLES_10G``
+                  1,446 (Shadow fill in the specification). The span used
+                  before was about 2 core cycles and 1 MAC cycle short, and
+                  at 25G only those 2 cycles covered it.
 ================  ============================================================
 
 The slice's outline changed after the freeze as well, from the core sizing

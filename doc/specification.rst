@@ -166,18 +166,19 @@ payload of that channel has drained.
 
 For each channel the dispatcher keeps a shadow of the payload buffer as it will
 be when the codeword now issued returns. The shadow is loaded at each grant
-with the time that one payload occupies the SRAM and counts down by one in each
-core cycle. A channel is granted only when its shadow is zero. Both payloads
-take the same path from grant to landing, so the shadow can be measured from
-grant to grant.
+with the shadow load below and counts down by one in each core cycle. A channel is granted only when its shadow is zero. Both payloads
+take the same path from grant to landing, apart from pauses of the codeword's
+read, which the load counts from the earliest landing. The shadow can
+therefore be measured from grant to grant.
 
 A payload occupies the SRAM from its landing until its last row has been read.
-The 57 row writes take at least 57 cycles, and up to 64 when the codeword's
-read paused for pair writes, and the CRC is known a few cycles later. Only then
-is the payload released to the reader. The reader keeps the egress FIFO full,
-so the last row leaves the SRAM once the MAC has taken all but ``FIFO_DEPTH``
-of the 113 words, provided that the MAC starts on the payload when it is
-released.
+The return path writes the 57 rows one per beat. At 25G a pair write arrives
+every 9.93 ns, so the read of the 57 payload beats pauses at most 7 times, and
+the last row is written up to 63 cycles after the earliest landing. The CRC
+check and the release take 2 more cycles. The reader keeps the egress FIFO
+full, so the last row is read once the MAC has taken the first
+113 - ``FIFO_DEPTH`` words of the payload, provided that the MAC starts on the
+payload when it is released.
 
 The MAC is free then if the payload before it was released at least one
 payload's MAC time earlier. A payload takes 224 MAC cycles, four MAC words for
@@ -189,29 +190,52 @@ however many codewords wait after a late grant, a decoder stall or a flush.
 Grants closer than that let the MAC fall a little further behind with every
 payload, until a payload lands on rows that have not been read.
 
-The shadow load is the longer of these two spans:
+Both spans are measured from grant to grant. The shadow counts from its load
+two cycles after the grant, and the channel can be granted again in the cycle
+in which its shadow reaches zero, so grants of a channel are at least the load
+plus 2 cycles apart. The load is therefore the longer span, rounded up to whole cycles, less
+2.
+
+The last row span is the sum of the terms below, each at its worst. From the
+release, the first word passes the row register, the SRAM, the payload
+buffer's output register and the slice's north-edge register before the
+egress FIFO's write pointer moves. A pointer that crosses into the other clock
+domain is counted as one whole cycle of that clock before the first
+synchronizer flop takes it, and one more for the second flop. The MAC then
+sees the header one MAC cycle later through the empty flag. When the header
+waits behind the last block of the payload before, the reinserter takes the
+high word of block 0 3 MAC cycles after the header, and the two words of every
+later block 4 MAC cycles after those of the block before. Word 101
+(113 - 12), the high word of block 49, therefore leaves the FIFO 200 MAC
+cycles after the header. Its pointer reaches the payload buffer through the
+two flops and the FIFO's ready register (``egr_ready``), and the last row is
+read in the next cycle.
 
 =====================================================  ===============  ===============
 figure                                                 25G              10G
 =====================================================  ===============  ===============
-write, CRC and release, with crossing latency          72 cycles        72 cycles
-MAC time of one 128-bit word (two MAC words)           5.12 ns          12.80 ns
-(113 - 12) words, 1% slow                              523 ns           1,306 ns
-last row read, from the landing                        595 cycles       1,378 cycles
-payload time at the MAC (224 words), 1% slow           580 ns           1,448 ns
-shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           595 cycles       1,448 cycles
+landing to release (56 rows, 7 pauses, CRC, release)   65 cycles        65 cycles
+release to the egress FIFO's write pointer             5 cycles         5 cycles
+pointer into the MAC domain, to the header             3 MAC cycles     3 MAC cycles
+header to word 101 leaving the FIFO                    200 MAC cycles   200 MAC cycles
+pointer into the core, ready, last row read            4 cycles         4 cycles
+MAC cycle, 1% slow                                     2.586 ns         6.464 ns
+last row read, from the landing (74 + 203 MAC cycles)  598.96 ns        1,386.19 ns
+payload time at the MAC (224 MAC cycles)               579.26 ns        1,447.94 ns
+shadow load (``DRAIN_CYCLES_25G``, ``_10G``)           597 cycles       1,446 cycles
+closest grants of a channel                            599 cycles       1,448 cycles
 codeword period                                        664.05 ns        1,660.12 ns
-catch-up per codeword                                  69 ns            212 ns
+catch-up per codeword                                  65 ns            212 ns
 =====================================================  ===============  ===============
 
 The loads follow from ``FIFO_DEPTH`` and the clock periods in
-``rtl/rxpcs_pkg.sv`` and are given for the depth of 12 that the first
-synthesis set. At 25G the last row sets the load, and at 10G the payload's MAC
-time does. The 1% covers the MAC clock's tolerance, so the shadow runs a
-little slower than the real drain and never under-counts. Because the minimum
-issue spacing is shorter than the codeword period, a channel that was granted
-late catches up within a few codewords, and the third slot of the codeword
-buffer covers the wait.
+``rtl/rxpcs_pkg.sv``, where each term above is a named constant, and are given
+for the depth of 12 that the first synthesis set. At 25G the last row sets the
+load, and at 10G the payload's MAC time does. The 1% covers the MAC clock's
+tolerance, so the shadow runs a little slower than the real drain and never
+under-counts. Because the closest grants are less than a codeword period
+apart, a channel that was granted late catches up within a few codewords, and
+the third slot of the codeword buffer covers the wait.
 
 The countdown pauses in every cycle in which the registered ``dec_tx_ready``
 is low. A decoder stall delays the beats of the codeword being sent, and with
@@ -243,8 +267,8 @@ when ``mac_ready`` is high again and the in-flight count is zero. The first
 grant after the flush loads the shadow for the new rate. Codewords that wait in
 the codeword buffer are kept and are sent after the flush.
 
-With grants at least 595 cycles apart, 15 codewords in flight cover any decoder
-latency up to 9,000 core cycles at full rate. A longer latency only delays
+With grants at least 599 cycles apart, 15 codewords in flight cover any decoder
+latency up to 8,985 core cycles at full rate. A longer latency only delays
 grants.
 
 Return framing

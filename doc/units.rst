@@ -245,8 +245,8 @@ Top units
   zero shadow, ``mac_ready`` high, not flushing, and fewer than
   ``MAX_IN_FLIGHT`` codewords in the decoder. Per channel it keeps:
 
-  * the shadow, loaded at a grant with ``DRAIN_CYCLES_25G`` (595) or
-    ``DRAIN_CYCLES_10G`` (1,448) for the channel's rate, and counted down by
+  * the shadow, loaded at a grant with ``DRAIN_CYCLES_25G`` (597) or
+    ``DRAIN_CYCLES_10G`` (1,446) for the channel's rate, and counted down by
     one in every cycle in which the registered ``dec_tx_ready`` is high;
   * the in-flight count, plus one at a grant and minus one at each returned
     ``dec_rx_sof`` of that channel;
