@@ -19,40 +19,39 @@ What you receive
 You receive both levels as hard blocks, each with its layout, abstract, timing
 views, netlist, parasitics and constraints, and the slice with its pin order.
 The section below lists the files and how each one is made. ``make final
-LEVEL=rxpcs_top`` lays out both levels of release 1.0 from a clean checkout,
-``make eco1`` applies release 1.1's change to release 1.0's routed top
-(:doc:`release_1.1`), and ``make handoff`` then writes the views from the
-routed databases. The manifest names the release and the commit behind every
-file. Check it against the layout that you sign off with, and run ``make
-handoff`` again when the two differ.
+LEVEL=rxpcs_top`` lays out both levels from a clean checkout, and ``make
+handoff`` then writes release 1.3's views from the routed databases, with the
+manifest ``build/handoff/manifest_1.3.tsv``. The manifest names the release
+and the commit behind every file. Check it against the layout that you sign
+off with, and run ``make handoff`` again when the two differ.
 
-=============================  ============================  ==================================  ======================
-release                        command                       top's views in                      manifest
-=============================  ============================  ==================================  ======================
-1.1 (error counters saturate)  ``make handoff``              ``build/handoff/rxpcs_top_eco1``    ``manifest_1.1.tsv``
-1.0                            ``make handoff                ``build/handoff/rxpcs_top``         ``manifest_1.0.tsv``
-                               HANDOFF_RELEASE=1.0``
-=============================  ============================  ==================================  ======================
+The views of releases 1.0 and 1.1 are written at commit ``55af12e``, as the
+table gives. Release 1.0 is commit ``9296cf4``, and release 1.1's top is
+release 1.0's routed top with a functional ECO of its register block
+(:doc:`release_1.1`).
 
-Both releases hand off the same slice, in ``build/handoff/rxpcs_slice``,
-since release 1.1 changes only the top's register block. Its top keeps
-release 1.0's ports, pins, outline, clock tree and placement, so the two
-tops' LEF views have the same pins and outline.
+=======  =============  ====================================  ================================  ====================
+release  made at        command                               top's views in                    manifest
+=======  =============  ====================================  ================================  ====================
+1.3      this checkout  ``make handoff``                      ``build/handoff/rxpcs_top``       ``manifest_1.3.tsv``
+1.1      ``55af12e``    ``make handoff``                      ``build/handoff/rxpcs_top_eco1``  ``manifest_1.1.tsv``
+1.0      ``55af12e``    ``make handoff HANDOFF_RELEASE=1.0``  ``build/handoff/rxpcs_top``       ``manifest_1.0.tsv``
+=======  =============  ====================================  ================================  ====================
 
-For simulation you also get the RTL, with ``rxpcs_pkg.sv`` first, and
-behavioural models of both SRAMs in ``models/``. Release 1.0's RTL is
-``rtl/*.sv``. Release 1.1's is the copy in ``build/rxpcs_top_eco1/src/rtl``,
-which ``make eco-sources`` writes by applying the patches in ``eco/`` to
-``rtl/``.
+Releases 1.0 and 1.1 hand off the same slice, and their tops have the same
+ports, pins, outline, clock tree and placement, since release 1.1 changes
+only the top's register block.
+
+For simulation you also get the RTL, ``rtl/*.sv`` with ``rxpcs_pkg.sv``
+first, and behavioural models of both SRAMs in ``models/``.
 
 Hand-off views
 --------------
 
 You get each level as a hard block, in a folder of its own under
-``build/handoff/``, named after the level's build folder: ``rxpcs_slice``,
-and ``rxpcs_top_eco1`` for release 1.1's top or ``rxpcs_top`` for release
-1.0's. In the table below, ``<level>`` stands for that name. Every view is
-made from the level's routed database (``build/<level>/final/final.odb``) by
+``build/handoff/``, named after the level's build folder (``rxpcs_slice``
+and ``rxpcs_top``). In the table below, ``<level>`` stands for that name.
+Every view is made from the level's routed database (``build/<level>/final/final.odb``) by
 ``make handoff``, which never reruns a layout stage. The target stops when a routed file is missing or when the
 check of the written constraints fails.
 
@@ -99,7 +98,7 @@ database.
 =========  ==========================================================
 column     content
 =========  ==========================================================
-level      ``rxpcs_slice``, ``rxpcs_top_eco1`` or ``rxpcs_top``
+level      ``rxpcs_slice`` or ``rxpcs_top``
 kind       gds, lef, liberty, netlist, spef, sdc or pins
 corner     slow, typical or fast for a timing view, all for the SPEF
 mode       func25, func10 or shift for a constraints file

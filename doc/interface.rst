@@ -231,21 +231,20 @@ answers OKAY. A write to a read-only register or to a bit without a field is
 ignored, and such bits read zero. Counters are 16 bits wide in bits 15:0 and
 clear with the core reset.
 
-From release 1.1 the five error counters stop at 65,535 and hold it until the
-next core reset, while the four traffic counters wrap to 0, so that you can
-take the difference of two reads modulo 65,536. In release 1.0 every counter
-wraps. An error counter holds because a channel at 25G carries about 1.5
-million codewords a second, so CW_DROPPED or CRC_ERRORS could wrap in about
-44 ms, and software that polls once a second could read a small count after
-a long error burst.
+The five error counters stop at 65,535 and hold it until the next core
+reset, while the four traffic counters wrap to 0, so that you can take the
+difference of two reads modulo 65,536. An error counter holds because a
+channel at 25G carries about 1.5 million codewords a second, so CW_DROPPED or
+CRC_ERRORS could wrap in about 44 ms, and software that polls once a second
+could read a small count after a long error burst.
 
-========  ==================================================  ===========  ===========
-counters  registers                                           release 1.0  release 1.1
-========  ==================================================  ===========  ===========
-traffic   DELIMITERS, BURST_ENDS, CODEWORDS, PAYLOADS         wrap to 0    wrap to 0
-error     CW_DROPPED, CRC_ERRORS, RET_DROPPED, OVERFLOWS,     wrap to 0    hold 65,535
+========  ==================================================  ============
+counters  registers                                           after 65,535
+========  ==================================================  ============
+traffic   DELIMITERS, BURST_ENDS, CODEWORDS, PAYLOADS         wrap to 0
+error     CW_DROPPED, CRC_ERRORS, RET_DROPPED, OVERFLOWS,     hold 65,535
           RET_MALFORMED
-========  ==================================================  ===========  ===========
+========  ==================================================  ============
 
 Register map
 ~~~~~~~~~~~~
@@ -316,9 +315,9 @@ Requests that meet
    * - Counter incremented in the ``clk_core`` cycle in which it is sampled for a read
      - The read returns the value before the increment, and the increment is kept.
    * - Events of an error counter in consecutive ``clk_core`` cycles, the first of them taking it from 65,534 to 65,535
-     - The first event counts and the second does not. The counter holds 65,535 (release 1.1). In release 1.0 it reads 0 after both.
+     - The first event counts and the second does not. The counter holds 65,535.
    * - Event of an error counter at 65,535 in the ``clk_core`` cycle in which it is sampled for a read
-     - The read returns 65,535, and the event is not counted, so the counter stays at 65,535 (release 1.1). In release 1.0 the read returns 65,535 and the counter wraps to 0.
+     - The read returns 65,535, and the event is not counted, so the counter stays at 65,535.
    * - Core reset while an error counter holds 65,535
      - The counter clears to 0 like every other counter, and counts again from the first event after the reset.
    * - Pair write and read of the same codeword buffer in one cycle

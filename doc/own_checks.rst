@@ -33,6 +33,10 @@ sign-off runs                ``build/signoff/rxpcs_slice``, ``build/signoff/rxpc
 cell and SRAM views          ASAP7 Liberty and LEF files under ``$FLOW_HOME/platforms/asap7``
 ===========================  ==================================================
 
+``make signoff`` lays out both levels and then runs all three, together with
+the rate-switch runs below, the four-state check and the scan shift of both
+levels.
+
 Limits
 ------
 
@@ -302,47 +306,21 @@ this check can pass.
 Release 1.1's top
 -----------------
 
-Release 1.1's top, ``build/rxpcs_top_eco1`` (:doc:`release_1.1`), takes the
-same checks, with its routed netlist, SPEF and DEF and its own sign-off run
-(``build/signoff/rxpcs_top_eco1``) in place of release 1.0's top, and writes
-its reports to ``build/checks/eco1``. The slice is the same in both releases.
+Release 1.1's top, release 1.0's routed top with a functional ECO
+(:doc:`release_1.1`), took the same checks through the targets
+``flat-timing-eco1``, ``view-agreement-eco1``, ``physical-checks-eco1``,
+``scan-shift-eco1``, ``four-state-eco1`` and ``rate-switch-eco1``, and
+``make eco1-equiv`` proved its routed netlist equivalent to the patched RTL.
+These targets run at commit ``55af12e``. Release 1.3's top is laid out from
+``rtl/``, which holds the patches, so the checks above cover it.
 
-==================================  ===================================================================
-command                             what it runs on release 1.1's top
-==================================  ===================================================================
-``make flat-timing-eco1``           flat timing with the eight routed slices
-``make view-agreement-eco1``        the slice's views against flat timing
-``make physical-checks-eco1``       SLVT share, utilization and IR drop, with the slice's
-``make scan-shift-eco1``            scan shift of every chain of the routed netlist; the ECO adds no
-                                    register, so the chains are those of release 1.0's placement
-``make four-state-eco1``            the four-state reset check with the patched register block
-``make rate-switch-eco1``           the rate switch at zero delay on the patched RTL
-``make eco1-equiv``                 equivalence of the routed netlist with the patched RTL
-``make eco1-equiv-control``         the same proof on a copy of the routed netlist with one word's
-                                    gate broken, which must find a difference
-==================================  ===================================================================
-
-``make signoff`` runs them all, beside the same checks of release 1.0's top.
-
-The equivalence proof has a failing control. ``scripts/eco_control.py``
-copies the ECO'd netlist and ties the gated enable of one counter word (the
-word of ``counter[1056]`` unless ``ECO1_CONTROL_WORD`` names another) to its
-inactive level, so that the word never counts and the copy differs from the
-patched RTL from the first event. ``make eco1-equiv-control`` proves the
-copy with the job of ``make eco1-equiv`` and passes only when the checker
-lists a difference. It fails when the checker finds the copy equivalent or
-gives no answer. In runs R19 and R20 the checker found the copy not
-equivalent at the read data port ``s_axil_rdata[0]``, 1,015 cycles deep,
-through a read of the broken word; it named no register of the word, since
-the job compares with the registers unpaired. On R20's build, with the copy
-left unbroken (``ECO1_CONTROL_BREAK=0``), the target failed, as it must,
-since the checker found the copy equivalent.
-
-An earlier control, release 1.0's routed netlist against the patched RTL,
-ended INCONCLUSIVE (exit 2) at commit ``7e10a54`` after about nine and a half
-minutes: a counter of release 1.0 differs from the patched one at a port only
-after 65,535 events. An undecided answer is not a difference, so it does not
-stand as a control.
+The proof had a failing control, ``make eco1-equiv-control``.
+``scripts/eco_control.py`` ties the gated enable of one counter word in a
+copy of the ECO'd netlist (``counter[1056]`` unless ``ECO1_CONTROL_WORD``
+names another) to its inactive level, and the target passes only when the
+checker finds the copy not equivalent. In runs R19 and R20 it did, at
+``s_axil_rdata[0]``, 1,015 cycles deep. With the copy left unbroken
+(``ECO1_CONTROL_BREAK=0``) the target failed, as it must.
 
 Limitations
 -----------

@@ -322,11 +322,9 @@ AXI4-Lite on ``clk_cfg``, 12-bit byte addresses, 32-bit data, only whole
 aligned words (``s_axil_wstrb`` bytes with a 0 strobe are not written). An
 unmapped address answers SLVERR (``2'b10``) and writes nothing; every other
 access answers OKAY. Writes to read-only registers are ignored. Counters are
-16 bits wide in bits 15:0 and clear with the core reset. In release 1.0 every
-counter wraps. In release 1.1 the five error counters hold 65,535 until the
-next core reset and the four traffic counters wrap (:doc:`interface`); the
-change is the patch ``eco/eco1_registers.patch`` of this module, applied to a
-copy of ``rtl/``.
+16 bits wide in bits 15:0 and clear with the core reset. The five error
+counters hold 65,535 until then, and the four traffic counters wrap
+(:doc:`interface`).
 
 ==============  =============  ====  ================================================
 address         name           type  content
