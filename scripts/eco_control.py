@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Counter word that never counts, in a copy of the ECO'd netlist."""
+# The Makefile no longer uses this script, which runs at commit 55af12e
 
 import argparse
 import re

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Layout picture of a functional ECO: the routed GDS with the ECO's cells marked.
 
+The Makefile no longer uses this script, which runs at commit 55af12e.
+
 Reads the DEF before and after the ECO and marks every cell that the ECO added or resized:
 red for the cells of the functional ECO (named with the given prefix), yellow for the others,
 which the timing ECO adds or resizes. Fillers, taps and decaps are left out, since the ECO

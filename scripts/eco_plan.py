@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Registers that a functional patch changes, from two synthesized netlists."""
+# The Makefile no longer uses this script, which runs at commit 55af12e
 
 import argparse
 import fnmatch

@@ -1,4 +1,5 @@
 # Top level of release 1.1, after its first functional ECO
+# The Makefile no longer uses this configuration, which runs at commit 55af12e
 include = ["signoff/rxpcs_top_eco1.limits.toml", "signoff/rxpcs_top_bumps.toml"]
 design = "designs/rxpcs_top_eco1.json"
 

@@ -1,4 +1,5 @@
 # Timing repair settings after a functional ECO
+# The Makefile no longer uses these settings, which run at commit 55af12e
 
 # Margins in ps over the constraints, on the flow's extraction. At run R17's ECO'd top the flow
 # read the worst hold 2.1 ps better than sign-off (+12.7 against +10.6 ps at the fast corner),

@@ -1,4 +1,5 @@
 # Functional ECO on the routed database
+# The Makefile no longer uses this script, which runs at commit 55af12e
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] lib common.tcl]
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Testbench of release 1.1 on the RTL of release 1.0
+# The Makefile no longer uses this script, which runs at commit 55af12e
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

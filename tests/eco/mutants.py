@@ -3,7 +3,7 @@
 register block bench.
 
 The sign-off command draws its mutants from the whole design, and its draw for release 1.1's top
-holds none in the saturation compare of the register block. This script makes each mutant of that
+held none in the saturation compare of the register block. This script makes each mutant of that
 compare, and of the step by which RET_DROPPED takes a drop and a cut in one cycle, in a copy of the
 RTL, runs tests/eco/run.sh on it, and counts it caught when the bench ends with BENCH FAIL after a
 good build. The unmutated copy runs first and must pass, and an
@@ -32,7 +32,7 @@ KIND_NAMES = ["DELIMITERS", "BURST_ENDS", "CODEWORDS", "CW_DROPPED", "CRC_ERRORS
 
 
 def saturates_with(bits):
-    """The SATURATES line with the given 9-bit value, written as the patch writes it."""
+    """The SATURATES line with the given 9-bit value, written as the RTL writes it."""
     text = format(bits, "09b")
     return SATURATES.replace("9'b1_1011_1000", f"9'b{text[0]}_{text[1:5]}_{text[5:]}")
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Register block counter bench on release 1.0
+# The Makefile no longer uses this script, which runs at commit 55af12e
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
