@@ -63,10 +63,12 @@ passed=0
 failed=0
 total_ms=0
 printf '%-14s %8s  %s\n' run seconds result
+# Plusargs that the top's sign-off bench gives a run besides its name
+declare -A extra=([malformed]=+saturate)
 for test in "${tests[@]}"; do
   log="$build/$test.log"
   begin=$(date +%s%N)
-  "$build/obj/Vrxpcs_tb" "+test=$test" +period_ns=1 > "$log" 2>&1
+  "$build/obj/Vrxpcs_tb" "+test=$test" ${extra[$test]:-} +period_ns=1 > "$log" 2>&1
   status=$?
   ms=$(( ($(date +%s%N) - begin) / 1000000 ))
   total_ms=$(( total_ms + ms ))

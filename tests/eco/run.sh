@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-rtl=${1:-$root/build/rxpcs_top_eco1/src/rtl}
+rtl=${1:-$root/rtl}
 build=${REGISTERS_BUILD:-$root/build/sim/eco/unit}
 cells=${FLOW_HOME:?FLOW_HOME must point at the flow scripts}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
@@ -16,7 +16,7 @@ if [ ${#simulator[@]} -eq 0 ] || ! command -v "${simulator[0]}" > /dev/null; the
   exit 1
 fi
 if [ ! -f "$rtl/axil_registers.sv" ]; then
-  echo "no register block in $rtl (make eco-sources writes the patched copy)"
+  echo "no register block in $rtl"
   echo "BENCH FAIL (no RTL)"
   exit 1
 fi

@@ -1,4 +1,4 @@
-// Register block counters of release 1.1
+// Register block counters
 module tb_registers_eco1;
 
   timeunit 1ns;

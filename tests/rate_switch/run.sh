@@ -23,7 +23,7 @@ if [ ${#simulator[@]} -eq 0 ] || ! command -v "${simulator[0]}" > /dev/null; the
   exit 1
 fi
 
-# Sources as for the top testbench, from the checkout or from a patched copy of rtl/ and tb/
+# Sources as for the top testbench, from the checkout or from RATE_SWITCH_SOURCES
 stdcell=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 source_root=${RATE_SWITCH_SOURCES:-.}
 echo "rate_switch: RTL and testbench from $source_root"
