@@ -45,6 +45,21 @@ commit            change and reason
                   way that the specification did not state (review row S8,
                   bench run ``malformed``). The top has 32,576 cells after
                   synthesis with this change.
+``aab4c7e``       The five error counters hold 65,535 until the next core
+                  reset (release 1.1's rule, which release 1.1 made as an ECO
+                  of the routed top, now in ``axil_registers.sv``).
+``6d6924a``       ENABLE and THRESHOLD reach the line domain as one word,
+                  synchronized bit by bit and taken only when two line edges
+                  in a row show it alike, and no reset clears the line copies.
+                  A line reset or a rate switch had reset THRESHOLD to 4, and
+                  the line domain had sampled THRESHOLD with no synchronizer
+                  (bench run ``threshold_reset`` and the crossing check fail
+                  without the change).
+``f4d7e61``       The payload buffer raises a cut event when its clear finds
+                  a payload released or in hand, and RET_DROPPED counts it, by
+                  two in a cycle with a drop of the return path. A payload
+                  that a flush cut before its last word reached the slice
+                  counted nowhere (bench run ``reset_mac_counts``).
 ``2452684``       The shadow load is the longer of a payload's MAC time and
                   the span from its landing until its last row is read, which
                   set ``DRAIN_CYCLES_10G`` to 1,448 and kept
