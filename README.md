@@ -174,16 +174,13 @@ in [tools/README.rst](tools/README.rst).
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
-| `make signoff` | both levels and release 1.1's top to GDS, the whole sign-off of the three with `--record`, and every own check below of both tops, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
-| `make eco1` | release 1.1's top: the patched sources, their synthesis, the ECO plan, the functional ECO on release 1.0's routed top, its own timing repair (only where an end misses its margin), final database and GDS, in `build/rxpcs_top_eco1` ([doc/release_1.1.rst](doc/release_1.1.rst)) |
-| `make eco1-bench`, `make eco1-mutants` | the sign-off command's checks of release 1.1 that need no layout |
-| `make eco-unit eco-mutants eco-unit-release-1-0 eco-bench-release-1-0` | the patched register block's bench, the mutants of the saturation compare, and both tests on release 1.0's RTL, where they must fail |
-| `make eco1-equiv`, `make eco1-equiv-control`, `make flat-timing-eco1 view-agreement-eco1 physical-checks-eco1 scan-shift-eco1 four-state-eco1 rate-switch-eco1` | the own checks of release 1.1's top |
-| `make eco1-picture` | the ECO'd top's layout with the ECO's cells marked |
-| `make eco-rerun-1-0` | a probe: release 1.0's timing ECO stage once more on release 1.0's routed top, in `build/rxpcs_top_eco_rerun`, to show what it adds to an unchanged design (it ends in legalization, run R19) |
+| `make signoff` | both levels to GDS, the whole sign-off of both with `--record`, and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
+| `make threshold-reset` | the `threshold_reset` run: THRESHOLD through line resets, rate switches and a write that enables a channel at 10G, and a CTRL write cut by `s_axil_aresetn` |
+| `make eco-unit eco-mutants` | the register block's counter bench (saturation, and RET_DROPPED's two inputs) and the mutants of its compare |
+| `make line-release-figures` | not in CI: the phase sweep behind the P-edge figures of Resets in mid-traffic ([doc/interface.rst](doc/interface.rst)), about 25 minutes |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
 | `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
-| `make handoff` | every hand-off view of release 1.1 (the slice and the ECO'd top) with `manifest_1.1.tsv`, in `build/handoff`; `HANDOFF_RELEASE=1.0` writes release 1.0's ([doc/integration.rst](doc/integration.rst)) |
+| `make handoff` | every hand-off view of the slice and the top with `manifest_1.3.tsv`, in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
 | `make ir-layers` | the top's static drop on each layer, for the routed grid and the grid before R12 |
 | `make bump-sources` | the top's bump feed points for IR drop, from its floorplan |
 
@@ -198,13 +195,13 @@ redone when the content of its inputs changes.
 | `rtl/` | SystemVerilog RTL, one module per file; `rxpcs_pkg.sv` holds the constants |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | release 1.1's patches of the RTL and the testbench, and the make rules of its ECO |
+| `eco/` | release 1.1's patches and the make rules of its functional ECO, which the `Makefile` no longer includes; they run at `55af12e` |
 | `tests/` | unit benches, the rate-switch simulation, the four-state reset check, test cases |
 | `model/` | the Python reference model and its tests |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout flow: per-level setup, floorplan and clock files, stage scripts |
 | `tools/` | everything that names the tools: make include, synthesis script, equivalence job |
-| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing, view agreement, physical checks, hand-off views, IR by layer, the ECO plan and picture |
+| `scripts/` | floorplan check, layout pictures, GDS merge, bump feed points, flat timing, view agreement, physical checks, hand-off views, IR by layer, and release 1.1's ECO plan and picture |
 | `signoff/` | sign-off configurations, locked limits, pending items |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface, formats, review table |
