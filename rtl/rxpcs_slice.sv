@@ -375,15 +375,18 @@ module rxpcs_slice #(
   assign scan_out = '0;
 
 `ifndef SYNTHESIS
-  // check the spacing of changes to the line configuration, from its first known value
+  // Check the spacing of changes to the line configuration. The first edge only fills config_before,
+  // whose start value is random in a two-state simulation.
   /* verilator lint_off PROCASSINIT */
   int config_age = 8;
+  logic config_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [4:0] config_before;
 
   always_ff @(posedge core_clock) begin
     config_before <= config_word;
-    if (!$isunknown(config_before) && config_word != config_before) begin
+    config_seen <= 1'b1;
+    if (config_seen && !$isunknown(config_before) && config_word != config_before) begin
       assert (config_age >= 8)
         else $error("%m: line configuration changed again after %0d cycles", config_age);
       config_age <= 1;
