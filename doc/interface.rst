@@ -296,6 +296,18 @@ The line and MAC domains of the channel are held in reset until both muxes
 run at the new rate, so a burst in progress is lost and the channel flushes,
 while ENABLE and THRESHOLD stay in force. Other channels are not affected.
 
+A write of ``CTRL`` reaches the slice's copy at X, the second ``clk_core``
+edge after the ``clk_cfg`` edge that takes the write. The slice passes ENABLE
+and THRESHOLD into the line domain as one word, which it updates at X+1, or 9
+cycles after the word's last change if that is later (Clocks in
+:doc:`specification`). Counting P1 as the first rising edge of the channel's
+pin clock after that update, as in Resets in mid-traffic below, a start
+delimiter that ends at P1 or later is judged by the new ENABLE, and one that
+ends earlier by the old one. A delimiter whose last bit is bit 31 of its
+``serdes_rxd`` word is judged as if it ended one edge later. These are the
+RTL's edges, and in the cells the word can take one line edge more to cross.
+The ``delimiter`` run of the top testbench checks them at 25G.
+
 PAYLOADS counts a payload when the payload buffer hands its last word to the
 slice. A payload that a MAC reset cuts before then counts in RET_DROPPED
 instead, and one cut later counts in PAYLOADS although its end never reaches
