@@ -1760,6 +1760,7 @@ module rxpcs_tb;
     end
     note("missed end delimiters, errors spread on the even channels and packed into an octet or a quarter on all");
     change_thresholds();
+    enable_edges(0);
     finish_checks();
   endtask
 
@@ -1840,6 +1841,133 @@ module rxpcs_tb;
       send_burst_missed_end(c, (9 * c + 4) % SERDES_WIDTH, delimiter_flips(random, line_threshold[c] + 1));
     end
     note("start delimiters that match twice in one word at thresholds 14 and 15, missed end delimiters");
+  endtask
+
+  // Write ENABLE with a start delimiter that ends next to P1
+  // P1 is the first clk_l25 edge after the third clk_core edge after the clk_cfg edge that takes the write.
+  // A delimiter that ends before P1 must be judged by the old ENABLE and one that ends at P1 by the new.
+  // One whose last bit is bit 31 of its word (offset 0) counts one edge later.
+  realtime write_taken_at = -1.0;
+  realtime l25_rise = 0.0;
+  realtime l25_fall = 0.0;
+
+  always @(posedge cfg_clk) begin
+    if (s_axil_awvalid && s_axil_wvalid && s_axil_awready === 1'b1) begin
+      write_taken_at = $realtime;
+    end
+  end
+
+  always @(posedge clk_l25) begin
+    l25_rise = $realtime;
+  end
+
+  always @(negedge clk_l25) begin
+    l25_fall = $realtime;
+  end
+
+  localparam real ENABLE_EDGE_MARGIN_NS = 0.1;
+
+  task automatic enable_edges(int c);
+    bit new_enable[6] = '{0, 1, 0, 1, 0, 1};
+    int target_edge[6] = '{0, 0, 1, 1, -1, 0};
+    int offsets[6] = '{9, 22, 3, 17, 0, 0};
+    bit found;
+    bit [31:0] count_before;
+    bit [31:0] count_after;
+    bit [1:0] response;
+    int judged_edge;
+    int words_before;
+    int placed;
+    int last_bit;
+    string action;
+    string outcome;
+    codeword cw;
+    realtime start;
+    realtime core_edge;
+    realtime first_fall;
+    realtime first_rise;
+    realtime delimiter_end;
+
+    if (line_rate_10g[c]) begin
+      fail($sformatf("ch%0d: the ENABLE edges need the channel at 25G", c));
+      return;
+    end
+    foreach (new_enable[k]) begin
+      action = "clears";
+      if (new_enable[k]) begin
+        action = "sets";
+      end
+      judged_edge = target_edge[k] + int'(offsets[k] == 0);
+      found = judged_edge >= 1 ? new_enable[k] : !new_enable[k];
+      while (!line_idle(c)) begin
+        #(100);
+      end
+      #(50);
+      read_register(channel_register(c, REG_CH_DELIMITERS), count_before);
+
+      // Wait for a cfg_clk falling edge whose write puts X+1 well clear of the pin clock edges
+      forever begin
+        @(negedge cfg_clk);
+        start = $realtime;
+        core_edge = start + 6.0 * core_period_ns;
+        first_rise = l25_rise + L25_PERIOD_NS * $ceil((core_edge - l25_rise) / L25_PERIOD_NS);
+        first_fall = l25_fall + L25_PERIOD_NS;
+        if (first_rise - core_edge > ENABLE_EDGE_MARGIN_NS
+            && first_rise - core_edge < L25_PERIOD_NS - ENABLE_EDGE_MARGIN_NS
+            && first_fall - start > ENABLE_EDGE_MARGIN_NS
+            && first_fall - start < L25_PERIOD_NS - ENABLE_EDGE_MARGIN_NS) begin
+          break;
+        end
+      end
+
+      // Queue the burst so that the word sampled at the target edge holds the delimiter's last bit
+      words_before = $rtoi($floor((first_rise + (target_edge[k] - 1.5) * L25_PERIOD_NS - first_fall) / L25_PERIOD_NS
+                                  + 0.5)) - (offsets[k] == 0 ? 1 : 2);
+      if (words_before < 0) begin
+        fail($sformatf("ch%0d: no room before P%0d for the start delimiter", c, target_edge[k]));
+        return;
+      end
+      enabled[c] = found;
+      send_burst(c, 1, offsets[k], 0, 0, words_before);
+      cw = line[c].mark_codeword[line[c].mark_codeword.size() - 2];
+      write_taken_at = -1.0;
+      axi_write(channel_register(c, REG_CH_CTRL), control_value(c, new_enable[k]), response, 4'hF, 1'b1);
+      enabled[c] = new_enable[k];
+      if (response != 2'b00) begin
+        fail($sformatf("AXI write of CTRL of channel %0d: response %b", c, response));
+      end
+
+      // Count the pin clock edge of the delimiter's end from X+1
+      while (!(cw.line_start >= 0.0)) begin
+        @(negedge clk_l25);
+      end
+      delimiter_end = cw.line_start + L25_PERIOD_NS / 2.0 - (offsets[k] == 0 ? L25_PERIOD_NS : 0.0);
+      core_edge = write_taken_at + 3.0 * core_period_ns;
+      placed = $rtoi($floor((delimiter_end - core_edge) / L25_PERIOD_NS)) + 1;
+      if (write_taken_at < 0.0 || placed != target_edge[k]) begin
+        fail($sformatf("ch%0d: start delimiter ends at P%0d of a write that %s ENABLE, expected P%0d", c, placed,
+                       action, target_edge[k]));
+      end
+
+      while (!line_idle(c)) begin
+        #(100);
+      end
+      #(50);
+      read_register(channel_register(c, REG_CH_DELIMITERS), count_after);
+      last_bit = (offsets[k] + SERDES_WIDTH - 1) % SERDES_WIDTH;
+      outcome = "not found";
+      if (found) begin
+        outcome = "found";
+      end
+      if (count_after[15:0] - count_before[15:0] != 16'(found)) begin
+        fail($sformatf("ch%0d: start delimiter ending in bit %0d at P%0d of a write that %s ENABLE must be %s,%s",
+                       c, last_bit, target_edge[k], action, outcome,
+                       $sformatf(" DELIMITERS %0d to %0d", count_before[15:0], count_after[15:0])));
+      end else begin
+        note($sformatf("ch%0d: CTRL write %s ENABLE, start delimiter ending in bit %0d at P%0d %s", c, action, last_bit,
+                       placed, outcome));
+      end
+    end
   endtask
 
   task automatic test_crc();

@@ -4,7 +4,7 @@ TEST_BUILD := $(abspath $(BUILD))/sim
 
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g
 .PHONY: rate-switch rate-switch-sdf
-.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures
+.PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures config-mutant
 .PHONY: eco-unit eco-mutants
 
 unit-line:
@@ -65,6 +65,10 @@ flush-mutants:
 	FLUSH_MUTANTS_BUILD=$(TEST_BUILD)/flush_mutants_ingress FLUSH_MUTANTS_JOBS=$(THREADS) \
 	  FLUSH_MUTANTS_LISTED="$(FLUSH_MUTANTS_INGRESS_LISTED)" \
 	  tests/flush_mutants/ingress.sh
+
+# The slice's line configuration mutant in a copy of the RTL, which the delimiter run must catch
+config-mutant:
+	CONFIG_MUTANT_BUILD=$(TEST_BUILD)/config_mutant CONFIG_MUTANT_JOBS=$(THREADS) tests/config_mutant.sh
 
 # Switch a channel's rate in the top, then the routed slice with the delays of both corners
 RATE_SWITCH_BUILD ?= $(TEST_BUILD)/rate_switch
