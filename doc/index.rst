@@ -14,3 +14,4 @@ Daloa-RXPCS
    release_1.0
    release_1.1
    release_1.2
+   release_1.3

@@ -64,6 +64,12 @@ R21    4422f33   all three    sign-off       as R19                    0        
                                                                                                                         at all three; release 1.2's
                                                                                                                         bench: top mutants 28 of
                                                                                                                         30, 17 of 20
+R22    0a9114e   both         sign-off       +166.2 slice, +26.8 top   0         +6.2 slice,   0            0 (deck)    new layouts of release 1.3;
+                              (stopped)                                          +12.0 top                              top gate simulations fail on
+                                                                                                                        the slice's spacing assertion
+R23    73e7581   both         sign-off       as R22                    0         as R22        0            0 (deck)    SIGNOFF FAIL: slice gatesim
+                                                                                                                        (delimiter, seed 2), top
+                                                                                                                        levels; own checks pass
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -74,4 +80,4 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
 :doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
 :doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
-:doc:`R21_release_1_2`.
+:doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22).

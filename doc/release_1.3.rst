@@ -1,0 +1,88 @@
+Release 1.3
+===========
+
+Release 1.3 mends four faults of the RTL, two of which lost or corrupted data
+with legal input, and lays out both levels again from the mended RTL. It
+keeps every port, register address, reset value and timing budget of release
+1.2. The counter saturation of release 1.1, which release 1.1 made as a
+functional ECO of release 1.0's routed top, is now part of ``rtl/``, so the
+top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
+ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
+``scripts/`` and run at commit ``55af12e``.
+
+Release 1.3 is not signed off. Run R23 (``runs/R23_release_1_3.rst``) on
+``73e7581`` passed every check of the top but ``levels`` and every check of
+the slice but ``gatesim``, whose ``delimiter`` run fails from one random
+start (Open items below).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - change
+     - where
+     - test, failing on release 1.2's RTL
+   * - The shadow load is the longer of a payload's MAC time and the span
+       from its landing until its last row is read, each from terms counted
+       in the RTL: 597 cycles at 25G and 1,446 at 10G (595 and 1,378
+       before). At 10G, grants one load apart after a flush, a decoder stall
+       or a late grant had let a payload land on rows of the previous one
+       that were still unread.
+     - ``rxpcs_pkg.sv``; :doc:`specification`, Shadow fill
+     - ``drain_flush``, ``drain_stall`` (``make drain-10g``)
+   * - ENABLE and THRESHOLD reach the line domain as one word, which the
+       core side changes at most once in 9 cycles and the line side takes
+       only when two line edges in a row show it alike. No reset clears the
+       line copies, so a line reset or a rate switch keeps THRESHOLD. ENABLE
+       now takes effect at the fourth line edge after the word changes.
+     - ``rxpcs_slice.sv``; :doc:`specification`, Clocks;
+       :doc:`interface`, Register map
+     - ``threshold_reset`` (``make threshold-reset``); the crossing check
+       of the sign-off command
+   * - A payload that a flush cuts before its last word reaches the slice
+       counts in RET_DROPPED, through a cut event of the payload buffer. The
+       counter can add two in one cycle.
+     - ``payload_buffer.sv``, ``axil_registers.sv``, ``rxpcs_top.sv``;
+       :doc:`interface`, Resets in mid-traffic
+     - ``reset_mac_counts`` (``make reset-mac-counts``), the register
+       block's unit bench
+   * - The error counters' saturation is in ``axil_registers.sv``, and the
+       top's sign-off bench runs the saturation after ``malformed``.
+     - ``axil_registers.sv``, ``tb/rxpcs_tb.sv``
+     - release 1.1's tests
+   * - The interface gives the line release bounds and the events that a
+       line reset can leave uncounted in edges of the pin clock, from a
+       phase sweep, and corrects the read span at 25G, the release of a
+       payload checked after a MAC reset's flush, the register range and the
+       bound of a RATE_10G pulse cut by the configuration reset. It now
+       states five rules that it had left to be guessed.
+     - :doc:`interface`, :doc:`specification`, :doc:`units`,
+       :doc:`integration`, :doc:`design_review`
+     - ``make line-release-figures`` (not in CI)
+
+Open items
+----------
+
+* The line copies of ENABLE and THRESHOLD have no reset. After power-up, a
+  channel that is enabled before its line domain has seen ENABLE 0 can keep
+  a random THRESHOLD until ENABLE is next cleared. The sign-off command's gate
+  simulation of the slice shows it (``delimiter``, seed 2). The planned fix
+  clears the line copy of ENABLE in a line reset, so that the word loads both
+  fields at the first edge after the reset; it was not made.
+* The top's mutants 28, 98 and 103 have neither a test nor a proof, as in
+  release 1.2. The slice's survivor 99 is caught by the ``delimiter`` run on
+  a mutated copy (``make config-mutant``); the sign-off command's mutants
+  check has not run with that bench.
+* After a one-cycle RATE_10G pulse, a return with nothing in flight that
+  lands in the two cycles between the two flushes counts in RET_MALFORMED
+  instead of RET_DROPPED (seen in a probe copy of the testbench, at one
+  phase, where ``mac_ready`` rose at X+2 and fell at X+4).
+* In a four-state simulation of a netlist, the configuration word's hold-off
+  stays unknown, since it has no reset. Sign-off's gate simulations start
+  from random and all-ones states, where it fills within 8 cycles.
+* At 25G the shadow load leaves a counted margin of 0.04 ns at a MAC clock
+  1% slow; the synchronizers' resolution windows are not counted.
+* The hand-off views of the new layouts were not written.
