@@ -142,7 +142,7 @@ CI_LANE_layout := place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_sl
   early.rxpcs_slice early.rxpcs_top
 CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-check four-state rate-switch \
   mutant-proofs eco-unit eco-mutants \
-  flush-mutants flush-mutants-return reset-mac-counts threshold-reset drain-10g bench-asserts
+  flush-mutants flush-mutants-return reset-mac-counts threshold-reset config-reset drain-10g bench-asserts
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Threads of each lane, for 15 cores

@@ -3778,6 +3778,112 @@ module rxpcs_tb;
     finish_checks();
   endtask
 
+  // Follow a line with two codewords' worth of zero bits
+  function automatic void put_zero_line(int c);
+    for (int k = 0; k < 2 * CODEWORD_BITS; k++) begin
+      line[c].put_bit(1'b0);
+    end
+    line[c].finish_word();
+  endfunction
+
+  // Send the probe of a THRESHOLD: a burst of one codeword whose start delimiter has exactly THRESHOLD
+  // errors, then a start delimiter with one error more and a zero line, which no burst may take
+  task automatic probe_threshold(int c);
+    int offset;
+
+    send_burst(c, 1, (5 * c + 3) % SERDES_WIDTH, line_threshold[c], line_threshold[c], 1);
+    offset = (7 * c + 11) % SERDES_WIDTH;
+    put_near_miss(c, offset, spread_flips(c, line_threshold[c] + 1, offset));
+    put_zero_line(c);
+  endtask
+
+  // Write a new THRESHOLD during a line reset of a running channel
+  // Channels 0 and 1 raise THRESHOLD from 4 to 10 and channels 2 and 3 lower it from 11 to 3, at 25G on
+  // channels 0 and 2 and at 10G on channels 1 and 3. During each line reset CTRL is written with ENABLE
+  // 0 and then 1, and from the release the new THRESHOLD judges. +config_channel=N runs channel N alone.
+  task automatic test_config_line_reset();
+    int old_threshold[4] = '{4, 4, 11, 11};
+    int new_threshold[4] = '{10, 10, 3, 3};
+    int only_channel;
+    bit active[4];
+
+    if (!$value$plusargs("config_channel=%d", only_channel)) begin
+      only_channel = -1;
+    end
+    for (int c = 0; c < 4; c++) begin
+      active[c] = only_channel < 0 || only_channel == c;
+      threshold[c] = old_threshold[c];
+      line_rate_10g[c] = c % 2 == 1;
+    end
+    bring_up();
+    for (int c = 0; c < 4; c++) begin
+      send_burst(c, 2, -1, old_threshold[c], 0);
+    end
+    note("THRESHOLD 4 on channels 0 and 1, 11 on channels 2 and 3, channels 1 and 3 at 10G, one burst each");
+    wait_drained();
+
+    for (int c = 0; c < 4; c++) begin
+      if (!active[c]) begin
+        continue;
+      end
+      rst_line_n[c] = 1'b0;
+      cut_line(c);
+      #(30 + 10 * c);
+      threshold[c] = new_threshold[c];
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b0));
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      expect_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1),
+                      $sformatf("CTRL of channel %0d written during its line reset", c));
+      #(100);
+      rst_line_n[c] = 1'b1;
+      line_threshold[c] = threshold[c];
+      note($sformatf("rst_line_n[%0d] low %0d ns before CTRL 0x%04h and 0x%04h, high 100 ns after them", c,
+                     30 + 10 * c, control_value(c, 1'b0), control_value(c, 1'b1)));
+    end
+    #(200);
+    for (int c = 0; c < 4; c++) begin
+      if (active[c]) begin
+        probe_threshold(c);
+      end
+    end
+    note("start delimiters with THRESHOLD errors, then THRESHOLD + 1 errors and a zero line");
+    finish_checks();
+  endtask
+
+  // Write ENABLE and THRESHOLD while the lines are held in reset from power-up
+  // Channel c takes THRESHOLD c + 1. Run from a random power-on state, every line copy of the
+  // configuration starts unknown.
+  task automatic test_config_power_up();
+    rst_core_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    rst_line_n = '0;
+    rst_mac_n = '0;
+    #(40);
+    rst_core_n = 1'b1;
+    s_axil_aresetn = 1'b1;
+    rst_mac_n = '1;
+    decoder_on = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      threshold[c] = c + 1;
+      line_threshold[c] = threshold[c];
+      write_register(channel_register(c, REG_CH_CTRL), control_value(c, 1'b1));
+      enabled[c] = 1'b1;
+      mac_state[c] = MAC_GAP;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      #(c == 0 ? 50 : 25);
+      rst_line_n[c] = 1'b1;
+    end
+    note("CTRL written with ENABLE 1 and THRESHOLD c + 1 while rst_line_n was low, lines released 50 to 225 ns later");
+    wait_status_ready();
+    #(200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      probe_threshold(c);
+    end
+    note("start delimiters with THRESHOLD errors, then THRESHOLD + 1 errors and a zero line");
+    finish_checks();
+  endtask
+
   // Count the codewords left at the end as dropped at the buffer
   // They found no free slot, and with no later codeword of the channel no grant shows them skipped.
   function automatic void drop_waiting(int c);
@@ -4251,6 +4357,8 @@ module rxpcs_tb;
       "malformed": test_malformed();
       "saturate": test_saturate();
       "threshold_reset": test_threshold_reset();
+      "config_line_reset": test_config_line_reset();
+      "config_power_up": test_config_power_up();
       "drain_flush": test_drain_flush();
       "drain_stall": test_drain_stall();
       "probe_line_release": test_probe_line_release();

@@ -65,10 +65,27 @@ total_ms=0
 printf '%-14s %8s  %s\n' run seconds result
 # Plusargs that the top's sign-off bench gives a run besides its name
 declare -A extra=([malformed]=+saturate)
+# With BENCH_RANDOM_SEEDS, each run starts once from each of these random power-on states of every
+# register and memory, the bench's own variables included, and is named run@seed
+runs=()
 for test in "${tests[@]}"; do
-  log="$build/$test.log"
+  if [ -n "${BENCH_RANDOM_SEEDS:-}" ]; then
+    for random_seed in $BENCH_RANDOM_SEEDS; do
+      runs+=("$test@$random_seed")
+    done
+  else
+    runs+=("$test")
+  fi
+done
+for run in "${runs[@]}"; do
+  test=${run%@*}
+  start_state=()
+  if [ "$run" != "$test" ]; then
+    start_state=(+verilator+rand+reset+2 "+verilator+seed+${run#*@}")
+  fi
+  log="$build/$run.log"
   begin=$(date +%s%N)
-  "$build/obj/Vrxpcs_tb" "+test=$test" ${extra[$test]:-} +period_ns=1 > "$log" 2>&1
+  "$build/obj/Vrxpcs_tb" "+test=$test" ${extra[$test]:-} +period_ns=1 "${start_state[@]}" > "$log" 2>&1
   status=$?
   ms=$(( ($(date +%s%N) - begin) / 1000000 ))
   total_ms=$(( total_ms + ms ))
@@ -80,7 +97,7 @@ for test in "${tests[@]}"; do
     result="FAIL ($last)"
     failed=$(( failed + 1 ))
   fi
-  printf '%-14s %8s  %s\n' "$test" "$(awk -v ms="$ms" 'BEGIN { printf "%.2f", ms / 1000 }')" "$result"
+  printf '%-14s %8s  %s\n' "$run" "$(awk -v ms="$ms" 'BEGIN { printf "%.2f", ms / 1000 }')" "$result"
   grep -h '^FIGURE' "$log" | sed 's/^/               /'
 done
 

@@ -2,7 +2,7 @@
 
 TEST_BUILD := $(abspath $(BUILD))/sim
 
-.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g
+.PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g config-reset
 .PHONY: rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures config-mutant
 .PHONY: eco-unit eco-mutants
@@ -35,6 +35,13 @@ reset-mac-counts:
 # THRESHOLD kept through line resets and rate switches, a run outside sign-off's list of twelve
 threshold-reset:
 	BENCH_BUILD=$(TEST_BUILD)/threshold_reset tests/bench.sh threshold_reset
+
+# ENABLE and THRESHOLD written during a line reset, at 25G and 10G, and during the line resets of
+# power-up, from random power-on states
+CONFIG_RESET_SEEDS ?= 1 2 3 4 5 6
+config-reset:
+	BENCH_BUILD=$(TEST_BUILD)/config_reset tests/bench.sh config_line_reset
+	BENCH_BUILD=$(TEST_BUILD)/config_reset BENCH_RANDOM_SEEDS="$(CONFIG_RESET_SEEDS)" tests/bench.sh config_power_up
 
 # Catch-up grants of a channel at 10G, after a MAC reset and after a decoder stall
 drain-10g:
