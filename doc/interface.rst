@@ -288,12 +288,16 @@ offset   register        bits    access  reset  content
 lets a burst in progress end normally and starts no new one. A write of
 THRESHOLD while ENABLE is 1 is stored and reads back at once, but the channel
 keeps judging start and end delimiters by the previous value until ENABLE is
-next cleared. A write that sets ENABLE takes its own THRESHOLD. A THRESHOLD
-that takes effect while ENABLE is 0 also judges the end delimiter of a burst
-in progress. A change of RATE_10G switches both clock muxes of the channel.
-The line and MAC domains of the channel are held in reset until both muxes
-run at the new rate, so a burst in progress is lost and the channel flushes,
-while ENABLE and THRESHOLD stay in force. Other channels are not affected.
+next cleared or the channel's line domain next leaves reset, whichever comes
+first. The line domain is in reset while ``rst_line_n[c]`` is low and during
+a rate switch, and from its release the ENABLE and THRESHOLD that ``CTRL``
+then holds apply, whatever was written during the reset or before it. A write
+that sets ENABLE takes its own THRESHOLD. A THRESHOLD that takes effect while
+ENABLE is 0 also judges the end delimiter of a burst in progress. A change of
+RATE_10G switches both clock muxes of the channel. The line and MAC domains
+of the channel are held in reset until both muxes run at the new rate, so a
+burst in progress is lost and the channel flushes. Other channels are not
+affected.
 
 A write of ``CTRL`` reaches the slice's copy at X, the second ``clk_core``
 edge after the ``clk_cfg`` edge that takes the write. The slice passes ENABLE

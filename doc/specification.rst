@@ -333,6 +333,9 @@ only when two line edges in a row show it alike. Because changes are at least
 mid-change (bits of both values, or a bit that was metastable) shows in the
 synchronized word for one line edge at most and never twice in a row. A word
 that two line edges show alike is therefore one that the core side held. The
+line clock stops while the line domain is in reset, so the line side misses a
+word written meanwhile: the line reset clears the line copy of ``ENABLE``,
+and the first word taken after the release brings both fields. The other
 registers of this crossing have no reset, and an assertion in the slice
 checks that the word's changes are at least 8 cycles apart.
 

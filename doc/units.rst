@@ -348,10 +348,9 @@ address         name           type  content
                                      error
 ==============  =============  ====  ================================================
 
-``CTRL`` reaches the slices through a register in ``clk_core``. The slice
-takes THRESHOLD into the line domain only while the channel is disabled, so a
-value written while ENABLE is 1 reads back at once and takes effect when
-ENABLE is next cleared. The reset of ``s_axil_aresetn`` returns every
+``CTRL`` reaches the slices through a register in ``clk_core``. The Register
+map in :doc:`interface` gives when a written ENABLE and THRESHOLD take effect
+in the line domain. The reset of ``s_axil_aresetn`` returns every
 register to its reset value, which disables the channels: bursts in progress
 end normally and no new burst starts. The AXI4-Lite channels accept nothing
 while ``s_axil_aresetn`` is low or ``clk_cfg`` is stopped by ``rst_core_n``.

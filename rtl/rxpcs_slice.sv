@@ -201,8 +201,10 @@ module rxpcs_slice #(
 
   // Line configuration, line side. Only a word that two line edges in a row show alike is taken. A
   // new THRESHOLD waits while the channel stays enabled, and a word that enables the channel brings
-  // its own. These registers have no reset, so that a line reset or a rate switch keeps the
-  // configuration.
+  // its own. The line clock stops during a line reset and a rate switch, so the line side misses any
+  // word written meanwhile: the line reset clears the line copy of ENABLE, and the first word taken
+  // after the release brings both ENABLE and THRESHOLD. THRESHOLD and the synchronizers have no
+  // reset, as a line reset needs none of their values.
   for (genvar b = 0; b < 5; b++) begin : g_config_sync
     sync_cell u_config_sync (
       .clk(line_clock),
@@ -218,11 +220,16 @@ module rxpcs_slice #(
   assign line_config_stable = line_config == line_config_last;
 
   always_ff @(posedge line_clock) begin
-    if (line_config_stable) begin
+    if (!line_rst_n) begin
+      line_enable <= 1'b0;
+    end else if (line_config_stable) begin
       line_enable <= line_config[4];
-      if (!(line_enable && line_config[4])) begin
-        line_threshold <= line_config[3:0];
-      end
+    end
+  end
+
+  always_ff @(posedge line_clock) begin
+    if (line_config_stable && !(line_enable && line_config[4])) begin
+      line_threshold <= line_config[3:0];
     end
   end
 
