@@ -405,7 +405,8 @@ channel's pin clock at the block's port, from P1, the first after the
 release. A delimiter or codeword begins at the P edge that samples the
 ``serdes_rxd`` word holding its first bit, and ends at the one that samples
 its last bit. The P figures come from ``make line-release-figures``, which
-sweeps the phase of ``clk_core`` against the pin clock. The figures are those
+sweeps the phase of ``clk_core`` against the pin clock, as run at
+``ba1c849``. The figures are those
 of the RTL, where every two-flop synchronizer takes exactly two edges. In the cells a
 synchronizer can take one edge more, so you must allow one more edge for
 each crossing that a figure passes.

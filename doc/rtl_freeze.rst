@@ -75,6 +75,15 @@ commit            change and reason
                   1,446 (Shadow fill in the specification). The span used
                   before was about 2 core cycles and 1 MAC cycle short, and
                   at 25G only those 2 cycles covered it.
+``ba1c849``       A line reset clears the line copy of ENABLE, so the first
+                  configuration word taken after the release brings both
+                  ENABLE and THRESHOLD. The line clock stops during a line
+                  reset, and the copy had kept its value from before the
+                  reset or from power-on, so an old or random THRESHOLD
+                  judged after a CTRL write made during the reset (bench runs
+                  ``config_line_reset`` and ``config_power_up``, which fail
+                  without the change, and the ``delimiter`` gate simulation
+                  of run R23).
 ================  ============================================================
 
 The slice's outline changed after the freeze as well, from the core sizing
