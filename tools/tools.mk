@@ -60,6 +60,15 @@ eqcheck-place: equiv-place
 # the target's name, so that the reports of two modes can run side by side.
 LAYOUT_STAMP = $(shell $(PNR) --version | head -n 1) $(CELL_LIBS) $(MACRO_LIBS) $(LEFS) $(THREADS)
 
+# Options of laypnr's tree builder for a level's clock stage (CTS_ARGS). At the top, -no_tree_balance
+# stops the builder from delaying a tree to spare hold cells (CTS-0957). While the trees are built the
+# clock divider is detached, so the cfg_clk tree looked early, and in run R24's layout the builder
+# delayed it ("A tree is built to end up to 232 ps later than it could"): clk_cfg's registers came 245 to
+# 290 ps after clk_core's, and in shift, where clk_core clocks them, clk_core's skew across the levels
+# was 177.7 ps, over the 100 ps budget.
+CTS_ARGS_rxpcs_top := -no_tree_balance
+CTS_ARGS ?= $(CTS_ARGS_$(LEVEL))
+
 define run_layout
 @mkdir -p $(2)
 @env $(LAYOUT_ENV) STAGE_DIR='$(2)' INPUT='$(3)' SDC='$(4)' $(5) \
