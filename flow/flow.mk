@@ -125,12 +125,13 @@ CTS_SCRIPTS := $(FLOW_BASE) flow/lib/timing.tcl flow/$(LEVEL)/clock.tcl flow/$(L
 cts: $(OUT)/cts/cts.odb
 
 # Clock tree: trees, constraints on the built tree, setup and hold repair
+# CTS_ARGS, extra options of the tree builder, comes from the make include of the tools.
 $(OUT)/cts.sha256: $(OUT)/place/place.odb $(SDC_FILES) $(CTS_SCRIPTS) $(BLOCK_LIBS) $(FAST_BLOCK_LIBS) FORCE
-	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast))
+	$(call stamp,$(LAYOUT_STAMP) $(CORNER_LIBS_fast)$(if $(CTS_ARGS), $(CTS_ARGS)))
 
 $(OUT)/cts/cts.odb: $(OUT)/cts.sha256
 	@echo "layout: clock tree of $(LEVEL)"
-	$(call run_layout,cts,$(@D),$(OUT)/place/place.odb,$(SDC),$(CORNERS_ENV))
+	$(call run_layout,cts,$(@D),$(OUT)/place/place.odb,$(SDC),$(CORNERS_ENV) CTS_ARGS='$(CTS_ARGS)')
 
 $(OUT)/cts/cts.def: $(OUT)/cts/cts.odb
 

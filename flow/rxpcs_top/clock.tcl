@@ -168,17 +168,9 @@ proc flow_clock_register_pins {clock} {
   return $pins
 }
 
-# Clock the divider from the core tree's node whose arrival makes the divided clock's registers
-# arrive with the core clock's
-proc flow_hang_divider {detached root} {
-  foreach pair $detached { [lindex $pair 0] connect $root }
-  estimate_parasitics -placement
-  set core_pins [flow_clock_register_pins clk_core]
-  set cfg_pins [flow_clock_register_pins clk_cfg]
-  set divider_pin [get_pins [lindex $::clock_divider_pins 0]]
-  set lag [expr {[flow_median_arrival $cfg_pins] - [flow_median_arrival $divider_pin]}]
-  set target [expr {[flow_median_arrival $core_pins] - $lag}]
-  lassign [[lindex $detached 0 0] getAvgXY] ok x y
+# Core tree net whose driver arrives nearest a target, a micron of wire counted as a quarter of a ps
+proc flow_pick_tree_net {root target iterm} {
+  lassign [$iterm getAvgXY] ok x y
   set best ""
   set best_cost 0
   foreach net [flow_clock_tree_nets $root] {
@@ -188,7 +180,6 @@ proc flow_hang_divider {detached root} {
     if {![string is double -strict $arrival]} { continue }
     lassign [$driver getAvgXY] ok dx dy
     set distance [flow_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
-    # A micron of wire is taken as a quarter of a ps
     set cost [expr {abs($arrival - $target) + 0.25 * $distance}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
@@ -196,12 +187,49 @@ proc flow_hang_divider {detached root} {
       set best_note [format "%s at %.1f ps for a target of %.1f ps, %.1f um away" [$net getName] $arrival $target $distance]
     }
   }
+  return [list $best $best_note]
+}
+
+# Clock the divider from the core tree's node whose arrival makes the divided clock's registers
+# arrive with the core clock's. The select's test input, which carries clk_core to those registers
+# in shift, goes to the node that arrives with the divided clock at the select's other input, so
+# that the registers arrive alike in both modes.
+proc flow_hang_divider {detached root} {
+  foreach pair $detached { [lindex $pair 0] connect $root }
+  estimate_parasitics -placement
+  set core_pins [flow_clock_register_pins clk_core]
+  set cfg_pins [flow_clock_register_pins clk_cfg]
+  set divider_pin [get_pins [lindex $::clock_divider_pins 0]]
+  set lag [expr {[flow_median_arrival $cfg_pins] - [flow_median_arrival $divider_pin]}]
+  set target [expr {[flow_median_arrival $core_pins] - $lag}]
+  set test_input ""
+  foreach pair $detached {
+    set iterm [lindex $pair 0]
+    if {[[$iterm getInst] getName] eq [lindex [split $::clock_select_input /] 0] && [[$iterm getMTerm] getName] ne [lindex [split $::clock_select_input /] 1]} {
+      set test_input $iterm
+    }
+  }
+  if {$test_input eq ""} {
+    error "no test input of the clock select among [lmap pair $detached {[[lindex $pair 0] getInst] getName}]"
+  }
+  set divider_iterm [sta::sta_to_db_pin $divider_pin]
+  lassign [flow_pick_tree_net $root $target $divider_iterm] best note
   foreach pair $detached {
     set iterm [lindex $pair 0]
     $iterm disconnect
     $iterm connect $best
   }
-  flow_note "divider clocked from $best_note"
+  flow_note "divider clocked from $note"
+
+  estimate_parasitics -placement
+  set select_target [get_property [get_pins $::clock_select_input] arrival_max_rise]
+  if {![string is double -strict $select_target]} {
+    error "no arrival at $::clock_select_input"
+  }
+  lassign [flow_pick_tree_net $root $select_target $test_input] best note
+  $test_input disconnect
+  $test_input connect $best
+  flow_note "select's test input clocked from $note"
 }
 
 # Net ahead of the buffers that repair put on a net
@@ -298,9 +326,13 @@ proc flow_build_clock_trees {} {
   set detached [flow_detach_clock_pins $clock_detached_pins]
   set divider [flow_detach_clock_pins $clock_divider_pins]
   set root [lindex $divider 0 1]
+  # While the trees are built the divider has no clock, so clk_cfg's registers look early against
+  # clk_core's. A builder that delays a tree to spare hold cells then delays the cfg_clk tree, and
+  # the divider can no longer be clocked early enough to bring clk_cfg's registers in with clk_core's.
+  # CTS_ARGS carries the router's own setting that turns such a delay off.
   clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -clk_nets $clock_nets
+    -clk_nets $clock_nets {*}[flow_env CTS_ARGS {}]
   flow_hang_clock_pins $detached
   set_propagated_clock [all_clocks]
   flow_hang_divider $divider $root
