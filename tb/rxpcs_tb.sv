@@ -20,14 +20,14 @@ module rxpcs_tb;
   logic clk_m25 = 1'b0;
   logic clk_m10 = 1'b0;
   logic cfg_clk;
-  logic rst_core_n = 1'b0;
+  logic rst_core_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [3:0] scan_in_top = '0;
   logic [3:0] scan_out_top;
 
   // Declare the AXI4-Lite port
-  logic s_axil_aresetn = 1'b0;
+  logic s_axil_aresetn = 1'b1;
   logic s_axil_awvalid = 1'b0;
   logic s_axil_awready;
   logic [11:0] s_axil_awaddr = '0;
@@ -64,8 +64,8 @@ module rxpcs_tb;
   logic [255:0] serdes_rxd;
   logic [511:0] mac_rxd;
   logic [63:0] mac_rxc;
-  logic [7:0] rst_line_n = '0;
-  logic [7:0] rst_mac_n = '0;
+  logic [7:0] rst_line_n = '1;
+  logic [7:0] rst_mac_n = '1;
   logic [23:0] scan_in_ch = '0;
   logic [23:0] scan_out_ch;
 
@@ -4321,6 +4321,13 @@ module rxpcs_tb;
   realtime watchdog_ns = 0.0;
 
   initial begin
+    // Power-up: every reset falls at time 0. The resets start high so that each asynchronous reset
+    // sees a falling edge, as a reset held low from the first instant gives none, and a two-state
+    // simulation from a random start then leaves a reset synchronizer's random output in place.
+    rst_core_n = 1'b0;
+    s_axil_aresetn = 1'b0;
+    rst_line_n = '0;
+    rst_mac_n = '0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "sustained";
     end
