@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 mends four faults of the RTL, two of which lost or corrupted data
+Release 1.3 mends five faults of the RTL, two of which lost or corrupted data
 with legal input, and lays out both levels again from the mended RTL. It
 keeps every port, register address, reset value and timing budget of release
 1.2. The counter saturation of release 1.1, which release 1.1 made as a
@@ -10,10 +10,11 @@ top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
 ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
 ``scripts/`` and run at commit ``55af12e``.
 
-Release 1.3 is not signed off. Run R23 (``runs/R23_release_1_3.rst``) on
-``73e7581`` passed every check of the top but ``levels`` and every check of
-the slice but ``gatesim``, whose ``delimiter`` run fails from one random
-start (Open items below).
+Release 1.3 is not yet signed off. In run R26 (``runs/R26_release_1_3.rst``),
+one ``make signoff`` on ``ff0a0ad``, the slice passed the sign-off command
+in func25, func10 and shift, and every own check that had ended passed; the
+top's sign-off had passed 21 checks and failed none when the session ended,
+with eight checks not ended.
 
 What changed
 ------------
@@ -35,13 +36,35 @@ What changed
      - ``drain_flush``, ``drain_stall`` (``make drain-10g``)
    * - ENABLE and THRESHOLD reach the line domain as one word, which the
        core side changes at most once in 9 cycles and the line side takes
-       only when two line edges in a row show it alike. No reset clears the
-       line copies, so a line reset or a rate switch keeps THRESHOLD. ENABLE
-       now takes effect at the fourth line edge after the word changes.
+       only when two line edges in a row show it alike. A line reset or a
+       rate switch keeps THRESHOLD. ENABLE now takes effect at the fourth
+       line edge after the word changes.
      - ``rxpcs_slice.sv``; :doc:`specification`, Clocks;
        :doc:`interface`, Register map
      - ``threshold_reset`` (``make threshold-reset``); the crossing check
        of the sign-off command
+   * - A line reset clears the line copy of ENABLE, so from the release of
+       a line reset or the end of a rate switch the ENABLE and THRESHOLD
+       that CTRL holds apply, also when CTRL was written during the reset
+       or at power-up. Before, the copy of ENABLE kept its value through
+       the reset, and an old or random THRESHOLD judged until ENABLE was
+       next cleared.
+     - ``rxpcs_slice.sv``; :doc:`interface`, Register map
+     - ``config_line_reset``, ``config_power_up`` (``make config-reset``),
+       failing on the RTL of ``0e0498c``
+   * - The top's clock stage gives the tree builder a setting that stops it
+       delaying the ``cfg_clk`` tree, and clocks the clock select's test
+       input from a node of its own, so that ``clk_cfg``'s registers arrive
+       with ``clk_core``'s in every mode.
+     - ``tools/tools.mk``, ``flow/rxpcs_top/clock.tcl``
+     - ``make flat-timing``: ``clk_core``'s skew across the levels in shift
+       177.7 ps (R24) and 51.3 ps (R25, R26), budget 100 ps
+   * - The testbench starts its four resets high and drives them low at time
+       0, so that every asynchronous reset sees a falling edge in a
+       two-state simulation from a random start.
+     - ``tb/rxpcs_tb.sv``
+     - the sign-off command's gate simulation, ``delimiter`` from random
+       start seed 2, failing in R23 and R24
    * - A payload that a flush cuts before its last word reaches the slice
        counts in RET_DROPPED, through a cut event of the payload buffer. The
        counter can add two in one cycle.
@@ -66,16 +89,8 @@ What changed
 Open items
 ----------
 
-* The line copies of ENABLE and THRESHOLD have no reset. After power-up, a
-  channel that is enabled before its line domain has seen ENABLE 0 can keep
-  a random THRESHOLD until ENABLE is next cleared. The sign-off command's gate
-  simulation of the slice shows it (``delimiter``, seed 2). The planned fix
-  clears the line copy of ENABLE in a line reset, so that the word loads both
-  fields at the first edge after the reset; it was not made.
 * The top's mutants 28, 98 and 103 have neither a test nor a proof, as in
-  release 1.2. The slice's survivor 99 is caught by the ``delimiter`` run on
-  a mutated copy (``make config-mutant``); the sign-off command's mutants
-  check has not run with that bench.
+  release 1.2.
 * After a one-cycle RATE_10G pulse, a return with nothing in flight that
   lands in the two cycles between the two flushes counts in RET_MALFORMED
   instead of RET_DROPPED (seen in a probe copy of the testbench, at one
@@ -85,4 +100,8 @@ Open items
   from random and all-ones states, where it fills within 8 cycles.
 * At 25G the shadow load leaves a counted margin of 0.04 ns at a MAC clock
   1% slow; the synchronizers' resolution windows are not counted.
-* The hand-off views of the new layouts were not written.
+* The measured figures of :doc:`integration` are those of the layout of
+  ``bc29ac8``; those of release 1.3's layouts are in ``runs/R26_release_1_3.rst``.
+* The top's sign-off and ``physical-checks`` of R26 did not end; the top has
+  no verdict of the sign-off command for release 1.3.
+* The release bars (``SIGNOFF_FLAGS=--release``) were not run.

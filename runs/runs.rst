@@ -70,6 +70,17 @@ R22    0a9114e   both         sign-off       +166.2 slice, +26.8 top   0        
 R23    73e7581   both         sign-off       as R22                    0         as R22        0            0 (deck)    SIGNOFF FAIL: slice gatesim
                                                                                                                         (delimiter, seed 2), top
                                                                                                                         levels; own checks pass
+R24    53a9eba   both         sign-off       slice +160.1 (SS);        0         slice +2.2,   0            0 (deck)    line copy of ENABLE reset;
+                              (record)       flat +23.4                          flat +10.3                             slice gatesim (delimiter,
+                                                                                 (FF)                                   seed 2), flat-timing shift
+                                                                                                                        skew 177.7 ps; top stopped
+R25    16972f2   both         sign-off       slice as R24; top +43.8   0         top +13.4     0            0 (deck)    new clock stage of the top;
+                              (stopped)      (SS, flow); flat +44.0              (FF, flow);                            own checks pass; stopped
+                                                                                 flat +10.3                             for the bench's resets
+R26    ff0a0ad   both         sign-off       slice +160.1, top +57.9   0         slice +2.2,   0            0 (deck)    slice SIGNOFF PASS, top not
+                              (record)       (SS); flat +44.0                    top +13.2,                             ended (21 passed, 0 failed);
+                                                                                 flat +10.3                             own checks that ended pass;
+                                                                                 (FF)                                   shift skew 51.3 ps
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -80,4 +91,5 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R13_signoff`, :doc:`R14_signoff`, :doc:`R15_view_agreement`,
 :doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
 :doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
-:doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22).
+:doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22),
+:doc:`R26_release_1_3` (with R24 and R25).

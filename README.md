@@ -13,12 +13,12 @@ decoder, the return path and the AXI4-Lite registers.
 
 ![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_small.png)
 
-The picture is the routed top of run R23 (`runs/R23_release_1_3.rst`). Larger
+The picture is the routed top of run R26 (`runs/R26_release_1_3.rst`). Larger
 pictures of both levels are in `doc/images/`.
 
 ## Status: release 1.3
 
-**Release 1.3** ([doc/release_1.3.rst](doc/release_1.3.rst)) mends four
+**Release 1.3** ([doc/release_1.3.rst](doc/release_1.3.rst)) mends five
 faults of the RTL and lays out both levels again from the mended RTL:
 
 - At 10G, grants one shadow load apart after a flush, a decoder stall or a
@@ -31,45 +31,56 @@ faults of the RTL and lays out both levels again from the mended RTL:
 - The line domain sampled THRESHOLD with no synchronizer. ENABLE and THRESHOLD
   now cross as one word that the core side holds for 9 cycles at least and
   the line side takes only when two line edges in a row show it alike.
+- The line copy of ENABLE kept its value through a line reset, in which the
+  line clock stops, so a CTRL write made during the reset or at power-up
+  could leave an old or random THRESHOLD in force. A line reset now clears
+  that copy, and from the release the ENABLE and THRESHOLD that CTRL holds
+  apply.
 - A payload that a flush cut before its last word reached the slice counted in
   neither PAYLOADS nor RET_DROPPED. It now counts in RET_DROPPED.
 
-The error counters' saturation, which release 1.1 made as a functional ECO of
-release 1.0's routed top, is now in `rtl/`, so the top is laid out from its
-RTL and the ECO'd top is no longer built. Release 1.1's patches, make rules
-and scripts stay in `eco/`, `flow/` and `scripts/` outside the build and CI,
-and run at commit `55af12e`. The interface now gives the line release bounds
-and the line events that a reset can leave uncounted in edges of the pin
-clock, and corrects or completes twelve other statements.
+The top's clock stage now keeps `clk_cfg`'s registers with `clk_core`'s in
+every mode, and the testbench drives its resets low at time 0 from a high
+start, so that a two-state simulation from a random start applies every
+asynchronous reset. The error counters' saturation, which release 1.1 made as
+a functional ECO of release 1.0's routed top, is now in `rtl/`, so the top is
+laid out from its RTL and the ECO'd top is no longer built. Release 1.1's
+patches, make rules and scripts stay in `eco/`, `flow/` and `scripts/`
+outside the build and CI, and run at commit `55af12e`. The interface gives
+the line release bounds and the line events that a reset can leave uncounted
+in edges of the pin clock.
 
-Release 1.3 is **not signed off**. One `make signoff` on `73e7581` (run R23,
-[runs/R23_release_1_3.rst](runs/R23_release_1_3.rst)) gave **SIGNOFF FAIL
-rxpcs_slice** (26 checks passed; `gatesim` failed, its `delimiter` run from
-one random start) and **SIGNOFF FAIL rxpcs_top** (28 passed; `levels` failed
-because the slice did not pass). Every own check passed. The slice's failure
-is a fault of the new line configuration word after power-up: its line copies
-have no reset, so a channel enabled before its line domain has seen ENABLE 0
-can keep a random THRESHOLD. The fix is described in the release notes and
-was not made. `signoff/pending` is empty, and `runs/signoff.csv` still holds
-release 1.2's figures.
+Release 1.3 is **not yet signed off at the top**. One `make signoff` on
+`ff0a0ad` (run R26, [runs/R26_release_1_3.rst](runs/R26_release_1_3.rst))
+gave **SIGNOFF PASS rxpcs_slice** in func25, func10 and shift, and every own
+check that had ended passed. When this record was written (23:40) the top's
+sign-off had passed 21 checks and failed none, and its IR, routing, clocks,
+sdc, constrained, exceptions, levels and record checks had not ended; the
+session's end stops that run, so the top has no verdict. `runs/signoff.csv`
+holds R26's slice figures and release 1.2's top figures. `make handoff`
+wrote the hand-off views of these layouts (manifest `manifest_1.3.tsv`,
+commit `ff0a0ad`). The release bars (`SIGNOFF_FLAGS=--release`) were not
+run.
 
 | target (release 1.3) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | FAIL: slice `gatesim` 22 of 24, top `levels`; 26 and 28 other checks pass | R23 `73e7581` |
+| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | slice PASS, 27 checks; top 21 checks passed, none failed, 8 not ended | R26 `ff0a0ad` |
 | 10G catch-up grants | every payload whole at the MAC | `drain_flush`, `drain_stall` pass (fail on release 1.2's RTL) | `make drain-10g`, `2452684`..`ffcf869` |
 | THRESHOLD through resets | the written THRESHOLD judges every delimiter | `threshold_reset` passes, 5 cases (4 fail on release 1.2's RTL) | `make threshold-reset`, `6d6924a` |
-| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R23; before at `55af12e` |
+| CTRL written during a line reset or at power-up | ENABLE and THRESHOLD apply from the release | `config_line_reset` (4 channels, 25G and 10G) and `config_power_up` (random starts 1 to 6) pass; both fail at `0e0498c` | `make config-reset`, `ba1c849` |
+| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R26; before at `55af12e` |
 | cut payloads counted once | Resets in mid-traffic | `reset_mac_counts` passes (23 payloads counted nowhere before) | `make reset-mac-counts`, `f4d7e61` |
-| setup and hold, slice | >= 0 | +166.2 ps (SS), +6.2 ps (FF) | R23 |
-| setup and hold, top, slices by their views | >= 0, every mode | +26.8 ps (SS), +12.0 ps (FF) | R23 |
-| flat timing, top with 8 slices | >= 0, every mode | setup +15.6 ps (SS), hold +12.5 ps (FF), shift +187.2 ps | `make flat-timing`, R23 |
-| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536 | `make view-agreement`, R23 |
-| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | 3.08%; slice 53.1% placed, 57.6% routed | `make physical-checks`, R23 |
-| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R23's own checks |
-| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 95% (99 survives), top 93.3% / 85% (13, 28, 97, 98, 103) | R23 |
-| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R23 |
-| decoder load, 8 x 25G | at least 80% | 80.72% | R23 |
-| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,503, top 33,089 | R23 |
+| setup and hold, slice | >= 0 | +160.1 ps (SS), +2.2 ps (FF, shift) | R26 |
+| setup and hold, top, slices by their views | >= 0, every mode | +57.9 ps (SS), +13.2 ps (FF) | R26 |
+| flat timing, top with 8 slices | >= 0, every mode | setup +44.0 ps (SS), hold +10.3 ps (FF), shift +288.1 ps | `make flat-timing`, R26 |
+| clock skew across the levels | at most 100 ps | 44.3 ps (func25, func10), 51.3 ps (shift; 177.7 ps in R24) | `make flat-timing`, R26 |
+| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536 | `make view-agreement`, R26 |
+| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | not ended in R26 (it runs after the top's sign-off) | `make physical-checks` |
+| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R26's own checks |
+| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 85% (13, 28, 97, 98, 103 survive) | R26 |
+| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R26 |
+| decoder load, 8 x 25G | at least 80% | 80.72% | R26 |
+| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,525, top 33,089 | R26 |
 
 ## Earlier releases
 
