@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 bench=${LINE_RELEASE_BENCH:-$root/tb}
 build=${PROBE_BUILD:-$root/build/sim/line_release}
 jobs=${PROBE_JOBS:-3}
-sweeps=(release core later mid events)
+sweeps=(release core bounds later mid events)
 if [ $# -gt 0 ]; then
   sweeps=("$@")
 fi
@@ -23,9 +23,9 @@ fi
 # Check the sweep names
 for sweep in "${sweeps[@]}"; do
   case $sweep in
-    release | core | later | mid | events) ;;
+    release | core | bounds | later | mid | events) ;;
     *)
-      echo "line release: FAIL, unknown sweep $sweep (release, core, later, mid, events)"
+      echo "line release: FAIL, unknown sweep $sweep (release, core, bounds, later, mid, events)"
       exit 1 ;;
   esac
 done
@@ -51,61 +51,129 @@ fi
 echo "line release: built in $(( $(date +%s) - start )) s"
 
 # List the runs, one line of plusargs each
-# Channels take the values of a list in channel order, so one run measures eight cases at one phase.
+# A run carries eight cases at one phase: the channels take the values of a list in channel order.
+# Every bit offset of the delimiter's first bit in its pin word (0 to 31) is run at every point, and
+# the line release is placed at several fractions of a pin period before pin edge 1, near both ends
+# of the period included. The delays are stepped finely so that, with the phases, the core release
+# falls at many points of both clocks' periods.
 steps() {
   LC_ALL=C seq "$@"
 }
 
-alternate="+offset=0,31,0,31,0,31,0,31"
+groups=("+offset=0,1,2,3,4,5,6,7" "+offset=8,9,10,11,12,13,14,15" "+offset=16,17,18,19,20,21,22,23"
+        "+offset=24,25,26,27,28,29,30,31")
+releases="0.01 0.5 0.99"
 runs=$build/runs.txt
 for sweep in "${sweeps[@]}"; do
   case $sweep in
     release)
+      # The line reset alone: pin edges 1 to 8 of a start delimiter, one offset a run
       for rate in 25 10; do
-        for phase in $(steps 0 0.025 0.99); do
+        for phase in $(steps 0 0.05 0.99); do
           for release in 0.125 0.375 0.625 0.875; do
-            for n in 1,2,3,4,5,6,7,8 9,10,11,12,13,14,15,16; do
-              echo "+test=probe_line_release +rate=$rate +phase=$phase +release=$release +n=$n $alternate"
+            for offset in $(steps 0 31); do
+              echo "+test=probe_line_release +rate=$rate +phase=$phase +release=$release +n=1,2,3,4,5,6,7,8 +offset=$offset"
             done
           done
         done
       done ;;
     core)
-      for phase in $(steps 0 0.05 0.99); do
-        for core in $(steps -10 0.5 30); do
-          echo "+test=probe_line_release +rate=25 +phase=$phase +core_ns=$core +n=2,3,4,5,6,8,10,12 $alternate"
+      # The core released T ns after the line, start delimiter at the pin edge from which the line
+      # reset alone always finds it (6 at 25G, 4 at 10G)
+      for phase in $(steps 0 0.2 0.99); do
+        for release in $releases; do
+          for group in "${groups[@]}"; do
+            for core in $(steps 10 0.1 18); do
+              echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n=6 $group"
+            done
+            for core in $(steps 25 0.1 42); do
+              echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n=4 $group"
+            done
+          done
         done
-        for core in $(steps -30 1 70); do
-          echo "+test=probe_line_release +rate=10 +phase=$phase +core_ns=$core +n=2,3,4,5,6,8,10,12 $alternate"
+      done ;;
+    bounds)
+      # Both ends of the core sweep's window, and the later sweep's bound for the first pin edge,
+      # finer: the line release just after pin edge 0 and just before pin edge 1, 20 phases, and the
+      # delay in steps of 0.05 ns
+      for phase in $(steps 0 0.05 0.99); do
+        for release in 0.001 0.999; do
+          for core in $(steps 12.5 0.05 13.5) $(steps 15 0.05 16); do
+            echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n=6 ${groups[0]}"
+          done
+          for core in $(steps 30.5 0.05 31.5) $(steps 34.5 0.05 36); do
+            echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n=4 ${groups[0]}"
+          done
+          # The delay from which a codeword that begins at the first pin edge after the core release
+          # is always received
+          for core in $(steps 5 0.05 8); do
+            echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=-1 ${groups[0]}"
+          done
+          for core in $(steps 13 0.05 18); do
+            echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=-1 ${groups[0]}"
+          done
         done
       done ;;
     later)
-      for phase in $(steps 0 0.05 0.99); do
-        for n in -6,-5,-4,-3,-2,-1,0,1 2,3,4,5,6,7,8,9; do
-          for core in $(steps -10 1 30); do
-            echo "+test=probe_line_release +rate=25 +phase=$phase +core_ns=$core +n_from_later +n=$n $alternate"
-          done
-          for core in $(steps -30 2 60); do
-            echo "+test=probe_line_release +rate=10 +phase=$phase +core_ns=$core +n_from_later +n=$n $alternate"
+      # The first codeword counted from the pin edge after the later release: core first (T <= 0)
+      # with delimiters at pin edges 4 to 7 (2 to 5 at 10G), line first with a short delay at pin
+      # edges 3 to 6 (1 to 4), and line first with a longer delay at pin edges -3 to 0
+      for phase in $(steps 0 0.2 0.99); do
+        for release in $releases; do
+          for group in "${groups[@]}"; do
+            for n in 4 5 6 7; do
+              for core in $(steps -6 0.25 0); do
+                echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
+            for n in 3 4 5 6; do
+              for core in $(steps 0.25 0.25 6); do
+                echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
+            for n in -3 -2 -1 0; do
+              for core in $(steps 3 0.25 12); do
+                echo "+test=probe_line_release +rate=25 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
+            for n in 2 3 4 5; do
+              for core in $(steps -12 0.5 0); do
+                echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
+            for n in 1 2 3 4; do
+              for core in $(steps 0.5 0.5 14); do
+                echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
+            for n in -3 -2 -1 0; do
+              for core in $(steps 8 0.5 24); do
+                echo "+test=probe_line_release +rate=10 +phase=$phase +release=$release +core_ns=$core +n_from_later +n=$n $group"
+              done
+            done
           done
         done
       done ;;
     mid)
       # Codeword 2 of each burst begins 6 pin edges before to 1 after the core release's first edge
       for phase in $(steps 0 0.025 0.99); do
-        for offsets in "$alternate" "+offset=31,0,31,0,31,0,31,0"; do
-          echo "+test=probe_line_release +rate=25 +phase=$phase +core_ns=700 +codewords=2 +n_from_later +n=-543,-542,-541,-540,-539,-538,-537,-536 $offsets"
-          echo "+test=probe_line_release +rate=10 +phase=$phase +core_ns=1750 +codewords=2 +n_from_later +n=-543,-542,-541,-540,-539,-538,-537,-536 $offsets"
+        for offset in $(steps 0 31); do
+          echo "+test=probe_line_release +rate=25 +phase=$phase +core_ns=700 +codewords=2 +n_from_later +n=-543,-542,-541,-540,-539,-538,-537,-536 +offset=$offset"
+          echo "+test=probe_line_release +rate=10 +phase=$phase +core_ns=1750 +codewords=2 +n_from_later +n=-543,-542,-541,-540,-539,-538,-537,-536 +offset=$offset"
         done
       done ;;
     events)
-      for phase in $(steps 0 0.05 0.99); do
+      for phase in $(steps 0 0.1 0.99); do
         for at in 0.125 0.375 0.625 0.875; do
-          for gap in $(steps 0 1 14); do
-            echo "+test=probe_line_events +rate=25 +phase=$phase +at=$at +gap=$gap +kind=0,0,0,0,1,1,1,1 +offset=0,1,16,31,0,1,16,31"
-          done
-          for gap in $(steps 0 1 12); do
-            echo "+test=probe_line_events +rate=10 +phase=$phase +at=$at +gap=$gap +kind=0,0,0,0,1,1,1,1 +offset=0,1,16,31,0,1,16,31"
+          for kind in 0 1; do
+            for group in "${groups[@]}"; do
+              for gap in $(steps 0 1 14); do
+                echo "+test=probe_line_events +rate=25 +phase=$phase +at=$at +gap=$gap +kind=$kind $group"
+              done
+              for gap in $(steps 0 1 12); do
+                echo "+test=probe_line_events +rate=10 +phase=$phase +at=$at +gap=$gap +kind=$kind $group"
+              done
+            done
           done
         done
       done ;;

@@ -81,7 +81,7 @@ def line_alone(trials):
             whole = [t for t in group if received(t) and t["burst_ends"] == "1"]
             lost = [float(t["phase"]) for t in group if not (received(t) and t["burst_ends"] == "1")]
             outcomes[n] = (len(lost), len(group))
-            rows.append([n, len(group), found, len(whole), len(lost), ranges(set(lost), 0.025)])
+            rows.append([n, len(group), found, len(whole), len(lost), ranges(set(lost), 0.05)])
         table(f"Line reset alone at {rate}G: start delimiter beginning at pin edge N",
               ["N", "trials", "found", "received", "lost", "clk_core phase of pin edge 1 where lost (ns)"], rows)
         least, worst = bounds(outcomes)
@@ -102,37 +102,55 @@ def core_offsets(trials):
         subset = [t for t in trials if t["rate"] == rate]
         if not subset:
             continue
-        step = 0.5 if rate == "25" else 1.0
-        lost = collections.defaultdict(collections.Counter)
-        for trial in subset:
-            key = (int(trial["n"]), float(trial["core_ns"]))
-            lost[key]["trials"] += 1
-            lost[key]["lost"] += not received(trial)
-        rows = []
-        details = []
-        for n in sorted({key[0] for key in lost}):
-            kept = []
-            mixed = []
-            gone = []
-            for (key_n, core), count in sorted(lost.items()):
-                if key_n != n:
-                    continue
-                if count["lost"] == 0:
-                    kept.append(core)
-                elif count["lost"] == count["trials"]:
-                    gone.append(core)
-                else:
-                    mixed.append(core)
-            rows.append([n, ranges(kept, step), ranges(mixed, step), ranges(gone, step)])
-            if mixed:
-                counts = sorted(lost[(n, core)]["lost"] for core in mixed)
-                details.append(f"N={n}: lost in {counts[0]} to {counts[-1]} of {lost[(n, mixed[0])]['trials']} "
-                               f"trials where lost at some phases")
-        table(f"Line and core resets at {rate}G: start delimiter at pin edge N after the line release, "
-              f"rst_core_n released T ns after rst_line_n",
-              ["N", "T where always received", "T where lost at some phases", "T where always lost"], rows)
-        for detail in details:
-            print("  " + detail)
+        step = 0.1
+        for release in [None] + sorted({t["release"] for t in subset}):
+            chosen = [t for t in subset if release is None or t["release"] == release]
+            lost = collections.defaultdict(collections.Counter)
+            for trial in chosen:
+                key = (int(trial["n"]), round(float(trial["core_ns"]), 3))
+                lost[key]["trials"] += 1
+                lost[key]["lost"] += not received(trial)
+            rows = []
+            for n in sorted({key[0] for key in lost}):
+                cores = sorted(core for key_n, core in lost if key_n == n)
+                kept = [core for core in cores if lost[(n, core)]["lost"] == 0]
+                gone = [core for core in cores if lost[(n, core)]["lost"] == lost[(n, core)]["trials"]]
+                mixed = [core for core in cores if core not in kept and core not in gone]
+                # Largest T up to which every delay keeps the codeword, least T from which every delay loses it
+                keep_all = None
+                for core in cores:
+                    if core not in kept:
+                        break
+                    keep_all = core
+                lose_all = None
+                for core in reversed(cores):
+                    if core not in gone:
+                        break
+                    lose_all = core
+                trials_each = lost[(n, cores[0])]["trials"]
+                rows.append([n, trials_each, ranges(kept, step), ranges(mixed, step), ranges(gone, step),
+                             "none" if keep_all is None else f"{keep_all:g}",
+                             "none" if lose_all is None else f"{lose_all:g}"])
+            which = "every release fraction" if release is None else f"release {release} line periods before pin edge 1"
+            table(f"Line and core resets at {rate}G, {which}: start delimiter at pin edge N after the line "
+                  f"release, rst_core_n released T ns after rst_line_n",
+                  ["N", "trials a T", "T where always received", "T where lost in some trials",
+                   "T where always lost", "received at every T up to", "lost at every T from"], rows)
+            if release is None:
+                # The offsets behind the extremes
+                for n in sorted({key[0] for key in lost}):
+                    mixed_trials = [t for t in chosen if int(t["n"]) == n]
+                    lost_cores = [float(t["core_ns"]) for t in mixed_trials if not received(t)]
+                    kept_cores = [float(t["core_ns"]) for t in mixed_trials if received(t)]
+                    if lost_cores and kept_cores:
+                        earliest = min(lost_cores)
+                        latest = max(kept_cores)
+                        at_earliest = sorted({int(t["offset"]) for t in mixed_trials
+                                              if not received(t) and float(t["core_ns"]) == earliest})
+                        at_latest = sorted({int(t["offset"]) for t in mixed_trials
+                                            if received(t) and float(t["core_ns"]) == latest})
+                        print(f"  {rate}G N={n}: first lost at T = {earliest:g} (offsets {ranges(at_earliest, 1)}), "
+                              f"last received at T = {latest:g} (offsets {ranges(at_latest, 1)})")
 
 
 def later_release(trials):
@@ -142,7 +160,7 @@ def later_release(trials):
         subset = [t for t in trials if t["rate"] == rate]
         if not subset:
             continue
-        step = 1.0 if rate == "25" else 2.0
+        step = 0.25 if rate == "25" else 0.5
         outcomes = {name: collections.defaultdict(lambda: [0, 0]) for name in corners}
         by_core = collections.defaultdict(lambda: collections.defaultdict(lambda: [0, 0]))
         for trial in subset:
@@ -203,24 +221,26 @@ def line_events(trials):
         subset = [t for t in trials if t["rate"] == rate]
         if not subset:
             continue
-        offsets = sorted({int(t["offset"]) for t in subset})
         count = collections.defaultdict(lambda: [0, 0])
+        lost_at = collections.defaultdict(set)
         for trial in subset:
-            for key in ((trial["kind"], int(trial["gap"])), (trial["kind"], int(trial["gap"]), int(trial["offset"]))):
-                count[key][0] += trial["counted"] != "1"
-                count[key][1] += 1
+            key = (trial["kind"], int(trial["gap"]))
+            count[key][0] += trial["counted"] != "1"
+            count[key][1] += 1
+            if trial["counted"] != "1":
+                lost_at[key].add(int(trial["offset"]))
         rows = []
         for gap in sorted({int(t["gap"]) for t in subset}):
             row = [gap]
             for kind in ("start", "end"):
                 total = count[(kind, gap)]
                 row.append(f"{total[0]} of {total[1]}")
-                row.append("/".join(str(count[(kind, gap, offset)][0]) for offset in offsets))
+                row.append(ranges(lost_at[(kind, gap)], 1))
             rows.append(row)
-        offset_text = "/".join(str(offset) for offset in offsets)
         table(f"Events at a line reset, {rate}G: assertion between pin edges D+G and D+G+1 after pin edge D, "
-              f"which samples the delimiter's last bit (not counted of trials)",
-              ["G", "DELIMITERS", f"by offset {offset_text}", "BURST_ENDS", f"by offset {offset_text}"], rows)
+              f"which samples the delimiter's last bit (not counted of trials, and the first bit's offsets "
+              f"where not counted)",
+              ["G", "DELIMITERS", "offsets", "BURST_ENDS", "offsets"], rows)
         for kind, name in (("start", "DELIMITERS"), ("end", "BURST_ENDS")):
             least, worst = bounds({gap: tuple(count[(kind, gap)]) for gap in range(0, 64) if (kind, gap) in count})
             print(f"  {rate}G {name}: can be lost at G = {worst}; always counted from G = {least}")
