@@ -404,9 +404,12 @@ the same way, as they run inside the slice. P counts the rising edges of the
 channel's pin clock at the block's port, from P1, the first after the
 release. A delimiter or codeword begins at the P edge that samples the
 ``serdes_rxd`` word holding its first bit, and ends at the one that samples
-its last bit. The P figures come from ``make line-release-figures``, which
-sweeps the phase of ``clk_core`` against the pin clock, as run at
-``ba1c849``. The figures are those
+its last bit. The P figures and the delays between releases come from
+``make line-release-figures``, which sweeps the phases of ``clk_core`` and
+of the releases against the pin clock and the bit of its word at which a
+delimiter begins, as run on the RTL of ``44976ad``. Each figure holds at
+every bit and every phase that the sweep runs, with each delay rounded
+outward to the half nanosecond. The figures are those
 of the RTL, where every two-flop synchronizer takes exactly two edges. In the cells a
 synchronizer can take one edge more, so you must allow one more edge for
 each crossing that a figure passes.
@@ -578,13 +581,15 @@ cycle in which it sees the flush until the flush has ended.
        releases loses every codeword whose word 2 the aligner offers before
        the write side leaves the core reset's flush, at the fourth line edge
        after C3 of the core release. Those codewords count nowhere. Counted
-       from the core release, the first codeword that begins at P7 or later
-       is received (P5 at 10G), and with ``rst_core_n`` rising 6 ns or more
-       after ``rst_line_n`` (14 ns at 10G), every codeword that begins after
-       the core release is. A burst whose start delimiter begins at P6 of the
+       from the core release, the first codeword that begins at P8 or later
+       is received (P6 at 10G), and with ``rst_core_n`` rising 6.5 ns or
+       more after ``rst_line_n`` (16 ns at 10G), every codeword that begins
+       after the core release is. A burst whose start delimiter begins at P6 of the
        line release (P4 at 10G) keeps its first codeword when ``rst_core_n``
-       rises up to 13.5 ns after ``rst_line_n`` (32 ns at 10G) and loses it
-       when it rises 15 ns or more after it (34 ns at 10G).
+       rises up to 13 ns after ``rst_line_n`` (31 ns at 10G) and loses it
+       when it rises 15.5 ns or more after it (35.5 ns at 10G). Between those
+       delays it can be kept or lost, as the two releases fall in the
+       periods of the pin clock and of ``clk_core``.
      - As for the core reset alone.
      - Nothing counted before C1 of the core reset remains.
    * - ``rst_core_n`` released before ``rst_line_n[c]``

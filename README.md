@@ -125,7 +125,7 @@ in [tools/README.rst](tools/README.rst).
 | `make threshold-reset` | the `threshold_reset` run: THRESHOLD through line resets, rate switches and a write that enables a channel at 10G, and a CTRL write cut by `s_axil_aresetn` |
 | `make config-reset` | the `config_line_reset` run (CTRL written during a line reset at 25G and 10G) and the `config_power_up` run (CTRL written while the lines are held in reset from power-up) from random power-on states 1 to 6; from the release the written ENABLE and THRESHOLD must judge |
 | `make eco-unit eco-mutants` | the register block's counter bench (saturation, and RET_DROPPED's two inputs) and the mutants of its compare |
-| `make line-release-figures` | not in CI: the phase sweep behind the P-edge figures of Resets in mid-traffic ([doc/interface.rst](doc/interface.rst)), 10,160 runs in 455 s at `THREADS=7` on `ba1c849` |
+| `make line-release-figures` | not in CI: the phase and bit-offset sweep behind the figures of Resets in mid-traffic ([doc/interface.rst](doc/interface.rst)), 83,280 runs; `LINE_RELEASE_SWEEPS` picks sweeps, times in [tb/README.rst](tb/README.rst) |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |
 | `make flat-timing`, `make view-agreement`, `make physical-checks` | flat timing across the levels, insertion delay and skew; each slice pin's slack on the views against flat timing; SLVT share, utilization and IR drop of both levels |
 | `make handoff` | every hand-off view of the slice and the top with `manifest_1.3.tsv`, in `build/handoff` ([doc/integration.rst](doc/integration.rst)) |
