@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``rxpcs_top`` is delivered as one hard block of 568.944 x 298.620 um. It
+``rxpcs_top`` is delivered as one hard block of 568.944 x 299.160 um. It
 holds eight copies of the channel slice ``rxpcs_slice`` in a row along its
 south edge, the 24 SRAMs above them, and the dispatcher, return path and
 registers. You place it as a macro and feed its supply at M9. The decoder
@@ -10,8 +10,10 @@ controls on the west edge, and each channel's SerDes and MAC on the south edge
 under that channel's slice. What the block does at its ports is specified in
 :doc:`interface`.
 
-Measured figures on this page come from the layout of commit ``bc29ac8``, and
-the text names the command that measured each of them.
+Measured figures on this page come from the layouts that run R27 signed off
+(``make signoff`` on commit ``44976ad``, ``runs/R27_release_1_3_signoff.rst``),
+unless the text names another run, and the text names the command that
+measured each of them.
 
 What you receive
 ----------------
@@ -124,9 +126,9 @@ slice's hand-off views of the same corner.
 
 How far a view can be trusted was measured on the slice. ``make
 view-agreement`` times the routed top once on the slice's views and once flat,
-and every slack through a slice pin agreed within 18.6 ps in every mode at
+and every slack through a slice pin agreed within 19.9 ps in every mode at
 the slow and fast corners, with reconvergence credit left out of both (run
-R15, :doc:`own_checks`). A timer that reads a view credits reconvergence
+R27, :doc:`own_checks`). A timer that reads a view credits reconvergence
 only up to the block's clock pin, since the view holds no clock tree. On a
 path that leaves a block and comes back into it, your timing on the views
 therefore reads less slack than flat timing, by up to the credit of the
@@ -149,14 +151,14 @@ check, as does a line that sources a file or calls one of the helpers.
 Outline and pins
 ----------------
 
-The slice is 58.320 x 112.860 um. Its core is sized for the placed cells,
+The slice is 58.320 x 113.400 um. Its core is sized for the placed cells,
 scan flops and buffers included, to fill 52% of it. The top's die follows from
 the slice. Its width is a 12 um west band, eight slices, seven 12 um channels
 and a 6 um east band, 568.56 um rounded up to the 0.432 um placement step.
 Each channel thus owns a column of 70.320 um, its slice and the channel east
 of it. The height is a 10.8 um row of port buffers under the slices, the
 slice, an 8 um interface band, the payload SRAM (46.8 um), a 6 um gap, the
-ingress SRAMs (84 um) and a 30 um north band, 298.46 um rounded up to the
+ingress SRAMs (84 um) and a 30 um north band, 299.00 um rounded up to the
 0.54 um row step.
 
 Every macro is fixed with a 2 um halo. The lower-left corners below are those
@@ -165,10 +167,10 @@ of channel 0, and channel c (0 to 7) is shifted east by 70.320 c um.
 ==============================================  ===================  ===================  ===================  ===========
 instance                                        cell                 size (um)            corner (um)          orientation
 ==============================================  ===================  ===================  ===================  ===========
-``u_slice_c``                                   ``rxpcs_slice``      58.320 x 112.860     12.000, 10.800       N
-``u_payload_buffer_c.u_sram.u_macro``           ``fakeram7_64x256``  33.250 x 46.800      37.070, 131.664      N
-``u_codeword_buffer_c.u_sram_even.u_macro``     ``fakeram_256x128``  16.720 x 84.000      12.000, 184.464      FN
-``u_codeword_buffer_c.u_sram_odd.u_macro``      ``fakeram_256x128``  16.720 x 84.000      53.600, 184.464      N
+``u_slice_c``                                   ``rxpcs_slice``      58.320 x 113.400     12.000, 10.800       N
+``u_payload_buffer_c.u_sram.u_macro``           ``fakeram7_64x256``  33.250 x 46.800      37.070, 132.240      N
+``u_codeword_buffer_c.u_sram_even.u_macro``     ``fakeram_256x128``  16.720 x 84.000      12.000, 185.040      FN
+``u_codeword_buffer_c.u_sram_odd.u_macro``      ``fakeram_256x128``  16.720 x 84.000      53.600, 185.040      N
 ==============================================  ===================  ===================  ===================  ===========
 
 The even ingress SRAM is mirrored, so that the pin edges of a pair face the
@@ -184,10 +186,10 @@ edge       pins                                                            stret
 =========  ==============================================================  ===================================
 north      ``dec_tx_*``                                                    x 170.683 to 278.783
 north      ``dec_rx_*``                                                    x 290.161 to 398.261
-west       ``clk_core``, ``clk_l25``, ``clk_l10``, ``clk_m25``,            y 89.586 to 125.420
+west       ``clk_core``, ``clk_l25``, ``clk_l10``, ``clk_m25``,            y 89.748 to 125.647
            ``clk_m10``, ``cfg_clk``, ``rst_core_n``, ``test_mode``,
            ``scan_en``, ``scan_in_top``, ``scan_out_top``
-west       ``s_axil_*``, ``s_axil_aresetn`` among them                     y 137.365 to 268.758
+west       ``s_axil_*``, ``s_axil_aresetn`` among them                     y 137.614 to 269.244
 south      ``serdes_rxd[32c+31:32c]``                                      x 13.166 to 29.496, plus 70.320 c
 south      ``rst_line_n[c]``, ``scan_in_ch[3c+2:3c]``,                     x 30.662 to 35.328, plus 70.320 c
            ``scan_out_ch[3c+2:3c]``, ``rst_mac_n[c]``
@@ -231,17 +233,17 @@ of each flop, latch or SRAM, taken as the late arrival at the slow corner with
 the 5% derate. For ``clk_cfg`` it runs from the ``clk_core`` pin through the
 divider. The first table gives the earliest and latest sink over the top and
 all eight slices, and the second the skew, both measured by ``make
-flat-timing`` on the layout of commit ``bc29ac8``.
+flat-timing`` in run R27.
 
 ============  =====  ========================  ========================  ========================
 clock         cap    func25 (ps)               func10 (ps)               shift (ps)
 ============  =====  ========================  ========================  ========================
-``clk_core``    600  368.1 to 415.0            368.1 to 415.0            368.1 to 415.2
-``clk_l25``     600  425.4 to 457.2            452.7 to 457.2, mux only  452.7 to 457.2, mux only
-``clk_l10``     600  449.3 to 457.4, mux only  422.9 to 457.4            449.3 to 457.4, mux only
-``clk_m25``     600  391.8 to 404.6            391.8 to 394.7, mux only  391.8 to 394.7, mux only
-``clk_m10``     600  401.5 to 405.4, mux only  396.9 to 405.4            401.5 to 405.4, mux only
-``clk_cfg``     700  488.3 to 489.9            488.3 to 489.9            not defined
+``clk_core``    600  379.8 to 424.0            379.8 to 424.0            368.4 to 419.7
+``clk_l25``     600  430.3 to 452.2            449.8 to 452.2, mux only  449.8 to 452.2, mux only
+``clk_l10``     600  449.6 to 454.6, mux only  431.8 to 454.6            449.6 to 454.6, mux only
+``clk_m25``     600  396.1 to 408.2            404.7 to 408.2, mux only  404.7 to 408.2, mux only
+``clk_m10``     600  423.4 to 427.7, mux only  408.8 to 427.7            423.4 to 427.7, mux only
+``clk_cfg``     700  373.0 to 377.3            373.0 to 377.3            not defined
 ============  =====  ========================  ========================  ========================
 
 A figure marked "mux only" covers the two synchronizer flops of each slice's
@@ -253,16 +255,16 @@ all scan flops, the configuration registers among them.
 clock         skew within a slice, worst copy     skew across the levels
               (func25, func10, shift, ps)         (func25, func10, shift, ps)
 ============  ==================================  ==================================
-``clk_core``  13.8, 13.8, 18.1                    46.9, 46.9, 47.1
-``clk_l25``   27.3, 0.0, 0.0                      31.8, 4.5, 4.5
-``clk_l10``   0.0, 26.5, 0.0                      8.1, 34.5, 8.1
-``clk_m25``   9.9, 0.0, 0.0                       12.8, 2.9, 2.9
-``clk_m10``   0.0, 4.6, 0.0                       3.9, 8.5, 3.9
-``clk_cfg``   none in the slices                  1.6, 1.6, not defined
+``clk_core``  16.7, 16.7, 16.8                    44.3, 44.3, 51.3
+``clk_l25``   19.6, 0.0, 0.0                      21.9, 2.4, 2.4
+``clk_l10``   0.0, 17.8, 0.0                      5.1, 22.9, 5.1
+``clk_m25``   8.6, 0.0, 0.0                       12.1, 3.5, 3.5
+``clk_m10``   0.0, 14.6, 0.0                      4.3, 18.9, 4.3
+``clk_cfg``   none in the slices                  4.3, 4.3, not defined
 ============  ==================================  ==================================
 
 All these figures are inside the specification's budgets. The ``clk_core``
-insertion delay is 155 ps or more below the 570 ps that the specification plans
+insertion delay is 146 ps or more below the 570 ps that the specification plans
 (300 ps of top trunk and 270 ps in the slice). Balance your decoder, SerDes,
 MAC and AXI4-Lite clocks to the reference points of the port budgets below, not
 to the plan.
@@ -359,20 +361,20 @@ In shift, ``test_mode`` and ``scan_en`` are high and ``clk_core`` runs at
 100 MHz. Hold both at 0 in the functional modes. The chains are stitched
 after the floorplan and exist only in the placed and routed netlists. The
 RTL ties ``scan_out_top`` and ``scan_out_ch`` low. The chains below are those
-that placement recorded in ``build/<level>/place/scan_chains.json`` for the
-layout of commit ``bc29ac8``.
+that placement recorded in ``build/<level>/place/scan_chains.json`` in run
+R27.
 
 ================  ==========================================  ======  ================  ==========================  =======
 chain             ports                                       flops   clock in shift    clock domain in function    inverts
 ================  ==========================================  ======  ================  ==========================  =======
-slice c, line     ``scan_in_ch[3c]`` to ``scan_out_ch[3c]``    2,869  ``clk_core``      line clock of c             yes
+slice c, line     ``scan_in_ch[3c]`` to ``scan_out_ch[3c]``    2,875  ``clk_core``      line clock of c             yes
 slice c, MAC      ``scan_in_ch[3c+1]`` to                        594  ``clk_core``      MAC clock of c              no
                   ``scan_out_ch[3c+1]``
-slice c, core     ``scan_in_ch[3c+2]`` to                      1,866  ``clk_core``      ``clk_core``                no
+slice c, core     ``scan_in_ch[3c+2]`` to                      1,879  ``clk_core``      ``clk_core``                yes
                   ``scan_out_ch[3c+2]``
-top 0             ``scan_in_top[0]`` to ``scan_out_top[0]``    3,492  ``clk_core``      ``clk_core``                no
-top 1             ``scan_in_top[1]`` to ``scan_out_top[1]``    3,492  ``clk_core``      ``clk_core``                no
-top 2             ``scan_in_top[2]`` to ``scan_out_top[2]``    3,493  ``clk_core``      ``clk_core``                yes
+top 0             ``scan_in_top[0]`` to ``scan_out_top[0]``    3,495  ``clk_core``      ``clk_core``                yes
+top 1             ``scan_in_top[1]`` to ``scan_out_top[1]``    3,495  ``clk_core``      ``clk_core``                yes
+top 2             ``scan_in_top[2]`` to ``scan_out_top[2]``    3,495  ``clk_core``      ``clk_core``                yes
 top 3             ``scan_in_top[3]`` to ``scan_out_top[3]``      129  ``clk_core``      ``clk_cfg``                 yes
 ================  ==========================================  ======  ================  ==========================  =======
 
@@ -428,16 +430,16 @@ block's IR figures hold only for the assumed map.
 Results
 -------
 
-``make flat-timing`` on the layout of commit ``bc29ac8`` times the top with
+``make flat-timing`` in run R27 times the top with
 its eight slices as one netlist, with the parasitics of both levels. Every
 total negative slack is 0.
 
 =========  ===============  ==============  ===============  ==============
 mode       setup, SS (ps)   hold, SS (ps)   setup, FF (ps)   hold, FF (ps)
 =========  ===============  ==============  ===============  ==============
-func25     +48.9            +36.8           +241.8           +11.8
-func10     +48.9            +36.8           +241.8           +11.8
-shift      +174.0           +36.8           +583.6           +11.8
+func25     +44.0            +39.7           +249.4           +10.3
+func10     +44.0            +39.7           +249.4           +10.3
+shift      +288.1           +39.7           +649.7           +10.3
 =========  ===============  ==============  ===============  ==============
 
 The sizes come from synthesis of the present RTL, from the placed netlists
@@ -447,16 +449,16 @@ taps and fillers.
 =================================  ======================  ==========================
 figure                             ``rxpcs_slice``         ``rxpcs_top``
 =================================  ======================  ==========================
-standard cells after synthesis     15,448                  32,576
-standard cells after placement     16,829                  58,876
-standard cells after routing       20,190                  72,904
-die                                58.320 x 112.860 um     568.944 x 298.620 um
-routed utilization of the core     57.6%                   58.3%, with the SRAMs and
+standard cells after synthesis     15,525                  33,089
+standard cells after placement     16,972                  59,093
+standard cells after routing       20,378                  73,360
+die                                58.320 x 113.400 um     568.944 x 299.160 um
+routed utilization of the core     57.7%                   58.4%, with the SRAMs and
                                                            the slices' outlines
-SLVT cells after routing           364 (1.8%)              4,390 (6.0%)
+SLVT cells after routing           402 (2.0%)              4,223 (5.8%)
 =================================  ======================  ==========================
 
-The routed block has 234,424 standard cells, 3.11% of them SLVT against the
+The routed block has 236,384 standard cells, 3.15% of them SLVT against the
 specification's cap of 32%. The IR drop of each level and of both together,
 the power and the sign-off slacks of each level are those of the sign-off
 run recorded in ``runs/signoff.csv``.

@@ -10,11 +10,11 @@ top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
 ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
 ``scripts/`` and run at commit ``55af12e``.
 
-Release 1.3 is not yet signed off. In run R26 (``runs/R26_release_1_3.rst``),
-one ``make signoff`` on ``ff0a0ad``, the slice passed the sign-off command
-in func25, func10 and shift, and every own check that had ended passed; the
-top's sign-off had passed 21 checks and failed none when the session ended,
-with eight checks not ended.
+Release 1.3 is not signed off. In run R27
+(``runs/R27_release_1_3_signoff.rst``), one ``make signoff`` on
+``44976ad``, the slice passed the sign-off command in func25, func10 and
+shift, the top failed its ``clocks`` check on one clock pin's slew, and
+every own check passed.
 
 What changed
 ------------
@@ -100,8 +100,6 @@ Open items
   from random and all-ones states, where it fills within 8 cycles.
 * At 25G the shadow load leaves a counted margin of 0.04 ns at a MAC clock
   1% slow; the synchronizers' resolution windows are not counted.
-* The measured figures of :doc:`integration` are those of the layout of
-  ``bc29ac8``; those of release 1.3's layouts are in ``runs/R26_release_1_3.rst``.
-* The top's sign-off and ``physical-checks`` of R26 did not end; the top has
-  no verdict of the sign-off command for release 1.3.
+* The top's clock slew at the clock divider's register is 71.4 ps at TT
+  against the limit of 60 ps in R27 (``signoff/pending``).
 * The release bars (``SIGNOFF_FLAGS=--release``) were not run.

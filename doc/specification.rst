@@ -497,8 +497,8 @@ slice is placed at 52% utilization, and the channels between slices are
 shifter's columns short. The slice's core is sized from the area that is
 placed: the synthesized cells with every flop counted at its scan twin's
 area, a buffer for each port and scan enable branch, and the taps. This gives
-a die of 58.32 x 112.86 um (6,582 um\ :sup:`2`) for the 15,448 cells of
-``FIFO_DEPTH`` 12 (run R10).
+a die of 58.32 x 113.40 um (6,613 um\ :sup:`2`) for the 15,525 cells of
+``FIFO_DEPTH`` 12 (run R27).
 
 Each channel owns a column of 68 um: its slice, its payload buffer above it and
 its two ingress macros above that. The ingress macros (16.72 x 84 um) sit next
@@ -509,7 +509,7 @@ logic channel with the pair's write and read registers. The payload macro
 Macros obstruct M1 to M4, so buses cross them on M5 to M7. The west end holds
 the AXI4-Lite registers, the divider and the clock entry points.
 
-The die is 568.944 x 298.620 um (run R10). It follows from the slices: eight
+The die is 568.944 x 299.160 um (run R27). It follows from the slices: eight
 58.32 um slices and seven 12 um channels give 492.2 um, with the west band
 and the east margin on either side, and the slice row, the macro rows and
 the bands give the height.
@@ -616,24 +616,24 @@ Sizes
 item                           size                            note
 =============================  ==============================  ==============================
 slice                          about 15,500 cells              synthesis, ``FIFO_DEPTH`` 12
-slice outline                  58.32 x 112.86 um               floorplan, 52% placed
-top logic                      about 32,000 cells              synthesis
-block                          about 156,000 cells             eight slices and the top,
+slice outline                  58.32 x 113.40 um               floorplan, 52% placed
+top logic                      about 33,000 cells              synthesis
+block                          about 157,000 cells             eight slices and the top,
                                                                synthesis
 ingress macros                 16 x ``fakeram_256x128``
 payload macros                 8 x ``fakeram7_64x256``
 SRAM area                      34,920 um\ :sup:`2`
-die                            568.944 x 298.620 um            floorplan
+die                            568.944 x 299.160 um            floorplan
 =============================  ==============================  ==============================
 
 The first estimates were 25,000 cells for the slice, 18,000 for the top and
-about 218,000 for the block. Synthesis of the present RTL gives 15,448 cells
-for the slice and 32,576 standard cells for the top, whose synthesis log
-counts 32,608 with the eight slices and 24 SRAMs as cells. The block therefore
-has 8 x 15,448 + 32,576 = 156,160 cells after synthesis, about 62,000 fewer
+about 218,000 for the block. Synthesis of the present RTL gives 15,525 cells
+for the slice and 33,089 standard cells for the top, whose synthesis log
+counts 33,121 with the eight slices and 24 SRAMs as cells. The block therefore
+has 8 x 15,525 + 33,089 = 157,289 cells after synthesis, about 61,000 fewer
 than estimated.
 
-The slice is 9,552 cells under its estimate. The correlator came out at about
+The slice is 9,475 cells under its estimate. The correlator came out at about
 4,800 cells against its estimate of 10,000 when synthesized alone, which
 accounts for most of the difference. ``FIFO_DEPTH`` sets both FIFOs of the
 slice. It was planned at 8 and is accepted from 4 to 12, and the first
@@ -643,17 +643,17 @@ the estimate and ``FIFO_DEPTH`` is 12, the nearest. For depths that are not
 powers of two the Gray pointers take the middle 2 x ``FIFO_DEPTH`` codes of
 the reflected Gray code, so the wrap changes one bit like every other step.
 
-The top is 14,576 cells over its estimate. Synthesis infers no clock gates, so
+The top is 15,089 cells over its estimate. Synthesis infers no clock gates, so
 the top's output stage (eight entries of 261 bits), its 64 counters and its
 wide enabled registers are built as flops with multiplexers. Both levels stay
 under their locked limits of 50,000 and 36,000 cells.
 
 Placement adds the port and scan enable buffers and the buffers of timing
-repair, and routing adds the clock trees and the hold buffers. In the layout
-of commit ``bc29ac8`` the slice has 16,829 standard cells after placement and
-20,190 after routing, and the top has 58,876 and 72,904. The routed block
-thus has 234,424 standard cells. Taps and fillers are not counted. Logic
-gates and registers stay within six cells of their synthesized counts, and
+repair, and routing adds the clock trees and the hold buffers. In the layouts
+that run R27 signed off, the slice has 16,972 standard cells after placement
+and 20,378 after routing, and the top has 59,093 and 73,360. The routed
+block thus has 236,384 standard cells. Taps and fillers are not counted.
+Logic gates and registers stay within ten cells of their synthesized counts, and
 the growth is buffers and inverters alone. The routed counts are those of
 ``make physical-checks``, and the placed counts are taken from the placed
 netlists.

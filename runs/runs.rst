@@ -81,6 +81,10 @@ R26    ff0a0ad   both         sign-off       slice +160.1, top +57.9   0        
                               (record)       (SS); flat +44.0                    top +13.2,                             ended (21 passed, 0 failed);
                                                                                  flat +10.3                             own checks that ended pass;
                                                                                  (FF)                                   shift skew 51.3 ps
+R27    44976ad   both         sign-off       slice +160.1, top +57.9   0         slice +2.2,   0            0 (deck)    slice SIGNOFF PASS, top FAIL
+                              (record)       (SS); flat +44.0                    top +13.2,                             clocks (divider clock pin
+                                                                                 flat +10.3                             slew 71.4 ps at TT, limit
+                                                                                 (FF)                                   60); own checks pass
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -92,4 +96,4 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
 :doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
 :doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22),
-:doc:`R26_release_1_3` (with R24 and R25).
+:doc:`R26_release_1_3` (with R24 and R25), :doc:`R27_release_1_3_signoff`.

@@ -18,32 +18,16 @@ rxpcs_slice,wire_length_um,98491.1
 rxpcs_top,bench_decoder_load_pct,80.72
 rxpcs_top,bench_load_end_ns,5929
 rxpcs_top,bench_load_start_ns,1945
-rxpcs_top,cell_area_um2,9627.07
-rxpcs_top,core_area_um2,168029
-rxpcs_top,die_area_um2,169898
+rxpcs_top,cell_area_um2,9669.84
+rxpcs_top,core_area_um2,168335
+rxpcs_top,die_area_um2,170205
 rxpcs_top,excepted_endpoints,234
 rxpcs_top,exceptions,20
-rxpcs_top,hold_slack_ns,0.010554
+rxpcs_top,hold_slack_ns,0.013234
 rxpcs_top,max_delays_ns,1
 rxpcs_top,period_ns,1
-rxpcs_top,power_mw,282.669
-rxpcs_top,setup_slack_ns,0.061476
-rxpcs_top,synth_cells,32576
-rxpcs_top,timed_endpoints,83526
-rxpcs_top,wire_length_um,915850
-rxpcs_top_eco1,bench_decoder_load_pct,80.72
-rxpcs_top_eco1,bench_load_end_ns,5929
-rxpcs_top_eco1,bench_load_start_ns,1945
-rxpcs_top_eco1,cell_area_um2,9643.47
-rxpcs_top_eco1,core_area_um2,168029
-rxpcs_top_eco1,die_area_um2,169898
-rxpcs_top_eco1,excepted_endpoints,234
-rxpcs_top_eco1,exceptions,20
-rxpcs_top_eco1,hold_slack_ns,0.010612
-rxpcs_top_eco1,max_delays_ns,1
-rxpcs_top_eco1,period_ns,1
-rxpcs_top_eco1,power_mw,282.672
-rxpcs_top_eco1,setup_slack_ns,0.059607
-rxpcs_top_eco1,synth_cells,33959
-rxpcs_top_eco1,timed_endpoints,83526
-rxpcs_top_eco1,wire_length_um,918465
+rxpcs_top,power_mw,282.943
+rxpcs_top,setup_slack_ns,0.057923
+rxpcs_top,synth_cells,33089
+rxpcs_top,timed_endpoints,83574
+rxpcs_top,wire_length_um,931712
