@@ -190,6 +190,34 @@ proc flow_pick_tree_net {root target iterm} {
   return [list $best $best_note]
 }
 
+# A register clocked from a far tree node takes the slew of the long wire at its clock pin: give it a
+# buffer of its own beside it, so that the wire ends on the buffer's input and the register sees the
+# buffer's output. The buffer's delay adds to the register's arrival.
+set clock_far_pin_um 40
+set clock_far_pin_buffer BUFx4f_ASAP7_75t_SL
+proc flow_buffer_far_pin {iterm net} {
+  set driver [$net getFirstOutput]
+  lassign [$iterm getAvgXY] ok x y
+  lassign [$driver getAvgXY] ok dx dy
+  set distance [flow_microns [expr {abs($dx - $x) + abs($dy - $y)}]]
+  if {$distance <= $::clock_far_pin_um} {
+    return
+  }
+  set block [ord::get_db_block]
+  set name [string map {. _ / _ $ _} "[[$iterm getInst] getName]_clock"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_far_pin_buffer] $name]
+  set buffer_net [odb::dbNet_create $block ${name}_out]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm disconnect
+  $iterm connect $buffer_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  flow_note [format "%s/%s is %.1f um from its tree node: driven by %s beside it" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance $name]
+}
+
 # Clock the divider from the core tree's node whose arrival makes the divided clock's registers
 # arrive with the core clock's. The select's test input, which carries clk_core to those registers
 # in shift, goes to the node that arrives with the divided clock at the select's other input, so
@@ -220,6 +248,7 @@ proc flow_hang_divider {detached root} {
     $iterm connect $best
   }
   flow_note "divider clocked from $note"
+  flow_buffer_far_pin $divider_iterm $best
 
   estimate_parasitics -placement
   set select_target [get_property [get_pins $::clock_select_input] arrival_max_rise]
