@@ -10,8 +10,8 @@ controls on the west edge, and each channel's SerDes and MAC on the south edge
 under that channel's slice. What the block does at its ports is specified in
 :doc:`interface`.
 
-Measured figures on this page come from the layouts that run R27 signed off
-(``make signoff`` on commit ``44976ad``, ``runs/R27_release_1_3_signoff.rst``),
+Measured figures on this page come from the layouts that run R28 signed off
+(``make signoff`` on commit ``911f57b``, ``runs/R28_release_1_3_signoff.rst``),
 unless the text names another run, and the text names the command that
 measured each of them.
 
@@ -126,9 +126,9 @@ slice's hand-off views of the same corner.
 
 How far a view can be trusted was measured on the slice. ``make
 view-agreement`` times the routed top once on the slice's views and once flat,
-and every slack through a slice pin agreed within 19.9 ps in every mode at
+and every slack through a slice pin agreed within 20.04 ps in every mode at
 the slow and fast corners, with reconvergence credit left out of both (run
-R27, :doc:`own_checks`). A timer that reads a view credits reconvergence
+R28, :doc:`own_checks`). A timer that reads a view credits reconvergence
 only up to the block's clock pin, since the view holds no clock tree. On a
 path that leaves a block and comes back into it, your timing on the views
 therefore reads less slack than flat timing, by up to the credit of the
@@ -233,17 +233,17 @@ of each flop, latch or SRAM, taken as the late arrival at the slow corner with
 the 5% derate. For ``clk_cfg`` it runs from the ``clk_core`` pin through the
 divider. The first table gives the earliest and latest sink over the top and
 all eight slices, and the second the skew, both measured by ``make
-flat-timing`` in run R27.
+flat-timing`` in run R28.
 
 ============  =====  ========================  ========================  ========================
 clock         cap    func25 (ps)               func10 (ps)               shift (ps)
 ============  =====  ========================  ========================  ========================
-``clk_core``    600  379.8 to 424.0            379.8 to 424.0            368.4 to 419.7
-``clk_l25``     600  430.3 to 452.2            449.8 to 452.2, mux only  449.8 to 452.2, mux only
-``clk_l10``     600  449.6 to 454.6, mux only  431.8 to 454.6            449.6 to 454.6, mux only
-``clk_m25``     600  396.1 to 408.2            404.7 to 408.2, mux only  404.7 to 408.2, mux only
-``clk_m10``     600  423.4 to 427.7, mux only  408.8 to 427.7            423.4 to 427.7, mux only
-``clk_cfg``     700  373.0 to 377.3            373.0 to 377.3            not defined
+``clk_core``    600  379.7 to 424.2            379.7 to 424.2            369.0 to 419.9
+``clk_l25``     600  435.1 to 456.8            454.6 to 456.8, mux only  454.6 to 456.8, mux only
+``clk_l10``     600  449.3 to 452.8, mux only  431.5 to 452.8            449.3 to 452.8, mux only
+``clk_m25``     600  396.4 to 406.9            405.0 to 406.9, mux only  405.0 to 406.9, mux only
+``clk_m10``     600  416.4 to 421.7, mux only  401.8 to 421.7            416.4 to 421.7, mux only
+``clk_cfg``     700  384.7 to 389.1            384.7 to 389.1            not defined
 ============  =====  ========================  ========================  ========================
 
 A figure marked "mux only" covers the two synchronizer flops of each slice's
@@ -255,16 +255,16 @@ all scan flops, the configuration registers among them.
 clock         skew within a slice, worst copy     skew across the levels
               (func25, func10, shift, ps)         (func25, func10, shift, ps)
 ============  ==================================  ==================================
-``clk_core``  16.7, 16.7, 16.8                    44.3, 44.3, 51.3
-``clk_l25``   19.6, 0.0, 0.0                      21.9, 2.4, 2.4
-``clk_l10``   0.0, 17.8, 0.0                      5.1, 22.9, 5.1
-``clk_m25``   8.6, 0.0, 0.0                       12.1, 3.5, 3.5
-``clk_m10``   0.0, 14.6, 0.0                      4.3, 18.9, 4.3
-``clk_cfg``   none in the slices                  4.3, 4.3, not defined
+``clk_core``  16.7, 16.7, 16.8                    44.5, 44.5, 51.0
+``clk_l25``   19.6, 0.0, 0.0                      21.7, 2.2, 2.2
+``clk_l10``   0.0, 17.8, 0.0                      3.5, 21.3, 3.5
+``clk_m25``   8.6, 0.0, 0.0                       10.5, 1.9, 1.9
+``clk_m10``   0.0, 14.6, 0.0                      5.3, 19.9, 5.3
+``clk_cfg``   none in the slices                  4.4, 4.4, not defined
 ============  ==================================  ==================================
 
 All these figures are inside the specification's budgets. The ``clk_core``
-insertion delay is 146 ps or more below the 570 ps that the specification plans
+insertion delay is 145 ps or more below the 570 ps that the specification plans
 (300 ps of top trunk and 270 ps in the slice). Balance your decoder, SerDes,
 MAC and AXI4-Lite clocks to the reference points of the port budgets below, not
 to the plan.
@@ -362,7 +362,7 @@ In shift, ``test_mode`` and ``scan_en`` are high and ``clk_core`` runs at
 after the floorplan and exist only in the placed and routed netlists. The
 RTL ties ``scan_out_top`` and ``scan_out_ch`` low. The chains below are those
 that placement recorded in ``build/<level>/place/scan_chains.json`` in run
-R27.
+R28.
 
 ================  ==========================================  ======  ================  ==========================  =======
 chain             ports                                       flops   clock in shift    clock domain in function    inverts
@@ -430,16 +430,16 @@ block's IR figures hold only for the assumed map.
 Results
 -------
 
-``make flat-timing`` in run R27 times the top with
+``make flat-timing`` in run R28 times the top with
 its eight slices as one netlist, with the parasitics of both levels. Every
 total negative slack is 0.
 
 =========  ===============  ==============  ===============  ==============
 mode       setup, SS (ps)   hold, SS (ps)   setup, FF (ps)   hold, FF (ps)
 =========  ===============  ==============  ===============  ==============
-func25     +44.0            +39.7           +249.4           +10.3
-func10     +44.0            +39.7           +249.4           +10.3
-shift      +288.1           +39.7           +649.7           +10.3
+func25     +80.1            +36.1           +244.1           +10.3
+func10     +80.1            +36.1           +244.1           +10.3
+shift      +235.3           +36.1           +619.2           +10.3
 =========  ===============  ==============  ===============  ==============
 
 The sizes come from synthesis of the present RTL, from the placed netlists
@@ -451,14 +451,14 @@ figure                             ``rxpcs_slice``         ``rxpcs_top``
 =================================  ======================  ==========================
 standard cells after synthesis     15,525                  33,089
 standard cells after placement     16,972                  59,093
-standard cells after routing       20,378                  73,360
+standard cells after routing       20,378                  73,597
 die                                58.320 x 113.400 um     568.944 x 299.160 um
-routed utilization of the core     57.7%                   58.4%, with the SRAMs and
+routed utilization of the core     57.7%                   58.3%, with the SRAMs and
                                                            the slices' outlines
-SLVT cells after routing           402 (2.0%)              4,223 (5.8%)
+SLVT cells after routing           402 (2.0%)              4,053 (5.5%)
 =================================  ======================  ==========================
 
-The routed block has 236,384 standard cells, 3.15% of them SLVT against the
+The routed block has 236,621 standard cells, 3.07% of them SLVT against the
 specification's cap of 32%. The IR drop of each level and of both together,
 the power and the sign-off slacks of each level are those of the sign-off
 run recorded in ``runs/signoff.csv``.

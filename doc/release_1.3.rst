@@ -10,11 +10,12 @@ top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
 ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
 ``scripts/`` and run at commit ``55af12e``.
 
-Release 1.3 is not signed off. In run R27
-(``runs/R27_release_1_3_signoff.rst``), one ``make signoff`` on
-``44976ad``, the slice passed the sign-off command in func25, func10 and
-shift, the top failed its ``clocks`` check on one clock pin's slew, and
-every own check passed.
+Release 1.3 is not signed off. In run R28
+(``runs/R28_release_1_3_signoff.rst``), one ``make signoff`` on
+``911f57b``, the slice passed the sign-off command in func25, func10 and
+shift. The top passed 28 checks and every item of its clocks check, which
+failed only on a pending row that the run's commit still carried. One own
+check, ``view-agreement``, missed its 20 ps bar by 0.04 ps.
 
 What changed
 ------------
@@ -55,10 +56,14 @@ What changed
    * - The top's clock stage gives the tree builder a setting that stops it
        delaying the ``cfg_clk`` tree, and clocks the clock select's test
        input from a node of its own, so that ``clk_cfg``'s registers arrive
-       with ``clk_core``'s in every mode.
+       with ``clk_core``'s in every mode. A register that it hangs on a tree
+       node more than 40 um away, the clock divider's, gets a buffer of its
+       own beside it.
      - ``tools/tools.mk``, ``flow/rxpcs_top/clock.tcl``
      - ``make flat-timing``: ``clk_core``'s skew across the levels in shift
-       177.7 ps (R24) and 51.3 ps (R25, R26), budget 100 ps
+       177.7 ps (R24) and 51.3 ps (R25 to R27), budget 100 ps; the sign-off
+       command's clocks check: the divider's clock slew 71.4 ps at TT in R27,
+       limit 60 ps
    * - The testbench starts its four resets high and drives them low at time
        0, so that every asynchronous reset sees a falling edge in a
        two-state simulation from a random start.
@@ -100,6 +105,9 @@ Open items
   from random and all-ones states, where it fills within 8 cycles.
 * At 25G the shadow load leaves a counted margin of 0.04 ns at a MAC clock
   1% slow; the synchronizers' resolution windows are not counted.
-* The top's clock slew at the clock divider's register is 71.4 ps at TT
-  against the limit of 60 ps in R27 (``signoff/pending``).
+* No run has yet given SIGNOFF PASS at both levels: R28's top failed only
+  on the stale pending row, which is now removed.
+* ``view-agreement``: four slice pins' setup slack on the views differs from
+  flat timing by 20.04 ps in shift, against the project's 20 ps
+  (``signoff/pending``).
 * The release bars (``SIGNOFF_FLAGS=--release``) were not run.

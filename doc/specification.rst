@@ -498,7 +498,7 @@ shifter's columns short. The slice's core is sized from the area that is
 placed: the synthesized cells with every flop counted at its scan twin's
 area, a buffer for each port and scan enable branch, and the taps. This gives
 a die of 58.32 x 113.40 um (6,613 um\ :sup:`2`) for the 15,525 cells of
-``FIFO_DEPTH`` 12 (run R27).
+``FIFO_DEPTH`` 12 (run R28).
 
 Each channel owns a column of 68 um: its slice, its payload buffer above it and
 its two ingress macros above that. The ingress macros (16.72 x 84 um) sit next
@@ -509,7 +509,7 @@ logic channel with the pair's write and read registers. The payload macro
 Macros obstruct M1 to M4, so buses cross them on M5 to M7. The west end holds
 the AXI4-Lite registers, the divider and the clock entry points.
 
-The die is 568.944 x 299.160 um (run R27). It follows from the slices: eight
+The die is 568.944 x 299.160 um (run R28). It follows from the slices: eight
 58.32 um slices and seven 12 um channels give 492.2 um, with the west band
 and the east margin on either side, and the slice row, the macro rows and
 the bands give the height.
@@ -650,9 +650,9 @@ under their locked limits of 50,000 and 36,000 cells.
 
 Placement adds the port and scan enable buffers and the buffers of timing
 repair, and routing adds the clock trees and the hold buffers. In the layouts
-that run R27 signed off, the slice has 16,972 standard cells after placement
-and 20,378 after routing, and the top has 59,093 and 73,360. The routed
-block thus has 236,384 standard cells. Taps and fillers are not counted.
+of run R28, the slice has 16,972 standard cells after placement and 20,378
+after routing, and the top has 59,093 and 73,597. The routed block thus has
+236,621 standard cells. Taps and fillers are not counted.
 Logic gates and registers stay within ten cells of their synthesized counts, and
 the growth is buffers and inverters alone. The routed counts are those of
 ``make physical-checks``, and the placed counts are taken from the placed

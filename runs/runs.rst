@@ -85,6 +85,10 @@ R27    44976ad   both         sign-off       slice +160.1, top +57.9   0        
                               (record)       (SS); flat +44.0                    top +13.2,                             clocks (divider clock pin
                                                                                  flat +10.3                             slew 71.4 ps at TT, limit
                                                                                  (FF)                                   60); own checks pass
+R28    911f57b   both         sign-off       slice +160.1, top +90.7   0         slice +2.2,   0            0 (deck)    divider clock buffered (slew
+                              (record)       (SS); flat +80.1                    top +13.2,                             27.1 ps); slice PASS, top
+                                                                                 flat +10.3                             FAIL on R27's stale pending
+                                                                                 (FF)                                   row; view-agreement 20.04 ps
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -96,4 +100,5 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R16_release`, :doc:`R17_release_1_1`, :doc:`R18_release_1_1_bars`,
 :doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
 :doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22),
-:doc:`R26_release_1_3` (with R24 and R25), :doc:`R27_release_1_3_signoff`.
+:doc:`R26_release_1_3` (with R24 and R25), :doc:`R27_release_1_3_signoff`,
+:doc:`R28_release_1_3_signoff`.

@@ -13,8 +13,8 @@ decoder, the return path and the AXI4-Lite registers.
 
 ![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_small.png)
 
-The picture is the routed top that run R27 signed off in part
-(`runs/R27_release_1_3_signoff.rst`). Larger
+The picture is the routed top of run R28
+(`runs/R28_release_1_3_signoff.rst`). Larger
 pictures of both levels are in `doc/images/`.
 
 ## Status: release 1.3
@@ -51,37 +51,40 @@ outside the build and CI, and run at commit `55af12e`. The interface gives
 the line release bounds and the line events that a reset can leave uncounted
 in edges of the pin clock.
 
-Release 1.3 is **not signed off**. One `make signoff` on `44976ad` (run R27,
-[runs/R27_release_1_3_signoff.rst](runs/R27_release_1_3_signoff.rst)) gave
+Release 1.3 is **not signed off**. One `make signoff` on `911f57b` (run R28,
+[runs/R28_release_1_3_signoff.rst](runs/R28_release_1_3_signoff.rst)) gave
 **SIGNOFF PASS rxpcs_slice** in func25, func10 and shift, and **SIGNOFF FAIL
-rxpcs_top**: 28 checks passed and `clocks` failed, with a clock slew of
-71.4 ps against the limit of 60 ps at the TT corner on one register clock
-pin, the clock divider's, in every mode. The miss stands in
-`signoff/pending`. Every own check passed. `runs/signoff.csv` holds R27's
-figures of both levels, and `make handoff` wrote the hand-off views of these
-layouts (manifest `manifest_1.3.tsv`, commit `44976ad`). The release bars
+rxpcs_top**: 28 checks passed, and `clocks` failed on one item alone, a
+`signoff/pending` row of run R27 under which nothing failed any more. Every
+clock item of the top passed, the worst clock slew at TT 27.1 ps against
+60 ps. One own check missed: `view-agreement` found 4 of 37,536 slice pin
+slacks 20.04 ps from flat timing, against the project's 20 ps. That miss
+stands in `signoff/pending`, and the stale row is gone. Every other own
+check passed. `runs/signoff.csv` holds R28's figures of both levels, and
+`make handoff` wrote the hand-off views of these layouts (manifest
+`manifest_1.3.tsv`, commit `911f57b`). The release bars
 (`SIGNOFF_FLAGS=--release`) were not run.
 
 | target (release 1.3) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | slice PASS, 27 checks; top FAIL, 28 checks passed, `clocks` failed (divider clock pin slew 71.4 ps, limit 60 ps) | R27 `44976ad` |
+| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | slice PASS, 27 checks; top FAIL, 28 checks passed, `clocks` failed only on a stale `signoff/pending` row (every clock item passed) | R28 `911f57b` |
 | 10G catch-up grants | every payload whole at the MAC | `drain_flush`, `drain_stall` pass (fail on release 1.2's RTL) | `make drain-10g`, `2452684`..`ffcf869` |
 | THRESHOLD through resets | the written THRESHOLD judges every delimiter | `threshold_reset` passes, 5 cases (4 fail on release 1.2's RTL) | `make threshold-reset`, `6d6924a` |
 | CTRL written during a line reset or at power-up | ENABLE and THRESHOLD apply from the release | `config_line_reset` (4 channels, 25G and 10G) and `config_power_up` (random starts 1 to 6) pass; both fail at `0e0498c` | `make config-reset`, `ba1c849` |
-| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R27; before at `55af12e` |
+| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R28; before at `55af12e` |
 | cut payloads counted once | Resets in mid-traffic | `reset_mac_counts` passes (23 payloads counted nowhere before) | `make reset-mac-counts`, `f4d7e61` |
-| setup and hold, slice | >= 0 | +160.1 ps (SS), +2.2 ps (FF, shift) | R27 |
-| setup and hold, top, slices by their views | >= 0, every mode | +57.9 ps (SS), +13.2 ps (FF) | R27 |
-| flat timing, top with 8 slices | >= 0, every mode | setup +44.0 ps (SS), hold +10.3 ps (FF), shift +288.1 ps | `make flat-timing`, R27 |
-| clock skew across the levels | at most 100 ps | 44.3 ps (func25, func10), 51.3 ps (shift) | `make flat-timing`, R27 |
-| slice views against flat timing | every pin within 20 ps | 37,536 of 37,536, worst 19.9 ps | `make view-agreement`, R27 |
-| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | 3.15% of 236,384 routed cells; slice 52.9% placed | `make physical-checks`, R27 |
-| static IR drop | 3% in all, slice 1%, top 2% | slice 0.168%, top 1.364%, both 1.533% | `make physical-checks`, R27 |
-| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R27's own checks |
-| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 85% (13, 28, 97, 98, 103 survive) | R27 |
-| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R27 |
-| decoder load, 8 x 25G | at least 80% | 80.72% | R27 |
-| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,525, top 33,089 | R27 |
+| setup and hold, slice | >= 0 | +160.1 ps (SS), +2.2 ps (FF, shift) | R28 |
+| setup and hold, top, slices by their views | >= 0, every mode | +90.7 ps (SS), +13.2 ps (FF) | R28 |
+| flat timing, top with 8 slices | >= 0, every mode | setup +80.1 ps (SS), hold +10.3 ps (FF), shift +235.3 ps | `make flat-timing`, R28 |
+| clock skew across the levels | at most 100 ps | 44.5 ps (func25, func10), 51.0 ps (shift) | `make flat-timing`, R28 |
+| slice views against flat timing | every pin within 20 ps | 37,532 of 37,536; 4 at 20.04 ps (`scan_out[2]`, shift, slow) | `make view-agreement`, R28 |
+| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | 3.07% of 236,621 routed cells; slice 52.9% placed | `make physical-checks`, R28 |
+| static IR drop | 3% in all, slice 1%, top 2% | slice 0.168%, top 1.364%, both 1.533% | `make physical-checks`, R28 |
+| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R28's own checks |
+| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 85% (13, 28, 97, 98, 103 survive) | R28 |
+| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R28 |
+| decoder load, 8 x 25G | at least 80% | 80.72% | R28 |
+| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,525, top 33,089 | R28 |
 
 ## Earlier releases
 
