@@ -83,8 +83,10 @@ early: $(if $(filter rxpcs_slice,$(LEVEL)),place,synth)
 
 # Sign-off of both levels from one run
 # The slice is laid out and its views and GDS written first. Its sign-off then runs beside the layout
-# of the top, the sign-off of the top beside the own checks, and each result is recorded. The run
-# fails when any of them fails, and lists them all first.
+# of the top, the own checks beside the sign-offs, and each result is recorded. The top's
+# sign-off starts only once the slice's has ended, since its levels check reads the slice's report
+# (build/signoff/rxpcs_slice), which a running sign-off has emptied. The run fails when any of them
+# fails, and lists them all first.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_TOP_THREADS ?= 6
 SIGNOFF_LEVELS := $(LEVELS)
@@ -100,19 +102,22 @@ signoff:
 	@echo "signoff: commit $$RUN_COMMIT"
 	$(MAKE) --no-print-directory LEVEL=rxpcs_slice THREADS=$(THREADS) views gds
 	@{ signoff run signoff/rxpcs_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_slice.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & \
+	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_slice.rc; } & slice_run=$$!; \
 	$(MAKE) --no-print-directory LEVEL=rxpcs_top THREADS=$(THREADS) final; echo $$? > $(SIGNOFF_LOGS)/layout.rc; \
 	python3 scripts/bump_sources.py --def $(BUILD)/rxpcs_top/floorplan/floorplan.def --out $(SIGNOFF_LOGS)/bumps.toml \
 	  && cmp signoff/rxpcs_top_bumps.toml $(SIGNOFF_LOGS)/bumps.toml; echo $$? > $(SIGNOFF_LOGS)/bumps.rc; \
+	{ for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
+	  done; \
+	  for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level scan-shift > $(SIGNOFF_LOGS)/scan-shift-$$level.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/scan-shift-$$level.rc; \
+	  done; } & \
+	echo "signoff: top laid out at $$(date +%H:%M); the top's sign-off waits for the slice's to end"; \
+	wait $$slice_run; \
+	echo "signoff: the slice's sign-off ended at $$(date +%H:%M): $$(grep -h SIGNOFF $(SIGNOFF_LOGS)/rxpcs_slice.log | tail -n 1)"; \
 	{ signoff run signoff/rxpcs_top.toml -j $(SIGNOFF_TOP_THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/rxpcs_top.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/rxpcs_top.rc; } & \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/$$check.rc; \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory LEVEL=$$level scan-shift > $(SIGNOFF_LOGS)/scan-shift-$$level.log 2>&1; \
-	  echo $$? > $(SIGNOFF_LOGS)/scan-shift-$$level.rc; \
-	done; \
 	wait
 	$(MAKE) --no-print-directory physical-checks > $(SIGNOFF_LOGS)/physical-checks.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/physical-checks.rc
