@@ -145,7 +145,7 @@ CI_LANE_top := bench.rxpcs_top
 CI_LANE_slice := bench.rxpcs_slice
 CI_LANE_layout := place.rxpcs_slice place-check.rxpcs_slice equiv-place.rxpcs_slice floorplan-check.rxpcs_slice \
   early.rxpcs_slice early.rxpcs_top
-CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top gray-check four-state rate-switch \
+CI_LANE_checks := tools-check model-test unit-line unit-slice unit-top axil-mutant gray-check four-state rate-switch \
   mutant-proofs eco-unit eco-mutants \
   flush-mutants flush-mutants-return reset-mac-counts threshold-reset config-reset drain-10g bench-asserts
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))

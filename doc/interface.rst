@@ -222,8 +222,10 @@ one cycle, when ``s_axil_awvalid`` and ``s_axil_wvalid`` are both high and no
 write response is waiting. It raises ``s_axil_arready`` for one cycle when
 ``s_axil_arvalid`` is high and no read response is waiting. A ready never
 rises in the cycle in which the previous response of its channel is taken. A
-response follows its address by at least one cycle and stays valid until it
-is taken.
+response follows its address by at least one cycle and stays valid, with its
+data and code unchanged, until it is taken. A master may raise the next
+address before the response to the one before is taken; the address then
+waits, and is taken after that response.
 
 Addresses are 12-bit byte addresses and bits 1:0 are ignored. An unmapped
 address answers SLVERR, writes nothing and reads zero. Every other access

@@ -5,7 +5,7 @@ TEST_BUILD := $(abspath $(BUILD))/sim
 .PHONY: unit-line unit-slice unit-top gray-check four-state bench-local bench-asserts reset-mac-counts threshold-reset drain-10g config-reset
 .PHONY: rate-switch rate-switch-sdf
 .PHONY: scan-shift mutant-proofs flush-mutants flush-mutants-return line-release-figures config-mutant
-.PHONY: eco-unit eco-mutants
+.PHONY: eco-unit eco-mutants axil-mutant
 
 unit-line:
 	LINE_BUILD=$(TEST_BUILD)/line tests/line/run.sh
@@ -15,6 +15,11 @@ unit-slice:
 
 unit-top:
 	BUILD_DIR=$(TEST_BUILD)/top tests/top/run.sh
+
+# The register block's read handshake mutant in a copy of the RTL, which the top-level unit bench must
+# catch at the ports of rxpcs_top
+axil-mutant:
+	AXIL_MUTANT_BUILD=$(TEST_BUILD)/axil_mutant tests/top/axil_mutant.sh
 
 gray-check:
 	python3 tests/slice/gray_sequence.py

@@ -632,6 +632,79 @@ module tb_top;
     read_expect(REG_SCRATCH, 32'h1234_5678, 2'b00);
   endtask
 
+  // Reads given back to back, as a master may: the next address waits while the response before it
+  // is still inside or waits with s_axil_rready low. Each response must carry its own address's value
+  // and come within a time limit.
+  task automatic wait_response(input string phase);
+    int count = 0;
+    while (!s_axil_rvalid) begin
+      @(posedge cfg_clk);
+      count++;
+      if (count > 64) begin
+        fail($sformatf("%s: no read response within 64 cfg_clk cycles", phase));
+        return;
+      end
+    end
+  endtask
+
+  task automatic take_response(input logic [31:0] expected, input string phase);
+    #1;
+    s_axil_rready = 1'b1;
+    @(posedge cfg_clk);
+    if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== expected || s_axil_rresp !== 2'b00) begin
+      fail($sformatf("%s: response %b 0x%08h %b, expected 0x%08h OKAY", phase, s_axil_rvalid,
+                     s_axil_rdata, s_axil_rresp, expected));
+    end
+    #1;
+    s_axil_rready = 1'b0;
+  endtask
+
+  task automatic wait_address(input string phase);
+    int count = 0;
+    do begin
+      @(posedge cfg_clk);
+      count++;
+      if (count > 64) begin
+        fail($sformatf("%s: address not taken within 64 cfg_clk cycles", phase));
+        break;
+      end
+    end while (!s_axil_arready);
+    #1;
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  task automatic back_to_back_reads();
+    // the second address raised in the cycle after the first is taken, before its response
+    @(posedge cfg_clk);
+    #1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_ID;
+    wait_address("first read");
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_SCRATCH;
+    wait_response("first read, second address waiting");
+    repeat (4) @(posedge cfg_clk);
+    take_response(rxpcs_pkg::ID_VALUE, "first read, second address waiting");
+    wait_address("second read");
+    wait_response("second read");
+    take_response(32'h1234_5678, "second read");
+    // the second address raised while the first response waits with s_axil_rready low
+    @(posedge cfg_clk);
+    #1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_SCRATCH;
+    wait_address("third read");
+    wait_response("third read");
+    #1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_ID;
+    repeat (4) @(posedge cfg_clk);
+    take_response(32'h1234_5678, "third read, fourth address waiting");
+    wait_address("fourth read");
+    wait_response("fourth read");
+    take_response(rxpcs_pkg::ID_VALUE, "fourth read");
+  endtask
+
   // Counter checks
   task automatic check_counter(input int channel, input int field, input int expected, input string name);
     logic [31:0] data;
@@ -713,6 +786,7 @@ module tb_top;
     read_expect(REG_STATUS, 32'h0000_FFFF, 2'b00);
     read_expect(REG_IN_FLIGHT, 32'd0, 2'b00);
     same_cycle_access();
+    back_to_back_reads();
 
     // Enable every channel at 25G, and set one threshold
     for (int c = 0; c < CHANNELS; c++) begin
@@ -979,6 +1053,32 @@ module tb_top;
       $display("BENCH FAIL (%0d errors)", errors);
     end
     $finish;
+  end
+
+  // AXI4-Lite responses: once valid, a response holds its data and code until it is taken, unless
+  // the configuration reset drops it
+  logic        held_rvalid = 1'b0;
+  logic [31:0] held_rdata;
+  logic [1:0]  held_rresp;
+  logic        held_bvalid = 1'b0;
+  logic [1:0]  held_bresp;
+
+  always @(posedge cfg_clk) begin
+    if (s_axil_aresetn) begin
+      if (held_rvalid && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== held_rdata || s_axil_rresp !== held_rresp)) begin
+        fail($sformatf("read response 0x%08h %b changed to %b 0x%08h %b before it was taken",
+                       held_rdata, held_rresp, s_axil_rvalid, s_axil_rdata, s_axil_rresp));
+      end
+      if (held_bvalid && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== held_bresp)) begin
+        fail($sformatf("write response %b changed to %b %b before it was taken",
+                       held_bresp, s_axil_bvalid, s_axil_bresp));
+      end
+    end
+    held_rvalid <= s_axil_aresetn && s_axil_rvalid === 1'b1 && s_axil_rready !== 1'b1;
+    held_rdata <= s_axil_rdata;
+    held_rresp <= s_axil_rresp;
+    held_bvalid <= s_axil_aresetn && s_axil_bvalid === 1'b1 && s_axil_bready !== 1'b1;
+    held_bresp <= s_axil_bresp;
   end
 
   // Time limit

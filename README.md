@@ -128,6 +128,7 @@ in [tools/README.rst](tools/README.rst).
 | `make signoff` | both levels to GDS, the whole sign-off of both with `--record`, and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
 | `make threshold-reset` | the `threshold_reset` run: THRESHOLD through line resets, rate switches and a write that enables a channel at 10G, and a CTRL write cut by `s_axil_aresetn` |
 | `make config-reset` | the `config_line_reset` run (CTRL written during a line reset at 25G and 10G) and the `config_power_up` run (CTRL written while the lines are held in reset from power-up) from random power-on states 1 to 6; from the release the written ENABLE and THRESHOLD must judge |
+| `make axil-mutant` | the top-level unit bench on `rtl/` and on a copy whose register block takes a read when `s_axil_arready` or `s_axil_arvalid` is high; its back-to-back reads must catch the copy at the ports of `rxpcs_top` (`tests/top/README.md`) |
 | `make eco-unit eco-mutants` | the register block's counter bench (saturation, and RET_DROPPED's two inputs) and the mutants of its compare |
 | `make line-release-figures` | not in CI: the phase and bit-offset sweep behind the figures of Resets in mid-traffic ([doc/interface.rst](doc/interface.rst)), 83,280 runs; `LINE_RELEASE_SWEEPS` picks sweeps, times in [tb/README.rst](tb/README.rst) |
 | `make scan-shift LEVEL=...` | the scan shift simulation of every chain on the routed netlist |

@@ -8,6 +8,7 @@ simulator's build command in `SIMULATOR_BUILD` (see `tools/README.rst`):
     tests/top/run.sh                  # seed 1
     SEED=7 tests/top/run.sh           # another seed
     tests/top/run.sh +inject_fault    # a spoiled beat that the checks must catch
+    RTL_DIR=DIR tests/top/run.sh      # the RTL of DIR in place of rtl/, such as a mutant's copy
 
 It needs `FLOW_HOME` for the kit cell behind `clock_select`. The build goes to
 `build/sim/top` under make and to `build/top/bench` otherwise, and the run ends
@@ -36,6 +37,8 @@ sees. The SRAM models in `models/` write plainly.
 | flush | `mac_ready` low while two codewords are in the decoder: both dropped, `RET_DROPPED`, `STATUS` and `IN_FLIGHT` |
 | codeword buffer | four codewords with no service (the fourth dropped), a partial codeword cut by `line_ready` and one cut by a new word 2 |
 | registers | every counter against the traffic, `ID`, `SCRATCH` with strobes, `CTRL` at the slices, SLVERR, a write and a read taken in one cycle, a traffic counter past its wrap and an error counter past its top |
+| back-to-back reads | the next read address raised while the response before it is inside, and while it waits with `s_axil_rready` low for four cycles: each response carries its own address's value and comes within 64 `cfg_clk` cycles, and each address is taken within 64 |
+| held responses | in every cycle of the run, a read or write response that is valid and not taken keeps its valid, data and code at the next `cfg_clk` edge, unless `s_axil_aresetn` is low |
 | resets | a core reset in mid-traffic, then an access in the first cycle after it, and a configuration reset |
 | `cfg_clk` | low during the core reset, and every high phase at least 1 ns, also when the reset falls inside one |
 | throughput | at least 79% of cycles carry a beat with eight channels at 25G |
@@ -44,3 +47,32 @@ The load figure printed in the sustained run is the share of cycles with a
 beat on the decoder port while all eight channels run at 25G. The stand-in
 sends a word every 4.965 ns, so a codeword arrives every 665 cycles and the
 full load is about 80.6%.
+
+## Read handshake mutant
+
+`make axil-mutant` (`tests/top/axil_mutant.sh`) copies `rtl/` under
+`build/sim/axil_mutant`, changes the register block's read handshake in the
+copy from `s_axil_arready && s_axil_arvalid` to `s_axil_arready ||
+s_axil_arvalid`, and runs this bench on `rtl/` and on the copy. It passes
+when the bench passes on `rtl/` and fails on the copy with an error of a
+read. It fails when the edit does not match exactly once, or when the bench
+fails on `rtl/` (with no simulator, for one). With `AXIL_MUTANT_NO_EDIT=1`
+the copy is left unmutated, a control that must fail the script. CI runs it.
+
+The copy takes a read in every cycle in which an address is raised, not only
+at its handshake. A master that waits for each response before it raises the
+next address sees the same values from it, because the address is taken
+again at its handshake with the same value, so the bench's single reads
+passed on the copy. The back-to-back reads show it: with the next address
+raised while a response is inside, the copy keeps taking it and never
+answers; with the next address raised while a response waits, the copy
+replaces the waiting data with the next address's value.
+
+Runs on the RTL of `6cceebb`, with the simulator that make exports:
+
+| command | result |
+|---|---|
+| `make axil-mutant` | passes in 15 s: the bench passes on `rtl/` and fails on the copy (`BENCH FAIL (time limit)`, first error `first read, second address waiting: no read response within 64 cfg_clk cycles`, then a waiting response that changed to the next address's value) |
+| `AXIL_MUTANT_NO_EDIT=1 make axil-mutant` | fails: the bench passes on the unmutated copy |
+| `make axil-mutant SIMULATOR_BUILD=nosuchsim` | fails: the bench fails on `rtl/` (no simulator) |
+| this bench of `6cceebb`, before the back-to-back reads, on the mutated RTL | `BENCH PASS`: the single reads do not show the mutant |
