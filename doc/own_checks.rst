@@ -272,6 +272,32 @@ differences. ``VIEW_AGREEMENT_PATHS`` names pins whose paths are written in
 full to ``<session>.paths.txt``, and ``VIEW_AGREEMENT_MODES`` limits the
 modes.
 
+The check has missed since run R28, by 0.04 ps: in shift at the slow corner,
+the setup slack at ``scan_out[2]`` of four copies differs by 20.04 ps. The
+paths of ``u_slice_5/scan_out[2]`` in both timings, written with
+``VIEW_AGREEMENT_MODES=shift`` and ``VIEW_AGREEMENT_PATHS`` on run R29's
+layouts (the same files as R28's), split the 20.0 ps into two parts:
+
+* 12.1 ps at the capture side. ``scan_out[2]`` is the slice's core chain,
+  whose output budget at ``scan_out_ch`` the top's scan constraints count
+  from ``at_mean_arrival clk_core``: the register nearest the mean
+  ``clk_core`` arrival among the registers that the session sees. On the
+  views these are the top's own registers, and the reference is
+  ``u_decoder_dispatcher.in_flight[1]`` (10,394.3 ps at the capture edge);
+  flat they include the slices' registers, and the reference is a register
+  inside ``u_slice_5`` (10,406.4 ps). The budget itself moves between the two
+  timings.
+* 7.9 ps at the launch side: the data reaches the top's port at 689.2 ps on
+  the view and at 681.3 ps flat. The view's clock-to-output arc is 440.6 ps
+  from the slice's ``clk_core`` pin, and the slice's own path from that pin to
+  ``scan_out[2]`` about 432 ps, so the view errs on the safe side.
+
+The slice's line and MAC chains count their budgets from the slice clock pin
+nearest the mean, which both timings see, and their pins agree within the
+bar (14.6 and 14.7 ps at ``u_slice_5``). The miss stays listed in
+``signoff/pending``. The bar is not changed, and neither is the core chain's
+budget reference in release 1.3, since that would move its layouts.
+
 SLVT share, utilization and IR drop
 -----------------------------------
 

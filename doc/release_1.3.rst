@@ -10,12 +10,15 @@ top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
 ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
 ``scripts/`` and run at commit ``55af12e``.
 
-Release 1.3 is not signed off. In run R28
-(``runs/R28_release_1_3_signoff.rst``), one ``make signoff`` on
-``911f57b``, the slice passed the sign-off command in func25, func10 and
-shift. The top passed 28 checks and every item of its clocks check, which
-failed only on a pending row that the run's commit still carried. One own
-check, ``view-agreement``, missed its 20 ps bar by 0.04 ps.
+Release 1.3 is signed off by the sign-off command at both levels. In run
+R29 (``runs/R29_release_1_3_signoff.rst``), one ``make signoff`` on
+``6cceebb``, the slice and the top each gave SIGNOFF PASS in func25, func10
+and shift, on the same layouts as run R28. From ``6cceebb`` the top's
+sign-off starts once the slice's has ended, since the top's ``levels``
+check reads the slice's report. One own check, ``view-agreement``, missed
+its 20 ps bar by 0.04 ps, 12.1 ps of which come from the output budget's
+reference register, which differs between the two timings (see
+:doc:`own_checks`).
 
 What changed
 ------------
@@ -90,6 +93,21 @@ What changed
      - :doc:`interface`, :doc:`specification`, :doc:`units`,
        :doc:`integration`, :doc:`design_review`
      - ``make line-release-figures`` (not in CI)
+   * - The top-level unit bench raises the next read address while a
+       response is inside or waits, and checks that a waiting response
+       keeps its data and code. The interface states that a next address
+       may wait for the response before it.
+     - ``tests/top/tb_top.sv``, :doc:`interface`, AXI4-Lite
+     - ``make axil-mutant``: a register block that takes a read when
+       ``s_axil_arready`` or ``s_axil_arvalid`` is high passed every earlier
+       test, and fails the bench
+   * - ``make signoff`` starts the top's sign-off once the slice's has
+       ended, since the top's ``levels`` check reads the slice's report; the
+       own checks run beside the slice's sign-off.
+     - ``Makefile``
+     - the top's ``levels`` check, failing where the top's layout ended
+       before the slice's sign-off (``no run of its own has judged this
+       GDS``); passing in R29
 
 Open items
 ----------
@@ -105,9 +123,10 @@ Open items
   from random and all-ones states, where it fills within 8 cycles.
 * At 25G the shadow load leaves a counted margin of 0.04 ns at a MAC clock
   1% slow; the synchronizers' resolution windows are not counted.
-* No run has yet given SIGNOFF PASS at both levels: R28's top failed only
-  on the stale pending row, which is now removed.
 * ``view-agreement``: four slice pins' setup slack on the views differs from
   flat timing by 20.04 ps in shift, against the project's 20 ps
-  (``signoff/pending``).
+  (``signoff/pending``), in runs R28 and R29. The core chain's output budget
+  counts from ``at_mean_arrival clk_core``, whose reference register differs
+  between the views and flat timing by 12.1 ps; it is not changed in this
+  release, since that would move its layouts.
 * The release bars (``SIGNOFF_FLAGS=--release``) were not run.

@@ -89,6 +89,10 @@ R28    911f57b   both         sign-off       slice +160.1, top +90.7   0        
                               (record)       (SS); flat +80.1                    top +13.2,                             27.1 ps); slice PASS, top
                                                                                  flat +10.3                             FAIL on R27's stale pending
                                                                                  (FF)                                   row; view-agreement 20.04 ps
+R29    6cceebb   both         sign-off       slice +160.1, top +90.7   0         slice +2.2,   0            0 (deck)    top's sign-off after the
+                              (record)       (SS); flat +80.1                    top +13.2,                             slice's; SIGNOFF PASS at
+                                                                                 flat +10.3                             both levels; view-agreement
+                                                                                 (FF)                                   20.04 ps
 =====  ========  ===========  =============  ========================  ========  ============  ===========  ==========  ===========================
 
 Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
@@ -101,4 +105,4 @@ Records: :doc:`R01_first_synthesis`, :doc:`R02_slice_placement`,
 :doc:`R19_release_1_1_eco`, :doc:`R20_release_1_1_bars`,
 :doc:`R21_release_1_2`, :doc:`R23_release_1_3` (with R22),
 :doc:`R26_release_1_3` (with R24 and R25), :doc:`R27_release_1_3_signoff`,
-:doc:`R28_release_1_3_signoff`.
+:doc:`R28_release_1_3_signoff`, :doc:`R29_release_1_3_signoff`.

@@ -14,8 +14,8 @@ decoder, the return path and the AXI4-Lite registers.
 ![Routed top level: eight slices along the south edge, payload and ingress SRAMs above them](doc/images/rxpcs_top_small.png)
 
 The picture is the routed top of run R28
-(`runs/R28_release_1_3_signoff.rst`). Larger
-pictures of both levels are in `doc/images/`.
+(`runs/R28_release_1_3_signoff.rst`), whose layouts run R29 rebuilt
+byte-equal. Larger pictures of both levels are in `doc/images/`.
 
 ## Status: release 1.3
 
@@ -51,40 +51,45 @@ outside the build and CI, and run at commit `55af12e`. The interface gives
 the line release bounds and the line events that a reset can leave uncounted
 in edges of the pin clock.
 
-Release 1.3 is **not signed off**. One `make signoff` on `911f57b` (run R28,
-[runs/R28_release_1_3_signoff.rst](runs/R28_release_1_3_signoff.rst)) gave
-**SIGNOFF PASS rxpcs_slice** in func25, func10 and shift, and **SIGNOFF FAIL
-rxpcs_top**: 28 checks passed, and `clocks` failed on one item alone, a
-`signoff/pending` row of run R27 under which nothing failed any more. Every
-clock item of the top passed, the worst clock slew at TT 27.1 ps against
-60 ps. One own check missed: `view-agreement` found 4 of 37,536 slice pin
-slacks 20.04 ps from flat timing, against the project's 20 ps. That miss
-stands in `signoff/pending`, and the stale row is gone. Every other own
-check passed. `runs/signoff.csv` holds R28's figures of both levels, and
-`make handoff` wrote the hand-off views of these layouts (manifest
-`manifest_1.3.tsv`, commit `911f57b`). The release bars
+Release 1.3 is **signed off by the sign-off command at both levels**, and one
+own check misses. One `make signoff` on `6cceebb` (run R29,
+[runs/R29_release_1_3_signoff.rst](runs/R29_release_1_3_signoff.rst)) gave
+**SIGNOFF PASS rxpcs_slice** (27 checks) and **SIGNOFF PASS rxpcs_top** (29
+checks) in func25, func10 and shift, on the same layouts as run R28. In that
+run the top's sign-off starts once the slice's has ended, because the top's
+`levels` check reads the slice's report. One own check missed:
+`view-agreement` found 4 of 37,536 slice pin slacks 20.04 ps from flat
+timing, against the project's 20 ps; 12.1 ps of it come from the output
+budget's reference register, which differs between the two timings, and the
+rest from the view, on the safe side (the own checks guide,
+[doc/own_checks.rst](doc/own_checks.rst)). That miss stands in
+`signoff/pending`, so `make signoff` ends with status 1. Every other own
+check passed. `runs/signoff.csv` holds the figures of both levels, which R29
+recorded equal to R28's, and `make handoff` wrote the hand-off views of these
+layouts (manifest `manifest_1.3.tsv`, commit `6cceebb`). The release bars
 (`SIGNOFF_FLAGS=--release`) were not run.
 
 | target (release 1.3) | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | slice PASS, 27 checks; top FAIL, 28 checks passed, `clocks` failed only on a stale `signoff/pending` row (every clock item passed) | R28 `911f57b` |
+| sign-off, both levels | SIGNOFF PASS in func25, func10, shift | slice PASS, 27 checks; top PASS, 29 checks | R29 `6cceebb` |
 | 10G catch-up grants | every payload whole at the MAC | `drain_flush`, `drain_stall` pass (fail on release 1.2's RTL) | `make drain-10g`, `2452684`..`ffcf869` |
 | THRESHOLD through resets | the written THRESHOLD judges every delimiter | `threshold_reset` passes, 5 cases (4 fail on release 1.2's RTL) | `make threshold-reset`, `6d6924a` |
 | CTRL written during a line reset or at power-up | ENABLE and THRESHOLD apply from the release | `config_line_reset` (4 channels, 25G and 10G) and `config_power_up` (random starts 1 to 6) pass; both fail at `0e0498c` | `make config-reset`, `ba1c849` |
-| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R28; before at `55af12e` |
+| THRESHOLD crossing | every crossing synchronized with a true reason | crossings 15 of 15 (release 1.2's RTL without its false entry: 13 of 15) | R29; before at `55af12e` |
+| AXI4-Lite reads back to back | a waiting response keeps its data; each read answers its own address | the top-level unit bench's back-to-back reads pass, and catch the read handshake mutant (`||` for `&&`), which every earlier test passed | `make axil-mutant`, `a1f8bf3` |
 | cut payloads counted once | Resets in mid-traffic | `reset_mac_counts` passes (23 payloads counted nowhere before) | `make reset-mac-counts`, `f4d7e61` |
-| setup and hold, slice | >= 0 | +160.1 ps (SS), +2.2 ps (FF, shift) | R28 |
-| setup and hold, top, slices by their views | >= 0, every mode | +90.7 ps (SS), +13.2 ps (FF) | R28 |
-| flat timing, top with 8 slices | >= 0, every mode | setup +80.1 ps (SS), hold +10.3 ps (FF), shift +235.3 ps | `make flat-timing`, R28 |
-| clock skew across the levels | at most 100 ps | 44.5 ps (func25, func10), 51.0 ps (shift) | `make flat-timing`, R28 |
-| slice views against flat timing | every pin within 20 ps | 37,532 of 37,536; 4 at 20.04 ps (`scan_out[2]`, shift, slow) | `make view-agreement`, R28 |
-| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | 3.07% of 236,621 routed cells; slice 52.9% placed | `make physical-checks`, R28 |
-| static IR drop | 3% in all, slice 1%, top 2% | slice 0.168%, top 1.364%, both 1.533% | `make physical-checks`, R28 |
-| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R28's own checks |
-| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 85% (13, 28, 97, 98, 103 survive) | R28 |
-| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R28 |
-| decoder load, 8 x 25G | at least 80% | 80.72% | R28 |
-| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,525, top 33,089 | R28 |
+| setup and hold, slice | >= 0 | +160.1 ps (SS), +2.2 ps (FF, shift) | R29 |
+| setup and hold, top, slices by their views | >= 0, every mode | +90.7 ps (SS), +13.2 ps (FF) | R29 |
+| flat timing, top with 8 slices | >= 0, every mode | setup +80.1 ps (SS), hold +10.3 ps (FF), shift +235.3 ps | `make flat-timing`, R29 |
+| clock skew across the levels | at most 100 ps | 44.5 ps (func25, func10), 51.0 ps (shift) | `make flat-timing`, R29 |
+| slice views against flat timing | every pin within 20 ps | 37,532 of 37,536; 4 at 20.04 ps (`scan_out[2]`, shift, slow) | `make view-agreement`, R29 |
+| SLVT share, utilization | at most 32%; slice 52% +/- 2 placed | 3.07% of 236,621 routed cells; slice 52.9% placed | `make physical-checks`, R29 |
+| static IR drop | 3% in all, slice 1%, top 2% | slice 0.168%, top 1.364%, both 1.533% | `make physical-checks`, R29 |
+| scan chains, rate switch, four-state | every chain shifts; no short mux phase | pass at both levels | R29's own checks |
+| mutants (sign-off's draw) | 85% of all, 70% of control | slice 100% / 100%, top 93.3% / 85% (13, 28, 97, 98, 103 survive) | R29 |
+| coverage | lines and branches 90% | slice 99.2% / 97.9%, top 99.4% / 98.1% | R29 |
+| decoder load, 8 x 25G | at least 80% | 80.72% | R29 |
+| cells after synthesis | first estimates 25,000 and 18,000 | slice 15,525, top 33,089 | R29 |
 
 ## Earlier releases
 
@@ -125,7 +130,7 @@ in [tools/README.rst](tools/README.rst).
 | `make model-test` | the reference model's tests |
 | `make final views LEVEL=rxpcs_slice` | clock tree, routing, final database, GDS and the slice's timing views |
 | `make final LEVEL=rxpcs_top` | the top's clock tree, routing, timing ECO, final database and GDS, on the slice's views |
-| `make signoff` | both levels to GDS, the whole sign-off of both with `--record`, and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
+| `make signoff` | both levels to GDS, the whole sign-off of both with `--record` (the top's once the slice's has ended, since its `levels` check reads the slice's report), and every own check below, from one run; `SIGNOFF_FLAGS=--release` runs the release bars instead, which the sign-off command takes only without `--record` |
 | `make threshold-reset` | the `threshold_reset` run: THRESHOLD through line resets, rate switches and a write that enables a channel at 10G, and a CTRL write cut by `s_axil_aresetn` |
 | `make config-reset` | the `config_line_reset` run (CTRL written during a line reset at 25G and 10G) and the `config_power_up` run (CTRL written while the lines are held in reset from power-up) from random power-on states 1 to 6; from the release the written ENABLE and THRESHOLD must judge |
 | `make axil-mutant` | the top-level unit bench on `rtl/` and on a copy whose register block takes a read when `s_axil_arready` or `s_axil_arvalid` is high; its back-to-back reads must catch the copy at the ports of `rxpcs_top` (`tests/top/README.md`) |
