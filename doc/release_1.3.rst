@@ -10,8 +10,8 @@ top needs no ECO and the level ``rxpcs_top_eco1`` is no longer built. The
 ECO's patches, make rules and scripts stay in ``eco/``, ``flow/`` and
 ``scripts/`` and run at commit ``55af12e``.
 
-Release 1.3 is signed off by the sign-off command at both levels. In run
-R29 (``runs/R29_release_1_3_signoff.rst``), one ``make signoff`` on
+Release 1.3 is not signed off: the sign-off command passes both levels, and
+one own check misses. In run R29 (``runs/R29_release_1_3_signoff.rst``), one ``make signoff`` on
 ``6cceebb``, the slice and the top each gave SIGNOFF PASS in func25, func10
 and shift, on the same layouts as run R28. From ``6cceebb`` the top's
 sign-off starts once the slice's has ended, since the top's ``levels``

@@ -51,8 +51,8 @@ outside the build and CI, and run at commit `55af12e`. The interface gives
 the line release bounds and the line events that a reset can leave uncounted
 in edges of the pin clock.
 
-Release 1.3 is **signed off by the sign-off command at both levels**, and one
-own check misses. One `make signoff` on `6cceebb` (run R29,
+Release 1.3 is **not signed off**: the sign-off command passes both levels,
+and one own check misses. One `make signoff` on `6cceebb` (run R29,
 [runs/R29_release_1_3_signoff.rst](runs/R29_release_1_3_signoff.rst)) gave
 **SIGNOFF PASS rxpcs_slice** (27 checks) and **SIGNOFF PASS rxpcs_top** (29
 checks) in func25, func10 and shift, on the same layouts as run R28. In that
