@@ -102,8 +102,14 @@ Own checks
    SIGNOFF PASS rxpcs_slice: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rxpcs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ``620a878`` (this record's commit
+without its wording fix), with an empty ``HOME``, by hand: 27 of 27 steps
+passed in 1,918 s, ``axil-mutant`` among them.
+
 Not run
 -------
 
 * The release bars (``SIGNOFF_FLAGS=--release``).
-* CI on a clean clone by hand.
