@@ -105,9 +105,9 @@ Own checks
 CI
 --
 
-``bash .ci/run`` on a clean clone of ``620a878`` (this record's commit
-without its wording fix), with an empty ``HOME``, by hand: 27 of 27 steps
-passed in 1,918 s, ``axil-mutant`` among them.
+``bash .ci/run`` on a clean clone of ``620a878`` (the commit that added this
+record; later commits change documents only), with an empty ``HOME``, by
+hand: 27 of 27 steps passed in 1,918 s, ``axil-mutant`` among them.
 
 Not run
 -------
