@@ -10,10 +10,11 @@ controls on the west edge, and each channel's SerDes and MAC on the south edge
 under that channel's slice. What the block does at its ports is specified in
 :doc:`interface`.
 
-Measured figures on this page come from the layouts that run R28 signed off
-(``make signoff`` on commit ``911f57b``, ``runs/R28_release_1_3_signoff.rst``),
-unless the text names another run, and the text names the command that
-measured each of them.
+Measured figures on this page come from the layouts of run R28 (``make
+signoff`` on commit ``911f57b``, ``runs/R28_release_1_3_signoff.rst``), which
+run R29 rebuilt byte-equal, unless the text names another run, and the text
+names the command that measured each of them. Release 1.3 is not signed off
+(README, section "Status: release 1.3").
 
 What you receive
 ----------------
